@@ -36,7 +36,284 @@ module ase_part #(
     output logic [3:0]  scan_out
 );
 
+  // ==========================================================================
+  // Settings and control
+  // ==========================================================================
+  logic [7:0]  detect_threshold;
+  logic [15:0] var_floor;
+  logic [3:0]  med_step;
+  logic [3:0]  mad_step;
+  logic [11:0] mad_floor;
+  logic [7:0]  dwell_limit;
+  logic [6:0]  min_events;
+  logic [11:0] eject_threshold;
+  logic [11:0] ref_target;
+  logic        clear_active;
+  logic [7:0]  clear_addr;
+  logic        cal_req;
+  logic        cal_write;
+  logic [6:0]  cal_channel;
+  logic [11:0] cal_offset;
+  logic [9:0]  cal_gain;
+  logic        cal_done;
+  logic [11:0] cal_rd_offset;
+  logic [9:0]  cal_rd_gain;
+  logic        w_req;
+  logic        w_write;
+  logic [7:0]  w_addr;
+  logic [63:0] w_wdata;
+  logic        w_done;
+  logic [63:0] w_rdata;
+  logic        image_request;
+  logic        image_active;
+  logic        swap_pending;
+
+  // ==========================================================================
+  // Data path between the units
+  // ==========================================================================
+  logic        score_wr_valid;
+  logic [6:0]  score_wr_channel;
+  logic [11:0] score_wr_score;
+  logic        score_wr_clear_count;
+  logic        score_wr_ready;
+  logic        evt_valid;
+  logic [6:0]  evt_channel;
+  logic [7:0]  evt_mean;
+  logic [7:0]  evt_dev;
+  logic [7:0]  evt_dwell;
+  logic [11:0] evt_score;
+  logic [6:0]  evt_count;
+  logic        queue_full;
+  logic        unblock_valid;
+  logic [6:0]  unblock_channel;
+  logic        q_valid;
+  logic [6:0]  q_channel;
+  logic [7:0]  q_mean;
+  logic [7:0]  q_dev;
+  logic [7:0]  q_dwell;
+  logic [11:0] q_score;
+  logic [6:0]  q_count;
+  logic        q_ready;
+  logic        res_valid;
+  logic [6:0]  res_channel;
+  logic        res_eject;
+  logic [6:0]  res_count;
+  logic [11:0] res_score;
+  logic [7:0]  res_delta;
+  logic [7:0]  res_mean;
+  logic [7:0]  res_dev;
+  logic [7:0]  res_dwell;
+  logic        res_image;
+  logic        decision_busy;
+
+  // ==========================================================================
+  // Counter pulses
+  // ==========================================================================
+  logic        cnt_sample;
+  logic        cnt_sample_dropped;
+  logic        cnt_event;
+  logic        cnt_event_dropped;
+  logic        cnt_unblock;
+  logic        cnt_eject;
+  logic        cnt_reject_dropped;
+  logic        cnt_record_dropped;
+
   // Chains are stitched after synthesis
   assign scan_out = 4'b0000;
+
+  // ==========================================================================
+  // Units
+  // ==========================================================================
+  // The busy flags of the front end and classifier are not reported by any
+  // partition register, so they stay open here.
+  ase_front_end u_front_end (
+      .clk                  (clk_core),
+      .rst_n                (rst_core_n),
+      .scan_en              (scan_en),
+      .smp_valid            (smp_valid),
+      .smp_index            (smp_index),
+      .smp_data             (smp_data),
+      .detect_threshold     (detect_threshold),
+      .var_floor            (var_floor),
+      .med_step             (med_step),
+      .mad_step             (mad_step),
+      .mad_floor            (mad_floor),
+      .dwell_limit          (dwell_limit),
+      .ref_target           (ref_target),
+      .clear_active         (clear_active),
+      .clear_addr           (clear_addr),
+      .cal_req              (cal_req),
+      .cal_write            (cal_write),
+      .cal_channel          (cal_channel),
+      .cal_offset           (cal_offset),
+      .cal_gain             (cal_gain),
+      .cal_done             (cal_done),
+      .cal_rd_offset        (cal_rd_offset),
+      .cal_rd_gain          (cal_rd_gain),
+      .score_wr_valid       (score_wr_valid),
+      .score_wr_channel     (score_wr_channel),
+      .score_wr_score       (score_wr_score),
+      .score_wr_clear_count (score_wr_clear_count),
+      .score_wr_ready       (score_wr_ready),
+      .evt_valid            (evt_valid),
+      .evt_channel          (evt_channel),
+      .evt_mean             (evt_mean),
+      .evt_dev              (evt_dev),
+      .evt_dwell            (evt_dwell),
+      .evt_score            (evt_score),
+      .evt_count            (evt_count),
+      .queue_full           (queue_full),
+      .unblock_valid        (unblock_valid),
+      .unblock_channel      (unblock_channel),
+      .cnt_sample           (cnt_sample),
+      .cnt_sample_dropped   (cnt_sample_dropped),
+      .cnt_event            (cnt_event),
+      .cnt_event_dropped    (cnt_event_dropped),
+      .cnt_unblock          (cnt_unblock),
+      .fe_busy              ()
+  );
+
+  ase_feature_queue u_queue (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .scan_en     (scan_en),
+      .evt_valid   (evt_valid),
+      .evt_channel (evt_channel),
+      .evt_mean    (evt_mean),
+      .evt_dev     (evt_dev),
+      .evt_dwell   (evt_dwell),
+      .evt_score   (evt_score),
+      .evt_count   (evt_count),
+      .queue_full  (queue_full),
+      .q_valid     (q_valid),
+      .q_channel   (q_channel),
+      .q_mean      (q_mean),
+      .q_dev       (q_dev),
+      .q_dwell     (q_dwell),
+      .q_score     (q_score),
+      .q_count     (q_count),
+      .q_ready     (q_ready)
+  );
+
+  ase_classifier #(
+      .MAC_LANES (MAC_LANES)
+  ) u_classifier (
+      .clk             (clk_core),
+      .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
+      .q_valid         (q_valid),
+      .q_channel       (q_channel),
+      .q_mean          (q_mean),
+      .q_dev           (q_dev),
+      .q_dwell         (q_dwell),
+      .q_score         (q_score),
+      .q_count         (q_count),
+      .q_ready         (q_ready),
+      .min_events      (min_events),
+      .eject_threshold (eject_threshold),
+      .image_request   (image_request),
+      .image_active    (image_active),
+      .swap_pending    (swap_pending),
+      .step_busy       (),
+      .w_req           (w_req),
+      .w_write         (w_write),
+      .w_addr          (w_addr),
+      .w_wdata         (w_wdata),
+      .w_done          (w_done),
+      .w_rdata         (w_rdata),
+      .clear_active    (clear_active),
+      .clear_addr      (clear_addr),
+      .decision_busy   (decision_busy),
+      .res_valid       (res_valid),
+      .res_channel     (res_channel),
+      .res_eject       (res_eject),
+      .res_count       (res_count),
+      .res_score       (res_score),
+      .res_delta       (res_delta),
+      .res_mean        (res_mean),
+      .res_dev         (res_dev),
+      .res_dwell       (res_dwell),
+      .res_image       (res_image)
+  );
+
+  ase_decision u_decision (
+      .clk                  (clk_core),
+      .rst_n                (rst_core_n),
+      .scan_en              (scan_en),
+      .res_valid            (res_valid),
+      .res_channel          (res_channel),
+      .res_eject            (res_eject),
+      .res_count            (res_count),
+      .res_score            (res_score),
+      .res_delta            (res_delta),
+      .res_mean             (res_mean),
+      .res_dev              (res_dev),
+      .res_dwell            (res_dwell),
+      .res_image            (res_image),
+      .decision_busy        (decision_busy),
+      .unblock_valid        (unblock_valid),
+      .unblock_channel      (unblock_channel),
+      .score_wr_valid       (score_wr_valid),
+      .score_wr_channel     (score_wr_channel),
+      .score_wr_score       (score_wr_score),
+      .score_wr_clear_count (score_wr_clear_count),
+      .score_wr_ready       (score_wr_ready),
+      .rej_valid            (rej_valid),
+      .rej_channel          (rej_channel),
+      .rej_action           (rej_action),
+      .rej_ready            (rej_ready),
+      .rec_valid            (rec_valid),
+      .rec_data             (rec_data),
+      .rec_ready            (rec_ready),
+      .cnt_eject            (cnt_eject),
+      .cnt_reject_dropped   (cnt_reject_dropped),
+      .cnt_record_dropped   (cnt_record_dropped)
+  );
+
+  ase_part_control u_control (
+      .clk                (clk_core),
+      .rst_n              (rst_core_n),
+      .scan_en            (scan_en),
+      .cfg_valid          (cfg_valid),
+      .cfg_data           (cfg_data),
+      .cfg_rvalid         (cfg_rvalid),
+      .cfg_rdata          (cfg_rdata),
+      .detect_threshold   (detect_threshold),
+      .var_floor          (var_floor),
+      .med_step           (med_step),
+      .mad_step           (mad_step),
+      .mad_floor          (mad_floor),
+      .dwell_limit        (dwell_limit),
+      .min_events         (min_events),
+      .eject_threshold    (eject_threshold),
+      .ref_target         (ref_target),
+      .clear_active       (clear_active),
+      .clear_addr         (clear_addr),
+      .cal_req            (cal_req),
+      .cal_write          (cal_write),
+      .cal_channel        (cal_channel),
+      .cal_offset         (cal_offset),
+      .cal_gain           (cal_gain),
+      .cal_done           (cal_done),
+      .cal_rd_offset      (cal_rd_offset),
+      .cal_rd_gain        (cal_rd_gain),
+      .w_req              (w_req),
+      .w_write            (w_write),
+      .w_addr             (w_addr),
+      .w_wdata            (w_wdata),
+      .w_done             (w_done),
+      .w_rdata            (w_rdata),
+      .image_request      (image_request),
+      .image_active       (image_active),
+      .swap_pending       (swap_pending),
+      .cnt_sample         (cnt_sample),
+      .cnt_sample_dropped (cnt_sample_dropped),
+      .cnt_event          (cnt_event),
+      .cnt_event_dropped  (cnt_event_dropped),
+      .cnt_unblock        (cnt_unblock),
+      .cnt_eject          (cnt_eject),
+      .cnt_reject_dropped (cnt_reject_dropped),
+      .cnt_record_dropped (cnt_record_dropped)
+  );
 
 endmodule

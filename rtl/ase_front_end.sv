@@ -1,0 +1,228 @@
+// ============================================================================
+// ase_front_end.sv : partition front end from sample pins to events
+// ============================================================================
+module ase_front_end (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // samples
+    input  logic        smp_valid,
+    input  logic [7:0]  smp_index,
+    input  logic [11:0] smp_data,
+
+    // settings
+    input  logic [7:0]  detect_threshold,
+    input  logic [15:0] var_floor,
+    input  logic [3:0]  med_step,
+    input  logic [3:0]  mad_step,
+    input  logic [11:0] mad_floor,
+    input  logic [7:0]  dwell_limit,
+    input  logic [11:0] ref_target,
+
+    // clear after reset
+    input  logic        clear_active,
+    input  logic [7:0]  clear_addr,
+
+    // host calibration access
+    input  logic        cal_req,
+    input  logic        cal_write,
+    input  logic [6:0]  cal_channel,
+    input  logic [11:0] cal_offset,
+    input  logic [9:0]  cal_gain,
+    output logic        cal_done,
+    output logic [11:0] cal_rd_offset,
+    output logic [9:0]  cal_rd_gain,
+
+    // score write
+    input  logic        score_wr_valid,
+    input  logic [6:0]  score_wr_channel,
+    input  logic [11:0] score_wr_score,
+    input  logic        score_wr_clear_count,
+    output logic        score_wr_ready,
+
+    // events
+    output logic        evt_valid,
+    output logic [6:0]  evt_channel,
+    output logic [7:0]  evt_mean,
+    output logic [7:0]  evt_dev,
+    output logic [7:0]  evt_dwell,
+    output logic [11:0] evt_score,
+    output logic [6:0]  evt_count,
+    input  logic        queue_full,
+
+    output logic        unblock_valid,
+    output logic [6:0]  unblock_channel,
+
+    // counter pulses
+    output logic        cnt_sample,
+    output logic        cnt_sample_dropped,
+    output logic        cnt_event,
+    output logic        cnt_event_dropped,
+    output logic        cnt_unblock,
+
+    output logic        fe_busy
+);
+
+  logic               start;
+  logic [6:0]         start_channel;
+  logic [11:0]        sample;
+  logic [6:0]         channel;
+  logic [11:0]        ref_low;
+  logic [11:0]        ref_high;
+  logic [4:0]         phase;
+  logic               busy;
+  logic [63:0]        a_rdata;
+  logic [63:0]        b_rdata;
+  logic signed [12:0] y;
+  logic signed [9:0]  z;
+  logic signed [12:0] median_next;
+  logic [11:0]        mad_next;
+  logic [3:0]         fill_next;
+  logic               window_full;
+  logic [3:0]         window_ptr;
+  logic               boundary;
+  logic signed [15:0] ev_sum_next;
+  logic [20:0]        ev_sq_next;
+  logic [7:0]         dwell_next;
+  logic               gclk;
+
+  assign fe_busy = busy;
+
+  // ==========================================================================
+  // Data path clock, running only while a sample is in flight
+  // ==========================================================================
+  ase_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (start | busy),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+  );
+
+  // ==========================================================================
+  // Units
+  // ==========================================================================
+  ase_intake u_intake (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .smp_valid          (smp_valid),
+      .smp_index          (smp_index),
+      .smp_data           (smp_data),
+      .clear_active       (clear_active),
+      .busy               (busy),
+      .start              (start),
+      .start_channel      (start_channel),
+      .sample             (sample),
+      .channel            (channel),
+      .ref_low            (ref_low),
+      .ref_high           (ref_high),
+      .cnt_sample         (cnt_sample),
+      .cnt_sample_dropped (cnt_sample_dropped)
+  );
+
+  ase_channel_state u_state (
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .scan_en              (scan_en),
+      .start                (start),
+      .start_channel        (start_channel),
+      .channel              (channel),
+      .phase                (phase),
+      .busy                 (busy),
+      .a_rdata              (a_rdata),
+      .b_rdata              (b_rdata),
+      .window_ptr           (window_ptr),
+      .z                    (z),
+      .median               (median_next),
+      .mad                  (mad_next),
+      .fill                 (fill_next),
+      .ev_sum               (ev_sum_next),
+      .ev_sq                (ev_sq_next),
+      .dwell                (dwell_next),
+      .count                (evt_count),
+      .count_write          (evt_valid),
+      .clear_active         (clear_active),
+      .clear_addr           (clear_addr),
+      .cal_req              (cal_req),
+      .cal_write            (cal_write),
+      .cal_channel          (cal_channel),
+      .cal_offset           (cal_offset),
+      .cal_gain             (cal_gain),
+      .cal_done             (cal_done),
+      .cal_rd_offset        (cal_rd_offset),
+      .cal_rd_gain          (cal_rd_gain),
+      .score_wr_valid       (score_wr_valid),
+      .score_wr_channel     (score_wr_channel),
+      .score_wr_score       (score_wr_score),
+      .score_wr_clear_count (score_wr_clear_count),
+      .score_wr_ready       (score_wr_ready)
+  );
+
+  ase_calibration u_calib (
+      .clk        (gclk),
+      .start      (start),
+      .phase      (phase),
+      .sample     (sample),
+      .ref_low    (ref_low),
+      .ref_high   (ref_high),
+      .ref_target (ref_target),
+      .cal_fields (b_rdata[21:0]),
+      .y          (y)
+  );
+
+  ase_normalizer u_norm (
+      .clk              (gclk),
+      .phase            (phase),
+      .estimator_fields (b_rdata[50:22]),
+      .y                (y),
+      .med_step         (med_step),
+      .mad_step         (mad_step),
+      .mad_floor        (mad_floor),
+      .z                (z),
+      .median_next      (median_next),
+      .mad_next         (mad_next),
+      .fill_next        (fill_next),
+      .window_full      (window_full)
+  );
+
+  ase_event_detector u_detect (
+      .clk              (gclk),
+      .phase            (phase),
+      .a_rdata          (a_rdata),
+      .z                (z),
+      .window_full      (window_full),
+      .detect_threshold (detect_threshold),
+      .var_floor        (var_floor),
+      .window_ptr       (window_ptr),
+      .boundary         (boundary)
+  );
+
+  ase_feature_builder u_feature (
+      .clk               (clk),
+      .gclk              (gclk),
+      .rst_n             (rst_n),
+      .phase             (phase),
+      .b_rdata           (b_rdata),
+      .z                 (z),
+      .boundary          (boundary),
+      .channel           (channel),
+      .dwell_limit       (dwell_limit),
+      .evt_valid         (evt_valid),
+      .evt_channel       (evt_channel),
+      .evt_mean          (evt_mean),
+      .evt_dev           (evt_dev),
+      .evt_dwell         (evt_dwell),
+      .evt_score         (evt_score),
+      .evt_count         (evt_count),
+      .queue_full        (queue_full),
+      .unblock_valid     (unblock_valid),
+      .unblock_channel   (unblock_channel),
+      .ev_sum_next       (ev_sum_next),
+      .ev_sq_next        (ev_sq_next),
+      .dwell_next        (dwell_next),
+      .cnt_event         (cnt_event),
+      .cnt_event_dropped (cnt_event_dropped),
+      .cnt_unblock       (cnt_unblock)
+  );
+
+endmodule

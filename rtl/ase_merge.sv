@@ -1,0 +1,185 @@
+// ============================================================================
+// ase_merge.sv : north band merge, arbiters and output pin registers
+// ============================================================================
+module ase_merge (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+    input  logic             decision_enable,
+
+    // partition outputs
+    input  logic [3:0]       part_rej_valid,
+    input  logic [3:0][6:0]  part_rej_channel,
+    input  logic [3:0][1:0]  part_rej_action,
+    output logic [3:0]       part_rej_ready,
+    input  logic [3:0]       part_rec_valid,
+    input  logic [3:0][15:0] part_rec_data,
+    output logic [3:0]       part_rec_ready,
+
+    // north pins
+    output logic             rej_valid,
+    output logic [8:0]       rej_channel,
+    output logic [1:0]       rej_action,
+    input  logic             rej_ready,
+    output logic             rec_valid,
+    output logic [63:0]      rec_data,
+    input  logic             rec_ready
+);
+
+  // ==========================================================================
+  // Partition paths
+  // ==========================================================================
+  logic [3:0]       request_valid;
+  logic [3:0][6:0]  request_channel;
+  logic [3:0][1:0]  request_action;
+  logic [3:0]       request_pop;
+  logic [3:0]       record_valid;
+  logic [3:0][63:0] record_data;
+  logic [3:0]       record_pop;
+
+  for (genvar p = 0; p < 4; p++) begin : g_path
+    ase_merge_path u_path (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .rej_valid       (part_rej_valid[p]),
+        .rej_channel     (part_rej_channel[p]),
+        .rej_action      (part_rej_action[p]),
+        .rej_ready       (part_rej_ready[p]),
+        .rec_valid       (part_rec_valid[p]),
+        .rec_data        (part_rec_data[p]),
+        .rec_ready       (part_rec_ready[p]),
+        .request_valid   (request_valid[p]),
+        .request_channel (request_channel[p]),
+        .request_action  (request_action[p]),
+        .request_pop     (request_pop[p]),
+        .record_valid    (record_valid[p]),
+        .record_data     (record_data[p]),
+        .record_pop      (record_pop[p])
+    );
+  end
+
+  // Round-robin choice, starting after the last grant
+  function automatic logic [1:0] next_grant(input logic [3:0] valid, input logic [1:0] last);
+    logic [1:0] choice;
+    logic [1:0] index;
+    choice = last;
+    for (int i = 4; i >= 1; i--) begin
+      index = last + 2'(i);
+      if (valid[index]) begin
+        choice = index;
+      end
+    end
+    return choice;
+  endfunction
+
+  // ==========================================================================
+  // Reject request arbiter and pin register
+  // ==========================================================================
+  logic       rej_free;
+  logic       rej_any;
+  logic [1:0] rej_grant;
+  logic [1:0] rej_last;
+
+  assign rej_free  = ~rej_valid | rej_ready;
+  assign rej_any   = |request_valid;
+  assign rej_grant = next_grant(request_valid, rej_last);
+
+  // While decisions are disabled every request is taken and discarded
+  always_comb begin
+    if (!decision_enable) begin
+      request_pop = request_valid;
+    end else if (rej_free && rej_any) begin
+      request_pop = 4'b0001 << rej_grant;
+    end else begin
+      request_pop = 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rej_last <= 2'd0;
+    end else if (decision_enable && rej_free && rej_any) begin
+      rej_last <= rej_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rej_valid   <= 1'b0;
+      rej_channel <= 9'd0;
+      rej_action  <= 2'd0;
+    end else if (!decision_enable) begin
+      rej_valid <= 1'b0;
+    end else if (rej_free) begin
+      rej_valid <= rej_any;
+      if (rej_any) begin
+        rej_channel <= {request_channel[rej_grant], rej_grant};
+        rej_action  <= request_action[rej_grant];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record arbiter and pin register
+  // ==========================================================================
+  logic        rec_free;
+  logic        rec_any;
+  logic [1:0]  rec_grant;
+  logic [1:0]  rec_last;
+  logic        rec_load;
+  logic        rec_clk;
+  logic [63:0] granted_record;
+
+  assign rec_free       = ~rec_valid | rec_ready;
+  assign rec_any        = |record_valid;
+  assign rec_grant      = next_grant(record_valid, rec_last);
+  assign rec_load       = decision_enable & rec_free & rec_any;
+  assign granted_record = record_data[rec_grant];
+
+  always_comb begin
+    if (!decision_enable) begin
+      record_pop = record_valid;
+    end else if (rec_load) begin
+      record_pop = 4'b0001 << rec_grant;
+    end else begin
+      record_pop = 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_last <= 2'd0;
+    end else if (rec_load) begin
+      rec_last <= rec_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+    end else if (!decision_enable) begin
+      rec_valid <= 1'b0;
+    end else if (rec_free) begin
+      rec_valid <= rec_any;
+    end
+  end
+
+  // The gate stays open during reset so that the synchronous reset lands
+  ase_clock_gate u_rec_gate (
+      .clk         (clk),
+      .enable      (rec_load | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (rec_clk)
+  );
+
+  // Channel is {local, partition}, so the partition goes into bits 56:55
+  always_ff @(posedge rec_clk) begin
+    if (!rst_n) begin
+      rec_data <= 64'd0;
+    end else begin
+      rec_data <= {granted_record[63:57], rec_grant, granted_record[54:0]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,1167 @@
+// =============================================================================
+// ase_tb.sv : self-checking testbench of ase_top
+// =============================================================================
+`timescale 1ns/1ps
+
+module ase_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int MAX_OPS      = 16384;
+  localparam int MAX_RECORDS  = 8192;
+  localparam int MAX_REJECTS  = 4096;
+  localparam int MAX_SAMPLES  = 16384;
+  localparam int MAX_ERRORS   = 40;
+
+  // operation codes, as written by tests/cases/stimulus.py
+  localparam logic [7:0] OP_END          = 8'h00;
+  localparam logic [7:0] OP_SAMPLE       = 8'h01;
+  localparam logic [7:0] OP_IDLE         = 8'h02;
+  localparam logic [7:0] OP_WRITE        = 8'h03;
+  localparam logic [7:0] OP_READ         = 8'h04;
+  localparam logic [7:0] OP_SYNC         = 8'h05;
+  localparam logic [7:0] OP_READY        = 8'h06;
+  localparam logic [7:0] OP_CORE_RESET   = 8'h07;
+  localparam logic [7:0] OP_REG_RESET    = 8'h08;
+  localparam logic [7:0] OP_MARK         = 8'h09;
+  localparam logic [7:0] OP_DRAIN        = 8'h0A;
+  localparam logic [7:0] OP_CHECK_DROPS  = 8'h0B;
+  localparam logic [7:0] OP_FIGURE       = 8'h0C;
+  localparam logic [7:0] OP_REG_SWEEP    = 8'h0D;
+  localparam logic [7:0] OP_WEIGHT_SWEEP = 8'h0E;
+  localparam logic [7:0] OP_READ_RANGE   = 8'h0F;
+  localparam logic [7:0] OP_RANDOM_START = 8'h10;
+  localparam logic [7:0] OP_WEIGHT_CHECK = 8'h11;
+
+  localparam int MARK_STEADY_START = 1;
+  localparam int MARK_STEADY_END   = 2;
+  localparam int MARK_BURST_START  = 3;
+  localparam int MARK_BURST_END    = 4;
+  localparam int MARK_QUIET_ON     = 5;
+  localparam int MARK_QUIET_OFF    = 6;
+
+  localparam int FIGURE_MAC_LANES = 1;
+  localparam int FIGURE_OVERRUNS  = 2;
+  localparam int FIGURE_FINAL     = 3;
+
+  localparam logic [7:0] FLAG_OPTIONAL    = 8'h01;
+  localparam logic [7:0] FLAG_ALTERNATIVE = 8'h02;
+  localparam logic [7:0] FLAG_STALL       = 8'h04;
+
+  // register map
+  localparam logic [15:0] REG_ID              = 16'h0000;
+  localparam logic [15:0] REG_STATUS          = 16'h0002;
+  localparam logic [15:0] REG_WEIGHT          = 16'h1000;
+  localparam logic [15:0] REG_PART            = 16'h4000;
+  localparam logic [11:0] PREG_STATUS          = 12'h000;
+  localparam logic [11:0] PREG_SAMPLES_DROPPED = 12'h011;
+  localparam logic [11:0] PREG_REJECTS_DROPPED = 12'h016;
+  localparam logic [11:0] PREG_RECORDS_DROPPED = 12'h017;
+  localparam logic [11:0] PREG_WEIGHT          = 12'h800;
+
+  // output checking modes
+  localparam int OUT_IGNORE = 0;
+  localparam int OUT_FORBID = 1;
+  localparam int OUT_CHECK  = 2;
+
+  // spec limits and bench timeouts
+  localparam int CORE_RESET_MIN      = 4;
+  localparam int REG_RESET_MIN       = 1000;
+  localparam int ACCESS_TIMEOUT      = 4000;
+  localparam int DRAIN_TIMEOUT       = 200000;
+  localparam int UNCONTENDED_GAP     = 12;
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic        clk_core   = 1'b0;
+  logic        clk_reg    = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_reg_n  = 1'b1;
+
+  logic        smp_valid  = 1'b0;
+  logic [9:0]  smp_slot   = '0;
+  logic [11:0] smp_data   = '0;
+
+  logic        rej_valid;
+  logic [8:0]  rej_channel;
+  logic [1:0]  rej_action;
+  logic        rej_ready  = 1'b1;
+
+  logic        rec_valid;
+  logic [63:0] rec_data;
+  logic        rec_ready  = 1'b1;
+
+  logic        reg_req    = 1'b0;
+  logic        reg_write  = 1'b0;
+  logic [15:0] reg_addr   = '0;
+  logic [31:0] reg_wdata  = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  logic [7:0]  scan_out;
+
+  ase_top dut (
+      .clk_core    (clk_core),
+      .clk_reg     (clk_reg),
+      .rst_core_n  (rst_core_n),
+      .rst_reg_n   (rst_reg_n),
+      .smp_valid   (smp_valid),
+      .smp_slot    (smp_slot),
+      .smp_data    (smp_data),
+      .rej_valid   (rej_valid),
+      .rej_channel (rej_channel),
+      .rej_action  (rej_action),
+      .rej_ready   (rej_ready),
+      .rec_valid   (rec_valid),
+      .rec_data    (rec_data),
+      .rec_ready   (rec_ready),
+      .reg_req     (reg_req),
+      .reg_write   (reg_write),
+      .reg_addr    (reg_addr),
+      .reg_wdata   (reg_wdata),
+      .reg_ack     (reg_ack),
+      .reg_rdata   (reg_rdata),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .scan_in     (scan_in),
+      .scan_out    (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings and clocks
+  // ===========================================================================
+
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 7.512;
+  real    reg_phase_ns;
+  longint max_cycles = 3000000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    // a phase that is not a multiple of 8 ps keeps the two clocks' edges apart
+    reg_phase_ns = 1.003 + 0.008 * (seed % 500);
+  end
+
+  initial begin
+    #0.001;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.001;
+    #(reg_phase_ns);
+    forever #10.0 clk_reg = ~clk_reg;
+  end
+
+  // ===========================================================================
+  // Expected data
+  // ===========================================================================
+
+  logic [95:0] ops           [MAX_OPS];
+  logic [95:0] rec_expected  [MAX_RECORDS];
+  logic [63:0] rej_expected  [MAX_REJECTS];
+  logic [63:0] weight_table  [256];
+  int          rec_count;
+  int          rej_count;
+
+  int          rec_queue [512][$];
+  int          rej_queue [512][$];
+
+  longint      sample_cycle       [MAX_SAMPLES];
+  logic [9:0]  sample_slot_of     [MAX_SAMPLES];
+  bit          closes_event       [MAX_SAMPLES];
+  longint      previous_close     [MAX_SAMPLES];
+  longint      last_close_cycle   [4];
+  int          samples_sent;
+
+  // ===========================================================================
+  // Bookkeeping
+  // ===========================================================================
+
+  longint cycle;
+  longint reg_cycle;
+  int     error_count;
+  int     output_mode;
+  int     records_seen;
+  int     rejects_seen;
+  int     skipped_stall_rec [4];
+  int     skipped_stall_rej [4];
+  int     skipped_other;
+
+  // figures
+  int     mac_lanes;
+  int     max_latency;
+  int     uncontended_rejects;
+  longint last_rej_ready_low;
+  longint last_rej_transfer;
+  bit     steady_active;
+  int     steady_first;
+  int     steady_end;
+  int     steady_samples;
+  int     steady_records;
+  bit     burst_active;
+  int     burst_partition;
+  int     burst_first;
+  longint burst_last_record;
+  int     max_step;
+  int     overruns_figure;
+
+  int     rej_ready_mode;
+  int     rej_ready_percent;
+  int     rec_ready_mode;
+  int     rec_ready_percent;
+  bit     reg_checks_on;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count == MAX_ERRORS)
+      $display("ERROR further errors not printed");
+  endtask
+
+  function automatic string describe_record(input logic [63:0] record);
+    return $sformatf("ch=%0d eject=%0d count=%0d score=%0d delta=%0d mean=%0d dev=%0d dwell=%0d image=%0d low=%0d",
+                     record[63:55], record[54], record[53:47], $signed(record[46:35]),
+                     $signed(record[34:27]), $signed(record[26:19]), record[18:11], record[10:3],
+                     record[2], record[1:0]);
+  endfunction
+
+  // ===========================================================================
+  // Output monitor
+  // ===========================================================================
+
+  task automatic note_latency(input int sample_index);
+    longint latency;
+    int     partition;
+    int     window;
+    bit     uncontended;
+    partition = int'(sample_slot_of[sample_index][1:0]);
+    latency = cycle - sample_cycle[sample_index];
+    // a step still running ahead of this one makes the request contended
+    window = (mac_lanes == 8) ? 190 : 310;
+    uncontended = (last_rej_ready_low < sample_cycle[sample_index])
+                  && (cycle - last_rej_transfer > UNCONTENDED_GAP)
+                  && (sample_cycle[sample_index] - previous_close[sample_index] > window);
+    if (uncontended) begin
+      uncontended_rejects++;
+      if (latency > max_latency)
+        max_latency = int'(latency);
+    end
+  endtask
+
+  task automatic take_reject(input logic [8:0] channel, input logic [1:0] action);
+    int index;
+    logic [7:0] flags;
+    int sample_index;
+    rejects_seen++;
+    forever begin
+      if (rej_queue[channel].size() == 0) begin
+        fail($sformatf("unexpected request channel %0d action %0d", channel, action));
+        return;
+      end
+      index = rej_queue[channel][0];
+      flags = rej_expected[index][63:56];
+      sample_index = int'(rej_expected[index][55:32]);
+      if (sample_index >= samples_sent) begin
+        fail($sformatf("request channel %0d action %0d before its sample %0d", channel, action, sample_index));
+        return;
+      end
+      if (rej_expected[index][1:0] == action) begin
+        void'(rej_queue[channel].pop_front());
+        if (action == 2'd0)
+          note_latency(sample_index);
+        return;
+      end
+      if ((flags & FLAG_OPTIONAL) != 0) begin
+        void'(rej_queue[channel].pop_front());
+        if ((flags & FLAG_STALL) != 0)
+          skipped_stall_rej[channel[1:0]]++;
+        else
+          skipped_other++;
+        continue;
+      end
+      fail($sformatf("request channel %0d: action %0d, expected %0d for sample %0d",
+                     channel, action, rej_expected[index][1:0], sample_index));
+      void'(rej_queue[channel].pop_front());
+      return;
+    end
+  endtask
+
+  task automatic take_record(input logic [63:0] record);
+    int index;
+    logic [7:0] flags;
+    int sample_index;
+    int channel;
+    records_seen++;
+    channel = int'(record[63:55]);
+    forever begin
+      if (rec_queue[channel].size() == 0) begin
+        fail($sformatf("unexpected record %016h (%s)", record, describe_record(record)));
+        return;
+      end
+      index = rec_queue[channel][0];
+      flags = rec_expected[index][95:88];
+      sample_index = int'(rec_expected[index][87:64]);
+      if (sample_index >= samples_sent) begin
+        fail($sformatf("record before its sample %0d: %s", sample_index, describe_record(record)));
+        return;
+      end
+      if ((flags & FLAG_ALTERNATIVE) != 0) begin
+        void'(rec_queue[channel].pop_front());
+        void'(rec_queue[channel].pop_front());
+        if (record != rec_expected[index][63:0] && record != rec_expected[index + 1][63:0])
+          fail($sformatf("record for sample %0d matches neither image\n  got      %s\n  image %0d  %s\n  image %0d  %s",
+                         sample_index, describe_record(record), rec_expected[index][2],
+                         describe_record(rec_expected[index][63:0]), rec_expected[index + 1][2],
+                         describe_record(rec_expected[index + 1][63:0])));
+        break;
+      end
+      if (record == rec_expected[index][63:0]) begin
+        void'(rec_queue[channel].pop_front());
+        break;
+      end
+      if ((flags & FLAG_OPTIONAL) != 0) begin
+        void'(rec_queue[channel].pop_front());
+        if ((flags & FLAG_STALL) != 0)
+          skipped_stall_rec[channel % 4]++;
+        else
+          skipped_other++;
+        continue;
+      end
+      fail($sformatf("record for sample %0d\n  got      %s\n  expected %s", sample_index,
+                     describe_record(record), describe_record(rec_expected[index][63:0])));
+      void'(rec_queue[channel].pop_front());
+      break;
+    end
+
+    // figures
+    if (sample_index >= steady_first && sample_index < steady_end)
+      steady_records++;
+    if (burst_active && (channel % 4) == burst_partition && sample_index >= burst_first) begin
+      if (burst_last_record >= 0 && cycle - burst_last_record > max_step)
+        max_step = int'(cycle - burst_last_record);
+      burst_last_record = cycle;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (!rej_ready)
+      last_rej_ready_low = cycle;
+    case (output_mode)
+      OUT_CHECK: begin
+        if (rej_valid && rej_ready) begin
+          take_reject(rej_channel, rej_action);
+          last_rej_transfer = cycle;
+        end
+        if (rec_valid && rec_ready)
+          take_record(rec_data);
+      end
+      OUT_FORBID: begin
+        if (rej_valid)
+          fail($sformatf("rej_valid while decisions are off (channel %0d)", rej_channel));
+        if (rec_valid)
+          fail($sformatf("rec_valid while decisions are off (%s)", describe_record(rec_data)));
+      end
+      default: ;
+    endcase
+    if (rej_ready_mode == 2)
+      rej_ready <= ($urandom_range(99) < rej_ready_percent);
+    if (rec_ready_mode == 2)
+      rec_ready <= ($urandom_range(99) < rec_ready_percent);
+    if (cycle > max_cycles) begin
+      fail("watchdog: cycle limit reached");
+      finish_run();
+    end
+  end
+
+
+  // register port protocol
+  logic reg_req_seen;
+  logic reg_ack_seen;
+  int   reg_reset_edges;
+
+  always @(posedge clk_reg) begin
+    reg_cycle = reg_cycle + 1;
+    if (!rst_reg_n)
+      reg_reset_edges++;
+    else
+      reg_reset_edges = 0;
+    if (reg_checks_on) begin
+      if (reg_ack && !reg_ack_seen && !reg_req_seen)
+        fail("reg_ack rose without a request");
+      if (reg_ack && reg_reset_edges >= 2)
+        fail("reg_ack high during rst_reg_n");
+    end
+    reg_req_seen = reg_req;
+    reg_ack_seen = reg_ack;
+  end
+
+  // ===========================================================================
+  // Drive points
+  // ===========================================================================
+  // Inputs change a quarter period after a rising edge, away from both
+  // clocks' edges, so a wait of whole periods needs no edge event.
+
+  task automatic core_tick();
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic reg_tick();
+    @(posedge clk_reg);
+    #5.0;
+  endtask
+
+  task automatic core_wait(input longint cycles);
+    if (cycles > 0)
+      #(real'(cycles) * period_ns);
+  endtask
+
+  // ===========================================================================
+  // Register port host
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [7:0]  code;
+    logic        immediate;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+  } host_op_t;
+
+  host_op_t host_queue [$];
+  bit       next_immediate;
+  event     transfer_started;
+  event     host_kick;
+  event     host_done;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            input bit immediate, output logic [31:0] rdata, output bit completed);
+    int waited;
+    completed = 1'b0;
+    rdata = '0;
+    if (!immediate)
+      reg_tick();
+    while (!rst_reg_n)
+      reg_tick();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    ->transfer_started;
+
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (!reg_ack && rst_reg_n && waited < ACCESS_TIMEOUT);
+    if (!rst_reg_n) begin
+      reg_req = 1'b0;
+      return;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for %s of 0x%04h", write ? "write" : "read", address));
+      reg_req = 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+
+    reg_tick();
+    reg_req = 1'b0;
+    reg_write = 1'(($urandom));
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack && rst_reg_n && waited < ACCESS_TIMEOUT);
+    if (reg_ack && rst_reg_n)
+      fail($sformatf("reg_ack stays high after 0x%04h", address));
+    completed = 1'b1;
+  endtask
+
+  task automatic reg_write_checked(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address, data, 1'b0, unused, completed);
+  endtask
+
+  task automatic reg_read_value(input logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, '0, 1'b0, data, completed);
+  endtask
+
+  task automatic reg_read_expect(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read_value(address, data);
+    if ((data & mask) != expected)
+      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h (mask 0x%08h)", address, data & mask,
+                     expected, mask));
+  endtask
+
+  function automatic logic [15:0] partition_address(input int partition, input logic [11:0] address);
+    return REG_PART + 16'(partition * 16'h1000) + 16'(address);
+  endfunction
+
+  function automatic logic [15:0] weight_address(input int partition, input int image, input int word,
+                                                 input int half);
+    return partition_address(partition, PREG_WEIGHT + 12'(256 * half + 128 * image + word));
+  endfunction
+
+  // rst_reg_n asserted in each cycle of a write, then a read in the first cycle after
+  task automatic register_sweep(input logic [15:0] address, input logic [31:0] base);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit completed;
+    int length;
+    int step;
+    int phase;
+    longint start;
+
+    start = reg_cycle;
+    reg_write_checked(address, base);
+    length = int'(reg_cycle - start) + 1;
+    $display("NOTE register transfer takes %0d clk_reg cycles, sweeping %0d points", length, length + 1);
+
+    for (int point = 0; point <= length; point++) begin
+      old_value = base + 32'(2 * point + 2);
+      new_value = base + 32'(2 * point + 3);
+      reg_write_checked(address, old_value);
+
+      // write cut by rst_reg_n after point clk_reg cycles
+      reg_tick();
+      phase = 0;
+      for (step = 0; step <= point; step++) begin
+        if (step == point) begin
+          rst_reg_n = 1'b0;
+          reg_req = 1'b0;
+          break;
+        end
+        case (phase)
+          0: begin
+            reg_req = 1'b1;
+            reg_write = 1'b1;
+            reg_addr = address;
+            reg_wdata = new_value;
+            phase = 1;
+          end
+          1: if (reg_ack) begin
+            reg_req = 1'b0;
+            phase = 2;
+          end
+          default: ;
+        endcase
+        reg_tick();
+      end
+      #(20.0 * REG_RESET_MIN);
+      rst_reg_n = 1'b1;
+
+      reg_access(1'b0, address, '0, 1'b1, data, completed);
+      if (!completed || (data != old_value && data != new_value))
+        fail($sformatf("after rst_reg_n at point %0d: read 0x%08h, expected 0x%08h or 0x%08h",
+                       point, data, old_value, new_value));
+      reg_read_expect(REG_STATUS, 32'h0, 32'h1);
+      reg_read_expect(REG_ID, 32'h41534531, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // rst_core_n asserted in each core cycle of a weight-word write
+  task automatic write_word(input int image, input int word, input logic [63:0] value);
+    reg_write_checked(REG_WEIGHT + 16'(256 * image + 2 * word), value[31:0]);
+    reg_write_checked(REG_WEIGHT + 16'(256 * image + 2 * word + 1), value[63:32]);
+  endtask
+
+  task automatic check_word(input int partition, input int image, input int word,
+                            input logic [63:0] expected, input string context_text);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read_value(weight_address(partition, image, word, 0), low);
+    reg_read_value(weight_address(partition, image, word, 1), high);
+    if ({high, low} != expected)
+      fail($sformatf("%s: partition %0d image %0d word %0d is %016h, expected %016h", context_text,
+                     partition, image, word, {high, low}, expected));
+  endtask
+
+  task automatic weight_sweep(input int points, input int image, input int first);
+    longint start;
+    int length;
+    int offset;
+    int word;
+    int partition;
+    int low_lost;
+    logic [63:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    output_mode = OUT_FORBID;
+    start = cycle;
+    write_word(image, first, weight_table[128 * image + first]);
+    length = int'(cycle - start);
+    $display("NOTE weight-word write takes %0d clk_core cycles, sweeping %0d points", length, points);
+    if (points < length)
+      $display("NOTE sweep step is %0d cycles", (length + points - 1) / points);
+    low_lost = 0;
+
+    for (int point = 0; point < points; point++) begin
+      word = first + point;
+      value = weight_table[128 * image + word];
+      offset = point * length / points;
+      partition = point % 4;
+      fork
+        write_word(image, word, value);
+        begin
+          @(transfer_started);
+          core_tick();
+          core_wait(offset);
+          rst_core_n = 1'b0;
+          core_wait(CORE_RESET_MIN);
+          rst_core_n = 1'b1;
+        end
+      join
+      reg_read_expect(REG_STATUS, 32'h1, 32'h1);
+      reg_write_checked(REG_STATUS, 32'h1);
+
+      // the high half is committed or repeated, the held low half may be lost
+      reg_read_value(weight_address(partition, image, word, 0), low);
+      reg_read_value(weight_address(partition, image, word, 1), high);
+      if (high != value[63:32])
+        fail($sformatf("core reset at cycle %0d of the write: word %0d high half 0x%08h, expected 0x%08h",
+                       offset, word, high, value[63:32]));
+      if (low != value[31:0]) begin
+        low_lost++;
+        write_word(image, word, value);
+        check_word(partition, image, word, value, "rewrite after core reset");
+      end
+      if (word > first)
+        check_word((partition + 1) % 4, image, word - 1, weight_table[128 * image + word - 1],
+                   "neighbour after core reset");
+    end
+    $display("NOTE core reset during a weight write: low half lost in %0d of %0d points", low_lost, points);
+    skipped_stall_rec = '{default: 0};
+    skipped_stall_rej = '{default: 0};
+  endtask
+
+  task automatic weight_check(input int partition, input int image);
+    for (int word = 0; word < 128; word++)
+      check_word(partition, image, word, weight_table[128 * image + word], "image check");
+  endtask
+
+  task automatic register_reset(input int length, input bit host_after);
+    reg_tick();
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    #(20.0 * length);
+    rst_reg_n = 1'b1;
+    next_immediate = host_after;
+  endtask
+
+  task automatic run_host_op(input host_op_t op);
+    logic [31:0] data;
+    bit completed;
+    bit immediate;
+    immediate = op.immediate | next_immediate;
+    next_immediate = 1'b0;
+    case (op.code)
+      OP_WRITE: reg_access(1'b1, op.b[15:0], op.c, immediate, data, completed);
+      OP_READ: begin
+        reg_access(1'b0, op.a[15:0], '0, immediate, data, completed);
+        if (completed && (data & op.c) != op.b)
+          fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h (mask 0x%08h)", op.a[15:0], data & op.c,
+                         op.b, op.c));
+      end
+      OP_READ_RANGE: begin
+        reg_access(1'b0, op.a[15:0], '0, immediate, data, completed);
+        if (completed && (data < op.b || data > op.c))
+          fail($sformatf("read 0x%04h: %0d, expected %0d to %0d", op.a[15:0], data, op.b, op.c));
+      end
+      OP_REG_RESET: register_reset(int'(op.a), op.b[0]);
+      OP_REG_SWEEP: register_sweep(op.b[15:0], op.c);
+      OP_WEIGHT_SWEEP: weight_sweep(int'(op.a), int'(op.b[31:16]), int'(op.b[15:0]));
+      OP_WEIGHT_CHECK: weight_check(int'(op.a), int'(op.b));
+      default: fail($sformatf("host operation 0x%02h unknown", op.code));
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      while (host_queue.size() == 0)
+        @(host_kick);
+      run_host_op(host_queue[0]);
+      void'(host_queue.pop_front());
+      ->host_done;
+    end
+  end
+
+  task automatic host_push(input host_op_t op);
+    host_queue.push_back(op);
+    ->host_kick;
+  endtask
+
+  // returns at a core drive point
+  task automatic host_sync(input int pending);
+    while (host_queue.size() > pending)
+      @(host_done);
+    core_tick();
+  endtask
+
+  // ===========================================================================
+  // Sample stream and operations
+  // ===========================================================================
+
+  longint last_capture;
+
+  task automatic drive_sample(input logic [9:0] slot, input logic [11:0] data);
+    smp_valid = 1'b1;
+    smp_slot = slot;
+    smp_data = data;
+    core_wait(1);
+    smp_valid = 1'b0;
+    smp_slot = 10'($urandom);
+    smp_data = 12'($urandom);
+  endtask
+
+  task automatic send_sample(input int gap, input logic [9:0] slot, input logic [11:0] data);
+    int sample_index;
+    int partition;
+    core_wait(last_capture + gap - (cycle + 1));
+    sample_index = samples_sent;
+    partition = int'(slot[1:0]);
+    sample_cycle[sample_index] = cycle + 1;
+    sample_slot_of[sample_index] = slot;
+    previous_close[sample_index] = last_close_cycle[partition];
+    if (closes_event[sample_index] && slot < 10'd512)
+      last_close_cycle[partition] = cycle + 1;
+    if (steady_active && slot < 10'd512)
+      steady_samples++;
+    last_capture = cycle + 1;
+    samples_sent++;
+    drive_sample(slot, data);
+  endtask
+
+  function automatic bit mandatory_due();
+    int index;
+    for (int channel = 0; channel < 512; channel++) begin
+      foreach (rec_queue[channel][i]) begin
+        index = rec_queue[channel][i];
+        if (int'(rec_expected[index][87:64]) < samples_sent && (rec_expected[index][88] == 1'b0))
+          return 1'b1;
+      end
+      foreach (rej_queue[channel][i]) begin
+        index = rej_queue[channel][i];
+        if (int'(rej_expected[index][55:32]) < samples_sent && (rej_expected[index][56] == 1'b0))
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic report_missing();
+    int index;
+    int shown;
+    shown = 0;
+    for (int channel = 0; channel < 512; channel++) begin
+      foreach (rec_queue[channel][i]) begin
+        index = rec_queue[channel][i];
+        if (int'(rec_expected[index][87:64]) < samples_sent && rec_expected[index][88] == 1'b0 && shown < 8) begin
+          fail($sformatf("missing record for sample %0d: %s", rec_expected[index][87:64],
+                         describe_record(rec_expected[index][63:0])));
+          shown++;
+        end
+      end
+      foreach (rej_queue[channel][i]) begin
+        index = rej_queue[channel][i];
+        if (int'(rej_expected[index][55:32]) < samples_sent && rej_expected[index][56] == 1'b0 && shown < 8) begin
+          fail($sformatf("missing request channel %0d action %0d for sample %0d", channel,
+                         rej_expected[index][1:0], rej_expected[index][55:32]));
+          shown++;
+        end
+      end
+    end
+  endtask
+
+  // drop what is still due and optional, counting stall drops per partition
+  task automatic skip_due_optional();
+    int index;
+    int remaining [$];
+    for (int channel = 0; channel < 512; channel++) begin
+      remaining = {};
+      foreach (rec_queue[channel][i]) begin
+        index = rec_queue[channel][i];
+        if (int'(rec_expected[index][87:64]) < samples_sent && rec_expected[index][88] == 1'b1) begin
+          if ((rec_expected[index][95:88] & FLAG_STALL) != 0)
+            skipped_stall_rec[channel % 4]++;
+          else
+            skipped_other++;
+        end else
+          remaining.push_back(index);
+      end
+      rec_queue[channel] = remaining;
+      remaining = {};
+      foreach (rej_queue[channel][i]) begin
+        index = rej_queue[channel][i];
+        if (int'(rej_expected[index][55:32]) < samples_sent && rej_expected[index][56] == 1'b1) begin
+          if ((rej_expected[index][63:56] & FLAG_STALL) != 0)
+            skipped_stall_rej[channel % 4]++;
+          else
+            skipped_other++;
+        end else
+          remaining.push_back(index);
+      end
+      rej_queue[channel] = remaining;
+    end
+  endtask
+
+  task automatic drain(input int quiet);
+    int waited;
+    waited = 0;
+    while (mandatory_due()) begin
+      core_wait(64);
+      waited += 64;
+      if (waited > DRAIN_TIMEOUT) begin
+        report_missing();
+        fail("outputs still missing after the drain time-out");
+        finish_run();
+      end
+    end
+    core_wait(quiet);
+    skip_due_optional();
+  endtask
+
+  task automatic check_drops();
+    logic [31:0] data;
+    host_sync(0);
+    for (int partition = 0; partition < 4; partition++) begin
+      reg_read_value(partition_address(partition, PREG_REJECTS_DROPPED), data);
+      if (data[15:0] != 16'(skipped_stall_rej[partition]))
+        fail($sformatf("partition %0d REJECTS_DROPPED %0d, requests missing at the pins %0d", partition,
+                       data[15:0], skipped_stall_rej[partition]));
+      reg_read_value(partition_address(partition, PREG_RECORDS_DROPPED), data);
+      if (data[15:0] != 16'(skipped_stall_rec[partition]))
+        fail($sformatf("partition %0d RECORDS_DROPPED %0d, records missing at the pins %0d", partition,
+                       data[15:0], skipped_stall_rec[partition]));
+      $display("NOTE partition %0d dropped %0d requests and %0d records", partition,
+               skipped_stall_rej[partition], skipped_stall_rec[partition]);
+    end
+  endtask
+
+  task automatic core_reset(input int length, input logic [31:0] flags, input logic [31:0] packed_sample,
+                            input int op_index);
+    host_op_t op;
+    if (length == 0)
+      length = CORE_RESET_MIN + int'($urandom_range(8));
+    rst_core_n = 1'b0;
+    output_mode = OUT_IGNORE;
+    core_wait(3);
+    output_mode = OUT_FORBID;
+    core_wait(length - 3);
+    rst_core_n = 1'b1;
+    if (flags[1]) begin
+      op.code = ops[op_index + 1][95:88];
+      op.immediate = 1'b1;
+      op.a = ops[op_index + 1][87:64];
+      op.b = ops[op_index + 1][63:32];
+      op.c = ops[op_index + 1][31:0];
+      host_push(op);
+    end
+    if (flags[0]) begin
+      smp_valid = 1'b1;
+      smp_slot = packed_sample[9:0];
+      smp_data = packed_sample[27:16];
+      core_wait(1);
+      smp_valid = 1'b0;
+    end
+    skipped_stall_rec = '{default: 0};
+    skipped_stall_rej = '{default: 0};
+  endtask
+
+  task automatic random_start(input int cycles);
+    real delay;
+    output_mode = OUT_IGNORE;
+    reg_checks_on = 1'b0;
+    repeat (cycles) begin
+      core_tick();
+      smp_valid = 1'($urandom);
+      smp_slot = 10'($urandom);
+      smp_data = 12'($urandom);
+      rej_ready = 1'($urandom);
+      rec_ready = 1'($urandom);
+    end
+    smp_valid = 1'b0;
+    rej_ready = 1'b1;
+    rec_ready = 1'b1;
+
+    // both resets together at their minimum lengths, asserted at a random time
+    delay = period_ns * real'($urandom_range(999)) / 1000.0;
+    #(delay);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        core_tick();
+        core_wait(CORE_RESET_MIN);
+        rst_core_n = 1'b1;
+      end
+      begin
+        reg_tick();
+        #(20.0 * REG_RESET_MIN);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        core_tick();
+        core_wait(3);
+        output_mode = OUT_FORBID;
+      end
+    join
+    reg_checks_on = 1'b1;
+    core_tick();
+  endtask
+
+  task automatic print_figures();
+    real ratio;
+    if (max_step > 0)
+      $display("FIGURE event_step_cycles %0d", max_step);
+    else
+      fail("no event step measured");
+    if (uncontended_rejects > 0)
+      $display("FIGURE reject_latency_cycles %0d", max_latency);
+    else
+      fail("no uncontended reject");
+    if (steady_samples > 0) begin
+      ratio = real'(steady_records) / real'(steady_samples);
+      $display("FIGURE events_per_sample %0.3f", ratio);
+    end else
+      fail("no steady phase");
+    $display("NOTE %0d uncontended rejects, %0d records over %0d samples in the steady phase",
+             uncontended_rejects, steady_records, steady_samples);
+  endtask
+
+  task automatic figure(input int kind);
+    logic [31:0] data;
+    int lanes;
+    host_sync(0);
+    case (kind)
+      FIGURE_MAC_LANES: begin
+        for (int partition = 0; partition < 4; partition++) begin
+          reg_read_value(partition_address(partition, PREG_STATUS), data);
+          lanes = int'(data[7:4]);
+          if (partition == 0)
+            mac_lanes = lanes;
+          else if (lanes != mac_lanes)
+            fail($sformatf("partition %0d has %0d MAC lanes, partition 0 has %0d", partition, lanes, mac_lanes));
+        end
+        if (mac_lanes != 4 && mac_lanes != 8)
+          fail($sformatf("STATUS reports %0d MAC lanes", mac_lanes));
+        $display("FIGURE mac_lanes %0d", mac_lanes);
+      end
+      FIGURE_OVERRUNS: begin
+        overruns_figure = 0;
+        for (int partition = 0; partition < 4; partition++) begin
+          reg_read_value(partition_address(partition, PREG_SAMPLES_DROPPED), data);
+          overruns_figure += int'(data[15:0]);
+        end
+        $display("FIGURE sample_overruns %0d", overruns_figure);
+        if (overruns_figure != 0)
+          fail("samples dropped during the workload");
+      end
+      FIGURE_FINAL: print_figures();
+      default: fail($sformatf("figure %0d unknown", kind));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    $display("NOTE %s: %0d records and %0d requests checked, %0d optional outputs absent, %0d cycles",
+             test_name, records_seen, rejects_seen, skipped_other, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("ERROR %0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic load_case();
+    string base;
+    base = {"tests/cases/", test_name};
+    foreach (ops[i]) ops[i] = '1;
+    foreach (rec_expected[i]) rec_expected[i] = '1;
+    foreach (rej_expected[i]) rej_expected[i] = '1;
+    foreach (weight_table[i]) weight_table[i] = '0;
+    $readmemh({base, ".ops.hex"}, ops);
+    $readmemh({base, ".rec.hex"}, rec_expected);
+    $readmemh({base, ".rej.hex"}, rej_expected);
+    $readmemh({base, ".w.hex"}, weight_table);
+    if (ops[0] === '1 || ops[0] === 'x) begin
+      fail($sformatf("no operations in %s.ops.hex", base));
+      finish_run();
+    end
+
+    rec_count = 0;
+    while (rec_count < MAX_RECORDS && rec_expected[rec_count] !== '1) begin
+      rec_queue[rec_expected[rec_count][63:55]].push_back(rec_count);
+      closes_event[rec_expected[rec_count][87:64]] = 1'b1;
+      if ((rec_expected[rec_count][95:88] & FLAG_ALTERNATIVE) != 0) begin
+        rec_count++;
+        rec_queue[rec_expected[rec_count][63:55]].push_back(rec_count);
+      end
+      rec_count++;
+    end
+    rej_count = 0;
+    while (rej_count < MAX_REJECTS && rej_expected[rej_count] !== '1) begin
+      rej_queue[rej_expected[rej_count][24:16]].push_back(rej_count);
+      rej_count++;
+    end
+    $display("NOTE %s: %0d expected records, %0d expected requests, seed %0d, clk_core %0.3f ns",
+             test_name, rec_count, rej_count, seed, period_ns);
+  endtask
+
+  initial begin : main
+    logic [7:0] code;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    host_op_t op;
+    int index;
+
+    cycle = 0;
+    reg_cycle = 0;
+    error_count = 0;
+    output_mode = OUT_IGNORE;
+    max_latency = 0;
+    max_step = 0;
+    mac_lanes = 0;
+    last_rej_ready_low = -1000000;
+    last_rej_transfer = -1000000;
+    burst_last_record = -1;
+    last_close_cycle = '{default: -1000000};
+    rej_ready_mode = 1;
+    rec_ready_mode = 1;
+    reg_checks_on = 1'b0;
+    next_immediate = 1'b0;
+    last_capture = -1000000;
+    steady_first = 1 << 30;
+    steady_end = 1 << 30;
+    #0.002;
+    load_case();
+
+    // power-up resets, unless the case starts from a random state
+    if (ops[0][95:88] != OP_RANDOM_START) begin
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      core_tick();
+      core_wait(3);
+      output_mode = OUT_FORBID;
+      core_wait(16);
+      rst_core_n = 1'b1;
+      reg_checks_on = 1'b1;
+      reg_tick();
+      #(20.0 * REG_RESET_MIN);
+      rst_reg_n = 1'b1;
+    end
+    core_tick();
+
+    index = 0;
+    forever begin
+      code = ops[index][95:88];
+      a = ops[index][87:64];
+      b = ops[index][63:32];
+      c = ops[index][31:0];
+      case (code)
+        OP_END: break;
+        OP_SAMPLE: send_sample(int'(a), b[9:0], c[11:0]);
+        OP_IDLE: core_wait(longint'(a));
+        OP_WRITE, OP_READ, OP_READ_RANGE, OP_REG_RESET, OP_REG_SWEEP, OP_WEIGHT_SWEEP, OP_WEIGHT_CHECK: begin
+          op.code = code;
+          op.immediate = 1'b0;
+          op.a = a;
+          op.b = b;
+          op.c = c;
+          host_push(op);
+        end
+        OP_SYNC: host_sync(int'(a));
+        OP_READY: begin
+          if (a == 0) begin
+            rej_ready_mode = int'(b);
+            rej_ready_percent = int'(c);
+            if (b < 2) rej_ready = b[0];
+          end else begin
+            rec_ready_mode = int'(b);
+            rec_ready_percent = int'(c);
+            if (b < 2) rec_ready = b[0];
+          end
+        end
+        OP_CORE_RESET: begin
+          host_sync(0);
+          core_reset(int'(a), b, c, index);
+          if (b[1]) index++;
+        end
+        OP_MARK: begin
+          case (int'(a))
+            MARK_STEADY_START: begin
+              steady_active = 1'b1;
+              steady_first = samples_sent;
+            end
+            MARK_STEADY_END: begin
+              steady_active = 1'b0;
+              steady_end = samples_sent;
+            end
+            MARK_BURST_START: begin
+              burst_active = 1'b1;
+              burst_partition = int'(b);
+              burst_first = samples_sent;
+              burst_last_record = -1;
+            end
+            MARK_BURST_END: burst_active = 1'b0;
+            MARK_QUIET_ON: output_mode = OUT_FORBID;
+            MARK_QUIET_OFF: output_mode = OUT_CHECK;
+            default: fail($sformatf("mark %0d unknown", a));
+          endcase
+        end
+        OP_DRAIN: drain(int'(a));
+        OP_CHECK_DROPS: begin
+          check_drops();
+          core_tick();
+        end
+        OP_FIGURE: begin
+          figure(int'(a));
+          core_tick();
+        end
+        OP_RANDOM_START: random_start(int'(a));
+        default: begin
+          fail($sformatf("operation %0d: code 0x%02h unknown", index, code));
+          break;
+        end
+      endcase
+      index++;
+    end
+
+    host_sync(0);
+    drain(1000);
+    for (int channel = 0; channel < 512; channel++) begin
+      if (rec_queue[channel].size() != 0)
+        fail($sformatf("%0d records of channel %0d never became due", rec_queue[channel].size(), channel));
+      if (rej_queue[channel].size() != 0)
+        fail($sformatf("%0d requests of channel %0d never became due", rej_queue[channel].size(), channel));
+    end
+    finish_run();
+  end
+
+endmodule

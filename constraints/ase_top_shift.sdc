@@ -1,0 +1,100 @@
+# ============================================================================
+# ase_top_shift.sdc : top level, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set shift_period 40.0
+
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_reg  -period $shift_period [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds scan_en high, so every scan flop takes scan_in and the SRAM
+# wrappers keep the macros disabled.
+set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode high, which bypasses the core reset synchronizer and
+# keeps the clock gates open.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside  [at_mean_arrival clk_reg]
+
+set tester_delay 10.0
+
+# ----------------------------------------------------------------------------
+# clk_core: samples, reject requests, records and chains 0 to 6
+# ----------------------------------------------------------------------------
+
+set core_inputs  [get_ports {smp_valid smp_slot[*] smp_data[*] rej_ready rec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {rej_valid rej_channel[*] rej_action[*] rec_valid rec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_outside -max $tester_delay $core_inputs
+set_input_delay  {*}$core_outside -min 0.0           $core_inputs
+set_output_delay {*}$core_outside -max $tester_delay $core_outputs
+set_output_delay {*}$core_outside -min 0.0           $core_outputs
+
+# ----------------------------------------------------------------------------
+# clk_reg: register port and chain 7
+# ----------------------------------------------------------------------------
+
+set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
+
+set_input_delay  {*}$reg_outside -max $tester_delay $register_inputs
+set_input_delay  {*}$reg_outside -min 0.0           $register_inputs
+set_output_delay {*}$reg_outside -max $tester_delay $register_outputs
+set_output_delay {*}$reg_outside -min 0.0           $register_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+set reset_inputs [get_ports {rst_core_n rst_reg_n}]
+set reset_bound  7.512
+
+# Both resets are asynchronous to the shift clocks, and with test_mode high
+# rst_core_n reaches every core register directly. Bound every path from
+# them to one core period.
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
+# Removal is not checked on an asynchronous input, since no clock edge at the pin defines it.
+set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# clk_reg and clk_core crossing
+# ----------------------------------------------------------------------------
+
+set crossing_bound 7.512
+
+# The functional crossing through ase_sync stays in place during shift. It
+# is bounded to one core period, as in the functional mode, and not timed
+# as synchronous.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg]  -to [get_clocks clk_core]
+# Same crossing in the other direction.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# A crossing through ase_sync has no hold relation. The bound above stays.
+set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
+# A crossing through ase_sync has no hold relation. The bound above stays.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,0 +1,34 @@
+# ============================================================================
+# checks.mk : floorplan, scan and rule compliance checks
+# ============================================================================
+
+PART_ODB        ?= build/ase_part/3_place.odb
+TOP_ODB         ?= build/ase_top/3_place.odb
+SELFTEST_LEVELS ?= ase_part ase_top
+SELFTEST_DIR    ?= build/constr/selftest
+
+# Chains and routing are required once the flow has built them
+FLOORPLAN_FLAGS  ?=
+COMPLIANCE_FLAGS ?=
+
+CHECK_OPENROAD = openroad -python -exit -no_splash -threads 1
+
+.PHONY: check-floorplan-part check-floorplan-top compliance-part compliance-top check-selftest
+
+check-floorplan-part:
+	$(CHECK_OPENROAD) scripts/check_floorplan.py ase_part $(PART_ODB) $(FLOORPLAN_FLAGS)
+
+check-floorplan-top:
+	$(CHECK_OPENROAD) scripts/check_floorplan.py ase_top $(TOP_ODB) $(FLOORPLAN_FLAGS)
+
+compliance-part:
+	$(CHECK_OPENROAD) scripts/compliance.py ase_part $(PART_ODB) $(COMPLIANCE_FLAGS)
+
+compliance-top:
+	$(CHECK_OPENROAD) scripts/compliance.py ase_top $(TOP_ODB) $(COMPLIANCE_FLAGS)
+
+# Every check must fail on a damaged copy of each level's database
+check-selftest:
+	python3 scripts/check_selftest.py $(SELFTEST_DIR) \
+	    $(if $(filter ase_part,$(SELFTEST_LEVELS)),ase_part=$(PART_ODB)) \
+	    $(if $(filter ase_top,$(SELFTEST_LEVELS)),ase_top=$(TOP_ODB))

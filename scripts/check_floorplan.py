@@ -1,0 +1,543 @@
+# ============================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ============================================================================
+#
+# openroad -python -exit scripts/check_floorplan.py LEVEL ODB [--require-chains]
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import block_rules as rules
+
+START_UTILIZATION = 52.0
+
+# The outline moves in whole rows and sites, and placement adds repair
+# buffers and ties, so a partition within 3 points of the start figure is
+# on target. The top's own region moves in band rows of 4,725 um, about 4.7
+# points a row pair, so it gets 5 points.
+UTILIZATION_TOLERANCE = {"ase_part": 3.0, "ase_top": 5.0}
+
+MAX_CHANNEL_UM = 28.8
+PARTITION_MASTER = "ase_part"
+
+# Macro roles of a partition, west to east, and the edge their pins face
+MACRO_COLUMNS = [("a", "east"), ("b", "west"), ("r", "east"), ("w", "west")]
+MACRO_ROLE = re.compile(r"(?:^|[./])u_sram_([abrw])(?:[./]|$)")
+
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+def merged_length(intervals):
+    total = 0
+    end = None
+    for low, high in sorted(intervals):
+        if end is None or low > end:
+            total += high - low
+            end = high
+        elif high > end:
+            total += high - end
+            end = high
+    return total
+
+
+def placeable_area(block):
+    obstacles = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        halo = inst.getTransformedHalo() if inst.getHalo() else None
+        if halo is not None:
+            obstacles.append((halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax(), 1.0))
+        obstacles.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), 1.0))
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        density = blockage.getMaxDensity()
+        blocked = 1.0 if blockage.isSoft() or density <= 0 or density >= 100 else 1.0 - density / 100
+        obstacles.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), blocked))
+
+    area = 0
+    for row in block.getRows():
+        box = row.getBBox()
+        full = []
+        partial = []
+        for x_low, y_low, x_high, y_high, blocked in obstacles:
+            if y_low >= box.yMax() or y_high <= box.yMin():
+                continue
+            low = max(x_low, box.xMin())
+            high = min(x_high, box.xMax())
+            if low >= high:
+                continue
+            (full if blocked == 1.0 else partial).append((low, high, blocked))
+        covered = merged_length([(low, high) for low, high, _ in full])
+        free = box.xMax() - box.xMin() - covered
+        for low, high, blocked in partial:
+            open_part = (high - low) - merged_length(
+                [(max(low, a), min(high, b)) for a, b, _ in full if a < high and b > low])
+            free -= open_part * blocked
+        area += free * (box.yMax() - box.yMin())
+    return area
+
+
+def check_utilization(block, level, report):
+    cell_area = 0
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if rules.is_standard_cell(master):
+            cell_area += master.getWidth() * master.getHeight()
+            cells += 1
+    placeable = placeable_area(block)
+    if placeable <= 0 or cells == 0:
+        report.error("utilization", f"{cells} cells over {placeable} dbu2 of rows: no rows or no cells")
+        return
+    scale = block.getDbUnitsPerMicron() ** 2
+    percent = 100.0 * cell_area / placeable
+    tolerance = UTILIZATION_TOLERANCE[level]
+    miss = abs(percent - START_UTILIZATION) > tolerance
+    report.add("utilization",
+               f"{percent:.1f}% ({cell_area / scale:,.0f} of {placeable / scale:,.0f} um2, {cells} cells)",
+               f"{START_UTILIZATION:.0f}% +/- {tolerance:.0f}", int(miss))
+
+
+# ----------------------------------------------------------------------------
+# Keep-outs on the reserved tracks
+# ----------------------------------------------------------------------------
+
+def check_keepouts(block, report):
+    layer = rules.find_layer(block, rules.RESERVED_LAYER)
+    die = block.getDieArea()
+    tracks = rules.reserved_tracks(block)
+    half_wire = rules.to_dbu(block, rules.RESERVED_WIRE_UM / 2)
+    misses = 0
+
+    # The reserved tracks must be tracks of the layer's own grid
+    grid = block.findTrackGrid(layer)
+    track_rows = set(grid.getGridY()) if grid is not None else set()
+    off_grid = [centre for centre in tracks if die.yMin() < centre < die.yMax() and centre not in track_rows]
+    if off_grid:
+        misses += 1
+        report.detail("keep-outs", f"{len(off_grid)} reserved positions are not {layer.getName()} tracks, "
+                      f"first at y = {rules.microns(block, off_grid[0]):.2f}")
+
+    obstructions = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == layer.getName():
+            obstructions.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    open_tracks = []
+    for centre in tracks:
+        low = max(die.yMin(), centre - half_wire)
+        high = min(die.yMax(), centre + half_wire)
+        spans = [(max(x_low, die.xMin()), min(x_high, die.xMax()))
+                 for x_low, y_low, x_high, y_high in obstructions
+                 if y_low <= low and y_high >= high and x_high > die.xMin() and x_low < die.xMax()]
+        if merged_length(spans) < die.xMax() - die.xMin():
+            open_tracks.append(centre)
+    if open_tracks:
+        report.detail("keep-outs", "open tracks at y = " + rules.first_names(
+            [f"{rules.microns(block, centre):.2f}" for centre in open_tracks]))
+    misses += len(open_tracks)
+    report.add("keep-outs", f"{len(tracks) - len(open_tracks)} of {len(tracks)} reserved tracks blocked",
+               f"every {rules.RESERVED_PITCH_UM} um from the origin", misses)
+
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+def pin_side(die, box):
+    distances = {
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+    }
+    side = min(distances, key=distances.get)
+    return side, distances[side]
+
+
+def check_pin_sides(block, level, report):
+    die = block.getDieArea()
+    edge_reach = rules.to_dbu(block, 1.0)
+    expected_sides = [(re.compile(pattern), side) for pattern, side in rules.LEVELS[level]["pin_sides"]]
+    wrong = []
+    unplaced = []
+    unknown = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        count += 1
+        name = bterm.getName()
+        expected = next((side for pattern, side in expected_sides if pattern.search(name)), None)
+        if expected is None:
+            unknown.append(name)
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes or bterm.getFirstPinPlacementStatus() in ("NONE", "UNPLACED"):
+            unplaced.append(name)
+            continue
+        for box in boxes:
+            side, distance = pin_side(die, box)
+            if side != expected or distance > edge_reach:
+                wrong.append(f"{name} ({side})")
+                break
+    if unknown:
+        report.detail("pin sides", "no side rule for " + rules.first_names(unknown))
+    if unplaced:
+        report.detail("pin sides", "unplaced " + rules.first_names(unplaced))
+    if wrong:
+        report.detail("pin sides", "wrong edge " + rules.first_names(wrong))
+    misses = len(wrong) + len(unplaced) + len(unknown)
+    report.add("pin sides", f"{count - misses} of {count} pins on their edge",
+               rules.LEVELS[level]["pin_rule"], misses)
+
+
+# ----------------------------------------------------------------------------
+# Partition macros
+# ----------------------------------------------------------------------------
+
+def pin_facing(inst):
+    box = inst.getBBox()
+    middle = (box.xMin() + box.xMax()) // 2
+    low = None
+    high = None
+    for iterm in inst.getITerms():
+        if iterm.getSigType() not in ("SIGNAL", "CLOCK", "ANALOG", "RESET", "SCAN", "TIEOFF"):
+            continue
+        pins = iterm.getBBox()
+        low = pins.xMin() if low is None else min(low, pins.xMin())
+        high = pins.xMax() if high is None else max(high, pins.xMax())
+    if low is None:
+        return "no pins"
+    if low > middle:
+        return "east"
+    if high < middle:
+        return "west"
+    return "both"
+
+
+def check_macros(block, report):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    roles = {}
+    unknown = []
+    for inst in macros:
+        match = rules_role(inst)
+        if match is None or match in roles:
+            unknown.append(rules.plain_name(inst.getName()))
+        else:
+            roles[match] = inst
+
+    misses = len(unknown)
+    measured = []
+    for role, facing in MACRO_COLUMNS:
+        inst = roles.get(role)
+        if inst is None:
+            misses += 1
+            measured.append(f"{role.upper()} missing")
+            continue
+        box = inst.getBBox()
+        side = pin_facing(inst)
+        upright = box.getDY() > box.getDX()
+        if side != facing or not upright:
+            misses += 1
+            report.detail("macro orientation",
+                          f"{rules.plain_name(inst.getName())} {inst.getOrient()} faces {side}"
+                          f"{'' if upright else ', lying'}, expected {facing}")
+        measured.append(f"{role.upper()} {side}")
+
+    placed = [roles[role] for role, _ in MACRO_COLUMNS if role in roles]
+    order = sorted(placed, key=lambda inst: inst.getBBox().xMin())
+    if order != placed:
+        misses += 1
+        report.detail("macro orientation", "columns west to east are " + " ".join(
+            rules.plain_name(inst.getName()) for inst in order))
+    if unknown:
+        report.detail("macro orientation", "no role for " + rules.first_names(unknown))
+    report.add("macro orientation", f"{len(macros)} macros: " + ", ".join(measured),
+               "4 columns: A east, B west, R east, W west", misses)
+
+
+def rules_role(inst):
+    match = MACRO_ROLE.search(rules.plain_name(inst.getName()))
+    return match.group(1) if match else None
+
+
+# ----------------------------------------------------------------------------
+# Partitions at the top
+# ----------------------------------------------------------------------------
+
+def check_partitions(block, report):
+    die = block.getDieArea()
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION_MASTER),
+                        key=lambda inst: inst.getBBox().xMin())
+    others = [rules.plain_name(inst.getName()) for inst in block.getInsts()
+              if inst.getMaster().isBlock() and inst.getMaster().getName() != PARTITION_MASTER]
+
+    grid_y = rules.to_dbu(block, rules.ORIGIN_GRID_UM)
+    grid_x = rules.to_dbu(block, rules.SITE_GRID_UM)
+    off_grid = []
+    turned = []
+    for inst in partitions:
+        box = inst.getBBox()
+        if (box.yMin() - die.yMin()) % grid_y or (box.xMin() - die.xMin()) % grid_x:
+            off_grid.append(f"{rules.plain_name(inst.getName())} at "
+                            f"({rules.microns(block, box.xMin()):.2f}, {rules.microns(block, box.yMin()):.2f})")
+        if inst.getOrient() not in ("R0", "MY"):
+            turned.append(f"{rules.plain_name(inst.getName())} {inst.getOrient()}")
+    misses = len(off_grid) + len(turned) + len(others) + (len(partitions) != 4)
+    if off_grid:
+        report.detail("partition origins", "off grid " + rules.first_names(off_grid))
+    if turned:
+        report.detail("partition origins", "south edge not south " + rules.first_names(turned))
+    if others:
+        report.detail("partition origins", "other macros at the top " + rules.first_names(others))
+    report.add("partition origins", f"{len(partitions)} partitions, {len(off_grid)} off grid",
+               f"4, y on {rules.ORIGIN_GRID_UM} um, x on {rules.SITE_GRID_UM} um, R0 or MY", misses)
+
+    if not partitions:
+        report.add("channels", "no partitions", f"at most {MAX_CHANNEL_UM} um", 1)
+        return
+    widths = [("west margin", partitions[0].getBBox().xMin() - die.xMin())]
+    for west, east in zip(partitions, partitions[1:]):
+        widths.append((f"{rules.plain_name(west.getName())} to {rules.plain_name(east.getName())}",
+                       east.getBBox().xMin() - west.getBBox().xMax()))
+    limit = rules.to_dbu(block, MAX_CHANNEL_UM)
+    bad = [f"{name} {rules.microns(block, width):.2f} um" for name, width in widths if width > limit or width < 0]
+    rows = {inst.getBBox().yMin() for inst in partitions}
+    if len(rows) > 1:
+        bad.append("partitions not in one row")
+    if bad:
+        report.detail("channels", rules.first_names(bad))
+    widest = max(width for _, width in widths)
+    report.add("channels", f"widest {rules.microns(block, widest):.2f} um "
+               f"(west margin {rules.microns(block, widths[0][1]):.2f})",
+               f"at most {MAX_CHANNEL_UM} um", len(bad))
+
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+def check_routing_layers(block, level, report):
+    tech = block.getTech()
+    top = rules.find_layer(block, rules.LEVELS[level]["top_layer"])
+    top_level = top.getRoutingLevel()
+    misses = 0
+
+    recorded = block.getMaxRoutingLayer()
+    if recorded <= 0:
+        misses += 1
+        report.detail("routing layers", "no signal layer range recorded in the database (set_routing_layers)")
+        recorded_name = "none"
+    else:
+        recorded_name = tech.findRoutingLayer(recorded).getName()
+        if recorded > top_level:
+            misses += 1
+            report.detail("routing layers", f"signal layers recorded up to {recorded_name}")
+
+    high_pins = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > top_level:
+                    high_pins.append(f"{bterm.getName()} on {layer.getName()}")
+    if high_pins:
+        report.detail("routing layers", "pins above the top layer: " + rules.first_names(high_pins))
+
+    high_wires = []
+    routed = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        routed += 1
+        for layer_name in sorted({layer for layer, _, _ in rules.wire_shapes(net.getWire())}):
+            if tech.findLayer(layer_name).getRoutingLevel() > top_level:
+                high_wires.append(f"{net.getName()} on {layer_name}")
+                break
+    if high_wires:
+        report.detail("routing layers", "signal wires above the top layer: " + rules.first_names(high_wires))
+    misses += len(high_pins) + len(high_wires)
+    report.add("routing layers", f"recorded up to {recorded_name}, {routed} nets routed",
+               f"signals Metal1 to {top.getName()}", misses)
+
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+def synchronizer_instances(rtl):
+    """Instance names of ase_sync and ase_reset_sync in the RTL."""
+    names = set()
+    pattern = re.compile(r"^\s*(ase_sync|ase_reset_sync)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(",
+                         re.MULTILINE | re.DOTALL)
+    for path in glob.glob(os.path.join(rtl, "*.sv")):
+        with open(path) as source:
+            for _, name in pattern.findall(source.read()):
+                names.add(name)
+    return names
+
+
+def check_scan(block, rtl, report):
+    sync_names = synchronizer_instances(rtl)
+    sync_stage = None
+    if sync_names:
+        sync_stage = re.compile(r"(?:^|[./])(?:" + "|".join(sorted(sync_names)) + r")(?:\[\d+\])?[./]")
+    flops = 0
+    scan = 0
+    stages = 0
+    plain = []
+    scanned_stages = []
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if not rules.FLOP.match(name):
+            continue
+        flops += 1
+        is_scan = bool(rules.SCAN_FLOP.match(name))
+        scan += is_scan
+        if sync_stage is not None and sync_stage.search(rules.plain_name(inst.getName())):
+            stages += 1
+            if is_scan:
+                scanned_stages.append(rules.plain_name(inst.getName()))
+        elif not is_scan:
+            plain.append(rules.plain_name(inst.getName()))
+    if plain:
+        report.detail("scan flops", "not scan flops: " + rules.first_names(plain))
+    if scanned_stages:
+        report.detail("scan flops", "synchronizer stages made scan flops: " + rules.first_names(scanned_stages))
+    report.add("scan flops", f"{scan} of {flops} flops, {stages} synchronizer stages",
+               "all but synchronizer stages", len(plain) + len(scanned_stages))
+    return scan
+
+
+def follow(net, visited):
+    """Scan flops and the next net along a chain from this net."""
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        pin = iterm.getMTerm().getName()
+        if inst.getName() in visited:
+            continue
+        if rules.SCAN_FLOP.match(master.getName()) and pin == "SCD":
+            visited.add(inst.getName())
+            output = inst.findITerm("Q")
+            return inst, output.getNet() if output else None
+        if master.getName() == PARTITION_MASTER and pin.startswith("scan_in"):
+            visited.add(inst.getName() + pin)
+            output = inst.findITerm(pin.replace("scan_in", "scan_out"))
+            return inst, output.getNet() if output else None
+        if iterm.isInputSignal() and rules.signal_inputs(master) == 1 and not master.isBlock() \
+                and not rules.FLOP.match(master.getName()):
+            output = inst.getFirstOutput()
+            if output is not None and output.getNet() is not None and inst.getName() not in visited:
+                visited.add(inst.getName())
+                return None, output.getNet()
+    return None, None
+
+
+def check_chains(block, level, require, report):
+    expected = rules.LEVELS[level]["chains"]
+    chains = 0
+    flops_on_chains = 0
+    partitions_on_chains = 0
+    broken = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if not name.startswith("scan_in"):
+            continue
+        end = name.replace("scan_in", "scan_out")
+        net = bterm.getNet()
+        visited = set()
+        flops = 0
+        partitions = 0
+        reached = False
+        while net is not None:
+            if any(output.getName() == end for output in net.getBTerms()):
+                reached = True
+                break
+            inst, net = follow(net, visited)
+            if inst is not None:
+                if inst.getMaster().getName() == PARTITION_MASTER:
+                    partitions += 1
+                else:
+                    flops += 1
+        if reached and flops + partitions > 0:
+            chains += 1
+        elif flops + partitions > 0:
+            broken.append(f"{name} ({flops + partitions} cells, no {end})")
+        flops_on_chains += flops
+        partitions_on_chains += partitions
+
+    # Partitions wired in series by the RTL form chains before any register
+    # of this level is stitched, so stitching is judged by the flops alone.
+    through = f", {partitions_on_chains} partition passes" if partitions_on_chains else ""
+    if flops_on_chains == 0:
+        report.add("scan chains", f"not stitched{through}", f"{expected} chains",
+                   int(require), "FAIL" if require else "open")
+        return
+    if broken:
+        report.detail("scan chains", "broken " + rules.first_names(broken))
+    report.add("scan chains", f"{chains} chains, {flops_on_chains} flops on them{through}",
+               f"{expected} chains", abs(chains - expected) + len(broken))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_floorplan.py")
+    parser.add_argument("level", choices=sorted(rules.LEVELS))
+    parser.add_argument("odb")
+    parser.add_argument("--require-chains", action="store_true")
+    parser.add_argument("--rtl", default=os.path.join(rules.REPOSITORY, "rtl"),
+                        help="RTL folder that names the synchronizer instances")
+    arguments = parser.parse_args()
+
+    report = rules.Report(f"check_floorplan {arguments.level} {arguments.odb}")
+    try:
+        _, block = rules.load_block(arguments.odb, arguments.level)
+    except rules.CheckError as error:
+        print(f"FLOORPLAN ERROR {arguments.level}: {error}")
+        return 2
+
+    level = arguments.level
+    steps = [
+        ("utilization", lambda: check_utilization(block, level, report)),
+        ("keep-outs", lambda: check_keepouts(block, report)),
+        ("pin sides", lambda: check_pin_sides(block, level, report)),
+        ("macro orientation", lambda: check_macros(block, report)) if level == "ase_part"
+        else ("partition origins", lambda: check_partitions(block, report)),
+        ("routing layers", lambda: check_routing_layers(block, level, report)),
+        ("scan flops", lambda: check_scan(block, arguments.rtl, report)),
+        ("scan chains", lambda: check_chains(block, level, arguments.require_chains, report)),
+    ]
+    for item, step in steps:
+        try:
+            step()
+        except rules.CheckError as error:
+            report.error(item, str(error))
+
+    report.print()
+    failed = report.failed()
+    if failed:
+        print(f"FLOORPLAN FAIL {arguments.level}: {', '.join(failed)}")
+        return 1
+    print(f"FLOORPLAN PASS {arguments.level}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,100 @@
+{
+  "top": "ase_top",
+  "files": [
+    "rtl/ase_sram.sv",
+    "rtl/ase_clock_gate.sv",
+    "rtl/ase_intake.sv",
+    "rtl/ase_channel_state.sv",
+    "rtl/ase_calibration.sv",
+    "rtl/ase_normalizer.sv",
+    "rtl/ase_event_detector.sv",
+    "rtl/ase_feature_builder.sv",
+    "rtl/ase_front_end.sv",
+    "rtl/ase_feature_queue.sv",
+    "rtl/ase_mac_lane.sv",
+    "rtl/ase_gate_unit.sv",
+    "rtl/ase_classifier.sv",
+    "rtl/ase_decision.sv",
+    "rtl/ase_part_control.sv",
+    "rtl/ase_part.sv",
+    "rtl/ase_sync.sv",
+    "rtl/ase_reset_sync.sv",
+    "rtl/ase_reg_port.sv",
+    "rtl/ase_cfg_bus.sv",
+    "rtl/ase_top_control.sv",
+    "rtl/ase_weight_loader.sv",
+    "rtl/ase_slot_distributor.sv",
+    "rtl/ase_merge_path.sv",
+    "rtl/ase_merge.sv",
+    "rtl/ase_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.512,
+      "target_ns": 7.512
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ase_tb",
+    "files": [
+      "tb/ase_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=channels +seed=2",
+      "+test=saturation +seed=3",
+      "+test=frontend +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=images +seed=6",
+      "+test=resets_core +seed=7",
+      "+test=resets_reg +seed=8",
+      "+test=resets_min +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ase_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "ase_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ase_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "all_levels_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,59 @@
+# ============================================================================
+# ase_part.toml : sign-off configuration of the partition
+# ============================================================================
+include = "signoff/ase_part.limits.toml"
+design  = "designs/ase_part.json"
+
+[files]
+synth = "build/ase_part/1_synth.v"
+odb   = "build/ase_part/6_final.odb"
+gds   = "build/ase_part/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ase_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ase_part_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the specification
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["smp_*", "cfg_*", "rej_*", "rec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name       = ["scan_*", "test_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the functional flops after synthesis and are stitched into four chains after placement"

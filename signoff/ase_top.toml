@@ -1,0 +1,48 @@
+# ============================================================================
+# ase_top.toml : sign-off configuration of the top
+# ============================================================================
+include = "signoff/ase_top.limits.toml"
+design  = "designs/ase_top.json"
+patience = 4
+
+[files]
+synth = "build/ase_top/1_synth.v"
+odb   = "build/ase_top/6_final.odb"
+gds   = "build/ase_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ase_part"
+lef  = "build/ase_part/views/ase_part.lef"
+gds  = "build/ase_part/6_final.gds"
+lib  = { slow = "build/ase_part/views/ase_part_slow.lib", typical = "build/ase_part/views/ase_part_typ.lib", fast = "build/ase_part/views/ase_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ase_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ase_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "both reset pins are asynchronous to their clocks and enter two-stage synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the functional flops after synthesis and are stitched into eight chains after placement"

@@ -30,83 +30,65 @@ module ase_merge_path (
   // ==========================================================================
   // Reject request stages
   // ==========================================================================
-  // Every stage is a two-entry skid buffer whose ready is a register output,
-  // so no ready path runs along the band.
-  logic [STAGES-1:0]      rej_main_valid;
-  logic [STAGES-1:0]      rej_skid_valid;
-  logic [STAGES-1:0][8:0] rej_main;
+  // A partition makes at most one request per event step, so each stage holds
+  // one entry and loads only when empty, at half rate. The ready seen by the
+  // partition is a register output, and a stall of rej_ready traps at most one
+  // old request per stage ahead of the partition's own queue.
+  logic [STAGES-1:0]      rej_stage_valid;
+  logic [STAGES-1:0]      rej_stage_load;
+  logic [STAGES-1:0][8:0] rej_stage;
 
   for (genvar k = 0; k < STAGES; k++) begin : g_rej_stage
     logic       in_valid;
     logic [8:0] in_data;
-    logic       out_ready;
-    logic       main_take;
-    logic       main_load;
-    logic       skid_load;
-    logic       main_clk;
-    logic       skid_clk;
-    logic [8:0] main_data;
-    logic [8:0] skid_data;
+    logic       unload;
+    logic       stage_clk;
+    logic [8:0] stage_data;
 
     if (k == 0) begin : g_first
       assign in_valid = rej_valid;
       assign in_data  = {rej_channel, rej_action};
     end else begin : g_next
-      assign in_valid = rej_main_valid[k-1];
-      assign in_data  = rej_main[k-1];
+      assign in_valid = rej_stage_valid[k-1];
+      assign in_data  = rej_stage[k-1];
     end
 
     if (k == STAGES - 1) begin : g_last
-      assign out_ready = request_pop;
-    end else begin : g_next_ready
-      assign out_ready = ~rej_skid_valid[k+1];
+      assign unload = request_pop;
+    end else begin : g_next_load
+      assign unload = rej_stage_load[k+1];
     end
 
-    assign main_take = out_ready | ~rej_main_valid[k];
-    assign main_load = main_take & (rej_skid_valid[k] | in_valid);
-    assign skid_load = ~main_take & in_valid & ~rej_skid_valid[k];
+    assign rej_stage_load[k] = in_valid & ~rej_stage_valid[k];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rej_main_valid[k] <= 1'b0;
-        rej_skid_valid[k] <= 1'b0;
-      end else if (main_take) begin
-        rej_main_valid[k] <= rej_skid_valid[k] | in_valid;
-        rej_skid_valid[k] <= 1'b0;
-      end else if (skid_load) begin
-        rej_skid_valid[k] <= 1'b1;
+        rej_stage_valid[k] <= 1'b0;
+      end else if (rej_stage_load[k]) begin
+        rej_stage_valid[k] <= 1'b1;
+      end else if (unload) begin
+        rej_stage_valid[k] <= 1'b0;
       end
     end
 
-    ase_clock_gate u_main_gate (
+    ase_clock_gate u_gate (
         .clk         (clk),
-        .enable      (main_load),
+        .enable      (rej_stage_load[k]),
         .test_enable (scan_en),
-        .gclk        (main_clk)
+        .gclk        (stage_clk)
     );
 
-    ase_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gclk        (skid_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-      main_data <= rej_skid_valid[k] ? skid_data : in_data;
+    always_ff @(posedge stage_clk) begin
+      stage_data <= in_data;
     end
 
-    always_ff @(posedge skid_clk) begin
-      skid_data <= in_data;
-    end
-
-    assign rej_main[k] = main_data;
+    assign rej_stage[k] = stage_data;
   end
 
-  assign rej_ready       = ~rej_skid_valid[0];
-  assign request_valid   = rej_main_valid[STAGES-1];
-  assign request_channel = rej_main[STAGES-1][8:2];
-  assign request_action  = rej_main[STAGES-1][1:0];
+  assign rej_ready       = ~rej_stage_valid[0];
+  assign request_valid   = rej_stage_valid[STAGES-1];
+  assign request_channel = rej_stage[STAGES-1][8:2];
+  assign request_action  = rej_stage[STAGES-1][1:0];
 
   // ==========================================================================
   // Record beat stages

@@ -7,7 +7,6 @@ module ase_reg_port (
     input  logic        clk_core,
     input  logic        rst_core_n,
     input  logic        scan_en,
-    input  logic        test_mode,
 
     // host side
     input  logic        reg_req,
@@ -32,7 +31,6 @@ module ase_reg_port (
   // ==========================================================================
   localparam logic [15:0] STATUS_ADDRESS = 16'h0002;
 
-  logic rst_n;
   logic request;
   logic acknowledge_sync;
   logic not_ready_sync;
@@ -43,23 +41,16 @@ module ase_reg_port (
   logic status_clear;
   logic core_reset_seen;
 
-  ase_reset_sync u_rst_reg (
-      .clk        (clk_reg),
-      .rst_n      (rst_reg_n),
-      .test_mode  (test_mode),
-      .rst_sync_n (rst_n)
-  );
-
   ase_sync u_ack_sync (
       .clk   (clk_reg),
-      .rst_n (rst_n),
+      .rst_n (rst_reg_n),
       .d     (core_acknowledge),
       .q     (acknowledge_sync)
   );
 
   ase_sync u_ready_sync (
       .clk   (clk_reg),
-      .rst_n (rst_n),
+      .rst_n (rst_reg_n),
       .d     (core_not_ready),
       .q     (not_ready_sync)
   );
@@ -69,8 +60,8 @@ module ase_reg_port (
   assign start   = reg_req & ~request & ~acknowledge_sync;
   assign capture = reg_req & request & acknowledge_sync & ~reg_ack;
 
-  always_ff @(posedge clk_reg or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
@@ -97,8 +88,8 @@ module ase_reg_port (
   assign status_read  = ~held_write & (held_address == STATUS_ADDRESS);
   assign status_clear = capture & held_write & (held_address == STATUS_ADDRESS) & held_write_data[0];
 
-  always_ff @(posedge clk_reg or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
       core_reset_seen <= 1'b0;
     end else if (not_ready_sync) begin
       core_reset_seen <= 1'b1;
@@ -109,7 +100,7 @@ module ase_reg_port (
 
   // Acknowledge and read data pins
   always_ff @(posedge clk_reg) begin
-    if (!rst_n) begin
+    if (!rst_reg_n) begin
       reg_ack <= 1'b0;
     end else begin
       reg_ack <= reg_req & request & acknowledge_sync;
@@ -117,7 +108,7 @@ module ase_reg_port (
   end
 
   always_ff @(posedge clk_reg) begin
-    if (!rst_n) begin
+    if (!rst_reg_n) begin
       reg_rdata <= 32'd0;
     end else if (capture) begin
       reg_rdata <= {core_read_data[31:1], core_read_data[0] | (status_read & core_reset_seen)};

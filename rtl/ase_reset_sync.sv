@@ -8,16 +8,18 @@ module ase_reset_sync (
     output logic rst_sync_n
 );
 
-  logic released_n;
+  logic synchronized_n;
 
+  // The pin is sampled as data and the stages have no clear, so assertion
+  // and release both reach the domain on a clock edge.
   ase_sync u_sync (
       .clk   (clk),
-      .rst_n (rst_n),
-      .d     (1'b1),
-      .q     (released_n)
+      .rst_n (1'b1),
+      .d     (rst_n),
+      .q     (synchronized_n)
   );
 
   // Scan and test control the reset pin directly
-  assign rst_sync_n = test_mode ? rst_n : released_n;
+  assign rst_sync_n = test_mode ? rst_n : synchronized_n;
 
 endmodule

@@ -31,25 +31,25 @@ module ase_slot_distributor (
   logic        in_range;
   logic        accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_valid <= 1'b0;
-    end else begin
-      pin_valid <= smp_valid;
-    end
-  end
-
+  // The pin register has no reset, and the drop pulses pass one more stage
+  // without reset. A sample in the first cycle after rst_core_n ends then
+  // reaches the counters after the synchronized reset has been released,
+  // two edges behind the pin, and is counted. Samples are accepted only
+  // through ready, which is low throughout reset.
   always_ff @(posedge clk) begin
-    pin_slot <= smp_slot;
-    pin_data <= smp_data;
+    pin_valid <= smp_valid;
+    pin_slot  <= smp_slot;
+    pin_data  <= smp_data;
   end
 
   // Slots 520 to 1023
   assign in_range = ~pin_slot[9] | ~|pin_slot[8:3];
   assign accept   = pin_valid & in_range & ready;
 
-  assign cnt_slot_out_of_range = pin_valid & ~in_range;
-  assign cnt_sample_dropped    = pin_valid & in_range & ~ready;
+  always_ff @(posedge clk) begin
+    cnt_slot_out_of_range <= pin_valid & ~in_range;
+    cnt_sample_dropped    <= pin_valid & in_range & ~ready;
+  end
 
   // ==========================================================================
   // Band stages, one at each partition

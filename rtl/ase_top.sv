@@ -39,15 +39,23 @@ module ase_top (
 );
 
   // ==========================================================================
-  // Reset
+  // Reset synchronizers
   // ==========================================================================
   logic core_rst_n;
+  logic reg_rst_n;
 
   ase_reset_sync u_rst_core (
       .clk        (clk_core),
       .rst_n      (rst_core_n),
       .test_mode  (test_mode),
       .rst_sync_n (core_rst_n)
+  );
+
+  ase_reset_sync u_rst_reg (
+      .clk        (clk_reg),
+      .rst_n      (rst_reg_n),
+      .test_mode  (test_mode),
+      .rst_sync_n (reg_rst_n)
   );
 
   // ==========================================================================
@@ -82,11 +90,10 @@ module ase_top (
 
   ase_reg_port u_regport (
       .clk_reg          (clk_reg),
-      .rst_reg_n        (rst_reg_n),
+      .rst_reg_n        (reg_rst_n),
       .clk_core         (clk_core),
       .rst_core_n       (core_rst_n),
       .scan_en          (scan_en),
-      .test_mode        (test_mode),
       .reg_req          (reg_req),
       .reg_write        (reg_write),
       .reg_addr         (reg_addr),
@@ -209,19 +216,20 @@ module ase_top (
   // ==========================================================================
   // Scan chain order
   // ==========================================================================
-  // Chains 0 to 3 pass partitions 0 and 1, chains 4 to 6 pass partitions 2
-  // and 3, and chain 3 of partitions 2 and 3 is appended to chain 6. Chain 7
-  // is the register port domain. The top's own flip-flops are stitched in
-  // after synthesis.
+  // Chains 0 to 3 pass partitions 0 and 1. Chains 4 to 6 pass partitions 2
+  // and 3, and the fourth chains of partitions 2 and 3 are appended to
+  // chains 4 and 5, so that no chain carries more than three partition
+  // chains. The top's own flip-flops are stitched in after synthesis, and
+  // chain 7 holds the register port domain alone.
   logic [3:0][3:0] part_scan_in;
   logic [3:0][3:0] part_scan_out;
 
   assign part_scan_in[0] = scan_in[3:0];
   assign part_scan_in[1] = part_scan_out[0];
-  assign part_scan_in[2] = {part_scan_out[3][2], scan_in[6:4]};
-  assign part_scan_in[3] = {part_scan_out[2][3], part_scan_out[2][2:0]};
+  assign part_scan_in[2] = {part_scan_out[3][0], scan_in[6:4]};
+  assign part_scan_in[3] = {part_scan_out[3][1], part_scan_out[2][2:0]};
 
-  assign scan_out = {1'b0, part_scan_out[3][3], part_scan_out[3][1:0], part_scan_out[1]};
+  assign scan_out = {1'b0, part_scan_out[3][2], part_scan_out[3][3], part_scan_out[2][3], part_scan_out[1]};
 
   // ==========================================================================
   // Partitions

@@ -46,6 +46,7 @@ module ase_top_control (
   localparam logic [31:0] ID_VALUE           = 32'h4153_4531;
   localparam logic [11:0] PART_STATUS        = 12'h000;
   localparam logic [11:0] PART_IMAGE         = 12'h001;
+  localparam logic [11:0] PART_CONTROL       = 12'h006;
   localparam logic [4:0]  PART_CAL_BASE      = 5'b0_0010;
 
   // ==========================================================================
@@ -58,8 +59,8 @@ module ase_top_control (
     DECODE,
     OP_WAIT,
     LOADER_WAIT,
-    IMAGE_ISSUE,
-    IMAGE_WAIT,
+    BROADCAST_ISSUE,
+    BROADCAST_WAIT,
     DONE
   } state_t;
 
@@ -90,17 +91,25 @@ module ase_top_control (
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  logic is_top_register;
-  logic is_weight;
-  logic is_cal;
-  logic is_part;
-  logic is_part_weight;
+  logic        is_top_register;
+  logic        is_weight;
+  logic        is_cal;
+  logic        is_part;
+  logic        is_part_weight;
+  logic        is_broadcast;
+  logic        is_image;
+  logic [11:0] broadcast_address;
 
   assign is_top_register = access_address[15:3] == 13'd0;
   assign is_weight       = access_address[15:9] == 7'b000_1000;
   assign is_cal          = access_address[15:9] == 7'b001_0000;
   assign is_part         = access_address[15:14] == 2'b01;
   assign is_part_weight  = access_address[11:9] == 3'b100;
+
+  // CONTROL and IMAGE writes go to the same register of every partition
+  assign is_image          = access_address[1];
+  assign is_broadcast      = is_top_register & access_write & (access_address[2:0] == 3'd1 | access_address[2:0] == 3'd3);
+  assign broadcast_address = is_image ? PART_IMAGE : PART_CONTROL;
 
   // ==========================================================================
   // Counters
@@ -195,11 +204,11 @@ module ase_top_control (
         op_partition     = sequence_partition;
         op_address       = PART_STATUS;
       end
-      IMAGE_ISSUE: begin
+      BROADCAST_ISSUE: begin
         control_op_start = 1'b1;
         op_write         = 1'b1;
         op_partition     = sequence_partition;
-        op_address       = PART_IMAGE;
+        op_address       = broadcast_address;
       end
       DECODE: begin
         control_op_start = is_cal | (is_part & ~(access_write & is_part_weight));
@@ -327,11 +336,14 @@ module ase_top_control (
         end
         DECODE: begin
           if (is_top_register) begin
+            // The merge follows the new value before the partitions do, so
+            // a clear stops the outputs at once and nothing that an enabled
+            // partition sends is discarded.
             if (access_write && access_address[2:0] == 3'd1) begin
               decision_enable <= access_data[0];
             end
-            if (access_write && access_address[2:0] == 3'd3) begin
-              state <= IMAGE_ISSUE;
+            if (is_broadcast) begin
+              state <= BROADCAST_ISSUE;
             end else begin
               state            <= DONE;
               core_acknowledge <= 1'b1;
@@ -358,18 +370,21 @@ module ase_top_control (
             core_acknowledge <= 1'b1;
           end
         end
-        IMAGE_ISSUE: begin
-          state <= IMAGE_WAIT;
+        BROADCAST_ISSUE: begin
+          state <= BROADCAST_WAIT;
         end
-        IMAGE_WAIT: begin
+        // Partitions are written in turn, partition 0 first
+        BROADCAST_WAIT: begin
           if (op_done) begin
             sequence_partition <= sequence_partition + 2'd1;
             if (sequence_partition == 2'd3) begin
-              image            <= access_data[0];
+              if (is_image) begin
+                image <= access_data[0];
+              end
               state            <= DONE;
               core_acknowledge <= 1'b1;
             end else begin
-              state <= IMAGE_ISSUE;
+              state <= BROADCAST_ISSUE;
             end
           end
         end

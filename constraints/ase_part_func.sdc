@@ -14,18 +14,16 @@ set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # On-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -net_delay  1.05
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
 
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 
-# Abstract views are written with ase_abstract_view set, which leaves the
-# driver out, because write_timing_model would add the clock port's driver
-# delay to every arc of the view.
+# Timing views are written with ase_abstract_view set, which leaves the
+# driver out, because write_timing_model adds the clock port's driver delay
+# to every arc of the view.
 if {![info exists ::ase_abstract_view] || !$::ase_abstract_view} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
@@ -36,71 +34,78 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # ----------------------------------------------------------------------------
-# Boundary budget
+# Boundary budgets
 # ----------------------------------------------------------------------------
 
-# Every functional port is registered on both sides, by the top's band
-# register next to the partition and by the partition's own port register,
-# so one period less the setup uncertainty is split between the levels.
+# Every functional port meets a register stage of the top in the band next
+# to it, so each budget shares one usable period (7.512 - 0.225 = 7.287 ns)
+# between the levels. Needs are slow-corner estimates with the 5% late
+# derate: clock to output 0.30, setup 0.41, recovery 0.28, a gate 0.13,
+# buffered wire 0.30 per mm, and 0.30 of tree mismatch between a band
+# register and the port registers. The outside delay is the top's need plus
+# half of the spare, rounded down to 0.1 ns.
 #
-#   usable period                7.512 - 0.225                    7.287 ns
-#   top needs                    clock to output 0.5, ORed
-#                                cfg_rdata along the strip 2.0,
-#                                tree mismatch 0.3                2.8 ns
-#   partition needs              input buffer and wire 0.3,
-#                                setup 0.2                        0.5 ns
-#   outside (port delay)         7.287 / 2, rounded down          3.6 ns
-#   inside                       7.287 - 3.6                      3.687 ns
+#   ports                       top need   partition need   outside
+#   smp_, cfg_ inputs               0.80             1.10       3.4
+#   rej_ready, rec_ready            0.80             1.55       3.2
+#   cfg_rvalid, cfg_rdata           1.04             0.60       3.8
+#   rej_, rec_ outputs              1.20             0.45       4.0
+#   rst_core_n                      1.80             1.37       3.8
+#   scan_en, test_mode, scan_in     5.26             1.38       5.5
+#   scan_out                        5.26             0.60       5.9
 #
-# The release of rst_core_n comes from the top's reset synchronizer on
-# clk_core and gets the same inside share.
-set outside_budget 3.6
-set inside_budget  [expr {$core_period - 0.225 - $outside_budget}]
+# The top's needs are a band register (0.30), up to 0.6 mm of band wire to
+# the south pins or 0.3 mm to the north pins, the OR of the answers or the
+# three gates ahead of a merge stage, and the mismatch. The reset runs about
+# 4 mm from the synchronizer in the west margin to the farthest partition.
+# Scan and test ports take half the period at the top's pins and the same
+# 4 mm run. Inside, configuration beats travel 0.9 mm to the control unit in
+# the north strip, the ready inputs feed the queues' pop logic (about eight
+# gates), and reset and scan enable need a four-level tree.
+#
+# Minimum delays are 0, which holds while the band registers are clocked no
+# earlier than the port registers less their fast-corner clock to output.
+
+set sample_inputs   [get_ports {smp_valid smp_index[*] smp_data[*] cfg_valid cfg_data[*]}]
+set ready_inputs    [get_ports {rej_ready rec_ready}]
+set answer_outputs  [get_ports {cfg_rvalid cfg_rdata[*]}]
+set request_outputs [get_ports {rej_valid rej_channel[*] rej_action[*] rec_valid rec_data[*]}]
+set test_inputs     [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs    [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # clk_core: samples and configuration, south edge
 # ----------------------------------------------------------------------------
 
-set south_inputs  [get_ports {smp_valid smp_index[*] smp_data[*] cfg_valid cfg_data[*]}]
-set south_outputs [get_ports {cfg_rvalid cfg_rdata[*]}]
-
-set_input_delay  {*}$core_outside -max $outside_budget $south_inputs
-set_input_delay  {*}$core_outside -min 0.0             $south_inputs
-set_output_delay {*}$core_outside -max $outside_budget $south_outputs
-set_output_delay {*}$core_outside -min 0.0             $south_outputs
+set_input_delay  {*}$core_outside -max 3.4 $sample_inputs
+set_input_delay  {*}$core_outside -min 0.0 $sample_inputs
+set_output_delay {*}$core_outside -max 3.8 $answer_outputs
+set_output_delay {*}$core_outside -min 0.0 $answer_outputs
 
 # ----------------------------------------------------------------------------
 # clk_core: reject requests and record beats, north edge
 # ----------------------------------------------------------------------------
 
-set north_inputs  [get_ports {rej_ready rec_ready}]
-set north_outputs [get_ports {rej_valid rej_channel[*] rej_action[*] rec_valid rec_data[*]}]
-
-set_input_delay  {*}$core_outside -max $outside_budget $north_inputs
-set_input_delay  {*}$core_outside -min 0.0             $north_inputs
-set_output_delay {*}$core_outside -max $outside_budget $north_outputs
-set_output_delay {*}$core_outside -min 0.0             $north_outputs
+set_input_delay  {*}$core_outside -max 3.2 $ready_inputs
+set_input_delay  {*}$core_outside -min 0.0 $ready_inputs
+set_output_delay {*}$core_outside -max 4.0 $request_outputs
+set_output_delay {*}$core_outside -min 0.0 $request_outputs
 
 # ----------------------------------------------------------------------------
-# Scan and test ports, south edge
+# clk_core: reset, south edge
 # ----------------------------------------------------------------------------
 
-set test_inputs  [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-set core_half    [expr {0.5 * $core_period}]
-
-set_input_delay  {*}$core_outside -max $core_half $test_inputs
-set_input_delay  {*}$core_outside -min 0.0        $test_inputs
-set_output_delay {*}$core_outside -max $core_half $test_outputs
-set_output_delay {*}$core_outside -min 0.0        $test_outputs
+# rst_core_n leaves the top's synchronizer on a clk_core edge, in assertion
+# and release alike, so it is timed like any other port. Recovery and
+# removal are checked at every register that it resets.
+set_input_delay  {*}$core_outside -max 3.8 [get_ports rst_core_n]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports rst_core_n]
 
 # ----------------------------------------------------------------------------
-# Asynchronous reset
+# clk_core: scan and test, south edge
 # ----------------------------------------------------------------------------
 
-# rst_core_n is asserted asynchronously and carries no input delay. Bound
-# every path from the pin to the inside share, which leaves the outside share
-# for the top's synchronizer and the wire along the strip.
-set_max_delay $inside_budget -ignore_clock_latency -from [get_ports rst_core_n]
-# Removal is not checked on an asynchronous input, since no clock edge at the pin defines it.
-set_false_path -hold -from [get_ports rst_core_n]
+set_input_delay  {*}$core_outside -max 5.5 $test_inputs
+set_input_delay  {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max 5.9 $test_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_outputs

@@ -16,10 +16,8 @@ set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # On-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -net_delay  1.05
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -77,7 +75,7 @@ set_output_delay {*}$reg_outside -max 10.0 $register_outputs
 set_output_delay {*}$reg_outside -min 0.0  $register_outputs
 
 # ----------------------------------------------------------------------------
-# Scan and test ports, west edge
+# Scan and test, west edge
 # ----------------------------------------------------------------------------
 
 # Chain 7 belongs to the clk_reg domain and chains 0 to 6 to clk_core.
@@ -101,25 +99,42 @@ set_output_delay {*}$reg_outside  -min 0.0        [get_ports {scan_out[7]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-set reset_inputs   [get_ports {rst_core_n rst_reg_n}]
-set reset_bound    7.512
+set reset_bound 7.512
 
-# Both resets are asserted asynchronously by the chip and rst_core_n is released through u_rst_core, so they carry no input delay. Bound every path from them to one core period instead.
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
-# Removal is not checked on an asynchronous input, since no clock edge at the pin defines it.
-set_false_path -hold -from $reset_inputs
+# Both resets come from the chip without a clock and enter their own
+# synchronizers (u_rst_core, u_rst_reg) as data. Each gets a zero input delay
+# on its domain's clock only so that its paths are timed, and the bound
+# below sets their budget: one core period, the test-mode bypass included.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg  0.0 [get_ports rst_reg_n]
+
+# No clock edge at the pins relates them to either clock, so they are
+# bounded instead of timed as synchronous.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# No clock edge at the pins defines a hold time for them. The bound above
+# stays.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ----------------------------------------------------------------------------
-# clk_reg and clk_core crossing
+# clk_reg and clk_core crossings
 # ----------------------------------------------------------------------------
 
 set crossing_bound 7.512
 
-# Request and acknowledge cross through ase_sync, and the held address and data are copied by the core only after the synchronized request, so these paths are bounded to one core period and not timed as synchronous.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg]  -to [get_clocks clk_core]
-# Same reason, acknowledge and held read data towards the register port.
+# reg_req's request crosses to clk_core through u_req_sync, and the core
+# copies the held address and data only on the synchronized request, at
+# least one full core period after the first stage can capture it. A false
+# path would leave the held bus unbounded, so it is bounded to one core
+# period instead, which keeps its skew below the synchronizer's latency.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The acknowledge and not-ready flags cross back through u_ack_sync and
+# u_ready_sync, and the read data is held in the core while the acknowledge
+# is high. The same bound keeps the data settled before the synchronized
+# acknowledge captures it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# The clocks are asynchronous, so no hold relation exists between them. The bound above stays.
-set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
-# The clocks are asynchronous, so no hold relation exists between them. The bound above stays.
+# The clocks are asynchronous, so no hold relation exists between them.
+# The bound above stays.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The clocks are asynchronous, so no hold relation exists between them.
+# The bound above stays.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -15,10 +15,8 @@ set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # On-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -net_delay  1.05
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -72,29 +70,37 @@ set_output_delay {*}$reg_outside -min 0.0           $register_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-set reset_inputs [get_ports {rst_core_n rst_reg_n}]
-set reset_bound  7.512
+set reset_bound 7.512
 
-# Both resets are asynchronous to the shift clocks, and with test_mode high
-# rst_core_n reaches every core register directly. Bound every path from
-# them to one core period.
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
-# Removal is not checked on an asynchronous input, since no clock edge at the pin defines it.
-set_false_path -hold -from $reset_inputs
+# With test_mode high both resets bypass their synchronizers and reach the
+# registers straight from the pins, without a clock. Each gets a zero input
+# delay on its domain's clock only so that its paths are timed, and the
+# bound below sets their budget: one core period, as in the functional mode.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg  0.0 [get_ports rst_reg_n]
+
+# No clock edge at the pins relates them to either clock, so they are
+# bounded instead of timed as synchronous.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# No clock edge at the pins defines a hold time for them. The bound above
+# stays.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ----------------------------------------------------------------------------
-# clk_reg and clk_core crossing
+# clk_reg and clk_core crossings
 # ----------------------------------------------------------------------------
 
 set crossing_bound 7.512
 
-# The functional crossing through ase_sync stays in place during shift. It
-# is bounded to one core period, as in the functional mode, and not timed
-# as synchronous.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg]  -to [get_clocks clk_core]
-# Same crossing in the other direction.
+# The synchronizer stages are plain flip-flops outside the chains, so the
+# functional crossings through u_req_sync, u_ack_sync and u_ready_sync stay
+# active in shift. They keep the functional bound of one core period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Same crossings in the other direction, with the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# A crossing through ase_sync has no hold relation. The bound above stays.
-set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
-# A crossing through ase_sync has no hold relation. The bound above stays.
+# The tester's two clocks have no fixed phase, so no hold relation exists
+# between them. The bound above stays.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The tester's two clocks have no fixed phase, so no hold relation exists
+# between them. The bound above stays.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -27,7 +27,9 @@ compliance-part:
 compliance-top:
 	$(CHECK_OPENROAD) scripts/compliance.py ase_top $(TOP_ODB) $(COMPLIANCE_FLAGS)
 
-# Every check must fail on a damaged copy of each level's database
+# Every own check, the stage gate included, must fail on a damaged copy of
+# each level's database. Padding is measured only on legal placements, so
+# the databases come from detailed placement.
 check-selftest:
 	python3 scripts/check_selftest.py $(SELFTEST_DIR) \
 	    $(if $(filter ase_part,$(SELFTEST_LEVELS)),ase_part=$(PART_ODB)) \

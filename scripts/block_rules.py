@@ -31,6 +31,7 @@ LEVELS = {
             (r"^(rej_|rec_)", "north"),
         ],
         "chains": 4,
+        "grid_on_metal5": True,
     },
     "ase_top": {
         "top_layer": "Metal5",
@@ -41,6 +42,7 @@ LEVELS = {
             (r"^(reg_|clk_|rst_|scan_|test_)", "west"),
         ],
         "chains": 8,
+        "grid_on_metal5": False,
     },
 }
 

@@ -325,6 +325,53 @@ def check_partitions(block, report):
 
 
 # ----------------------------------------------------------------------------
+# Padding settings
+# ----------------------------------------------------------------------------
+
+# Padding lives in the placer, not in the database, so the flow's own
+# padding script is run against the design's masters with the placer's
+# command captured.
+def check_padding_settings(odb_path, padding_script, block, report):
+    import openroad
+
+    platform_script = os.path.join(rules.REPOSITORY, "flow", "settings", "platform.tcl")
+    for path in (padding_script, platform_script):
+        if not os.path.isfile(path):
+            raise rules.CheckError(f"{path}: no such file")
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(odb_path)
+    design.evalTclString(f"source {platform_script}")
+    design.evalTclString("rename set_placement_padding {}; "
+                         "proc set_placement_padding {args} {lappend ::padding_calls $args}; "
+                         "set ::padding_calls {}")
+    design.evalTclString(f"source {padding_script}")
+    calls = design.evalTclString(
+        "join [lmap call $::padding_calls {list [dict get $call -left] [dict get $call -right] "
+        "{*}[dict get $call -masters]}] \\n").splitlines()
+    if not calls:
+        raise rules.CheckError("the padding script set no padding")
+
+    padded = set()
+    misses = 0
+    for call in calls:
+        left, right, *masters = call.split()
+        if left != "1" or right != "1":
+            misses += 1
+            report.detail("padding settings", f"{len(masters)} masters padded {left} and {right} sites")
+        padded.update(masters)
+
+    needed = sorted({inst.getMaster().getName() for inst in block.getInsts()
+                     if rules.is_standard_cell(inst.getMaster()) and rules.needs_padding(inst.getMaster())})
+    missing = [name for name in needed if name not in padded]
+    if missing:
+        report.detail("padding settings", "not padded: " + rules.first_names(missing))
+    misses += len(missing)
+    report.add("padding settings", f"{len(needed) - len(missing)} of {len(needed)} masters padded",
+               "one site each side of scan flops, clock gates, 4+ inputs", misses)
+
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
@@ -502,6 +549,8 @@ def main():
     parser.add_argument("level", choices=sorted(rules.LEVELS))
     parser.add_argument("odb")
     parser.add_argument("--require-chains", action="store_true")
+    parser.add_argument("--padding-script", default=os.path.join(rules.REPOSITORY, "flow", "scripts", "padding.tcl"),
+                        help="flow script that sets the placement padding")
     parser.add_argument("--rtl", default=os.path.join(rules.REPOSITORY, "rtl"),
                         help="RTL folder that names the synchronizer instances")
     arguments = parser.parse_args()
@@ -520,6 +569,7 @@ def main():
         ("pin sides", lambda: check_pin_sides(block, level, report)),
         ("macro orientation", lambda: check_macros(block, report)) if level == "ase_part"
         else ("partition origins", lambda: check_partitions(block, report)),
+        ("padding settings", lambda: check_padding_settings(arguments.odb, arguments.padding_script, block, report)),
         ("routing layers", lambda: check_routing_layers(block, level, report)),
         ("scan flops", lambda: check_scan(block, arguments.rtl, report)),
         ("scan chains", lambda: check_chains(block, level, arguments.require_chains, report)),

@@ -34,19 +34,32 @@ def check_padding(block, report):
     rows = {}
     for row in block.getRows():
         box = row.getBBox()
-        rows[box.yMin()] = (row.getSite().getWidth(), [])
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getSite().getWidth()))
 
+    # Gaps mean nothing before legalization, so a cell off the rows stops
+    # the measurement instead of being left out of it.
     unplaced = 0
+    off_rows = []
+    cells_by_row = {}
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_SPACER":
+        if master.isBlock() or master.getType() == "CORE_SPACER" or not rules.is_standard_cell(master):
             continue
         if not inst.isPlaced():
             unplaced += 1
             continue
         box = inst.getBBox()
-        if box.yMin() in rows:
-            rows[box.yMin()][1].append((box.xMin(), box.xMax(), inst))
+        segment = next((row for row in rows.get(box.yMin(), [])
+                        if row[0] <= box.xMin() and box.xMax() <= row[1]
+                        and (box.xMin() - row[0]) % row[2] == 0), None)
+        if segment is None:
+            off_rows.append(rules.plain_name(inst.getName()))
+            continue
+        cells_by_row.setdefault(box.yMin(), (segment[2], []))[1].append((box.xMin(), box.xMax(), inst))
+    if unplaced or off_rows:
+        raise rules.CheckError(f"placement is not legal: {unplaced} cells unplaced, {len(off_rows)} off the "
+                               f"row sites ({rules.first_names(off_rows, 3)})")
+    rows = cells_by_row
 
     padded = 0
     left_misses = []
@@ -66,9 +79,7 @@ def check_padding(block, report):
         report.detail("padding", "no free site on the west of " + rules.first_names(left_misses))
     if right_misses:
         report.detail("padding", "no free site on the east of " + rules.first_names(right_misses))
-    if unplaced:
-        report.detail("padding", f"{unplaced} cells are not placed")
-    misses = len(set(left_misses) | set(right_misses)) + unplaced
+    misses = len(set(left_misses) | set(right_misses))
     report.add("padding", f"{padded - misses} of {padded} padded cells clear on both sides",
                "one free site each side", misses)
 
@@ -90,7 +101,7 @@ def layer_shapes(block, layer_name):
         for swire in net.getSWires():
             for sbox in swire.getWires():
                 if sbox.isVia():
-                    shapes += [("grid", rect) for layer, rect in rules.via_shapes(sbox) if layer == layer_name]
+                    shapes += [("grid via", rect) for layer, rect in rules.via_shapes(sbox) if layer == layer_name]
                 elif sbox.getTechLayer().getName() == layer_name:
                     shapes.append(("grid", (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())))
         if net.getWire() is not None:
@@ -181,9 +192,14 @@ def union_area(rects):
     return area
 
 
-def check_density(block, shapes, report):
+def check_density(block, level, shapes, report):
     die = block.getDieArea()
     rects = [rect for _, rect in shapes]
+
+    # The partition's grid straps are its Metal5, so no strap at all means
+    # the grid is missing rather than a density of zero.
+    if rules.LEVELS[level]["grid_on_metal5"] and not any(kind == "grid" for kind, _ in shapes):
+        raise rules.CheckError("no Metal5 grid strap in a level whose grid has Metal5 straps")
     total = 100.0 * union_area(rects) / (die.dx() * die.dy())
 
     window = rules.to_dbu(block, DENSITY_WINDOW_UM)
@@ -316,7 +332,7 @@ def main():
     steps = [
         ("padding", lambda: check_padding(block, report)),
         ("reserved tracks", lambda: check_reserved_tracks(block, shapes, skipped, report)),
-        ("Metal5 density", lambda: check_density(block, shapes, report)),
+        ("Metal5 density", lambda: check_density(block, arguments.level, shapes, report)),
         ("clock trunks", lambda: check_trunks(block, arguments.level, arguments.require_routing, report)),
     ]
     for item, step in steps:

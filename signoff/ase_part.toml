@@ -27,16 +27,39 @@ sdc  = ["constraints/ase_part_shift.sdc"]
 # Port budgets, derived from the top's in the specification
 # ----------------------------------------------------------------------------
 [[timing.port]]
-name      = ["smp_*", "cfg_*", "rej_*", "rec_*"]
-modes     = ["func"]
-input_ns  = [0.0, 3.6]
-output_ns = [0.0, 3.6]
+name     = ["smp_*", "cfg_valid", "cfg_data*"]
+modes    = ["func"]
+input_ns = [0.0, 3.4]
 
 [[timing.port]]
-name       = ["scan_*", "test_*"]
-modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+name     = ["rej_ready", "rec_ready"]
+modes    = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = ["cfg_rvalid", "cfg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = ["rej_*", "rec_*"]
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["rst_core_n"]
+modes    = ["func"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name     = ["scan_en", "test_mode", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 5.9]
 
 [[timing.port]]
 name      = ["*"]

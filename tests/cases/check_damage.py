@@ -31,7 +31,7 @@ def turn_macro(block, level):
     """Face macro A west, or move a partition off the origin grid."""
     if level == "ase_part":
         for inst in block.getInsts():
-            if re.search(r"u_sram_a(?:[./]|$)", rules.plain_name(inst.getName())):
+            if inst.getMaster().isBlock() and re.search(r"u_sram_a(?:[./]|$)", rules.plain_name(inst.getName())):
                 box = inst.getBBox()
                 inst.setPlacementStatus("PLACED")
                 inst.setOrient("R270" if inst.getOrient() == "R90" else "R90")
@@ -108,6 +108,26 @@ def raise_layers(block, level):
     return f"signal layers raised above {top.getName()}"
 
 
+def remove_rows(block, level):
+    """Take every second row away, which about doubles the utilization."""
+    rows = list(block.getRows())
+    for row in rows[::2]:
+        odb.dbRow_destroy(row)
+    return f"{len(rows[::2])} of {len(rows)} rows removed"
+
+
+def break_chain(block, level):
+    """Open the scan input of one flop in the middle of a chain."""
+    flops = [inst for inst in block.getInsts()
+             if rules.SCAN_FLOP.match(inst.getMaster().getName())
+             and inst.findITerm("SCD").getNet() is not None]
+    if not flops:
+        raise SystemExit("no stitched scan flop")
+    inst = flops[len(flops) // 2]
+    inst.findITerm("SCD").disconnect()
+    return f"{inst.getName()} scan input opened"
+
+
 # ----------------------------------------------------------------------------
 # Compliance damage
 # ----------------------------------------------------------------------------
@@ -147,14 +167,29 @@ def remove_padding(block, level):
     raise SystemExit("no padded cell with an east neighbour")
 
 
+def remove_metal5(block, level):
+    """Take every Metal5 grid shape away."""
+    removed = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for sbox in list(swire.getWires()):
+                if not sbox.isVia() and sbox.getTechLayer().getName() == rules.RESERVED_LAYER:
+                    odb.dbSBox_destroy(sbox)
+                    removed += 1
+    return f"{removed} Metal5 grid shapes removed"
+
+
 DAMAGE = {
     "macro": turn_macro,
     "keepout": open_keepout,
     "pin": move_pin,
     "scan": plain_flop,
     "layers": raise_layers,
+    "utilization": remove_rows,
+    "chain": break_chain,
     "track": track_shape,
     "padding": remove_padding,
+    "density": remove_metal5,
 }
 
 

@@ -617,3 +617,75 @@ total, against 190 and 310                                183       303
 A partition takes one sample every 256 cycles. At 8 lanes a step (145)
 fits in that interval, so the classifier keeps pace when every sample
 closes an event.
+
+11. Timing budgets
+==================
+
+11.1 Top ports
+--------------
+
+The top's port budgets are the specification's and count from the mean
+clock arrival at the port registers.
+
+================================== ================ =================
+Ports                              Input (ns)       Output (ns)
+================================== ================ =================
+``smp_``                            2.6
+``rej_``                            3.4              3.4
+``rec_``                            3.0              3.0
+``reg_``                            10.0             10.0
+``scan_``, ``test_`` (``func``)     50% of period    50% of period
+every port in ``shift``             10.0             10.0
+================================== ================ =================
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+Setup uncertainty is 0.225 ns and hold uncertainty 0.05 ns, with 5% early
+and late derates on cells and nets.
+
+11.2 Partition ports
+--------------------
+
+Every functional partition port meets a register of the top in the band
+next to it, so each pair of budgets shares one usable period, 7.512 ns
+less the setup uncertainty, or 7.287 ns. Each side's need is estimated at
+the slow corner with the late derate from a clock-to-output of 0.30 ns, a
+setup of 0.41 ns, 0.13 ns a gate, 0.30 ns per mm of buffered wire and
+0.30 ns of clock-tree mismatch between a band register and the port
+registers. The outside delay of the partition's SDC is the top's need plus
+half of what is left, rounded down to 0.1 ns. The derivation is given in
+the table below.
+
+================================== ========== ============== ===========
+Partition ports                    Top need   Partition need Outside
+================================== ========== ============== ===========
+``smp_``, ``cfg_`` inputs           0.80       1.10           3.4
+``rej_ready``, ``rec_ready``        0.80       1.55           3.2
+``cfg_rvalid``, ``cfg_rdata``       1.04       0.60           3.8
+``rej_``, ``rec_`` outputs          1.20       0.45           4.0
+``rst_core_n``                      1.80       1.37           3.8
+``scan_en``, ``test_mode``,         5.26       1.38           5.5
+``scan_in``
+``scan_out``                        5.26       0.60           5.9
+================================== ========== ============== ===========
+
+The top's needs are the band register, up to 0.6 mm of band wire to the
+south pins or 0.3 mm to the north pins, the OR of the answers or the three
+gates ahead of a merge stage, and the tree mismatch. The synchronized core
+reset runs about 4 mm from the west margin to the farthest partition, and
+the scan and test inputs take half the period at the top's pins before the
+same run. Inside the partition, configuration beats travel 0.9 mm to the
+control unit in the north strip, the ready inputs feed the queues' pop
+logic, and reset and scan enable need a four-level buffer tree. Minimum
+delays are 0. In ``shift`` every partition port has 10 ns.
+
+11.3 Crossings
+--------------
+
+Both reset pins enter their synchronizers as data and are bounded to one
+core period (7.512 ns) with the clock latency ignored. Paths between
+``clk_reg`` and ``clk_core`` are bounded in the same way in both directions,
+not cut. The core copies the held address and data at least one core
+period after the request synchronizer's first stage can see the request,
+so the bound keeps the bus settled before the copy. The read data is held
+while the acknowledge is high and obeys the same bound. No hold check
+applies to these paths, because no common clock edge defines one.

@@ -1,0 +1,198 @@
+==============================
+Anconara-ASE design review
+==============================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who took no part
+in it. Each finding gives the failing case, its severity, the fix taken
+into the specification (or the reason for none), and the test or run that
+covers it. Rows DR-21 to DR-26 came from a second reading of the plan.
+A run named in the last column is a run of the testbench
+(``+test=NAME``) or a flow run recorded under ``runs/``. A row whose column
+says *open* has no test or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - serious
+     - Horizontal macro strips leave about 310,000 um2 between the pin
+       edges, so the logic zones run near 92% while one strip is nearly
+       empty.
+     - Macros rotated into four columns whose pins face two logic zones.
+     - COVER-DR1
+   * - DR-2
+     - serious
+     - Four separate configuration buses and full-width record buses
+       overfill the south and north bands.
+     - One broadcast 16-bit ``cfg_`` bus with ORed answers, records in four
+       16-bit beats, 0.42 um horizontal tracks, through-nets held to half a
+       band.
+     - COVER-DR2
+   * - DR-3
+     - serious
+     - With rows on 15.12 um one Metal1 rail in four lies under a reserved
+       Metal5 track and cannot reach a strap.
+     - Via stack to Metal4 and a short Metal4 jog to a strap of the same
+       net, strap nets assigned so every rail reaches one.
+     - COVER-DR3
+   * - DR-4
+     - serious
+     - No Metal5 fill shape fits between reserved tracks.
+     - A 0.8 um Metal5 strap in every gap outside the macros gives the
+       density.
+     - COVER-DR4
+   * - DR-5
+     - serious
+     - A west column and a wide north band would leave the top's own
+       region near 37% utilization.
+     - Two bands of about 30 um, a west margin and channels of at most
+       28.8 um, sized from synthesis.
+     - COVER-DR5
+   * - DR-6
+     - serious
+     - An image swap during a step followed by weight writes to the old
+       image mixes weights inside one step.
+     - Swaps apply at a step boundary, ``reg_ack`` waits for all four
+       partitions, and the loader writes only the unused image.
+     - COVER-DR6
+   * - DR-7
+     - serious
+     - A calibration write in the first cycle after a core reset lands in
+       the 256-cycle clear.
+     - ``reg_ack`` is held until every partition has cleared.
+     - COVER-DR7
+   * - DR-8
+     - serious
+     - MAD of 0 after the clear divides by zero, and a quiet channel
+       closes false events.
+     - MAD floor, saturated quotient, fill count of 12, median seeded from
+       the first sample and reseeded by a calibration write.
+     - COVER-DR8
+   * - DR-9
+     - serious
+     - Random power-up weights classify events and send ejects before the
+       host can load an image.
+     - Decision-enable bit cleared by ``rst_core_n``, a sticky core-reset
+       status bit.
+     - COVER-DR9
+   * - DR-10
+     - minor
+     - SRAM access time, 125 weight reads and loader writes left the
+       planned step without margin.
+     - Registered SRAM outputs, overlapped phases, loader writes only
+       between steps, step planned at 145 cycles.
+     - COVER-DR10
+   * - DR-11
+     - minor
+     - The size estimate left out the tie and hold cells at the macro
+       pins.
+     - Added to the estimate and the zone sizing.
+     - COVER-DR11
+   * - DR-12
+     - minor
+     - A register-port reset in mid-transfer corrupts the held request or
+       lets an old acknowledge complete the next one.
+     - Held registers without reset, copied by the core on the
+       synchronized request, and a minimum reset length that covers the
+       longest core access.
+     - COVER-DR12
+   * - DR-13
+     - minor
+     - A core reset between a write and its acknowledge repeats the write,
+       and halves paired by order then misalign.
+     - Halves selected by an address bit and committed on the high half,
+       no clear-on-read registers.
+     - COVER-DR13
+   * - DR-14
+     - minor
+     - Reset assertion and scan shift move SRAM controls out of step with
+       the macro clock and can write a wrong word.
+     - Synchronous reset on SRAM-control and output registers, ``A_MEN``
+       held low during shift.
+     - COVER-DR14
+   * - DR-15
+     - minor
+     - Slots 520 to 1023 decode onto calibration or channel state.
+     - Dropped and counted.
+     - COVER-DR15
+   * - DR-16
+     - minor
+     - The partition number in the high channel bits ejects the wrong
+       channel.
+     - Channel is ``{local, p}`` on both outputs.
+     - COVER-DR16
+   * - DR-17
+     - minor
+     - Unbounded sums and dwell do not fit their B word.
+     - Sums over at most 64 samples, saturating dwell, score and count.
+     - COVER-DR17
+   * - DR-18
+     - minor
+     - At 4 lanes an all-event burst overflows the queue with no stated
+       outcome.
+     - The new event is dropped and counted and its accumulators restart.
+     - COVER-DR18
+   * - DR-19
+     - minor
+     - A long ``rej_ready`` stall keeps the oldest requests, which then eject
+       whatever molecule is in the pore.
+     - The oldest request is dropped and counted.
+     - COVER-DR19
+   * - DR-20
+     - minor
+     - A gain change leaves median and MAD in old units.
+     - A calibration write reseeds the channel's estimators.
+     - COVER-DR20
+   * - DR-21
+     - serious
+     - The state of an earlier molecule (hidden state, score past the
+       threshold, saturated count) carries into the next molecule on the
+       channel, which is then judged on old evidence.
+     - A molecule ends with an eject, an unblock or an open-pore event, and
+       the channel's next step starts from zero state, score and count.
+     - COVER-DR21
+   * - DR-22
+     - serious
+     - A pore blocked at constant current never closes an event, so an
+       unblock made only with a closed event never comes.
+     - The front end sends the unblock while the event is open, when dwell
+       passes the limit, and the dwell field reaches 255.
+     - COVER-DR22
+   * - DR-23
+     - serious
+     - A broadcast weight word acknowledged on the first answer can be
+       overtaken in a busy partition by the next word and lost there.
+     - Each word is written to the four partitions in turn as addressed
+       accesses, each answered after the SRAM write.
+     - COVER-DR23
+   * - DR-24
+     - serious
+     - A front-end write-back based on values read before a calibration
+       write undoes the reseed and closes false events.
+     - A host calibration access waits while the front end is between the
+       read and the write-back of any channel.
+     - COVER-DR24
+   * - DR-25
+     - serious
+     - Steps run on unloaded or replaced weights leave hidden states and
+       scores that later decisions build on.
+     - Decision-enable in every partition stops steps and discards events;
+       enable and each applied swap start every channel afresh.
+     - COVER-DR25
+   * - DR-26
+     - serious
+     - An asynchronous reset assertion clears some bits of an output or a
+       W address in the capturing cycle, giving a wrong channel or a
+       corrupted word.
+     - Both edges of each reset are synchronized, so every register enters
+       reset on a clock edge on timed paths.
+     - COVER-DR26

@@ -53,14 +53,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=channels +seed=2",
-      "+test=saturation +seed=3",
-      "+test=frontend +seed=4",
-      "+test=backpressure +seed=5",
-      "+test=images +seed=6",
-      "+test=resets_core +seed=7",
-      "+test=resets_reg +seed=8",
-      "+test=resets_min +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=long +seed=2",
+      "+test=frontend +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=images +seed=5",
+      "+test=resets_core +seed=6",
+      "+test=resets_reg +seed=7",
+      "+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

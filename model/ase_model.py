@@ -40,6 +40,7 @@ PREG_DETECT = 0x002
 PREG_ESTIMATOR = 0x003
 PREG_DECISION = 0x004
 PREG_REFERENCE = 0x005
+PREG_CONTROL = 0x006
 PREG_SAMPLES = 0x010
 PREG_SAMPLES_DROPPED = 0x011
 PREG_EVENTS = 0x012
@@ -48,6 +49,7 @@ PREG_EJECTS = 0x014
 PREG_UNBLOCKS = 0x015
 PREG_REJECTS_DROPPED = 0x016
 PREG_RECORDS_DROPPED = 0x017
+PREG_OPEN_EVENTS = 0x018
 PREG_CAL = 0x100
 PREG_WEIGHT = 0x800
 
@@ -227,12 +229,12 @@ def channel_number(partition, local):
 class Output:
     """A record or reject request as it should leave the block."""
 
-    def __init__(self, kind, channel, value, sample, discarded):
+    def __init__(self, kind, channel, value, sample, discarded=False):
         self.kind = kind            # "record" or "reject"
         self.channel = channel
         self.value = value          # 64-bit record, or action code
         self.sample = sample        # sequence number of the closing sample
-        self.discarded = discarded  # decision-enable was clear
+        self.discarded = discarded  # the merge drops it
 
     def __repr__(self):
         if self.kind == "record":
@@ -252,6 +254,7 @@ class Settings:
 
     def __init__(self):
         self.threshold = 16
+        self.open_level = 127
         self.var_floor = 64
         self.med_step = 1
         self.mad_step = 1
@@ -283,7 +286,7 @@ class Channel:
 class Partition:
 
     COUNTERS = ("samples", "samples_dropped", "events", "events_dropped",
-                "ejects", "unblocks", "rejects_dropped", "records_dropped")
+                "ejects", "unblocks", "rejects_dropped", "records_dropped", "open_events")
 
     def __init__(self, index):
         self.index = index
@@ -297,8 +300,19 @@ class Partition:
         self.ref_low = 2048
         self.ref_high = 2048
         self.image = 0
+        self.enabled = 0
+        self.fresh = [True] * CHANNELS
         self.counters = {name: 0 for name in self.COUNTERS}
         self.weight_cache = {}
+
+    def set_enable(self, value):
+        # every channel starts a new molecule on either edge, and stays fresh while disabled
+        self.enabled = value & 1
+        self.fresh = [True] * CHANNELS
+
+    def swap(self, image):
+        self.image = image & 1
+        self.fresh = [True] * CHANNELS
 
     def bump(self, name, amount=1):
         self.counters[name] = counter_add(self.counters[name], amount)
@@ -314,7 +328,7 @@ class Partition:
 
     # sample processing
 
-    def sample(self, index, x, sequence, discard):
+    def sample(self, index, x, sequence):
         outputs = []
         settings = self.settings
         self.bump("samples")
@@ -344,6 +358,7 @@ class Partition:
         # accumulation
         q = (z >> 2) ** 2
         closed = None
+        previous_dwell = channel.dwell
         if boundary:
             closed = (channel.ev_sum, channel.ev_sq, channel.dwell)
             channel.ev_sum = z
@@ -355,23 +370,36 @@ class Partition:
                 channel.ev_sq += q
             channel.dwell = min(channel.dwell + 1, 255)
 
-        # unblock at the dwell limit
+        # unblock at the dwell limit, straight to the reject queue; a dwell held at
+        # 255 by saturation makes no second request for the same event
         limit = settings.dwell_limit
-        if 1 <= limit <= 254 and channel.dwell == limit + 1:
+        reached = channel.dwell == limit + 1 and previous_dwell == limit
+        if 1 <= limit <= 254 and reached and self.enabled:
             self.bump("unblocks")
-            outputs.append(Output("reject", number, ACTION_UNBLOCK, sequence, discard))
+            self.fresh[index] = True
+            outputs.append(Output("reject", number, ACTION_UNBLOCK, sequence))
 
-        if closed is not None:
-            outputs.extend(self.classify(index, closed, sequence, discard))
+        if closed is not None and self.enabled:
+            mean, dev, dwell8 = features(*closed)
+            if mean > settings.open_level:
+                self.bump("open_events")
+                self.fresh[index] = True
+            else:
+                channel.count = min(channel.count + 1, 127)
+                self.bump("events")
+                outputs.extend(self.classify(index, (mean, dev, dwell8), sequence))
         return outputs
 
-    def classify(self, index, closed, sequence, discard):
+    def classify(self, index, features_in, sequence):
         channel = self.channels[index]
         settings = self.settings
         number = channel_number(self.index, index)
-        mean, dev, dwell8 = features(*closed)
-        channel.count = min(channel.count + 1, 127)
-        self.bump("events")
+        mean, dev, dwell8 = features_in
+        if self.fresh[index]:
+            self.fresh[index] = False
+            channel.h = [0] * HIDDEN
+            channel.score = 0
+            channel.count = 1
         count = channel.count
 
         h_new, delta = gru_step(self.weights(self.image), channel.h, (mean, dev, dwell8))
@@ -383,12 +411,13 @@ class Partition:
             channel.count = 0
             channel.h = [0] * HIDDEN
             self.bump("ejects")
-            outputs.append(Output("reject", number, ACTION_EJECT, sequence, discard))
         else:
             channel.score = score
             channel.h = h_new
         record = pack_record(number, int(eject), count, score, delta, mean, dev, dwell8, self.image)
-        outputs.insert(0, Output("record", number, record, sequence, discard))
+        outputs.append(Output("record", number, record, sequence))
+        if eject:
+            outputs.append(Output("reject", number, ACTION_EJECT, sequence))
         return outputs
 
     # register access
@@ -396,9 +425,10 @@ class Partition:
     def write(self, address, data):
         settings = self.settings
         if address == PREG_IMAGE:
-            self.image = data & 1
+            self.swap(data)
         elif address == PREG_DETECT:
             settings.threshold = data & 0xFF
+            settings.open_level = to_signed(data >> 8, 8)
             settings.var_floor = data >> 16 & 0xFFFF
         elif address == PREG_ESTIMATOR:
             settings.med_step = data & 0xF
@@ -410,6 +440,8 @@ class Partition:
             settings.eject_threshold = to_signed(data >> 16, 12)
         elif address == PREG_REFERENCE:
             settings.ref_target = data & 0xFFF
+        elif address == PREG_CONTROL:
+            self.set_enable(data)
         elif PREG_CAL <= address < PREG_CAL + CHANNELS:
             channel = self.channels[address - PREG_CAL]
             channel.offset = data & 0xFFF
@@ -429,7 +461,7 @@ class Partition:
         if address == PREG_IMAGE:
             return self.image
         if address == PREG_DETECT:
-            return settings.threshold | settings.var_floor << 16
+            return settings.threshold | to_unsigned(settings.open_level, 8) << 8 | settings.var_floor << 16
         if address == PREG_ESTIMATOR:
             return settings.med_step | settings.mad_step << 4 | settings.mad_floor << 16
         if address == PREG_DECISION:
@@ -437,7 +469,9 @@ class Partition:
                     | to_unsigned(settings.eject_threshold, 12) << 16)
         if address == PREG_REFERENCE:
             return settings.ref_target
-        if PREG_SAMPLES <= address <= PREG_RECORDS_DROPPED:
+        if address == PREG_CONTROL:
+            return self.enabled
+        if PREG_SAMPLES <= address <= PREG_OPEN_EVENTS:
             return self.counters[self.COUNTERS[address - PREG_SAMPLES]]
         if PREG_CAL <= address < PREG_CAL + CHANNELS:
             channel = self.channels[address - PREG_CAL]
@@ -484,7 +518,10 @@ class Engine:
             self.slots_out_of_range = counter_add(self.slots_out_of_range)
             return []
         partition = self.partitions[slot & 3]
-        return partition.sample(slot >> 2, x & 0xFFF, sequence, not self.decision_enable)
+        outputs = partition.sample(slot >> 2, x & 0xFFF, sequence)
+        for output in outputs:
+            output.discarded = not self.decision_enable
+        return outputs
 
     def drop_sample(self):
         """A sample that arrives while the partitions clear."""
@@ -495,13 +532,15 @@ class Engine:
         data &= 0xFFFFFFFF
         if address == REG_CONTROL:
             self.decision_enable = data & 1
+            for partition in self.partitions:
+                partition.set_enable(data)
         elif address == REG_STATUS:
             if data & 1:
                 self.core_reset_seen = 0
         elif address == REG_IMAGE:
             self.image = data & 1
             for partition in self.partitions:
-                partition.image = self.image
+                partition.swap(self.image)
         elif REG_WEIGHT <= address < REG_WEIGHT + 0x200:
             image, rest = divmod(address - REG_WEIGHT, 256)
             word, half = divmod(rest, 2)
@@ -676,18 +715,67 @@ def selftest():
     engine = Engine()
     engine.write(REG_PART + PREG_DETECT, 0)
     engine.write(REG_CAL + 0, 256 << 16)
+    engine.write(REG_CONTROL, 1)
     outputs = []
     for _ in range(13):
         outputs += engine.sample(0, 2048)
     check("first event sample", [o.sample for o in outputs], [11, 12])
     check("first event record", outputs[0].value, pack_record(0, 0, 1, 0, 0, 0, 0, 11, 0))
     check("second event dwell", unpack_record(outputs[1].value)["dwell"], 1)
+    check("second event count", unpack_record(outputs[1].value)["count"], 2)
+
+    # the same traffic with decisions off leaves nothing and counts no event,
+    # and the first event after enable starts a new molecule
+    engine = Engine()
+    engine.write(REG_PART + PREG_DETECT, 0)
+    engine.write(REG_CAL + 0, 256 << 16)
+    outputs = []
+    for _ in range(13):
+        outputs += engine.sample(0, 2048)
+    check("disabled outputs", outputs, [])
+    check("disabled events", engine.read(REG_PART + PREG_EVENTS), 0)
+    engine.write(REG_CONTROL, 1)
+    outputs = engine.sample(0, 2048)
+    check("enabled count", unpack_record(outputs[0].value)["count"], 1)
+
+    # blocked pore: constant current never closes an event, unblock at dwell 3 with
+    # limit 2, then the next event starts fresh with count 1
+    engine = Engine()
+    engine.write(REG_PART + PREG_DECISION, 2 | 1 << 8 | 0x800 << 16)
+    engine.write(REG_CAL + 0, 256 << 16)
+    engine.write(REG_CONTROL, 1)
+    outputs = []
+    for _ in range(40):
+        outputs += engine.sample(0, 2048)
+    check("unblock", [(o.kind, o.sample, o.value) for o in outputs], [("reject", 2, ACTION_UNBLOCK)])
+    check("unblock fresh", engine.partitions[0].fresh[0], True)
+
+    # open-pore event: a mean above open_level is counted and not classified
+    engine = Engine()
+    engine.write(REG_PART + PREG_DETECT, 0 | 10 << 8)
+    engine.write(REG_CAL + 0, 256 << 16)
+    engine.write(REG_CONTROL, 1)
+    for _ in range(12):
+        engine.sample(0, 2048)
+    engine.partitions[0].fresh[0] = False
+    engine.partitions[0].channels[0].count = 5
+    outputs = engine.sample(0, 3000)
+    check("before open event", unpack_record(outputs[0].value)["count"], 6)
+    # z of the 3000 sample clamps to 511, so the closed event has mean 127
+    outputs = engine.sample(0, 2048)
+    check("open event outputs", outputs, [])
+    check("open event count", engine.read(REG_PART + PREG_OPEN_EVENTS), 1)
+    check("open event fresh", engine.partitions[0].fresh[0], True)
+    check("detect read", engine.read(REG_PART + PREG_DETECT), 0x00000A00)
+    outputs = engine.sample(0, 2048)
+    check("after open event", unpack_record(outputs[0].value)["count"], 1)
 
     # slots 520 and above are counted and ignored
     engine = Engine()
     engine.sample(600, 100)
     check("out of range", engine.read(REG_SLOTS_OUT_OF_RANGE), 1)
     check("reset values", engine.read(REG_PART + PREG_DECISION), 0x0F000400)
+    check("reset detect", engine.read(REG_PART + PREG_DETECT), 0x00407F10)
 
     passed = sum(results)
     failed = len(results) - passed

@@ -10,7 +10,7 @@ module ase_channel_state (
     input  logic        start,
     input  logic [6:0]  start_channel,
     input  logic [6:0]  channel,
-    output logic [4:0]  phase,
+    output logic [20:0] step,
     output logic        busy,
     output logic [63:0] a_rdata,
     output logic [63:0] b_rdata,
@@ -49,33 +49,34 @@ module ase_channel_state (
     input  logic        score_wr_valid,
     input  logic [6:0]  score_wr_channel,
     input  logic [11:0] score_wr_score,
-    input  logic        score_wr_clear_count,
+    input  logic [6:0]  score_wr_count,
     output logic        score_wr_ready
 );
 
-  // Phase in which each access of a sample is placed in the control registers
-  localparam logic [4:0] PHASE_READ_ODD = 5'd1;
-  localparam logic [4:0] PHASE_B_EVEN   = 5'd9;
-  localparam logic [4:0] PHASE_A_EVEN   = 5'd12;
-  localparam logic [4:0] PHASE_A_ODD    = 5'd13;
-  localparam logic [4:0] PHASE_LAST     = 5'd18;
+  // Step in which each access of a sample is placed in the control registers
+  localparam int STEP_B_READ_ODD = 1;
+  localparam int STEP_A_READ_ODD = 4;
+  localparam int STEP_B_EVEN     = 10;
+  localparam int STEP_A_EVEN     = 13;
+  localparam int STEP_A_ODD      = 14;
+  localparam int STEP_LAST       = 20;
 
   // ==========================================================================
-  // Sample phase
+  // Sample steps
   // ==========================================================================
+  // One bit a step, so every unit takes its strobes straight from a register
+  logic [20:1] step_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 5'd0;
-    end else if (start) begin
-      phase <= 5'd1;
-    end else if (phase == PHASE_LAST) begin
-      phase <= 5'd0;
-    end else if (busy) begin
-      phase <= phase + 5'd1;
+      step_q <= 20'd0;
+    end else begin
+      step_q <= {step_q[19:1], start};
     end
   end
 
-  assign busy = (phase != 5'd0);
+  assign step = {step_q, start};
+  assign busy = |step_q;
 
   // ==========================================================================
   // Memory A: sample window
@@ -97,9 +98,9 @@ module ase_channel_state (
   logic [63:0] a_din;
   logic [63:0] a_bm;
 
-  assign a_read_odd   = (phase == PHASE_READ_ODD);
-  assign a_write_even = (phase == PHASE_A_EVEN);
-  assign a_write_odd  = (phase == PHASE_A_ODD) & (window_ptr >= 4'd6);
+  assign a_read_odd   = step[STEP_A_READ_ODD];
+  assign a_write_even = step[STEP_A_EVEN];
+  assign a_write_odd  = step[STEP_A_ODD] & (window_ptr >= 4'd6);
   assign ptr_next     = (window_ptr == 4'd11) ? 4'd0 : window_ptr + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -168,9 +169,9 @@ module ase_channel_state (
   logic host_write;
   logic host_read;
 
-  assign b_read_odd   = (phase == PHASE_READ_ODD);
-  assign b_write_even = (phase == PHASE_B_EVEN);
-  assign b_write_odd  = (phase == PHASE_LAST);
+  assign b_read_odd   = step[STEP_B_READ_ODD];
+  assign b_write_even = step[STEP_B_EVEN];
+  assign b_write_odd  = step[STEP_LAST];
   assign b_sample     = start | b_read_odd | b_write_even | b_write_odd;
 
   // Arbitration: clear, then the sample, then score writes, then the host
@@ -203,6 +204,7 @@ module ase_channel_state (
     odd_word[51:45]  = count;
 
     score_word        = 64'd0;
+    score_word[51:45] = score_wr_count;
     score_word[63:52] = score_wr_score;
 
     host_word        = 64'd0;
@@ -223,11 +225,9 @@ module ase_channel_state (
   logic [63:0] b_din;
   logic [5:0] b_bm_group;
   logic [63:0] b_bm;
-  logic       count_clear;
   logic       count_odd;
 
-  assign count_clear = score_take & score_wr_clear_count;
-  assign count_odd   = b_write_odd & count_write;
+  assign count_odd = b_write_odd & count_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,9 +244,9 @@ module ase_channel_state (
       b_din         <= b_din_next;
       b_bm_group[0] <= clear_active | b_write_odd | host_write;
       b_bm_group[1] <= clear_active | b_write_even | b_write_odd;
-      b_bm_group[2] <= clear_active | b_write_even | count_odd | count_clear;
-      b_bm_group[3] <= clear_active | b_write_even | count_odd | count_clear | host_write;
-      b_bm_group[4] <= clear_active | count_odd | count_clear;
+      b_bm_group[2] <= clear_active | b_write_even | count_odd | score_take;
+      b_bm_group[3] <= clear_active | b_write_even | count_odd | score_take | host_write;
+      b_bm_group[4] <= clear_active | count_odd | score_take;
       b_bm_group[5] <= clear_active | score_take;
       if (clear_active) begin
         b_addr <= clear_addr;

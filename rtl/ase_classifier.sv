@@ -21,12 +21,19 @@ module ase_classifier #(
     // decision settings
     input  logic [6:0]  min_events,
     input  logic [11:0] eject_threshold,
+    input  logic        decision_enable,
+    input  logic        control_write,
+
+    // molecule ends reported by the front end
+    input  logic        open_valid,
+    input  logic [6:0]  open_channel,
+    input  logic        unblock_valid,
+    input  logic [6:0]  unblock_channel,
 
     // weight image
     input  logic        image_request,
     output logic        image_active,
     output logic        swap_pending,
-    output logic        step_busy,
 
     // host access to W
     input  logic        w_req,
@@ -43,6 +50,7 @@ module ase_classifier #(
     // classified event to the decision
     input  logic        decision_busy,
     output logic        res_valid,
+    output logic        res_discard,
     output logic [6:0]  res_channel,
     output logic        res_eject,
     output logic [6:0]  res_count,
@@ -94,6 +102,7 @@ module ase_classifier #(
   localparam logic [1:0] A_WEIGHT    = 2'd0;
   localparam logic [1:0] A_STATE     = 2'd1;
   localparam logic [1:0] A_CANDIDATE = 2'd2;
+  localparam logic [1:0] A_ZERO      = 2'd3;
   localparam logic [1:0] B_OPERAND   = 2'd0;
   localparam logic [1:0] B_GATE      = 2'd1;
   localparam logic [1:0] B_RESULT    = 2'd2;
@@ -146,15 +155,17 @@ module ase_classifier #(
   logic [7:0]  feature [3];
   logic [11:0] score;
   logic [6:0]  count;
+  logic        fresh_now;
+  logic        fresh_step;
+  logic        step_discard;
 
   assign swap_pending = (image_request != image_active);
   assign host_pending = w_req & ~host_served;
-  assign step_busy    = (state == S_STEP) || (state == S_FINISH);
 
   assign apply_swap   = (state == S_IDLE) & swap_pending;
   assign start_host   = (state == S_IDLE) & ~swap_pending & host_pending & ~clear_active;
   assign start_step   = (state == S_IDLE) & ~swap_pending & ~host_pending & ~clear_active
-                      & ~decision_busy & q_valid;
+                      & ~decision_busy & decision_enable & q_valid;
   assign q_ready      = start_step;
 
   assign w_done  = (state == S_HOST) && (host_count == 2'd2);
@@ -383,39 +394,18 @@ module ase_classifier #(
   // ==========================================================================
   // Pipeline of issued controls
   // ==========================================================================
-  logic [1:0] lane_a_select;
-  logic [1:0] lane_b_select;
-
-  always_comb begin
-    case (op_code[2])
-      OP_STATE:     lane_a_select = A_STATE;
-      OP_CANDIDATE: lane_a_select = A_CANDIDATE;
-      default:      lane_a_select = A_WEIGHT;
-    endcase
-    case (op_code[2])
-      OP_STATE, OP_CANDIDATE:     lane_b_select = B_GATE;
-      OP_OUTPUT_FIRST, OP_OUTPUT: lane_b_select = B_RESULT;
-      default:                    lane_b_select = B_OPERAND;
-    endcase
-  end
-
   // Stage 2 loads the broadcast operand, stage 3 multiplies and catches the
   // bias word, stage 4 accumulates and stage 5 captures the group result.
+  // The lanes register their own stage 3 controls from the stage 2 values.
   logic        operand_valid  [1:2];
   logic        operand_state  [1:2];
   logic [2:0]  operand_index  [1:2];
-  logic        bias_valid     [1:3];
-  logic        bias_output    [1:3];
+  logic        bias_valid     [1:2];
+  logic        bias_output    [1:2];
   logic        op_valid       [1:2];
   logic [2:0]  op_code        [1:2];
   logic        op_phase       [1:5];
   logic [3:0]  op_capture     [1:5];
-  logic        mul_valid;
-  logic [1:0]  mul_a_select;
-  logic [1:0]  mul_b_select;
-  logic        mul_first;
-  logic        mul_init_candidate;
-  logic        mul_subtract;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -424,7 +414,7 @@ module ase_classifier #(
         operand_state[s] <= 1'b0;
         operand_index[s] <= 3'd0;
       end
-      for (int s = 1; s <= 3; s++) begin
+      for (int s = 1; s <= 2; s++) begin
         bias_valid[s]  <= 1'b0;
         bias_output[s] <= 1'b0;
       end
@@ -432,12 +422,6 @@ module ase_classifier #(
         op_valid[s] <= 1'b0;
         op_code[s]  <= OP_MAC;
       end
-      mul_valid          <= 1'b0;
-      mul_a_select       <= A_WEIGHT;
-      mul_b_select       <= B_OPERAND;
-      mul_first          <= 1'b0;
-      mul_init_candidate <= 1'b0;
-      mul_subtract       <= 1'b0;
       for (int s = 1; s <= 5; s++) begin
         op_phase[s]   <= 1'b0;
         op_capture[s] <= CAP_NONE;
@@ -452,10 +436,8 @@ module ase_classifier #(
 
       bias_valid[1]  <= issue_bias;
       bias_output[1] <= issue_bias_output;
-      for (int s = 2; s <= 3; s++) begin
-        bias_valid[s]  <= bias_valid[s-1];
-        bias_output[s] <= bias_output[s-1];
-      end
+      bias_valid[2]  <= bias_valid[1];
+      bias_output[2] <= bias_output[1];
 
       op_valid[1]   <= issue_op;
       op_code[1]    <= issue_op_code;
@@ -464,20 +446,37 @@ module ase_classifier #(
       op_valid[2] <= op_valid[1];
       op_code[2]  <= op_code[1];
 
-      // Multiply-stage controls are registered decoded
-      mul_valid          <= op_valid[2];
-      mul_a_select       <= lane_a_select;
-      mul_b_select       <= lane_b_select;
-      mul_first          <= (op_code[2] == OP_MAC_FIRST) || (op_code[2] == OP_STATE)
-                         || (op_code[2] == OP_OUTPUT_FIRST);
-      mul_init_candidate <= (op_code[2] == OP_STATE);
-      mul_subtract       <= (op_code[2] == OP_CANDIDATE);
       for (int s = 2; s <= 5; s++) begin
         op_phase[s]   <= op_phase[s-1];
         op_capture[s] <= op_capture[s-1];
       end
     end
   end
+
+  // Lane operation decode
+  logic [1:0] lane_a_select;
+  logic [1:0] lane_b_select;
+  logic       lane_first;
+  logic       lane_init_candidate;
+  logic       lane_subtract;
+
+  always_comb begin
+    case (op_code[2])
+      OP_STATE:     lane_a_select = fresh_step ? A_ZERO : A_STATE;
+      OP_CANDIDATE: lane_a_select = A_CANDIDATE;
+      default:      lane_a_select = A_WEIGHT;
+    endcase
+    case (op_code[2])
+      OP_STATE, OP_CANDIDATE:     lane_b_select = B_GATE;
+      OP_OUTPUT_FIRST, OP_OUTPUT: lane_b_select = B_RESULT;
+      default:                    lane_b_select = B_OPERAND;
+    endcase
+  end
+
+  assign lane_first          = (op_code[2] == OP_MAC_FIRST) || (op_code[2] == OP_STATE)
+                             || (op_code[2] == OP_OUTPUT_FIRST);
+  assign lane_init_candidate = (op_code[2] == OP_STATE);
+  assign lane_subtract       = (op_code[2] == OP_CANDIDATE);
 
   // ==========================================================================
   // Event registers
@@ -496,8 +495,49 @@ module ase_classifier #(
     feature[0] <= q_mean;
     feature[1] <= q_dev;
     feature[2] <= q_dwell;
-    score      <= q_score;
-    count      <= q_count;
+    fresh_step <= fresh_now;
+    score      <= fresh_now ? 12'd0 : q_score;
+    count      <= fresh_now ? 7'd1 : q_count;
+  end
+
+  // ==========================================================================
+  // Fresh bits
+  // ==========================================================================
+  // Each bit is kept inverted (started = not fresh), so that reset clears it.
+  // A set by the front end wins over the clear of a starting step.
+  logic [127:0] started;
+  logic         fresh_all;
+
+  assign fresh_all = ~decision_enable | control_write | apply_swap;
+  assign fresh_now = ~started[q_channel];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= '0;
+    end else begin
+      for (int c = 0; c < 128; c++) begin
+        if (fresh_all) begin
+          started[c] <= 1'b0;
+        end else if (open_valid && (open_channel == 7'(c))) begin
+          started[c] <= 1'b0;
+        end else if (unblock_valid && (unblock_channel == 7'(c))) begin
+          started[c] <= 1'b0;
+        end else if (start_step && (q_channel == 7'(c))) begin
+          started[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A step that runs while decisions are switched off leaves no request or record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_discard <= 1'b0;
+    end else if (start_step) begin
+      step_discard <= 1'b0;
+    end else if (!decision_enable) begin
+      step_discard <= 1'b1;
+    end
   end
 
   // ==========================================================================
@@ -591,6 +631,13 @@ module ase_classifier #(
 
   assign w_rdata = w_dout;
 
+  // A fresh channel starts from h = 0 whatever R holds. The lanes see h only
+  // in the tail, where a fresh step selects a zero operand in its place, so
+  // the mask stays off the multiply path.
+  logic [63:0] r_state;
+
+  assign r_state = fresh_step ? 64'd0 : r_dout;
+
   // ==========================================================================
   // Broadcast operand
   // ==========================================================================
@@ -599,7 +646,7 @@ module ase_classifier #(
   always_ff @(posedge clk) begin
     if (operand_valid[2]) begin
       if (operand_state[2]) begin
-        operand <= r_dout[8*operand_index[2] +: 8];
+        operand <= r_state[8*operand_index[2] +: 8];
       end else begin
         operand <= feature[operand_index[2][1:0]];
       end
@@ -636,7 +683,7 @@ module ase_classifier #(
       assign gate[8*v +: 8]        = reset_gate[B];
       assign result[8*v +: 8]      = din[8*B +: 8];
       // Only unit 0 takes the output bias from word 124
-      assign bias_zero[v]          = bias_output[3] && (B != 0);
+      assign bias_zero[v]          = bias_output[2] && (B != 0);
       assign unit_acc[B]           = acc[24*v +: 24];
       assign unit_sigmoid[B]       = sigmoid[8*v +: 8];
     end
@@ -653,15 +700,15 @@ module ase_classifier #(
         .gate               (gate),
         .result             (result),
         .operand            (operand),
-        .mul_valid          (mul_valid),
-        .mul_phase          (op_phase[3]),
-        .mul_a_select       (mul_a_select),
-        .mul_b_select       (mul_b_select),
-        .bias_load          (bias_valid[3]),
+        .op_valid           (op_valid[2]),
+        .op_phase           (op_phase[2]),
+        .op_a_select        (lane_a_select),
+        .op_b_select        (lane_b_select),
+        .op_first           (lane_first),
+        .op_init_candidate  (lane_init_candidate),
+        .op_subtract        (lane_subtract),
+        .bias_load          (bias_valid[2]),
         .bias_zero          (bias_zero),
-        .mul_first          (mul_first),
-        .mul_init_candidate (mul_init_candidate),
-        .mul_subtract       (mul_subtract),
         .acc                (acc),
         .sigmoid            (sigmoid)
     );
@@ -773,7 +820,7 @@ module ase_classifier #(
       .input_terms  (inputs_flat),
       .hidden_terms (hiddens_flat),
       .candidates   (candidates_flat),
-      .states       (r_dout),
+      .states       (r_state),
       .write_valid  (serial_valid),
       .write_kind   (serial_write_kind),
       .write_index  (serial_index),
@@ -945,6 +992,7 @@ module ase_classifier #(
     end
   end
 
+  assign res_discard = step_discard | ~decision_enable;
   assign res_channel = channel;
   assign res_eject   = eject;
   assign res_count   = count;

@@ -8,6 +8,7 @@ module ase_decision (
 
     // classified event
     input  logic        res_valid,
+    input  logic        res_discard,
     input  logic [6:0]  res_channel,
     input  logic        res_eject,
     input  logic [6:0]  res_count,
@@ -27,7 +28,7 @@ module ase_decision (
     output logic        score_wr_valid,
     output logic [6:0]  score_wr_channel,
     output logic [11:0] score_wr_score,
-    output logic        score_wr_clear_count,
+    output logic [6:0]  score_wr_count,
     input  logic        score_wr_ready,
 
     // reject requests
@@ -53,10 +54,15 @@ module ase_decision (
   // ==========================================================================
   // Score write-back
   // ==========================================================================
+  logic result;
+
+  // A step discarded by decision_enable writes no score, request or record
+  assign result = res_valid & ~res_discard;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_wr_valid <= 1'b0;
-    end else if (res_valid) begin
+    end else if (result) begin
       score_wr_valid <= 1'b1;
     end else if (score_wr_ready) begin
       score_wr_valid <= 1'b0;
@@ -64,17 +70,17 @@ module ase_decision (
   end
 
   always_ff @(posedge clk) begin
-    if (res_valid) begin
-      score_wr_channel     <= res_channel;
-      score_wr_score       <= res_eject ? 12'd0 : res_score;
-      score_wr_clear_count <= res_eject;
+    if (result) begin
+      score_wr_channel <= res_channel;
+      score_wr_score   <= res_eject ? 12'd0 : res_score;
+      score_wr_count   <= res_eject ? 7'd0 : res_count;
     end
   end
 
   // The classifier starts no step while a score write is still offered
   assign decision_busy = score_wr_valid;
 
-  assign cnt_eject = res_valid & res_eject;
+  assign cnt_eject = result & res_eject;
 
   // ==========================================================================
   // Reject queue, oldest dropped when full
@@ -96,7 +102,7 @@ module ase_decision (
   logic [7:0] reject_data  [4];
   logic       reject_valid [4];
 
-  assign push_eject   = res_valid & res_eject;
+  assign push_eject   = result & res_eject;
   assign push_unblock = ~push_eject & (unblock_valid | unblock_held);
   assign reject_push  = push_eject | push_unblock;
 
@@ -180,9 +186,9 @@ module ase_decision (
 
   assign beat_load   = (record_used != 2'd0) & (~rec_valid | rec_ready);
   assign head_pop    = beat_load & (beat == 2'd3);
-  assign record_push = res_valid & ((record_used != 2'd2) | head_pop);
+  assign record_push = result & ((record_used != 2'd2) | head_pop);
 
-  assign cnt_record_dropped = res_valid & ~record_push;
+  assign cnt_record_dropped = result & ~record_push;
 
   // Push lands in the first free entry after a possible pop
   assign head_write = head_pop | (record_push & (record_used == 2'd0));

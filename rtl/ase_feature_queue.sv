@@ -5,6 +5,7 @@ module ase_feature_queue (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        decision_enable,
 
     // push from the front end
     input  logic        evt_valid,
@@ -45,11 +46,15 @@ module ase_feature_queue (
   // ==========================================================================
   // Pointers
   // ==========================================================================
+  // The queue is held empty while decisions are off.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       used          <= 3'd0;
+    end else if (!decision_enable) begin
+      read_pointer <= write_pointer;
+      used         <= 3'd0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;

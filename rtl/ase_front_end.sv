@@ -19,6 +19,8 @@ module ase_front_end (
     input  logic [11:0] mad_floor,
     input  logic [7:0]  dwell_limit,
     input  logic [11:0] ref_target,
+    input  logic [7:0]  open_level,
+    input  logic        decision_enable,
 
     // clear after reset
     input  logic        clear_active,
@@ -38,7 +40,7 @@ module ase_front_end (
     input  logic        score_wr_valid,
     input  logic [6:0]  score_wr_channel,
     input  logic [11:0] score_wr_score,
-    input  logic        score_wr_clear_count,
+    input  logic [6:0]  score_wr_count,
     output logic        score_wr_ready,
 
     // events
@@ -53,6 +55,8 @@ module ase_front_end (
 
     output logic        unblock_valid,
     output logic [6:0]  unblock_channel,
+    output logic        open_valid,
+    output logic [6:0]  open_channel,
 
     // counter pulses
     output logic        cnt_sample,
@@ -60,6 +64,7 @@ module ase_front_end (
     output logic        cnt_event,
     output logic        cnt_event_dropped,
     output logic        cnt_unblock,
+    output logic        cnt_open,
 
     output logic        fe_busy
 );
@@ -70,12 +75,13 @@ module ase_front_end (
   logic [6:0]         channel;
   logic [11:0]        ref_low;
   logic [11:0]        ref_high;
-  logic [4:0]         phase;
+  logic [20:0]        step;
   logic               busy;
   logic [63:0]        a_rdata;
   logic [63:0]        b_rdata;
   logic signed [12:0] y;
   logic signed [9:0]  z;
+  logic signed [9:0]  z_next;
   logic signed [12:0] median_next;
   logic [11:0]        mad_next;
   logic [3:0]         fill_next;
@@ -85,6 +91,12 @@ module ase_front_end (
   logic signed [15:0] ev_sum_next;
   logic [20:0]        ev_sq_next;
   logic [7:0]         dwell_next;
+  logic               count_write;
+  logic signed [13:0] calib_difference;
+  logic [9:0]         calib_gain;
+  logic signed [7:0]  mean;
+  logic signed [27:0] product;
+  logic [14:0]        second_square;
   logic               gclk;
 
   assign fe_busy = busy;
@@ -127,7 +139,7 @@ module ase_front_end (
       .start                (start),
       .start_channel        (start_channel),
       .channel              (channel),
-      .phase                (phase),
+      .step                 (step),
       .busy                 (busy),
       .a_rdata              (a_rdata),
       .b_rdata              (b_rdata),
@@ -140,7 +152,7 @@ module ase_front_end (
       .ev_sq                (ev_sq_next),
       .dwell                (dwell_next),
       .count                (evt_count),
-      .count_write          (evt_valid),
+      .count_write          (count_write),
       .clear_active         (clear_active),
       .clear_addr           (clear_addr),
       .cal_req              (cal_req),
@@ -154,30 +166,33 @@ module ase_front_end (
       .score_wr_valid       (score_wr_valid),
       .score_wr_channel     (score_wr_channel),
       .score_wr_score       (score_wr_score),
-      .score_wr_clear_count (score_wr_clear_count),
+      .score_wr_count       (score_wr_count),
       .score_wr_ready       (score_wr_ready)
   );
 
   ase_calibration u_calib (
       .clk        (gclk),
       .start      (start),
-      .phase      (phase),
       .sample     (sample),
       .ref_low    (ref_low),
       .ref_high   (ref_high),
       .ref_target (ref_target),
       .cal_fields (b_rdata[21:0]),
+      .difference (calib_difference),
+      .gain       (calib_gain),
+      .scaled     (product[27:8]),
       .y          (y)
   );
 
   ase_normalizer u_norm (
       .clk              (gclk),
-      .phase            (phase),
+      .step             (step),
       .estimator_fields (b_rdata[50:22]),
       .y                (y),
       .med_step         (med_step),
       .mad_step         (mad_step),
       .mad_floor        (mad_floor),
+      .z_next           (z_next),
       .z                (z),
       .median_next      (median_next),
       .mad_next         (mad_next),
@@ -187,42 +202,56 @@ module ase_front_end (
 
   ase_event_detector u_detect (
       .clk              (gclk),
-      .phase            (phase),
+      .step             (step),
       .a_rdata          (a_rdata),
-      .z                (z),
+      .z_next           (z_next),
       .window_full      (window_full),
       .detect_threshold (detect_threshold),
       .var_floor        (var_floor),
+      .calib_difference (calib_difference),
+      .calib_gain       (calib_gain),
+      .mean             (mean),
+      .product          (product),
+      .second_square    (second_square),
       .window_ptr       (window_ptr),
       .boundary         (boundary)
   );
 
   ase_feature_builder u_feature (
-      .clk               (clk),
-      .gclk              (gclk),
-      .rst_n             (rst_n),
-      .phase             (phase),
-      .b_rdata           (b_rdata),
-      .z                 (z),
-      .boundary          (boundary),
-      .channel           (channel),
-      .dwell_limit       (dwell_limit),
-      .evt_valid         (evt_valid),
-      .evt_channel       (evt_channel),
-      .evt_mean          (evt_mean),
-      .evt_dev           (evt_dev),
-      .evt_dwell         (evt_dwell),
-      .evt_score         (evt_score),
-      .evt_count         (evt_count),
-      .queue_full        (queue_full),
-      .unblock_valid     (unblock_valid),
-      .unblock_channel   (unblock_channel),
-      .ev_sum_next       (ev_sum_next),
-      .ev_sq_next        (ev_sq_next),
-      .dwell_next        (dwell_next),
-      .cnt_event         (cnt_event),
-      .cnt_event_dropped (cnt_event_dropped),
-      .cnt_unblock       (cnt_unblock)
+      .clk                (clk),
+      .gclk               (gclk),
+      .rst_n              (rst_n),
+      .step               (step),
+      .b_rdata            (b_rdata),
+      .z                  (z),
+      .boundary           (boundary),
+      .channel            (channel),
+      .dwell_limit        (dwell_limit),
+      .open_level         (open_level),
+      .decision_enable    (decision_enable),
+      .mean               (mean),
+      .mean_square        (product[15:0]),
+      .new_square_product (second_square),
+      .evt_valid          (evt_valid),
+      .evt_channel        (evt_channel),
+      .evt_mean           (evt_mean),
+      .evt_dev            (evt_dev),
+      .evt_dwell          (evt_dwell),
+      .evt_score          (evt_score),
+      .evt_count          (evt_count),
+      .queue_full         (queue_full),
+      .unblock_valid      (unblock_valid),
+      .unblock_channel    (unblock_channel),
+      .open_valid         (open_valid),
+      .open_channel       (open_channel),
+      .ev_sum_next        (ev_sum_next),
+      .ev_sq_next         (ev_sq_next),
+      .dwell_next         (dwell_next),
+      .count_write        (count_write),
+      .cnt_event          (cnt_event),
+      .cnt_event_dropped  (cnt_event_dropped),
+      .cnt_unblock        (cnt_unblock),
+      .cnt_open           (cnt_open)
   );
 
 endmodule

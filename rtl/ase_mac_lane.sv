@@ -17,24 +17,73 @@ module ase_mac_lane #(
     input  logic [UNITS*8-1:0]   result,
     input  logic [7:0]           operand,
 
-    // multiply stage
-    input  logic                 mul_valid,
-    input  logic                 mul_phase,
-    input  logic [1:0]           mul_a_select,
-    input  logic [1:0]           mul_b_select,
+    // operation controls, one cycle ahead of the multiply stage
+    input  logic                 op_valid,
+    input  logic                 op_phase,
+    input  logic [1:0]           op_a_select,
+    input  logic [1:0]           op_b_select,
+    input  logic                 op_first,
+    input  logic                 op_init_candidate,
+    input  logic                 op_subtract,
 
-    // bias capture from the weight read
+    // bias capture from the weight read, one cycle ahead
     input  logic                 bias_load,
     input  logic [UNITS-1:0]     bias_zero,
-
-    // accumulate controls, given in the multiply stage
-    input  logic                 mul_first,
-    input  logic                 mul_init_candidate,
-    input  logic                 mul_subtract,
 
     output logic [UNITS*24-1:0]  acc,
     output logic [UNITS*8-1:0]   sigmoid
 );
+
+  // ==========================================================================
+  // Multiply stage controls
+  // ==========================================================================
+  // Every lane keeps its own copy, so that the shared controls cross the
+  // classifier's zone with a whole cycle to spare. The copies are kept apart
+  // in synthesis, which would otherwise merge them into one register, and the
+  // selects are kept out of FSM extraction, which Yosys aborts on kept
+  // registers.
+  logic             mul_valid;
+  logic             mul_phase;
+  (* fsm_encoding = "none" *)
+  logic [1:0]       mul_a_select;
+  (* fsm_encoding = "none" *)
+  logic [1:0]       mul_b_select;
+  logic             mul_first;
+  logic             mul_init_candidate;
+  logic             mul_subtract;
+  logic             mul_bias_load;
+  logic [UNITS-1:0] mul_bias_zero;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_valid          <= 1'b0;
+      mul_phase          <= 1'b0;
+      mul_a_select       <= 2'd0;
+      mul_b_select       <= 2'd0;
+      mul_first          <= 1'b0;
+      mul_init_candidate <= 1'b0;
+      mul_subtract       <= 1'b0;
+      mul_bias_load      <= 1'b0;
+    end else begin
+      mul_valid          <= op_valid;
+      mul_phase          <= op_phase;
+      mul_a_select       <= op_a_select;
+      mul_b_select       <= op_b_select;
+      mul_first          <= op_first;
+      mul_init_candidate <= op_init_candidate;
+      mul_subtract       <= op_subtract;
+      mul_bias_load      <= bias_load;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_bias_zero <= '0;
+    end else begin
+      mul_bias_zero <= bias_zero;
+    end
+  end
 
   // ==========================================================================
   // Operand selects
@@ -42,6 +91,7 @@ module ase_mac_lane #(
   localparam logic [1:0] A_WEIGHT    = 2'd0;
   localparam logic [1:0] A_STATE     = 2'd1;
   localparam logic [1:0] A_CANDIDATE = 2'd2;
+  localparam logic [1:0] A_ZERO      = 2'd3;
   localparam logic [1:0] B_GATE      = 2'd1;
   localparam logic [1:0] B_RESULT    = 2'd2;
 
@@ -93,6 +143,7 @@ module ase_mac_lane #(
     case (mul_a_select)
       A_STATE:     mul_a = state_byte;
       A_CANDIDATE: mul_a = candidate_byte;
+      A_ZERO:      mul_a = 8'd0;
       default:     mul_a = weight_byte;
     endcase
   end
@@ -140,14 +191,14 @@ module ase_mac_lane #(
 
   ase_clock_gate u_bias_gate (
       .clk         (clk),
-      .enable      (bias_load),
+      .enable      (mul_bias_load),
       .test_enable (scan_en),
       .gclk        (bias_clk)
   );
 
   for (genvar v = 0; v < UNITS; v++) begin : g_bias
     always_ff @(posedge bias_clk) begin
-      bias[v] <= bias_zero[v] ? 8'd0 : weight[8*v +: 8];
+      bias[v] <= mul_bias_zero[v] ? 8'd0 : weight[8*v +: 8];
     end
   end
 
@@ -181,33 +232,48 @@ module ase_mac_lane #(
   // Subtraction adds the one's complement and a carry in
   assign product_term = {{8{product[15]}}, product} ^ {24{acc_subtract}};
 
+  // One adder serves the units of the lane, which accumulate in turn
+  logic [23:0] acc_current;
+  logic [7:0]  init_candidate;
+  logic [7:0]  init_bias;
+  logic [7:0]  init_byte;
+  logic [23:0] acc_base;
+  logic [23:0] acc_sum;
+
+  if (UNITS == 1) begin : g_one_acc
+    assign acc_current    = acc;
+    assign init_candidate = candidate;
+    assign init_bias      = bias[0];
+  end else begin : g_two_accs
+    assign acc_current    = acc_phase ? acc[47:24]      : acc[23:0];
+    assign init_candidate = acc_phase ? candidate[15:8] : candidate[7:0];
+    assign init_bias      = acc_phase ? bias[1]         : bias[0];
+  end
+
+  assign init_byte = acc_init_candidate ? init_candidate : init_bias;
+  assign acc_base  = acc_first ? {{9{init_byte[7]}}, init_byte, 7'd0} : acc_current;
+  assign acc_sum   = acc_base + product_term + {23'd0, acc_subtract};
+
   for (genvar v = 0; v < UNITS; v++) begin : g_acc
     logic        acc_clk;
-    logic        acc_enable;
-    logic [7:0]  init_byte;
-    logic [23:0] acc_base;
-    logic [23:0] acc_value;
+    logic [23:0] value;
     logic [13:0] sigmoid_sum;
-
-    assign acc_enable = acc_valid & (acc_phase == 1'(v));
-    assign init_byte  = acc_init_candidate ? candidate[8*v +: 8] : bias[v];
-    assign acc_base   = acc_first ? {{9{init_byte[7]}}, init_byte, 7'd0} : acc_value;
 
     ase_clock_gate u_acc_gate (
         .clk         (clk),
-        .enable      (acc_enable),
+        .enable      (acc_valid & (acc_phase == 1'(v))),
         .test_enable (scan_en),
         .gclk        (acc_clk)
     );
 
     always_ff @(posedge acc_clk) begin
-      acc_value <= acc_base + product_term + {23'd0, acc_subtract};
+      value <= acc_sum;
     end
 
-    assign acc[24*v +: 24] = acc_value;
+    assign acc[24*v +: 24] = value;
 
     // hsig: clamp((acc >>> 7) + 64, 0, 128); the accumulator never leaves 20 bits
-    assign sigmoid_sum = {acc_value[19], acc_value[19:7]} + 14'sd64;
+    assign sigmoid_sum = {value[19], value[19:7]} + 14'sd64;
 
     always_comb begin
       if (sigmoid_sum[13]) begin

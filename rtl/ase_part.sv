@@ -2,7 +2,7 @@
 // ase_part.sv : 128-channel partition, front end to decision
 // ============================================================================
 module ase_part #(
-    parameter int MAC_LANES = 8
+    parameter int MAC_LANES = 4
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
@@ -40,6 +40,7 @@ module ase_part #(
   // Settings and control
   // ==========================================================================
   logic [7:0]  detect_threshold;
+  logic [7:0]  open_level;
   logic [15:0] var_floor;
   logic [3:0]  med_step;
   logic [3:0]  mad_step;
@@ -48,6 +49,8 @@ module ase_part #(
   logic [6:0]  min_events;
   logic [11:0] eject_threshold;
   logic [11:0] ref_target;
+  logic        decision_enable;
+  logic        control_write;
   logic        clear_active;
   logic [7:0]  clear_addr;
   logic        cal_req;
@@ -74,7 +77,7 @@ module ase_part #(
   logic        score_wr_valid;
   logic [6:0]  score_wr_channel;
   logic [11:0] score_wr_score;
-  logic        score_wr_clear_count;
+  logic [6:0]  score_wr_count;
   logic        score_wr_ready;
   logic        evt_valid;
   logic [6:0]  evt_channel;
@@ -86,6 +89,8 @@ module ase_part #(
   logic        queue_full;
   logic        unblock_valid;
   logic [6:0]  unblock_channel;
+  logic        open_valid;
+  logic [6:0]  open_channel;
   logic        q_valid;
   logic [6:0]  q_channel;
   logic [7:0]  q_mean;
@@ -95,6 +100,7 @@ module ase_part #(
   logic [6:0]  q_count;
   logic        q_ready;
   logic        res_valid;
+  logic        res_discard;
   logic [6:0]  res_channel;
   logic        res_eject;
   logic [6:0]  res_count;
@@ -117,6 +123,7 @@ module ase_part #(
   logic        cnt_eject;
   logic        cnt_reject_dropped;
   logic        cnt_record_dropped;
+  logic        cnt_open;
 
   // Chains are stitched after synthesis
   assign scan_out = 4'b0000;
@@ -124,8 +131,7 @@ module ase_part #(
   // ==========================================================================
   // Units
   // ==========================================================================
-  // The busy flags of the front end and classifier are not reported by any
-  // partition register, so they stay open here.
+  // No partition register reports the busy flag of the front end, so it stays open
   ase_front_end u_front_end (
       .clk                  (clk_core),
       .rst_n                (rst_core_n),
@@ -134,12 +140,14 @@ module ase_part #(
       .smp_index            (smp_index),
       .smp_data             (smp_data),
       .detect_threshold     (detect_threshold),
+      .open_level           (open_level),
       .var_floor            (var_floor),
       .med_step             (med_step),
       .mad_step             (mad_step),
       .mad_floor            (mad_floor),
       .dwell_limit          (dwell_limit),
       .ref_target           (ref_target),
+      .decision_enable      (decision_enable),
       .clear_active         (clear_active),
       .clear_addr           (clear_addr),
       .cal_req              (cal_req),
@@ -153,7 +161,7 @@ module ase_part #(
       .score_wr_valid       (score_wr_valid),
       .score_wr_channel     (score_wr_channel),
       .score_wr_score       (score_wr_score),
-      .score_wr_clear_count (score_wr_clear_count),
+      .score_wr_count       (score_wr_count),
       .score_wr_ready       (score_wr_ready),
       .evt_valid            (evt_valid),
       .evt_channel          (evt_channel),
@@ -165,34 +173,38 @@ module ase_part #(
       .queue_full           (queue_full),
       .unblock_valid        (unblock_valid),
       .unblock_channel      (unblock_channel),
+      .open_valid           (open_valid),
+      .open_channel         (open_channel),
       .cnt_sample           (cnt_sample),
       .cnt_sample_dropped   (cnt_sample_dropped),
       .cnt_event            (cnt_event),
       .cnt_event_dropped    (cnt_event_dropped),
       .cnt_unblock          (cnt_unblock),
+      .cnt_open             (cnt_open),
       .fe_busy              ()
   );
 
   ase_feature_queue u_queue (
-      .clk         (clk_core),
-      .rst_n       (rst_core_n),
-      .scan_en     (scan_en),
-      .evt_valid   (evt_valid),
-      .evt_channel (evt_channel),
-      .evt_mean    (evt_mean),
-      .evt_dev     (evt_dev),
-      .evt_dwell   (evt_dwell),
-      .evt_score   (evt_score),
-      .evt_count   (evt_count),
-      .queue_full  (queue_full),
-      .q_valid     (q_valid),
-      .q_channel   (q_channel),
-      .q_mean      (q_mean),
-      .q_dev       (q_dev),
-      .q_dwell     (q_dwell),
-      .q_score     (q_score),
-      .q_count     (q_count),
-      .q_ready     (q_ready)
+      .clk             (clk_core),
+      .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
+      .decision_enable (decision_enable),
+      .evt_valid       (evt_valid),
+      .evt_channel     (evt_channel),
+      .evt_mean        (evt_mean),
+      .evt_dev         (evt_dev),
+      .evt_dwell       (evt_dwell),
+      .evt_score       (evt_score),
+      .evt_count       (evt_count),
+      .queue_full      (queue_full),
+      .q_valid         (q_valid),
+      .q_channel       (q_channel),
+      .q_mean          (q_mean),
+      .q_dev           (q_dev),
+      .q_dwell         (q_dwell),
+      .q_score         (q_score),
+      .q_count         (q_count),
+      .q_ready         (q_ready)
   );
 
   ase_classifier #(
@@ -211,10 +223,15 @@ module ase_part #(
       .q_ready         (q_ready),
       .min_events      (min_events),
       .eject_threshold (eject_threshold),
+      .decision_enable (decision_enable),
+      .control_write   (control_write),
+      .open_valid      (open_valid),
+      .open_channel    (open_channel),
+      .unblock_valid   (unblock_valid),
+      .unblock_channel (unblock_channel),
       .image_request   (image_request),
       .image_active    (image_active),
       .swap_pending    (swap_pending),
-      .step_busy       (),
       .w_req           (w_req),
       .w_write         (w_write),
       .w_addr          (w_addr),
@@ -225,6 +242,7 @@ module ase_part #(
       .clear_addr      (clear_addr),
       .decision_busy   (decision_busy),
       .res_valid       (res_valid),
+      .res_discard     (res_discard),
       .res_channel     (res_channel),
       .res_eject       (res_eject),
       .res_count       (res_count),
@@ -241,6 +259,7 @@ module ase_part #(
       .rst_n                (rst_core_n),
       .scan_en              (scan_en),
       .res_valid            (res_valid),
+      .res_discard          (res_discard),
       .res_channel          (res_channel),
       .res_eject            (res_eject),
       .res_count            (res_count),
@@ -256,7 +275,7 @@ module ase_part #(
       .score_wr_valid       (score_wr_valid),
       .score_wr_channel     (score_wr_channel),
       .score_wr_score       (score_wr_score),
-      .score_wr_clear_count (score_wr_clear_count),
+      .score_wr_count       (score_wr_count),
       .score_wr_ready       (score_wr_ready),
       .rej_valid            (rej_valid),
       .rej_channel          (rej_channel),
@@ -270,7 +289,9 @@ module ase_part #(
       .cnt_record_dropped   (cnt_record_dropped)
   );
 
-  ase_part_control u_control (
+  ase_part_control #(
+      .MAC_LANES (MAC_LANES)
+  ) u_control (
       .clk                (clk_core),
       .rst_n              (rst_core_n),
       .scan_en            (scan_en),
@@ -279,6 +300,7 @@ module ase_part #(
       .cfg_rvalid         (cfg_rvalid),
       .cfg_rdata          (cfg_rdata),
       .detect_threshold   (detect_threshold),
+      .open_level         (open_level),
       .var_floor          (var_floor),
       .med_step           (med_step),
       .mad_step           (mad_step),
@@ -287,6 +309,8 @@ module ase_part #(
       .min_events         (min_events),
       .eject_threshold    (eject_threshold),
       .ref_target         (ref_target),
+      .decision_enable    (decision_enable),
+      .control_write      (control_write),
       .clear_active       (clear_active),
       .clear_addr         (clear_addr),
       .cal_req            (cal_req),
@@ -313,7 +337,8 @@ module ase_part #(
       .cnt_unblock        (cnt_unblock),
       .cnt_eject          (cnt_eject),
       .cnt_reject_dropped (cnt_reject_dropped),
-      .cnt_record_dropped (cnt_record_dropped)
+      .cnt_record_dropped (cnt_record_dropped),
+      .cnt_open           (cnt_open)
   );
 
 endmodule

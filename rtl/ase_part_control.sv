@@ -1,7 +1,9 @@
 // ============================================================================
 // ase_part_control.sv : partition registers, counters and clear sequence
 // ============================================================================
-module ase_part_control (
+module ase_part_control #(
+    parameter int MAC_LANES = 8
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -14,6 +16,7 @@ module ase_part_control (
 
     // settings
     output logic [7:0]  detect_threshold,
+    output logic [7:0]  open_level,
     output logic [15:0] var_floor,
     output logic [3:0]  med_step,
     output logic [3:0]  mad_step,
@@ -22,6 +25,8 @@ module ase_part_control (
     output logic [6:0]  min_events,
     output logic [11:0] eject_threshold,
     output logic [11:0] ref_target,
+    output logic        decision_enable,
+    output logic        control_write,
 
     // clear after reset
     output logic        clear_active,
@@ -58,7 +63,8 @@ module ase_part_control (
     input  logic        cnt_unblock,
     input  logic        cnt_eject,
     input  logic        cnt_reject_dropped,
-    input  logic        cnt_record_dropped
+    input  logic        cnt_record_dropped,
+    input  logic        cnt_open
 );
 
   // ==========================================================================
@@ -278,15 +284,17 @@ module ase_part_control (
   // ==========================================================================
   // Settings
   // ==========================================================================
-  logic [3:0] setting_load;
-  logic [3:0] setting_clk;
+  logic [4:0] setting_load;
+  logic [4:0] setting_clk;
 
-  for (genvar k = 0; k < 4; k++) begin : g_setting_gate
+  // The gates also open during reset, so that the reset value is loaded on a
+  // clock edge as well as by the reset pin.
+  for (genvar k = 0; k < 5; k++) begin : g_setting_gate
     assign setting_load[k] = register_write & (access_address[4:0] == 5'(k + 2));
 
     ase_clock_gate u_gate (
         .clk         (clk),
-        .enable      (setting_load[k]),
+        .enable      (setting_load[k] | ~rst_n),
         .test_enable (scan_en),
         .gclk        (setting_clk[k])
     );
@@ -296,9 +304,11 @@ module ase_part_control (
   always_ff @(posedge setting_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       detect_threshold <= 8'd16;
+      open_level       <= 8'd127;
       var_floor        <= 16'd64;
     end else begin
       detect_threshold <= data[7:0];
+      open_level       <= data[15:8];
       var_floor        <= data[31:16];
     end
   end
@@ -338,28 +348,39 @@ module ase_part_control (
     end
   end
 
+  // CONTROL
+  always_ff @(posedge setting_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_enable <= 1'b0;
+    end else begin
+      decision_enable <= data[0];
+    end
+  end
+
+  assign control_write = setting_load[4];
+
   // ==========================================================================
   // Event counters
   // ==========================================================================
-  logic [7:0]       count_pulse;
-  logic [7:0][15:0] counter;
+  logic [8:0]       count_pulse;
+  logic [8:0][15:0] counter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_pulse <= 8'd0;
+      count_pulse <= 9'd0;
     end else begin
-      count_pulse <= {cnt_record_dropped, cnt_reject_dropped, cnt_unblock, cnt_eject,
+      count_pulse <= {cnt_open, cnt_record_dropped, cnt_reject_dropped, cnt_unblock, cnt_eject,
                       cnt_event_dropped, cnt_event, cnt_sample_dropped, cnt_sample};
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_counter
+  for (genvar k = 0; k < 9; k++) begin : g_counter
     logic        count_clk;
     logic [15:0] count;
 
     ase_clock_gate u_gate (
         .clk         (clk),
-        .enable      (count_pulse[k] & ~&count),
+        .enable      ((count_pulse[k] & ~&count) | ~rst_n),
         .test_enable (scan_en),
         .gclk        (count_clk)
     );
@@ -380,14 +401,16 @@ module ase_part_control (
   // ==========================================================================
   always_comb begin
     case (access_address[4:0])
-      5'h00:   register_read_data = {29'd0, swap_pending, image_active, clear_done};
+      5'h00:   register_read_data = {24'd0, 4'(MAC_LANES), 1'b0, swap_pending, image_active, clear_done};
       5'h01:   register_read_data = {31'd0, image_request};
-      5'h02:   register_read_data = {var_floor, 8'd0, detect_threshold};
+      5'h02:   register_read_data = {var_floor, open_level, detect_threshold};
       5'h03:   register_read_data = {4'd0, mad_floor, 8'd0, mad_step, med_step};
       5'h04:   register_read_data = {4'd0, eject_threshold, 1'b0, min_events, dwell_limit};
       5'h05:   register_read_data = {20'd0, ref_target};
+      5'h06:   register_read_data = {31'd0, decision_enable};
       5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17:
                register_read_data = {16'd0, counter[access_address[2:0]]};
+      5'h18:   register_read_data = {16'd0, counter[8]};
       default: register_read_data = 32'd0;
     endcase
   end

@@ -13,7 +13,7 @@ module ase_tb;
   localparam int MAX_RECORDS  = 8192;
   localparam int MAX_REJECTS  = 4096;
   localparam int MAX_SAMPLES  = 16384;
-  localparam int MAX_ERRORS   = 40;
+  localparam int MAX_TABLES   = 8;
 
   // operation codes, as written by tests/cases/stimulus.py
   localparam logic [7:0] OP_END          = 8'h00;
@@ -34,6 +34,9 @@ module ase_tb;
   localparam logic [7:0] OP_READ_RANGE   = 8'h0F;
   localparam logic [7:0] OP_RANDOM_START = 8'h10;
   localparam logic [7:0] OP_WEIGHT_CHECK = 8'h11;
+  localparam logic [7:0] OP_WRITE_AT     = 8'h12;
+  localparam logic [7:0] OP_CORE_RESET_AT = 8'h13;
+  localparam logic [7:0] OP_WEIGHT_STEPPING = 8'h14;
 
   localparam int MARK_STEADY_START = 1;
   localparam int MARK_STEADY_END   = 2;
@@ -70,8 +73,11 @@ module ase_tb;
   localparam int CORE_RESET_MIN      = 4;
   localparam int REG_RESET_MIN       = 1000;
   localparam int ACCESS_TIMEOUT      = 4000;
-  localparam int DRAIN_TIMEOUT       = 200000;
+  localparam int DRAIN_TIMEOUT       = 30000;
   localparam int UNCONTENDED_GAP     = 12;
+  localparam int RESET_OUTPUT_CYCLES = 4;
+  localparam int STEP_WAIT_MARGIN    = 10;
+  localparam int STEP_ATTEMPTS       = 8;
 
   // ===========================================================================
   // Device under test
@@ -142,13 +148,15 @@ module ase_tb;
   int     seed = 1;
   real    period_ns = 7.512;
   real    reg_phase_ns;
-  longint max_cycles = 3000000;
+  longint max_cycles = 1500000;
+  int     max_errors = 40;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("max_errors=%d", max_errors));
     void'($urandom(seed));
     // a phase that is not a multiple of 8 ps keeps the two clocks' edges apart
     reg_phase_ns = 1.003 + 0.008 * (seed % 500);
@@ -172,7 +180,7 @@ module ase_tb;
   logic [95:0] ops           [MAX_OPS];
   logic [95:0] rec_expected  [MAX_RECORDS];
   logic [63:0] rej_expected  [MAX_REJECTS];
-  logic [63:0] weight_table  [256];
+  logic [63:0] weight_table  [MAX_TABLES * 256];
   int          rec_count;
   int          rej_count;
 
@@ -184,6 +192,9 @@ module ase_tb;
   bit          closes_event       [MAX_SAMPLES];
   longint      previous_close     [MAX_SAMPLES];
   longint      last_close_cycle   [4];
+  longint      partition_sample   [4][2];
+  longint      reject_cycle       [int];
+  longint      record_cycle       [int];
   int          samples_sent;
 
   // ===========================================================================
@@ -226,9 +237,9 @@ module ase_tb;
 
   task automatic fail(input string message);
     error_count++;
-    if (error_count <= MAX_ERRORS)
+    if (error_count <= max_errors)
       $display("ERROR cycle %0d: %s", cycle, message);
-    if (error_count == MAX_ERRORS)
+    if (error_count == max_errors)
       $display("ERROR further errors not printed");
   endtask
 
@@ -280,7 +291,24 @@ module ase_tb;
         return;
       end
       if (rej_expected[index][1:0] == action) begin
+        // Requests held back by rej_ready carry no more than channel and action,
+        // so a beat that fits a dropped old request and a kept new one is
+        // taken as the kept one, and the count is checked by REJECTS_DROPPED.
+        if ((flags & FLAG_OPTIONAL) != 0 && (flags & FLAG_STALL) != 0) begin
+          for (int i = 1; i < rej_queue[channel].size(); i++) begin
+            int later;
+            later = rej_queue[channel][i];
+            if (int'(rej_expected[later][55:32]) < samples_sent && rej_expected[later][1:0] == action
+                && (rej_expected[later][63:56] & FLAG_STALL) != 0
+                && (rej_expected[later][63:56] & FLAG_OPTIONAL) == 0) begin
+              rej_queue[channel].delete(i);
+              reject_cycle[int'(rej_expected[later][55:32])] = cycle;
+              return;
+            end
+          end
+        end
         void'(rej_queue[channel].pop_front());
+        reject_cycle[sample_index] = cycle;
         if (action == 2'd0)
           note_latency(sample_index);
         return;
@@ -331,6 +359,7 @@ module ase_tb;
       end
       if (record == rec_expected[index][63:0]) begin
         void'(rec_queue[channel].pop_front());
+        record_cycle[sample_index] = cycle;
         break;
       end
       if ((flags & FLAG_OPTIONAL) != 0) begin
@@ -357,10 +386,17 @@ module ase_tb;
     end
   endtask
 
+  bit trace;
+  initial trace = $test$plusargs("trace");
+
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     if (!rej_ready)
       last_rej_ready_low = cycle;
+    if (trace && rej_valid && rej_ready)
+      $display("TRACE cycle %0d: request channel %0d action %0d", cycle, rej_channel, rej_action);
+    if (trace && rec_valid && rec_ready)
+      $display("TRACE cycle %0d: record %s", cycle, describe_record(rec_data));
     case (output_mode)
       OUT_CHECK: begin
         if (rej_valid && rej_ready) begin
@@ -438,6 +474,7 @@ module ase_tb;
   typedef struct packed {
     logic [7:0]  code;
     logic        immediate;
+    logic [63:0] start;
     logic [23:0] a;
     logic [31:0] b;
     logic [31:0] c;
@@ -448,6 +485,9 @@ module ase_tb;
   event     transfer_started;
   event     host_kick;
   event     host_done;
+
+  longint access_start;
+  longint access_cycles;
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             input bit immediate, output logic [31:0] rdata, output bit completed);
@@ -462,6 +502,7 @@ module ase_tb;
     reg_write = write;
     reg_addr = address;
     reg_wdata = wdata;
+    access_start = cycle;
     ->transfer_started;
 
     waited = 0;
@@ -478,6 +519,7 @@ module ase_tb;
       reg_req = 1'b0;
       return;
     end
+    access_cycles = cycle - access_start;
     rdata = reg_rdata;
 
     reg_tick();
@@ -582,7 +624,14 @@ module ase_tb;
     end
   endtask
 
-  // rst_core_n asserted in each core cycle of a weight-word write
+  // ===========================================================================
+  // Weight words
+  // ===========================================================================
+
+  function automatic logic [63:0] table_word(input int table_index, input int image, input int word);
+    return weight_table[256 * table_index + 128 * image + word];
+  endfunction
+
   task automatic write_word(input int image, input int word, input logic [63:0] value);
     reg_write_checked(REG_WEIGHT + 16'(256 * image + 2 * word), value[31:0]);
     reg_write_checked(REG_WEIGHT + 16'(256 * image + 2 * word + 1), value[63:32]);
@@ -599,9 +648,11 @@ module ase_tb;
                      partition, image, word, {high, low}, expected));
   endtask
 
-  task automatic weight_sweep(input int points, input int image, input int first);
+  // rst_core_n asserted in each core cycle of a weight-word write, one word a point
+  task automatic weight_sweep(input int words, input int image, input int first, input int table_index);
     longint start;
     int length;
+    int points;
     int offset;
     int word;
     int partition;
@@ -612,16 +663,15 @@ module ase_tb;
 
     output_mode = OUT_FORBID;
     start = cycle;
-    write_word(image, first, weight_table[128 * image + first]);
+    write_word(image, first, table_word(table_index, image, first));
     length = int'(cycle - start);
+    points = (length > words) ? length : words;
     $display("NOTE weight-word write takes %0d clk_core cycles, sweeping %0d points", length, points);
-    if (points < length)
-      $display("NOTE sweep step is %0d cycles", (length + points - 1) / points);
     low_lost = 0;
 
     for (int point = 0; point < points; point++) begin
-      word = first + point;
-      value = weight_table[128 * image + word];
+      word = first + point % words;
+      value = table_word(table_index, image, word);
       offset = point * length / points;
       partition = point % 4;
       fork
@@ -635,8 +685,6 @@ module ase_tb;
           rst_core_n = 1'b1;
         end
       join
-      reg_read_expect(REG_STATUS, 32'h1, 32'h1);
-      reg_write_checked(REG_STATUS, 32'h1);
 
       // the high half is committed or repeated, the held low half may be lost
       reg_read_value(weight_address(partition, image, word, 0), low);
@@ -649,18 +697,77 @@ module ase_tb;
         write_word(image, word, value);
         check_word(partition, image, word, value, "rewrite after core reset");
       end
-      if (word > first)
-        check_word((partition + 1) % 4, image, word - 1, weight_table[128 * image + word - 1],
-                   "neighbour after core reset");
     end
     $display("NOTE core reset during a weight write: low half lost in %0d of %0d points", low_lost, points);
     skipped_stall_rec = '{default: 0};
     skipped_stall_rej = '{default: 0};
   endtask
 
-  task automatic weight_check(input int partition, input int image);
+  task automatic weight_check(input int partition, input int image, input int table_index);
     for (int word = 0; word < 128; word++)
-      check_word(partition, image, word, weight_table[128 * image + word], "image check");
+      check_word(partition, image, word, table_word(table_index, image, word), "image check");
+  endtask
+
+  // Each word's high half is issued so that it reaches the partition during a
+  // step. A write that waited for a step takes longer than the shortest one,
+  // and the wait locates the step's end, so later words are aimed 70 cycles
+  // before it.
+  task automatic weight_stepping(input int words, input int image, input int table_index, input int partition);
+    longint start;
+    longint period;
+    longint base_cycles;
+    longint next_sample;
+    longint waited;
+    int target_phase;
+    int phase;
+    int attempts;
+    int confirmed;
+    bit known;
+    bit met;
+    logic [63:0] value;
+    logic [31:0] unused;
+    bit completed;
+
+    start = cycle;
+    while (partition_sample[partition][1] <= start)
+      core_wait(16);
+    base_cycles = 1 << 30;
+    known = 1'b0;
+    target_phase = 0;
+    attempts = 0;
+    confirmed = 0;
+    for (int word = 0; word < words; word++) begin
+      value = table_word(table_index, image, word);
+      reg_write_checked(REG_WEIGHT + 16'(256 * image + 2 * word), value[31:0]);
+      met = 1'b0;
+      for (int attempt = 0; attempt < STEP_ATTEMPTS && !met; attempt++) begin
+        attempts++;
+        period = partition_sample[partition][0] - partition_sample[partition][1];
+        if (period < 256 || period > 4096)
+          period = 256;
+        phase = known ? target_phase : int'((attempt * 97 + word * 53) % period);
+        next_sample = partition_sample[partition][0];
+        while (next_sample + phase <= cycle + 4)
+          next_sample += period;
+        core_wait(next_sample + phase - cycle - 3);
+        reg_access(1'b1, REG_WEIGHT + 16'(256 * image + 2 * word + 1), value[63:32], 1'b0, unused, completed);
+        if (access_cycles < base_cycles)
+          base_cycles = access_cycles;
+        waited = access_cycles - base_cycles;
+        if (waited >= STEP_WAIT_MARGIN) begin
+          met = 1'b1;
+          confirmed++;
+          target_phase = int'((access_start + waited - 70 - partition_sample[partition][0]) % period);
+          if (target_phase < 0)
+            target_phase += int'(period);
+          known = 1'b1;
+        end
+      end
+      if (!met)
+        fail($sformatf("weight word %0d never reached partition %0d during a step", word, partition));
+    end
+    $display("NOTE %0d of %0d weight words met a step in partition %0d, %0d writes of the high half",
+             confirmed, words, partition, attempts);
   endtask
 
   task automatic register_reset(input int length, input bit host_after);
@@ -678,6 +785,8 @@ module ase_tb;
     bit immediate;
     immediate = op.immediate | next_immediate;
     next_immediate = 1'b0;
+    if (longint'(op.start) > cycle)
+      core_wait(longint'(op.start) - cycle);
     case (op.code)
       OP_WRITE: reg_access(1'b1, op.b[15:0], op.c, immediate, data, completed);
       OP_READ: begin
@@ -693,8 +802,9 @@ module ase_tb;
       end
       OP_REG_RESET: register_reset(int'(op.a), op.b[0]);
       OP_REG_SWEEP: register_sweep(op.b[15:0], op.c);
-      OP_WEIGHT_SWEEP: weight_sweep(int'(op.a), int'(op.b[31:16]), int'(op.b[15:0]));
-      OP_WEIGHT_CHECK: weight_check(int'(op.a), int'(op.b));
+      OP_WEIGHT_SWEEP: weight_sweep(int'(op.a), int'(op.b[31:16]), int'(op.b[15:0]), int'(op.c));
+      OP_WEIGHT_CHECK: weight_check(int'(op.a), int'(op.b), int'(op.c));
+      OP_WEIGHT_STEPPING: weight_stepping(int'(op.a), int'(op.b[31:16]), int'(op.c[15:8]), int'(op.c[7:0]));
       default: fail($sformatf("host operation 0x%02h unknown", op.code));
     endcase
   endtask
@@ -746,6 +856,10 @@ module ase_tb;
     sample_cycle[sample_index] = cycle + 1;
     sample_slot_of[sample_index] = slot;
     previous_close[sample_index] = last_close_cycle[partition];
+    if (slot < 10'd520) begin
+      partition_sample[partition][1] = partition_sample[partition][0];
+      partition_sample[partition][0] = cycle + 1;
+    end
     if (closes_event[sample_index] && slot < 10'd512)
       last_close_cycle[partition] = cycle + 1;
     if (steady_active && slot < 10'd512)
@@ -796,15 +910,16 @@ module ase_tb;
     end
   endtask
 
-  // drop what is still due and optional, counting stall drops per partition
-  task automatic skip_due_optional();
+  // drop what is still due and optional, counting stall drops per partition;
+  // after a time-out the missing mandatory outputs go too, so the run goes on
+  task automatic skip_due_optional(input bit everything = 1'b0);
     int index;
     int remaining [$];
     for (int channel = 0; channel < 512; channel++) begin
       remaining = {};
       foreach (rec_queue[channel][i]) begin
         index = rec_queue[channel][i];
-        if (int'(rec_expected[index][87:64]) < samples_sent && rec_expected[index][88] == 1'b1) begin
+        if (int'(rec_expected[index][87:64]) < samples_sent && (rec_expected[index][88] == 1'b1 || everything)) begin
           if ((rec_expected[index][95:88] & FLAG_STALL) != 0)
             skipped_stall_rec[channel % 4]++;
           else
@@ -816,7 +931,7 @@ module ase_tb;
       remaining = {};
       foreach (rej_queue[channel][i]) begin
         index = rej_queue[channel][i];
-        if (int'(rej_expected[index][55:32]) < samples_sent && rej_expected[index][56] == 1'b1) begin
+        if (int'(rej_expected[index][55:32]) < samples_sent && (rej_expected[index][56] == 1'b1 || everything)) begin
           if ((rej_expected[index][63:56] & FLAG_STALL) != 0)
             skipped_stall_rej[channel % 4]++;
           else
@@ -837,7 +952,8 @@ module ase_tb;
       if (waited > DRAIN_TIMEOUT) begin
         report_missing();
         fail("outputs still missing after the drain time-out");
-        finish_run();
+        skip_due_optional(1'b1);
+        return;
       end
     end
     core_wait(quiet);
@@ -866,29 +982,57 @@ module ase_tb;
     host_op_t op;
     if (length == 0)
       length = CORE_RESET_MIN + int'($urandom_range(8));
+    // outputs already on their way may still leave in the cycles before the
+    // synchronized reset reaches the output registers, and are checked
     rst_core_n = 1'b0;
-    output_mode = OUT_IGNORE;
-    core_wait(3);
+    core_wait(RESET_OUTPUT_CYCLES);
     output_mode = OUT_FORBID;
-    core_wait(length - 3);
+    skip_due_optional();
+    core_wait(length - RESET_OUTPUT_CYCLES);
     rst_core_n = 1'b1;
     if (flags[1]) begin
       op.code = ops[op_index + 1][95:88];
       op.immediate = 1'b1;
+      op.start = '0;
       op.a = ops[op_index + 1][87:64];
       op.b = ops[op_index + 1][63:32];
       op.c = ops[op_index + 1][31:0];
       host_push(op);
     end
+    // A sample in the first cycle after the pin rises still meets the
+    // synchronized reset, the second one meets the clear and is counted.
     if (flags[0]) begin
-      smp_valid = 1'b1;
-      smp_slot = packed_sample[9:0];
-      smp_data = packed_sample[27:16];
-      core_wait(1);
-      smp_valid = 1'b0;
+      repeat (2) begin
+        smp_valid = 1'b1;
+        smp_slot = packed_sample[9:0];
+        smp_data = packed_sample[27:16];
+        core_wait(1);
+        smp_valid = 1'b0;
+        core_wait(23);
+      end
     end
     skipped_stall_rec = '{default: 0};
     skipped_stall_rej = '{default: 0};
+  endtask
+
+  // rst_core_n timed against the target's request, by the reference's latency
+  task automatic core_reset_at(input int offset, input int reference, input int target);
+    longint latency;
+    longint when;
+    host_op_t op;
+    if (!reject_cycle.exists(reference)) begin
+      fail($sformatf("no request seen for reference sample %0d", reference));
+      latency = 180;
+    end else
+      latency = reject_cycle[reference] - sample_cycle[reference];
+    when = sample_cycle[target] + latency + offset;
+    if (when <= cycle + 1)
+      fail($sformatf("reset point %0d cycles after the request is already past", offset));
+    else
+      core_wait(when - 1 - cycle);
+    $display("NOTE core reset %0d cycles from the request of sample %0d (request latency %0d, record latency %0d)",
+             offset, target, latency, record_cycle.exists(reference) ? record_cycle[reference] - sample_cycle[reference] : -1);
+    core_reset(CORE_RESET_MIN, '0, '0, 0);
   endtask
 
   task automatic random_start(input int cycles);
@@ -1052,6 +1196,7 @@ module ase_tb;
     last_rej_transfer = -1000000;
     burst_last_record = -1;
     last_close_cycle = '{default: -1000000};
+    foreach (partition_sample[p, k]) partition_sample[p][k] = -1000000;
     rej_ready_mode = 1;
     rec_ready_mode = 1;
     reg_checks_on = 1'b0;
@@ -1062,12 +1207,15 @@ module ase_tb;
     #0.002;
     load_case();
 
-    // power-up resets, unless the case starts from a random state
+    // Power-up resets, unless the case starts from a random state. The pins
+    // are high for a few cycles of each clock first, because the reset
+    // synchronizers need clock edges to pass the assertion on.
     if (ops[0][95:88] != OP_RANDOM_START) begin
+      repeat (4) reg_tick();
       rst_core_n = 1'b0;
       rst_reg_n = 1'b0;
       core_tick();
-      core_wait(3);
+      core_wait(RESET_OUTPUT_CYCLES);
       output_mode = OUT_FORBID;
       core_wait(16);
       rst_core_n = 1'b1;
@@ -1088,14 +1236,26 @@ module ase_tb;
         OP_END: break;
         OP_SAMPLE: send_sample(int'(a), b[9:0], c[11:0]);
         OP_IDLE: core_wait(longint'(a));
-        OP_WRITE, OP_READ, OP_READ_RANGE, OP_REG_RESET, OP_REG_SWEEP, OP_WEIGHT_SWEEP, OP_WEIGHT_CHECK: begin
+        OP_WRITE, OP_READ, OP_READ_RANGE, OP_REG_RESET, OP_REG_SWEEP, OP_WEIGHT_SWEEP, OP_WEIGHT_CHECK,
+        OP_WEIGHT_STEPPING: begin
           op.code = code;
           op.immediate = 1'b0;
+          op.start = '0;
           op.a = a;
           op.b = b;
           op.c = c;
           host_push(op);
         end
+        OP_WRITE_AT: begin
+          op.code = OP_WRITE;
+          op.immediate = 1'b0;
+          op.start = 64'(last_capture + longint'(a));
+          op.a = '0;
+          op.b = b;
+          op.c = c;
+          host_push(op);
+        end
+        OP_CORE_RESET_AT: core_reset_at(int'($signed(a)), int'(b), int'(c));
         OP_SYNC: host_sync(int'(a));
         OP_READY: begin
           if (a == 0) begin

@@ -1,14 +1,9 @@
 // =============================================================================
-// sg13g2_slgcp_1_model.v : simulation model of the kit clock gate
+// sg13g2_slgcp_1_model.v : kit clock gate for the own Verilator runs
 // =============================================================================
-// Used by the own Verilator runs only, in place of the kit cell, whose library
-// model needs primitives and timing checks that Verilator does not simulate.
-// It is not a design file.
-//
-// The enable is captured on the falling edge instead of through a latch that
-// is open while CLK is low. The two agree when GATE and SCE change only while
-// CLK is high, which holds because the testbench drives its inputs a quarter
-// period after the rising edge. The edge form simulates about a third faster.
+// The kit's library model is built from a UDP and timing checks, which the
+// own two-state bench cannot simulate. This model keeps the cell's latch,
+// open while CLK is low, so the bench sees the same gating as sign-off.
 
 module sg13g2_slgcp_1 (
     output GCLK,
@@ -17,10 +12,11 @@ module sg13g2_slgcp_1 (
     input  SCE
 );
 
-  reg enable_latch;
+  logic enable_latch;
 
-  always @(negedge CLK)
-    enable_latch <= GATE | SCE;
+  always_latch
+    if (!CLK)
+      enable_latch = GATE | SCE;
 
   assign GCLK = CLK & enable_latch;
 

@@ -18,8 +18,8 @@ M = model
 # Register values
 # -----------------------------------------------------------------------------
 
-def detect(threshold=16, var_floor=64):
-    return threshold | var_floor << 16
+def detect(threshold=16, var_floor=64, open_level=127):
+    return threshold | (open_level & 0xFF) << 8 | var_floor << 16
 
 
 def estimator(med_step=1, mad_step=1, mad_floor=16):
@@ -76,15 +76,17 @@ def balanced_image(rng, candidates=24):
     return best[1]
 
 
-def saturating_image():
-    """Drives every hidden unit to +-127 by the sign of the mean, so delta is +-127."""
+def molecule_image():
+    """Every unit follows the sign of the mean, half from h, so delta shows a fresh h.
+
+    n saturates at +-127 once |mean| >= 2 and z is 64, so h' is about (n + h) / 2.
+    A steady channel gives delta +-63, its first event after a fresh start +-31."""
     w = [[[0, 0, 0] for _ in range(16)] for _ in range(3)]
     u = [[[0] * 16 for _ in range(16)] for _ in range(3)]
     bias = [[0] * 16 for _ in range(4)]
     for unit in range(16):
         w[2][unit] = [100, 0, 0]
-        bias[1][unit] = -128
-    return M.pack_image(w, u, bias, [127] * 16, 0) + [0, 0, 0]
+    return M.pack_image(w, u, bias, [16] * 16, 0) + [0, 0, 0]
 
 
 # -----------------------------------------------------------------------------
@@ -127,6 +129,43 @@ class Sequence:
 
     def next(self):
         return self.values.pop(0) if self.values else self.then.next()
+
+
+class Plateaus:
+    """Two levels, each held for a long time, so events outlast the 64-sample sums."""
+
+    def __init__(self, rng, low, high, hold, noise):
+        self.rng = rng
+        self.levels = (low, high)
+        self.hold = hold
+        self.noise = noise
+        self.index = 0
+        self.remaining = rng.randint(*hold)
+
+    def next(self):
+        self.remaining -= 1
+        if self.remaining <= 0:
+            self.index ^= 1
+            self.remaining = self.rng.randint(*self.hold)
+        return self.levels[self.index] + self.rng.randint(-self.noise, self.noise)
+
+
+class Jumps:
+    """Small noise around a level with a rare sample far above it (an open pore)."""
+
+    def __init__(self, rng, level, noise, jump, every):
+        self.rng = rng
+        self.level = level
+        self.noise = noise
+        self.jump = jump
+        self.every = every
+        self.count = 0
+
+    def next(self):
+        self.count += 1
+        if self.count > 14 and self.count % self.every == 0:
+            return self.level + self.jump
+        return self.level + self.rng.randint(-self.noise, self.noise)
 
 
 # -----------------------------------------------------------------------------
@@ -175,13 +214,24 @@ def find_eject(case, signals, partition, candidates):
     raise CaseError(f"{case.name}: no eject found in partition {partition}")
 
 
+def read_counters(case, partitions=range(4), addresses=(M.PREG_EVENTS, M.PREG_EVENTS_DROPPED, M.PREG_EJECTS,
+                                                        M.PREG_UNBLOCKS, M.PREG_OPEN_EVENTS)):
+    for p in partitions:
+        for address in addresses:
+            case.partition_read(p, address)
+
+
+def records_of(case, first_entry):
+    return [M.unpack_record(entry[2]) for entry in case.records[first_entry:]]
+
+
 # -----------------------------------------------------------------------------
-# Cases
+# Workload at full rate, with the calibration-write sweep
 # -----------------------------------------------------------------------------
 
 def case_workload():
     rng = random.Random(101)
-    case = Case("workload", "full-rate workload, every sample closes an event")
+    case = Case("workload", "full-rate workload, every sample closes an event; calibration write sweep")
     case.read(M.REG_ID)
     case.figure(FIGURE_MAC_LANES)
 
@@ -221,109 +271,134 @@ def case_workload():
     case.idle(1200)
 
     case.figure(FIGURE_OVERRUNS)
+    for p in range(4):
+        case.partition_read(p, M.PREG_EVENTS_DROPPED)
     case.drain()
     case.figure(FIGURE_FINAL)
-    return case
 
-
-def case_channels():
-    rng = random.Random(202)
-    case = Case("channels", "all 512 channel numbers on both outputs, out-of-range slots")
-    case.read(M.REG_SLOTS_OUT_OF_RANGE)
-
-    settings = {}
-    for p in range(4):
-        settings[p] = {M.PREG_DETECT: detect(threshold=0),
-                       M.PREG_DECISION: decision(dwell_limit=1, min_events=1, eject_threshold=2047),
-                       M.PREG_REFERENCE: 2048 - 40 * p}
-    calibrated = rng.sample(range(512), 64)
-    configure(case, settings, {0: balanced_image(rng)}, random_calibration(rng, calibrated))
-    case.write(M.REG_CONTROL, 1)
-
-    signals = {s: Signal(rng, level=rng.randint(1200, 2800), noise=30, hold=(2, 6)) for s in range(512)}
-    out_of_range = list(range(520, 1024))
-    rng.shuffle(out_of_range)
-    for number in range(12):
-        frame(case, signals, references=lambda slot: 2048 + rng.randint(-100, 100))
-        if number == 3:
-            # slots 520 to 1023 alias the channels of every partition if decoded
-            for slot in out_of_range:
-                case.sample(slot, rng.randint(0, 4095))
+    # Calibration writes issued 0 to 31 cycles after the channel's own sample,
+    # one channel for each offset, across the front end's read-modify-write.
+    # The reseed must stand: 11 quiet samples, then the twelfth closes an event.
+    case.idle(2048)
+    new_calibration = random_calibration(rng, slots)
+    for sweep_frame in range(4):
+        for slot in slots:
+            case.sample(slot, signals[slot].next(), 64)
+            if slot % 4 == sweep_frame:
+                offset = 4 * (slot // 4) + sweep_frame
+                case.write_at(offset, M.REG_CAL + slot, new_calibration[slot])
+    for number in range(13):
+        frame(case, signals)
     case.idle(1200)
-    case.read(M.REG_SLOTS_OUT_OF_RANGE)
-    for p in range(4):
-        case.partition_read(p, M.PREG_EVENTS)
-        case.partition_read(p, M.PREG_EJECTS)
-        case.partition_read(p, M.PREG_UNBLOCKS)
+    for slot in (0, 13, 27):
+        case.read(M.REG_CAL + slot)
     case.drain()
     return case
 
 
-def case_saturation():
-    rng = random.Random(303)
-    case = Case("saturation", "long events, saturation of dwell, sums, score and count")
+# -----------------------------------------------------------------------------
+# Long run: blocked pores, saturation, every channel number, molecule ends
+# -----------------------------------------------------------------------------
+
+def case_long():
+    rng = random.Random(202)
+    case = Case("long", "blocked pores up to dwell 255, saturation, all 512 channels, molecule boundaries")
 
     settings = {
-        # long events: no boundary, unblock at the highest limit
-        0: {M.PREG_DETECT: detect(threshold=255, var_floor=0xFFFF),
-            M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
-            M.PREG_DECISION: decision(dwell_limit=254)},
-        # an event every sample: count and score saturate, ejects at count 20
+        # natural events, every second one of a molecule ejected; a blocked pore
+        # at local 0 with the largest limit
+        0: {M.PREG_DETECT: detect(threshold=1, var_floor=1),
+            M.PREG_DECISION: decision(dwell_limit=254, min_events=2, eject_threshold=2047)},
+        # an event at every sample; score and count saturate high on local 0
         1: {M.PREG_DETECT: detect(threshold=0),
             M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
-            M.PREG_DECISION: decision(min_events=20, eject_threshold=-2048)},
-        # natural events with long plateaus
-        2: {M.PREG_DETECT: detect(threshold=16, var_floor=64),
-            M.PREG_DECISION: decision(dwell_limit=60, min_events=4, eject_threshold=-256)},
-        3: {M.PREG_DETECT: detect(threshold=8, var_floor=1),
-            M.PREG_ESTIMATOR: estimator(med_step=3, mad_step=2, mad_floor=0),
-            M.PREG_DECISION: decision(dwell_limit=255, min_events=127, eject_threshold=2047)},
+            M.PREG_DECISION: decision(dwell_limit=1, min_events=127, eject_threshold=-2048)},
+        # a blocked pore at local 0 with limit 30, long plateaus on local 1
+        2: {M.PREG_DETECT: detect(threshold=16, var_floor=0xFFFF),
+            M.PREG_DECISION: decision(dwell_limit=30, min_events=1, eject_threshold=2047)},
+        # score saturates low on local 0 and ejects at count 127; open pores on local 1
+        3: {M.PREG_DETECT: detect(threshold=0, open_level=60),
+            M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
+            M.PREG_DECISION: decision(dwell_limit=1, min_events=127, eject_threshold=-2048)},
     }
-    slots = list(range(32))
-    calibrations = {s: calibration(0, 256) for s in slots}
-    configure(case, settings, {0: saturating_image()}, calibrations)
+    fast = {0: {0: 0}, 1: {0: 0}, 2: {0: 0, 4: 1}, 3: {0: 0, 4: 1}}
+    calibrations = {slot: calibration(0, 256) for slot in range(512)}
+    configure(case, settings, {0: molecule_image()}, calibrations)
     case.write(M.REG_CONTROL, 1)
 
     signals = {}
-    for slot in slots:
+    for slot in range(512):
         partition, local = slot & 3, slot >> 2
-        if partition in (0, 1):
-            # the first sample seeds the median, the rest sit far away from it
-            if local % 3 == 0:
-                signals[slot] = Sequence([2048], Constant(1000 + 10 * local))
-            elif local % 3 == 1:
-                signals[slot] = Sequence([2048], Constant(3500 - 10 * local))
-            else:
-                signals[slot] = Sequence([2048], Signal(rng, level=2048, noise=25, step=0))
-        elif partition == 2:
-            signals[slot] = Signal(rng, level=2048, noise=8, step=600, hold=(40, 90))
+        low = rng.randint(1500, 2300)
+        high = low + rng.choice([-1, 1]) * rng.randint(150, 400)
+        if partition == 0:
+            # a square wave of six samples a level closes events at samples 12 to 14
+            levels = [low] * 6 + [high] * 6 + [low] * 6
+            signals[slot] = Sequence([level + rng.randint(-2, 2) for level in levels], Constant(high))
         else:
-            signals[slot] = Signal(rng, level=2048, noise=30, step=300, hold=(1, 12))
+            hold = (7, 10) if partition == 2 else (2, 5)
+            signals[slot] = Sequence([low + rng.randint(-4, 4) for _ in range(6)],
+                                     Signal(rng, level=high, noise=4, step=300, hold=hold))
+    # one current excursion closes a few events, then the pore stays blocked
+    signals[0] = Sequence([2222] * 11 + [2522], Constant(2222))
+    signals[1] = Sequence([2048], Constant(2500))
+    signals[2] = Constant(1999)
+    signals[6] = Plateaus(rng, 1900, 2300, (80, 110), 2)
+    signals[3] = Sequence([2048], Constant(1500))
+    signals[7] = Sequence([2048], Jumps(rng, 2048, 3, 500, 23))
 
-    for number in range(262):
-        frame(case, signals)
-        if number == 130:
-            for p in range(4):
-                case.partition_read(p, M.PREG_EVENTS)
-                case.partition_read(p, M.PREG_UNBLOCKS)
+    # Each partition takes one sample every 256 cycles. Fast channels get one
+    # slot in eight (2,048 cycles apart), the others share the rest in turn.
+    rotation = {p: [local for local in range(128) if local not in fast[p].values()] for p in range(4)}
+    pointer = {p: 0 for p in range(4)}
+    step = 0
+    held = 0
+    while held < 2:
+        for p in range(4):
+            position = step % 8
+            if position in fast[p]:
+                local = fast[p][position]
+            else:
+                local = rotation[p][pointer[p] % len(rotation[p])]
+                pointer[p] += 1
+            slot = 4 * local + p
+            case.sample(slot, signals[slot].next(), 64)
+            if slot == 0 and case.engine.partitions[0].channels[0].dwell == 255:
+                held += 1
+        step += 1
 
-    # close the long events of partition 0
+    # Close both blocked pores' events. Local 0 has seen one sample past the
+    # unblock with its dwell held at 255.
+    case.idle(2048)
+    case.partition_write(0, M.PREG_DETECT, detect(threshold=0, var_floor=1))
+    case.partition_write(2, M.PREG_DETECT, detect(threshold=0, var_floor=0xFFFF))
+    case.sample(0, signals[0].next(), 64)
+    case.sample(2, signals[2].next(), 64)
     case.idle(1200)
-    case.partition_write(0, M.PREG_DETECT, detect(threshold=0))
-    case.idle(1200)
-    frame(case, signals, slots=[s for s in slots if s & 3 == 0], gap=256)
-    frame(case, signals, slots=[s for s in slots if s & 3 == 0], gap=256)
-    case.idle(1200)
-    for p in range(4):
-        for address in (M.PREG_EVENTS, M.PREG_EJECTS, M.PREG_UNBLOCKS, M.PREG_EVENTS_DROPPED):
-            case.partition_read(p, address)
+    read_counters(case)
     case.drain()
+
+    # the blocked pore's molecule had state, and its event after the unblock starts fresh
+    blocked = [M.unpack_record(entry[2]) for entry in case.records if entry[2] >> 55 == 0]
+    if len(blocked) < 2 or blocked[-2]["eject"] or blocked[-1]["count"] != 1 or blocked[-1]["dwell"] != 127:
+        raise CaseError(f"long: blocked pore records {blocked[-2:]}")
+
+    # every channel number on both outputs
+    for kind, entries in (("record", case.records), ("request", case.rejects)):
+        seen = {entry[2] >> 55 if kind == "record" else entry[2] for entry in entries}
+        missing = sorted(set(range(512)) - seen)
+        if missing:
+            raise CaseError(f"long: no {kind} for channels {missing[:10]} ({len(missing)} in all)")
     return case
 
 
+# -----------------------------------------------------------------------------
+# Front end corners and reset values
+# -----------------------------------------------------------------------------
+
 def case_frontend():
     rng = random.Random(404)
-    case = Case("frontend", "calibration, normalization corners and reset values")
+    case = Case("frontend", "calibration, normalization corners, out-of-range slots and reset values")
 
     # values after reset
     case.read(M.REG_ID)
@@ -334,7 +409,7 @@ def case_frontend():
     for p in range(4):
         case.partition_read(p, M.PREG_STATUS, mask=0x7)
         for address in (M.PREG_IMAGE, M.PREG_DETECT, M.PREG_ESTIMATOR, M.PREG_DECISION,
-                        M.PREG_REFERENCE, M.PREG_CAL + 5):
+                        M.PREG_REFERENCE, M.PREG_CONTROL, M.PREG_CAL + 5):
             case.partition_read(p, address)
 
     settings = {
@@ -343,7 +418,8 @@ def case_frontend():
         1: {M.PREG_DETECT: detect(threshold=0), M.PREG_ESTIMATOR: estimator(1, 1, 0),
             M.PREG_REFERENCE: 2100},
         2: {M.PREG_DECISION: decision(dwell_limit=20)},
-        3: {M.PREG_DETECT: detect(threshold=40, var_floor=10), M.PREG_ESTIMATOR: estimator(15, 15, 4095),
+        3: {M.PREG_DETECT: detect(threshold=40, var_floor=10, open_level=-20),
+            M.PREG_ESTIMATOR: estimator(15, 15, 4095),
             M.PREG_DECISION: decision(dwell_limit=6, min_events=2, eject_threshold=0)},
     }
     slots = list(range(32))
@@ -377,10 +453,16 @@ def case_frontend():
         case.read(M.REG_CAL + slot)
     case.write(M.REG_CONTROL, 1)
     case.read(M.REG_CONTROL)
+    for p in range(4):
+        case.partition_read(p, M.PREG_CONTROL)
 
+    # slots 520 to 1023 would alias every partition's channels if decoded; three
+    # of them ride between each pair of channel samples
+    out_of_range = list(range(520, 1024))
+    rng.shuffle(out_of_range)
     references = lambda slot: 1950 + 7 * number + (slot & 7) * 11  # noqa: E731
-    for number in range(34):
-        if number == 20:
+    for number in range(24):
+        if number == 10:
             # gain change while running, between two samples of each channel
             for slot in (16, 17, 18, 19):
                 case.write(M.REG_CAL + slot, calibration(30, 400), sync=False)
@@ -389,14 +471,28 @@ def case_frontend():
             frame(case, signals, slots=slots[16:], references=references)
             case.read(M.REG_CAL + 17)
             continue
+        if out_of_range and number >= 2:
+            for slot in slots:
+                riders = [out_of_range.pop() for _ in range(min(3, len(out_of_range)))]
+                for rider in riders:
+                    case.sample(rider, rng.randint(0, 4095), 16)
+                case.sample(slot, signals[slot].next(), 64 - 16 * len(riders))
+            for slot in range(512, 520):
+                case.sample(slot, references(slot), 64)
+            continue
         frame(case, signals, references=references)
     case.idle(1200)
+    case.read(M.REG_SLOTS_OUT_OF_RANGE)
     for p in range(4):
-        for address in (M.PREG_EVENTS, M.PREG_EJECTS, M.PREG_UNBLOCKS, M.PREG_EVENTS_DROPPED):
-            case.partition_read(p, address)
+        case.partition_read(p, M.PREG_SAMPLES)
+    read_counters(case)
     case.drain()
     return case
 
+
+# -----------------------------------------------------------------------------
+# Output back-pressure
+# -----------------------------------------------------------------------------
 
 def case_backpressure():
     rng = random.Random(505)
@@ -447,25 +543,55 @@ def case_backpressure():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Decision enable, image swaps and weight loading
+# -----------------------------------------------------------------------------
+
 def case_images():
     rng = random.Random(606)
-    case = Case("images", "image swap during a step, weight writes, refused writes")
+    case = Case("images", "decisions off before image 0 is loaded, swaps during steps, loads during steps")
 
     image_a = balanced_image(rng)
     image_b = balanced_image(rng)
     image_c = balanced_image(rng)
+    image_d = balanced_image(rng)
     settings = {p: {M.PREG_DETECT: detect(threshold=0),
-                    M.PREG_DECISION: decision(min_events=127, eject_threshold=-2048)} for p in range(4)}
+                    M.PREG_DECISION: decision(dwell_limit=5 if p == 1 else 0, min_events=127,
+                                              eject_threshold=-2048)} for p in range(4)}
     slots = list(range(32))
-    configure(case, settings, {0: image_a, 1: image_b}, random_calibration(rng, slots))
-    case.write(M.REG_CONTROL, 1)
+    calibrations = random_calibration(rng, slots)
+    configure(case, settings, {}, calibrations)
     signals = {s: Signal(rng, level=rng.randint(1500, 2600), noise=rng.randint(5, 60)) for s in slots}
 
-    for number in range(13):
+    # Samples with decisions off and image 0 never written: events close and
+    # unblocks fall due, but nothing may leave.
+    for number in range(14):
+        frame(case, signals)
+    case.idle(1200)
+    for p in range(4):
+        case.partition_read(p, M.PREG_EVENTS)
+        case.partition_read(p, M.PREG_CONTROL)
+
+    # load both images, then every channel's first classified event starts fresh
+    configure(case, {}, {0: image_a, 1: image_b}, {})
+    case.write(M.REG_CONTROL, 1)
+    for number in range(4):
+        frame(case, signals)
+    case.idle(1200)
+
+    # off and on again: events in between are discarded, then each channel starts over
+    case.write(M.REG_CONTROL, 0)
+    for number in range(2):
+        frame(case, signals)
+    case.idle(1200)
+    case.write(M.REG_CONTROL, 1)
+    for number in range(3):
         frame(case, signals)
     case.idle(2048)
 
-    # the last partition to receive a sample is 2, so its step runs when the swap arrives
+    # The last partition to receive a sample is 2, so its step runs when the
+    # swap arrives. Each of these events may run on either image, so their
+    # channels then leave the traffic.
     terminal = [28, 29, 31, 30]
     for slot in terminal:
         case.sample_alternative(slot, signals[slot].next(), 1)
@@ -478,20 +604,33 @@ def case_images():
         case.write(base + 1, value >> 32, sync=False)
     case.sync(pending=2 * len(words))
 
-    # events on image 1 while image 0 is rewritten
+    # every other channel's next step starts fresh on image 1 while image 0 is rewritten
     running = [s for s in slots if s not in terminal]
     for number in range(4):
         frame(case, signals, slots=running, gap=74)
     case.sync()
     case.idle(1200)
     case.read(M.REG_STATUS, mask=0x6)
+    case.weight_check(1, 0)
+
+    # Image D into image 0 with partition 3 in a step when each word arrives.
+    # Only partition 3 has traffic, so any wait for a step is its own.
+    case.weight_stepping(0, image_d, 3)
+    stepping = [s for s in running if s & 3 == 3]
+    for number in range(44):
+        for slot in stepping:
+            case.sample(slot, signals[slot].next(), 293)
+    case.sync()
+    case.idle(1200)
+    for p in range(4):
+        case.weight_check(p, 0)
+
+    # swap to image D, then every partition classifies on it
     case.write(M.REG_IMAGE, 0)
     case.read(M.REG_STATUS, mask=0x6)
     for p in range(4):
         case.partition_read(p, M.PREG_STATUS, mask=0x7)
-        case.partition_read(p, M.PREG_WEIGHT + 124)
-        case.partition_read(p, M.PREG_WEIGHT + 256 + 124)
-    for number in range(3):
+    for number in range(4):
         frame(case, signals, slots=running, gap=74)
 
     # a write to the image in use is refused while decisions are enabled
@@ -501,7 +640,6 @@ def case_images():
     case.read_range(M.REG_WEIGHTS_REFUSED, 1, 2)
     for p in range(4):
         case.partition_read(p, M.PREG_WEIGHT + 5)
-        case.partition_read(p, M.PREG_WEIGHT + 256 + 5)
     # the partition weight space is not writable through the top
     case.write(M.REG_PART + 0x1000 * 2 + M.PREG_WEIGHT + 128 + 7, 0x0BADCAFE)
     case.partition_read(2, M.PREG_WEIGHT + 128 + 7)
@@ -510,20 +648,24 @@ def case_images():
     case.write(M.REG_WEIGHT + 256 + 2 * 126 + 1, 0x00FACADE)
     case.partition_read(1, M.PREG_WEIGHT + 128 + 126)
     case.partition_read(1, M.PREG_WEIGHT + 256 + 128 + 126)
-    for number in range(3):
+    for number in range(2):
         frame(case, signals, slots=running, gap=74)
     case.idle(1200)
     case.drain()
     return case
 
 
+# -----------------------------------------------------------------------------
+# Core reset
+# -----------------------------------------------------------------------------
+
 def case_resets_core():
     rng = random.Random(707)
-    case = Case("resets_core", "core reset in traffic and during weight writes")
+    case = Case("resets_core", "core reset in traffic, around output transfers and during weight writes")
 
     image_a = balanced_image(rng)
     image_old = random_image(rng)
-    image_new = balanced_image(rng)
+    image_new = random_image(rng)
     settings = {p: {M.PREG_DETECT: detect(threshold=0),
                     M.PREG_DECISION: decision(min_events=2, eject_threshold=-40)} for p in range(4)}
     slots = list(range(32))
@@ -541,38 +683,56 @@ def case_resets_core():
     case.write(M.REG_CAL + 9, calibration(77, 301), sync=False)
     case.sync()
     case.read(M.REG_CAL + 9)
-    case.read(M.REG_SAMPLES_DROPPED)
+    case.read_range(M.REG_SAMPLES_DROPPED, 1, 2)
     case.read(M.REG_STATUS)
     case.write(M.REG_STATUS, 1)
     case.read(M.REG_STATUS)
     case.read(M.REG_CONTROL)
     for p in range(4):
         case.partition_read(p, M.PREG_DETECT)
+        case.partition_read(p, M.PREG_CONTROL)
         case.partition_read(p, M.PREG_STATUS, mask=0x7)
         case.partition_read(p, M.PREG_EVENTS)
 
-    # core reset in each cycle of a weight-word write
-    case.weight_table_for_sweep = [0] * 128 + image_new
-    case.weight_sweep(1, 0, 100)
+    # core reset in each cycle of a weight-word write, then whole images read back
+    case.weight_sweep(1, 0, 128, image_new)
     case.sync()
     case.read(M.REG_STATUS, mask=0x1, expected=1)
     case.write(M.REG_STATUS, 1)
-    case.weight_check(1, 1)
-    case.weight_check(2, 0)
+    case.weight_check(3, 1)
+    case.weight_check(0, 0)
 
-    # traffic before decision-enable is set leaves nothing at the pins
-    configure(case, settings, {}, calibrations)
-    case.write(M.REG_IMAGE, 1)
-    for number in range(14):
-        frame(case, signals)
-    case.idle(1200)
-    case.write(M.REG_CONTROL, 1)
-    for number in range(3):
-        frame(case, signals)
-    case.idle(1200)
+    # Core reset around the requests and records of four events, one for each
+    # partition, whose samples arrive one cycle apart. The outputs leave a few
+    # cycles apart, so the five offsets put the reset at most phases of each
+    # transfer. Every gain is 0 after the clear, so each channel is flat and
+    # threshold 0 closes an event at every sample once the window is full.
+    quick = {p: {M.PREG_DETECT: detect(threshold=0),
+                 M.PREG_DECISION: decision(min_events=1, eject_threshold=2047)} for p in range(4)}
+    flat = {slot: Constant(2048) for slot in range(4)}
+    reference = None
+    for point, offset in enumerate((-9, -4, -1, 2, 6)):
+        configure(case, quick, {}, {})
+        case.write(M.REG_CONTROL, 1)
+        rounds = 13 if point == 0 else 12
+        for number in range(rounds):
+            first = None
+            for slot in range(4):
+                sequence = case.sample(slot, flat[slot].next(), 2048 if slot == 0 else 1)
+                first = sequence if first is None else first
+            if point == 0 and number == 11:
+                reference = first
+                case.idle(1200)
+        case.core_reset_at(offset, reference, first)
+        case.write(M.REG_STATUS, 1)
+    case.read(M.REG_CONTROL)
     case.drain()
     return case
 
+
+# -----------------------------------------------------------------------------
+# Register port reset
+# -----------------------------------------------------------------------------
 
 def case_resets_reg():
     rng = random.Random(808)
@@ -599,7 +759,7 @@ def case_resets_reg():
 
     # register reset in each cycle of a transfer, with traffic running
     case.register_sweep(M.REG_CAL + 300, 0x01000100)
-    for number in range(40):
+    for number in range(24):
         frame(case, signals)
     case.sync()
     case.write(M.REG_CAL + 300, calibration(12, 34))
@@ -611,6 +771,10 @@ def case_resets_reg():
     case.drain()
     return case
 
+
+# -----------------------------------------------------------------------------
+# Minimum reset lengths from a random state
+# -----------------------------------------------------------------------------
 
 def case_resets_min():
     rng = random.Random(909)
@@ -632,7 +796,7 @@ def case_resets_min():
     # core reset alone at its minimum length
     frame(case, signals, slots=slots[:7])
     case.core_reset(4, sample_after=(7, 1000))
-    case.read(M.REG_SAMPLES_DROPPED)
+    case.read_range(M.REG_SAMPLES_DROPPED, 1, 2)
     case.read(M.REG_STATUS)
     case.write(M.REG_STATUS, 1)
     configure(case, settings, {}, calibrations)
@@ -657,8 +821,7 @@ def case_resets_min():
 
 CASES = {
     "workload": case_workload,
-    "channels": case_channels,
-    "saturation": case_saturation,
+    "long": case_long,
     "frontend": case_frontend,
     "backpressure": case_backpressure,
     "images": case_images,

@@ -32,7 +32,10 @@ OP_REG_SWEEP = 0x0D       # b address, c base value
 OP_WEIGHT_SWEEP = 0x0E    # a points, b {image, first word}
 OP_READ_RANGE = 0x0F      # a address, b minimum, c maximum
 OP_RANDOM_START = 0x10    # a cycles
-OP_WEIGHT_CHECK = 0x11    # a partition, b image
+OP_WEIGHT_CHECK = 0x11    # a partition, b image, c table
+OP_WRITE_AT = 0x12        # a cycles after the last sample, b address, c data
+OP_CORE_RESET_AT = 0x13   # a cycles after the reference request's latency, b reference sample, c target sample
+OP_WEIGHT_STEPPING = 0x14 # a words, b {image, first word}, c {table, partition}
 
 MARK_STEADY_START = 1
 MARK_STEADY_END = 2
@@ -57,6 +60,7 @@ FLAG_STALL = 4
 # Longest time from a sample to its outputs at the pins, with margin for 4 lanes
 FLIGHT_CYCLES = 1200
 CHANNEL_SPACING = 2048
+MAX_TABLES = 8
 SLOT_CYCLES = 64
 
 
@@ -81,7 +85,7 @@ class Case:
         self.rej_stall = None
         self.rec_stall = None
         self.last_output_time = -10 ** 9
-        self.weight_table = None
+        self.weight_tables = []
 
     # operations
 
@@ -104,9 +108,9 @@ class Case:
         return sequence
 
     def sample_alternative(self, slot, data, image):
-        """A sample whose event may be classified on either image."""
+        """A sample whose event may be classified before or after a swap to image."""
         other = self.snapshot()
-        other.partitions[slot & 3].image = image
+        other.partitions[slot & 3].swap(image)
         alternative = [o for o in other.sample(slot, data) if o.kind == "record"]
         first = len(self.records)
         sequence = self.sample(slot, data)
@@ -190,7 +194,7 @@ class Case:
             newest.setdefault(entry[2] & 3, []).append(entry)
         for entries in newest.values():
             for entry in entries[-4:]:
-                entry[0] &= ~(FLAG_OPTIONAL | FLAG_STALL)
+                entry[0] &= ~FLAG_OPTIONAL
         self.rej_stall = None
 
     def close_rec_stall(self):
@@ -200,14 +204,17 @@ class Case:
             oldest.setdefault(entry[2] >> 55 & 3, []).append(entry)
         for entries in oldest.values():
             for entry in entries[:2]:
-                entry[0] &= ~(FLAG_OPTIONAL | FLAG_STALL)
+                entry[0] &= ~FLAG_OPTIONAL
         self.rec_stall = None
 
-    def core_reset(self, length=0, sample_after=None, host_after=False):
-        """Core reset. Outputs still in flight may or may not leave."""
+    def in_flight_optional(self):
         for entry in self.records + self.rejects:
             if self.time - self.sample_times[entry[1]] < FLIGHT_CYCLES:
                 entry[0] |= FLAG_OPTIONAL
+
+    def core_reset(self, length=0, sample_after=None, host_after=False):
+        """Core reset. Outputs still in flight may or may not leave."""
+        self.in_flight_optional()
         self.engine.core_reset()
         flags = 0
         packed = 0
@@ -223,6 +230,23 @@ class Case:
         self.channel_time = {}
         self.last_output_time = -10 ** 9
 
+    def core_reset_at(self, offset, reference, target):
+        """Core reset timed against the request of the target sample.
+
+        The bench measures the reference sample's eject latency and asserts
+        rst_core_n that many cycles after the target sample, plus offset."""
+        self.in_flight_optional()
+        self.engine.core_reset()
+        self.op(OP_CORE_RESET_AT, offset, reference, target)
+        self.time += 400
+        self.channel_time = {}
+        self.last_output_time = -10 ** 9
+
+    def write_at(self, offset, address, data):
+        """Host write issued a number of core cycles after the last sample."""
+        self.engine.write(address, data)
+        self.op(OP_WRITE_AT, offset, address, data)
+
     def register_reset(self, length=1000, host_after=False):
         self.engine.register_reset()
         self.op(OP_REG_RESET, length, REG_RESET_HOST_AFTER if host_after else 0)
@@ -236,20 +260,33 @@ class Case:
     def register_sweep(self, address, base):
         self.op(OP_REG_SWEEP, 0, address, base)
 
-    def weight_sweep(self, image, first, points):
-        """Core reset in each cycle of a weight-word write. Words get their table values."""
-        table = self.weight_table_for_sweep
+    def add_table(self, memory):
+        self.weight_tables.append(list(memory))
+        return len(self.weight_tables) - 1
+
+    def weight_sweep(self, image, first, points, words):
+        """Core reset in each cycle of a weight-word write, one word for each point."""
         for k in range(points):
-            word = first + k
-            value = table[128 * image + word]
             for partition in self.engine.partitions:
-                partition.write_weight(128 * image + word, value)
+                partition.write_weight(128 * image + first + k, words[first + k])
+        table = self.add_table(self.engine.partitions[0].memory_w)
         self.engine.core_reset()
-        self.op(OP_WEIGHT_SWEEP, points, image << 16 | first)
+        self.op(OP_WEIGHT_SWEEP, points, image << 16 | first, table)
         self.channel_time = {}
 
+    def weight_stepping(self, image, words, partition):
+        """Words of an image written while the partition runs steps, checked by the bench."""
+        for word, value in enumerate(words):
+            self.engine.write(model.REG_WEIGHT + 256 * image + 2 * word, value & 0xFFFFFFFF)
+            self.engine.write(model.REG_WEIGHT + 256 * image + 2 * word + 1, value >> 32)
+        table = self.add_table(self.engine.partitions[0].memory_w)
+        self.op(OP_WEIGHT_STEPPING, len(words), image << 16, table << 8 | partition)
+
     def weight_check(self, partition, image):
-        self.op(OP_WEIGHT_CHECK, partition, image)
+        """Read back one image of one partition against the model."""
+        memory = self.engine.partitions[partition].memory_w
+        table = self.add_table(memory)
+        self.op(OP_WEIGHT_CHECK, partition, image, table)
 
     def random_start(self, cycles):
         self.op(OP_RANDOM_START, cycles)
@@ -293,11 +330,13 @@ class Case:
             out.write(header)
             for flags, sample, channel, action in self.rejects:
                 out.write(f"{flags:02x}{sample:06x}{channel:04x}{action:04x}\n")
+        if len(self.weight_tables) > MAX_TABLES:
+            raise CaseError(f"{self.name}: {len(self.weight_tables)} weight tables, at most {MAX_TABLES}")
         with open(os.path.join(directory, f"{self.name}.w.hex"), "w") as out:
             out.write(header)
-            memory = self.engine.partitions[0].memory_w
-            for word in memory:
-                out.write(f"{word:016x}\n")
+            for table in self.weight_tables or [[0] * 256]:
+                for word in table:
+                    out.write(f"{word:016x}\n")
 
     def summary(self):
         samples = sum(1 for op in self.ops if op[0] == OP_SAMPLE)
@@ -330,7 +369,7 @@ def replay(path):
     for code, a, b, c in read_ops(path):
         if code == OP_SAMPLE:
             outputs.extend(engine.sample(b, c))
-        elif code == OP_WRITE:
+        elif code in (OP_WRITE, OP_WRITE_AT):
             engine.write(b, c)
         elif code == OP_CORE_RESET:
             engine.core_reset()
@@ -338,8 +377,10 @@ def replay(path):
             engine.register_reset()
         elif code == OP_RANDOM_START:
             engine.core_reset()
-        elif code == OP_WEIGHT_SWEEP:
+        elif code == OP_CORE_RESET_AT:
             engine.core_reset()
+        elif code in (OP_WEIGHT_SWEEP, OP_WEIGHT_STEPPING):
+            raise CaseError(f"{path}: weight words written by the bench itself cannot be replayed")
         elif code == OP_END:
             break
     return outputs

@@ -180,6 +180,9 @@ module ase_channel_state (
 
   logic cal_hold;
 
+  // The host waits for the whole sample, from the read of B to the last
+  // write-back. A write-back made from words read before a calibration
+  // write would otherwise undo its cleared fill count.
   assign host_start = cal_req & ~cal_hold & ~clear_active & ~busy & ~start & ~score_take;
   assign host_write = host_start & cal_write;
   assign host_read  = host_start & ~cal_write;

@@ -25,8 +25,8 @@ module ase_event_detector (
     output logic               boundary
 );
 
-  // Operands are loaded one step before the multiplier takes them, and a
-  // product is readable two steps after that
+  // Operand loads. The lanes take an operand one step after its load, and
+  // the product can be read two steps later.
   localparam int STEP_B_EVEN         = 3;
   localparam int STEP_PAIR_FIRST     = 4;
   localparam int STEP_PAIR_LAST      = 9;
@@ -36,7 +36,7 @@ module ase_event_detector (
   localparam int STEP_DIFFERENCE     = 14;
   localparam int STEP_THRESHOLD      = 17;
 
-  // Steps of the sums and the test
+  // Sums and test
   localparam int STEP_SQUARES_FIRST  = 7;
   localparam int STEP_SQUARES_LAST   = 12;
   localparam int STEP_SQUARE_NEW     = 15;
@@ -50,11 +50,11 @@ module ase_event_detector (
   // The A output register holds the even word until the odd read lands in
   // step 7, so the entries are taken from it two at a time, pair p in step
   // 4 + p.
-  logic        pair_phase;
+  logic        pair_step;
   logic [19:0] pair_bits;
   logic [3:0]  next_entry;
 
-  assign pair_phase = |step[STEP_PAIR_LAST:STEP_PAIR_FIRST];
+  assign pair_step = |step[STEP_PAIR_LAST:STEP_PAIR_FIRST];
 
   always_comb begin
     pair_bits  = 20'd0;
@@ -93,6 +93,7 @@ module ase_event_detector (
     member_first  <= membership(ptr_now, next_entry);
     member_second <= membership(ptr_now, next_entry + 4'd1);
   end
+
   assign entry_first   = member_first[0] ? $signed(pair_bits[9:0]) : 10'sd0;
   assign entry_second  = member_second[0] ? $signed(pair_bits[19:10]) : 10'sd0;
 
@@ -128,10 +129,10 @@ module ase_event_detector (
            | ({14{step[STEP_TOTAL]}} & total)
            | ({14{step[STEP_DIFFERENCE]}} & difference);
 
-    square_first  = ({10{pair_phase}} & entry_first)
+    square_first  = ({10{pair_step}} & entry_first)
                   | ({10{step[STEP_MEAN]}} & 10'(mean))
                   | ({10{step[STEP_NEW]}} & z_next);
-    square_second = ({10{pair_phase}} & entry_second)
+    square_second = ({10{pair_step}} & entry_second)
                   | ({10{step[STEP_NEW]}} & z_quarter);
   end
 
@@ -220,7 +221,7 @@ module ase_event_detector (
     if (step[STEP_PAIR_FIRST]) begin
       total      <= total_add;
       difference <= difference_add;
-    end else if (pair_phase) begin
+    end else if (pair_step) begin
       total      <= total + total_add;
       difference <= difference + difference_add;
     end else if (step[STEP_NEW]) begin

@@ -53,8 +53,8 @@ module ase_feature_builder (
   localparam int STEP_SQUARES_LAST = 11;
   localparam int STEP_VARIANCE     = 13;
   localparam int STEP_ROOT_FIRST   = 14;
-  localparam int STEP_ROOT_LAST    = 17;
   localparam int STEP_NEW_SQUARE   = 15;
+  localparam int STEP_ROOT_LAST    = 17;
   localparam int STEP_DECIDE       = 20;
 
   // ==========================================================================

@@ -93,7 +93,7 @@ Reset          Minimum assertion              Derivation
                                               edges of internal reset for the
                                               synchronous-reset registers
 ``rst_reg_n``  1,000 ``clk_reg`` cycles       longest core access (2,400 ``clk_core``
-               (20 us)                        cycles, 18.0 us, section 7.4) plus the
+               (20 us)                        cycles, 18.0 us, interface section 4) plus the
                                               reset and acknowledge synchronizers
 ============== ============================== ==========================================
 
@@ -379,56 +379,14 @@ emptied, and all fresh bits are set. A step that is running when the bit
 clears finishes, and its request and record are discarded. Decisions and
 recurrent state therefore rest only on steps run with the enabled image.
 
-6. Partition outputs
-====================
-
-6.1 Reject requests
--------------------
-
-The action codes are listed below.
-
-======== =========================================
-Code     Action
-======== =========================================
-0        eject (the molecule is off target)
-1        unblock (one event longer than the dwell limit)
-2, 3     reserved, never sent
-======== =========================================
-
-Each partition queues up to 4 requests. When a request arrives at a full
-queue, the oldest request is dropped and counted in ``REJECTS_DROPPED``, so a
-long stall of ``rej_ready`` leaves the newest requests.
-
-6.2 Records
------------
-
-A record is 64 bits. The partition sends it as four 16-bit beats, low
-beat first, with bits 56 to 55 at zero; the merge inserts the partition
-number there.
-
-========== ========== =================================================
-Bits       Field      Meaning
-========== ========== =================================================
-63:55      channel    ``{local[6:0], p[1:0]}``
-54         eject      an eject request was made for this event
-53:47      count      event count sent with the event
-46:35      score      ``score'`` (before an eject clears it)
-34:27      delta      classifier output
-26:19      mean       feature
-18:11      dev        feature
-10:3       dwell      feature (``dwell8``)
-2          image      weight image used
-1:0        zero
-========== ========== =================================================
-
-Each partition queues up to 2 records. A record that meets a full queue
-is dropped and counted in ``RECORDS_DROPPED``. The sample pipeline never
-stalls.
-
-7. Top level
+6. Top level
 ============
 
-7.1 Slot distributor
+The ports, the register and configuration protocols, the output formats,
+the register maps and the outcome of contending requests are given in the
+interface document (``doc/interface.rst``).
+
+6.1 Slot distributor
 --------------------
 
 The samples are registered at the south pins. Slots 520 and above are
@@ -438,67 +396,7 @@ matches ``s[1:0]`` sees ``smp_valid``. Until every partition has finished its
 clear after ``rst_core_n``, samples are dropped and counted in
 ``SAMPLES_DROPPED``.
 
-7.2 Register port
------------------
-
-The register port is a four-phase handshake on ``clk_reg``. The host raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block
-raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the
-block drops ``reg_ack``. The address and data are held in registers of the
-register port domain without reset. The request crosses to ``clk_core``
-through a synchronizer, the core copies the held registers and executes
-the access, and its acknowledge crosses back through a synchronizer. The
-read data is held stable in the core while the acknowledge is high.
-``reg_rdata`` is 0 for writes.
-
-7.3 Partition configuration bus
--------------------------------
-
-The top reaches the partitions over one broadcast ``cfg_`` bus with a
-register stage at each partition. An access is an address beat followed,
-for a write, by two data beats (low half first). Only the addressed
-partition answers, with two beats on ``cfg_rvalid``/``cfg_rdata`` (read data,
-or zeros for a write), and the band ORs the answers. One access is
-outstanding at a time, and a partition may delay its answer as long as
-it needs.
-
-========== ==================================================
-Beat bits  Address beat
-========== ==================================================
-15         write
-14:13      partition
-12         zero
-11:0       partition register address
-========== ==================================================
-
-7.4 Access execution
---------------------
-
-The top executes one register access at a time, in the order the host
-issues them. The longest access is a weight write (two ``cfg_`` writes to
-each of four partitions, each waiting for at most one event step), which
-is bounded by 2,400 ``clk_core`` cycles.
-
-* A weight half at ``0x1000`` to ``0x11FF``: the low half is held in the top.
-  The high half commits the word to the four partitions in turn, partition
-  0 first, as addressed ``cfg_`` writes (low half, then high half). Each
-  partition answers its high half only after W has been written, and
-  ``reg_ack`` rises after the fourth answer, so no word is outstanding in
-  any partition when the next access starts. A write to the image in use
-  while decision-enable is set is refused and counted in
-  ``WEIGHTS_REFUSED``.
-* ``CONTROL``: written to the four partitions in turn as addressed writes
-  of their ``CONTROL`` register, and acknowledged after the fourth answer.
-* ``IMAGE``: each partition applies the new image at its next step boundary,
-  or at once when idle, and answers only then. ``reg_ack`` rises after all
-  four have answered.
-* A channel's calibration at ``0x2000 + c``: an access to partition ``c[1:0]``,
-  local channel ``c[8:2]``.
-* A partition's own registers at ``0x4000 + 0x1000 * p``: passed through. A
-  write to the partition's weight space is refused, and reads of it
-  return the partition's W.
-
-7.5 Merge
+6.2 Merge
 ---------
 
 The merge collects each partition's requests and records in the north
@@ -508,98 +406,8 @@ are registered at the north pins. While decision-enable is clear, the
 merge accepts and discards everything the partitions send, so no request
 or record leaves.
 
-8. Registers
-============
-
-8.1 Top registers
------------------
-
-Addresses are register indices on ``reg_addr``. Unlisted addresses read 0
-and ignore writes.
-
-=============== ========== ====== ===========================================================
-Address         Name       Access Fields
-=============== ========== ====== ===========================================================
-0x0000          ID         R      0x41534531
-0x0001          CONTROL    RW     [0] decision_enable (0 after ``rst_core_n``)
-0x0002          STATUS     R/W1C  [0] core_reset_seen (write 1 to clear), [1] ready,
-                                  [2] image in use
-0x0003          IMAGE      RW     [0] image used by every partition (0 after reset)
-0x0004          SAMPLES_DROPPED R [15:0] samples dropped before the partitions were ready
-0x0005          SLOTS_OUT_OF_RANGE R [15:0] slots 520 to 1023
-0x0006          WEIGHTS_REFUSED R [15:0] weight writes refused
-0x1000-0x11FF   WEIGHT     W      ``0x1000 + 256 * image + 2 * word + half``, 32 bits a half
-0x2000-0x21FF   CAL        RW     channel ``c`` at ``0x2000 + c``: [11:0] offset, [25:16] gain
-0x4000-0x7FFF   PART       RW     partition ``p`` register ``a`` at ``0x4000 + 0x1000 * p + a``
-=============== ========== ====== ===========================================================
-
-Counters are 16 bits, saturate, and clear only on reset.
-``core_reset_seen`` is cleared by ``rst_reg_n`` and set by every core reset
-seen while the register port domain is out of reset.
-
-8.2 Partition registers
------------------------
-
-Partition register addresses are 12 bits.
-
-=============== ================= ====== ===========================================================
-Address         Name              Access Fields (reset value)
-=============== ================= ====== ===========================================================
-0x000           STATUS            R      [0] clear done, [1] image in use, [2] swap pending,
-                                         [7:4] MAC_LANES (8 or 4)
-0x001           IMAGE             RW     [0] requested image (0); answered once applied
-0x002           DETECT            RW     [7:0] threshold (16), [15:8] open_level (127, signed),
-                                         [31:16] var_floor (64)
-0x003           ESTIMATOR         RW     [3:0] med_step (1), [7:4] mad_step (1), [27:16] mad_floor (16)
-0x004           DECISION          RW     [7:0] dwell_limit (0), [14:8] min_events (4),
-                                         [27:16] eject_threshold (-256, signed)
-0x005           REFERENCE         RW     [11:0] ref_target (2048)
-0x006           CONTROL           RW     [0] decision_enable (0)
-0x010           SAMPLES           R      samples accepted
-0x011           SAMPLES_DROPPED   R      samples dropped (clear or overrun)
-0x012           EVENTS            R      events entered into the queue
-0x013           EVENTS_DROPPED    R      events dropped at a full queue
-0x014           EJECTS            R      eject requests made
-0x015           UNBLOCKS          R      unblock requests made
-0x016           REJECTS_DROPPED   R      reject requests dropped (oldest)
-0x017           RECORDS_DROPPED   R      records dropped
-0x018           OPEN_EVENTS       R      open-pore events
-0x100-0x17F     CAL               RW     local channel ``c``: [11:0] offset, [25:16] gain
-0x800-0x9FF     WEIGHT            RW     ``0x800 + 256 * half + 128 * image + word``
-=============== ================= ====== ===========================================================
-
-A write to the low half of a weight word is held, and a write to the high
-half commits ``{high, held low}`` to W. Reads return the addressed half of
-the stored word.
-
-9. Contention and ordering
-==========================
-
-Where two requests meet on one resource, the outcome is fixed as follows.
-
-======================================= ==============================================================
-Case                                    Outcome
-======================================= ==============================================================
-host calibration against a sample's     the host access runs between two samples of the partition,
-read-modify-write of B                  never inside one, so a sample sees the old or the new
-                                        calibration whole
-host calibration against a score write  disjoint fields by bit mask, order free
-front end against a score write on B    disjoint fields (the count is written by both only for one
-                                        event of one channel, kept apart by the 2,048-cycle rule)
-clear after ``rst_core_n`` against host register requests wait until every partition has cleared
-loader writes against event steps on W  a W access waits for the end of the running step and runs
-                                        before the next step starts
-image swap against a step in progress   applied at the step's end; the running step finishes on the
-                                        old image
-weight write to the image in use        refused while decision-enable is set
-back-pressure on ``rej_``                each partition keeps its 4 newest requests
-back-pressure on ``rec_``                records wait in the merge, then in the partition (2), then
-                                        new ones are dropped
-out-of-range slots                      dropped and counted, never decoded
-======================================= ==============================================================
-
-10. Latency and throughput
-==========================
+7. Latency and throughput
+=========================
 
 The reject latency is counted from the ``smp_`` pins to the ``rej_`` pins, for
 the sample that closes the deciding event, without contention.
@@ -618,10 +426,10 @@ A partition takes one sample every 256 cycles. At 8 lanes a step (145)
 fits in that interval, so the classifier keeps pace when every sample
 closes an event.
 
-11. Timing budgets
-==================
+8. Timing budgets
+=================
 
-11.1 Top ports
+8.1 Top ports
 --------------
 
 The top's port budgets are the specification's and count from the mean
@@ -642,7 +450,7 @@ Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 Setup uncertainty is 0.225 ns and hold uncertainty 0.05 ns, with 5% early
 and late derates on cells and nets.
 
-11.2 Partition ports
+8.2 Partition ports
 --------------------
 
 Every functional partition port meets a register of the top in the band
@@ -678,7 +486,7 @@ control unit in the north strip, the ready inputs feed the queues' pop
 logic, and reset and scan enable need a four-level buffer tree. Minimum
 delays are 0. In ``shift`` every partition port has 10 ns.
 
-11.3 Crossings
+8.3 Crossings
 --------------
 
 Both reset pins enter their synchronizers as data and are bounded to one

@@ -28,8 +28,8 @@ export FLOW_DIR THREADS
 
 synth-part:     $(BUILD)/ase_part/1_synth.v
 floorplan-part: $(BUILD)/ase_part/2_floorplan.odb
-place-part:     $(BUILD)/ase_part/3_place.odb
-views-part:     $(BUILD)/ase_part/views/ase_part.lef
+place-part:     $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/reports/ase_part_place.png
+views-part:     $(BUILD)/ase_part/views/ase_part.lef $(foreach corner,slow typ fast,$(BUILD)/ase_part/views/ase_part_$(corner).lib)
 synth-top:      $(BUILD)/ase_top/1_synth.v
 floorplan-top:  $(BUILD)/ase_top/2_floorplan.odb
 place-top:      $(BUILD)/ase_top/3_place.odb
@@ -57,9 +57,11 @@ endef
 
 COMMON_TCL := $(FLOW_DIR)/settings/platform.tcl $(FLOW_DIR)/scripts/common.tcl
 COMMON_PY  := $(COMMON_TCL) $(FLOW_DIR)/python/common.py $(FLOW_DIR)/scripts/tracks.tcl
+CHECK_TCL  := $(FLOW_DIR)/scripts/check_stage.tcl
 
 # ----------------------------------------------------------------------------
-# Stages of one level: $(1) design, $(2) RTL files, $(3) floorplan script
+# Stages of one level: $(1) design, $(2) RTL files, $(3) floorplan script,
+# $(6) grid script and its arguments
 # ----------------------------------------------------------------------------
 
 define level_stages
@@ -71,16 +73,16 @@ $(BUILD)/$(1)/stamps/netlist: FORCE
 	$$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/netlist.tcl $(FLOW_DIR)/settings/$(1)/level.tcl)
 
 $(BUILD)/$(1)/stamps/floorplan: FORCE
-	$$(call stamp,$(COMMON_PY) $(FLOW_DIR)/python/$(3) $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/floorplan.tcl)
+	$$(call stamp,$(COMMON_PY) $(CHECK_TCL) $(FLOW_DIR)/python/$(3) $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/floorplan.tcl)
 
 $(BUILD)/$(1)/stamps/grid: FORCE
-	$$(call stamp,$(COMMON_PY) $(FLOW_DIR)/python/grid.py $(FLOW_DIR)/settings/$(1)/floorplan.tcl $(FLOW_DIR)/settings/$(1)/grid.tcl)
+	$$(call stamp,$(COMMON_PY) $(CHECK_TCL) $(FLOW_DIR)/python/$(firstword $(6)) $(FLOW_DIR)/settings/$(1)/floorplan.tcl $(FLOW_DIR)/settings/$(1)/grid.tcl)
 
 $(BUILD)/$(1)/stamps/gpl: FORCE
-	$$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$(COMMON_TCL) $(CHECK_TCL) $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_chains.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl constraints/$(1)_func.sdc)
 
 $(BUILD)/$(1)/stamps/place: FORCE
-	$$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/detail_place.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/detail_place.tcl $(FLOW_DIR)/scripts/fanout_tree.tcl $(FLOW_DIR)/scripts/macro_drivers.tcl $(FLOW_DIR)/scripts/buffer_chains.tcl $(FLOW_DIR)/scripts/path_units.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl constraints/$(1)_func.sdc)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -102,7 +104,7 @@ $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_0_netlist.odb $(BUILD)/$(1)/sta
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.odb $(BUILD)/$(1)/stamps/grid
 	cd $(FLOW_DIR)/python && DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) FLOW_DIR=$(CURDIR)/$(FLOW_DIR) \
-	  $(OPENROAD_PY) grid.py 2>&1 | tee $(CURDIR)/$(BUILD)/$(1)/logs/2_2_grid.log; exit $$$${PIPESTATUS[0]}
+	  $(OPENROAD_PY) $(6) 2>&1 | tee $(CURDIR)/$(BUILD)/$(1)/logs/2_2_grid.log; exit $$$${PIPESTATUS[0]}
 
 $(BUILD)/$(1)/3_1_gpl.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/stamps/gpl $(5)
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/3_1_gpl.log $(FLOW_DIR)/scripts/global_place.tcl
@@ -114,10 +116,14 @@ endef
 
 SHELL := /bin/bash
 
-PART_VIEWS := $(BUILD)/ase_part/views/ase_part.lef $(foreach corner,slow typ fast,$(BUILD)/ase_part/views/ase_part_$(corner).lib)
+# The top reads the partition views from PART_VIEWS_DIR, which can point
+# at a stand-in abstract while the partition is not placed.
+PART_VIEWS_DIR ?= $(BUILD)/ase_part/views
+export PART_VIEWS_DIR
+PART_VIEWS := $(PART_VIEWS_DIR)/ase_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS_DIR)/ase_part_$(corner).lib)
 
-$(eval $(call level_stages,ase_part,$(PART_RTL),floorplan_part.py,,))
-$(eval $(call level_stages,ase_top,$(TOP_RTL),floorplan_top.py,$(BUILD)/ase_part/views/ase_part.lef,$(PART_VIEWS)))
+$(eval $(call level_stages,ase_part,$(PART_RTL),floorplan_part.py,,,grid.py))
+$(eval $(call level_stages,ase_top,$(TOP_RTL),floorplan_top.py,$(PART_VIEWS_DIR)/ase_part.lef,$(PART_VIEWS),floorplan_top.py grid))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -128,9 +134,26 @@ $(eval $(call level_stages,ase_top,$(TOP_RTL),floorplan_top.py,$(BUILD)/ase_part
 $(BUILD)/ase_part/stamps/views: FORCE
 	$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/settings/ase_part/level.tcl constraints/ase_part_func.sdc)
 
+$(BUILD)/ase_part/stamps/abstract: FORCE
+	$(call stamp,$(COMMON_PY) $(FLOW_DIR)/python/abstract_lef.py $(FLOW_DIR)/settings/ase_part/floorplan.tcl $(FLOW_DIR)/settings/ase_part/views.tcl)
+
 $(BUILD)/ase_part/views/ase_part_%.lib: $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/stamps/views
 	@mkdir -p $(@D)
 	DESIGN=ase_part BUILD_DIR=$(BUILD)/ase_part CORNER=$* $(OPENROAD) -log $(BUILD)/ase_part/logs/4_views_$*.log $(FLOW_DIR)/scripts/views.tcl
 
-$(BUILD)/ase_part/views/ase_part.lef: $(BUILD)/ase_part/views/ase_part_slow.lib $(BUILD)/ase_part/views/ase_part_typ.lib $(BUILD)/ase_part/views/ase_part_fast.lib
-	@test -s $@ || { echo "missing $@"; exit 1; }
+$(BUILD)/ase_part/views/ase_part.lef: $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/stamps/abstract
+	@mkdir -p $(@D)
+	cd $(FLOW_DIR)/python && DESIGN=ase_part BUILD_DIR=$(CURDIR)/$(BUILD)/ase_part FLOW_DIR=$(CURDIR)/$(FLOW_DIR) \
+	  $(OPENROAD_PY) abstract_lef.py 2>&1 | tee $(CURDIR)/$(BUILD)/ase_part/logs/4_abstract.log; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Layout picture of the placed partition
+# ----------------------------------------------------------------------------
+
+$(BUILD)/ase_part/stamps/picture: FORCE
+	$(call stamp,$(FLOW_DIR)/python/common.py $(FLOW_DIR)/python/picture_boxes.py $(FLOW_DIR)/python/place_picture.py)
+
+$(BUILD)/ase_part/reports/ase_part_place.png: $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/stamps/picture
+	cd $(FLOW_DIR)/python && DESIGN=ase_part BUILD_DIR=$(CURDIR)/$(BUILD)/ase_part FLOW_DIR=$(CURDIR)/$(FLOW_DIR) \
+	  $(OPENROAD_PY) picture_boxes.py 3_place.odb $(CURDIR)/$(BUILD)/ase_part/picture_boxes.tsv
+	cd $(FLOW_DIR)/python && $(PYTHON_EXE) place_picture.py $(CURDIR)/$(BUILD)/ase_part/picture_boxes.tsv $(CURDIR)/$@ 900

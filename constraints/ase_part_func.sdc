@@ -51,7 +51,7 @@ set core_outside [at_mean_arrival clk_core]
 #   cfg_rvalid, cfg_rdata           1.04             0.60       3.8
 #   rej_, rec_ outputs              1.20             0.45       4.0
 #   rst_core_n                      1.80             1.37       3.8
-#   scan_en, test_mode, scan_in     5.26             1.38       5.5
+#   scan_en, test_mode, scan_in     5.10             2.05       5.1
 #   scan_out                        5.26             0.60       5.9
 #
 # The top's needs are a band register (0.30), up to 0.6 mm of band wire to
@@ -62,6 +62,9 @@ set core_outside [at_mean_arrival clk_core]
 # 4 mm run. Inside, configuration beats travel 0.9 mm to the control unit in
 # the north strip, the ready inputs feed the queues' pop logic (about eight
 # gates), and reset and scan enable need a four-level tree.
+# The placed partition's located scan-enable tree needed 1.63 ns for about
+# 3,100 sinks, so scan enable gets 2.05 ns inside and the top's run to the
+# farthest partition is planned at 1.34 ns with large repeaters.
 #
 # Minimum delays are 0, which holds while the band registers are clocked no
 # earlier than the port registers less their fast-corner clock to output.
@@ -105,7 +108,7 @@ set_input_delay  {*}$core_outside -min 0.0 [get_ports rst_core_n]
 # clk_core: scan and test, south edge
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_outside -max 5.5 $test_inputs
+set_input_delay  {*}$core_outside -max 5.1 $test_inputs
 set_input_delay  {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 5.9 $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs

@@ -471,7 +471,7 @@ Partition ports                    Top need   Partition need Outside
 ``cfg_rvalid``, ``cfg_rdata``       1.04       0.60           3.8
 ``rej_``, ``rec_`` outputs          1.20       0.45           4.0
 ``rst_core_n``                      1.80       1.37           3.8
-``scan_en``, ``test_mode``,         5.26       1.38           5.5
+``scan_en``, ``test_mode``,         5.10       2.05           5.1
 ``scan_in``
 ``scan_out``                        5.26       0.60           5.9
 ================================== ========== ============== ===========
@@ -483,7 +483,10 @@ reset runs about 4 mm from the west margin to the farthest partition, and
 the scan and test inputs take half the period at the top's pins before the
 same run. Inside the partition, configuration beats travel 0.9 mm to the
 control unit in the north strip, the ready inputs feed the queues' pop
-logic, and reset and scan enable need a four-level buffer tree. Minimum
+logic, and reset and scan enable need a four-level buffer tree. The placed
+partition's scan-enable tree needed 1.63 ns for about 3,100 sinks, so scan
+enable gets 2.05 ns inside and the top's run is planned at 1.34 ns with
+large repeaters. Minimum
 delays are 0. In ``shift`` every partition port has 10 ns.
 
 8.3 Crossings

@@ -54,7 +54,7 @@ input_ns = [0.0, 3.8]
 [[timing.port]]
 name     = ["scan_en", "test_mode", "scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 5.1]
 
 [[timing.port]]
 name      = ["scan_out*"]

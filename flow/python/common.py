@@ -135,24 +135,21 @@ def build_rows(stage, core, keepouts):
 # ----------------------------------------------------------------------------
 
 def block_reserved_tracks(stage):
-    """A minimum-width Metal5 obstruction on every reserved track.
+    """A Metal5 obstruction of the keep-out width on every reserved track.
 
-    The router keeps its own spacing to the obstruction, which is exactly
-    the keep-out that the reserved track needs.
+    The keep-out is a minimum-width wire on the track plus the minimum
+    spacing on both sides. Tracks start at the die origin.
     """
     layer = stage.layer(stage.setting("reserved(layer)"))
     pitch = stage.to_dbu(stage.number("reserved(pitch)"))
-    half_width = layer.getWidth() // 2
+    half_keepout = stage.to_dbu(stage.number("reserved(width)") / 2 + stage.number("reserved(spacing)"))
     die = stage.block.getDieArea()
     count = 0
-    y = 0
-    while y <= die.yMax():
-        low = max(die.yMin(), y - half_width)
-        high = min(die.yMax(), y + half_width)
-        if high > low:
-            odb.dbObstruction_create(stage.block, layer, die.xMin(), low, die.xMax(), high)
-            count += 1
-        y += pitch
+    for y in range(die.yMin(), die.yMax() + 1, pitch):
+        low = max(die.yMin(), y - half_keepout)
+        high = min(die.yMax(), y + half_keepout)
+        odb.dbObstruction_create(stage.block, layer, die.xMin(), low, die.xMax(), high)
+        count += 1
     return count
 
 

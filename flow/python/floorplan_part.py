@@ -40,14 +40,20 @@ macro_height = master.getWidth()
 utilization = stage.number("floorplan(utilization)")
 row_height = um(3.78)
 site_width = um(0.48)
-margin_y = um(stage.number("floorplan(margin_y)"))
-core_height = int(stage.number("floorplan(rows)")) * row_height
-die_height = core_height + 2 * margin_y
 halo_pin = um(stage.number("floorplan(halo_pin)"))
 halo_back = um(stage.number("floorplan(halo_back)"))
 halo_end = um(stage.number("floorplan(halo_end)"))
 back_gap = um(stage.number("floorplan(back_gap)"))
-zone_1_share = stage.number("floorplan(zone_1_share)")
+
+# The height is the macro column with a strip at each end, rounded up to the
+# grid on which the top places partitions. The core fills the die, so the
+# reserved tracks counted from the origin line up with the top's.
+height_grid = um(stage.number("floorplan(height_grid)"))
+strip = um(stage.number("floorplan(strip)"))
+die_height = -(-(macro_height + 2 * strip) // height_grid) * height_grid
+if die_height % row_height:
+    fail(f"die height {stage.to_um(die_height)} um is not a whole number of rows")
+core_height = die_height
 
 cell_area = cell_area_um2(stage)
 
@@ -59,13 +65,27 @@ blocked_um2 = stage.to_um(blocked_height) * stage.to_um(blocked_width)
 core_width_um = (cell_area / utilization + blocked_um2) / stage.to_um(core_height)
 die_width = -(-um(core_width_um) // site_width) * site_width
 
+# Zone 1 holds the front end and zone 2 the classifier, in proportion to
+# their cell area. Control, queue and decision go to the strips.
+zone_area = {}
+for zone in ("zone_1", "zone_2"):
+    patterns = stage.setting(f"floorplan({zone}_units)").split()
+    zone_area[zone] = sum(
+        inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        for inst in block.getInsts()
+        if inst.getMaster().isCore() and any(fnmatch.fnmatchcase(plain_name(inst), pattern) for pattern in patterns))
+if min(zone_area.values()) == 0:
+    fail("a logic zone has no cells: check floorplan(zone_1_units) and floorplan(zone_2_units)")
+zone_1_share = zone_area["zone_1"] / (zone_area["zone_1"] + zone_area["zone_2"])
+
 # ----------------------------------------------------------------------------
 # Die, core and tracks
 # ----------------------------------------------------------------------------
 
 die = (0, 0, die_width, die_height)
-core = (0, margin_y, die_width, margin_y + core_height)
+core = die
 block.setDieArea(odb.Rect(*die))
+block.setCoreArea(odb.Rect(*core))
 stage.tcl("source $flow_dir/scripts/tracks.tcl")
 
 # ----------------------------------------------------------------------------
@@ -74,7 +94,7 @@ stage.tcl("source $flow_dir/scripts/tracks.tcl")
 
 zones = die_width - 4 * macro_width - 4 * halo_pin - back_gap
 zone_1 = int(zones * zone_1_share) // site_width * site_width
-macro_y = margin_y + round((core_height - macro_height) / 2 / row_height) * row_height
+macro_y = round((core_height - macro_height) / 2 / row_height) * row_height
 
 x_a = 0
 x_b = x_a + macro_width + 2 * halo_pin + zone_1
@@ -145,10 +165,12 @@ stage.report(f"Row area             {row_area:12.0f} um2")
 stage.report(f"Utilization          {100 * cell_area / row_area:11.1f} %")
 stage.report(f"Zone 1 width         {to_um(zone_1_box[1] - zone_1_box[0]):9.2f} um")
 stage.report(f"Zone 2 width         {to_um(zone_2_box[1] - zone_2_box[0]):9.2f} um")
+stage.report(f"Zone 1 cell share     {100 * zone_1_share:8.1f} %")
 stage.report(f"South, north strips  {to_um(macro_y):9.2f}, {to_um(die_height - macro_y - macro_height):.2f} um")
 for inst, orient in columns:
     box = inst.getBBox()
     stage.report(f"Macro {plain_name(inst):34s} {orient:5s} at {to_um(box.xMin()):8.2f} {to_um(box.yMin()):8.2f}")
 stage.report(f"Reserved-track obstructions {obstructions}")
 stage.write_report("floorplan.txt")
+stage.tcl("set ::check_stage_name floorplan; source $flow_dir/scripts/check_stage.tcl")
 stage.write(os.path.join(stage.build_dir, "2_1_floorplan.odb"))

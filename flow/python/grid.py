@@ -354,4 +354,5 @@ stage.write_report("grid.txt")
 if open_rails or open_pins or failed_nets:
     fail(f"{len(open_rails)} rails and {len(open_pins)} macro supply pins are not connected")
 
+stage.tcl("set ::check_stage_name grid; source $flow_dir/scripts/check_stage.tcl")
 stage.write(os.path.join(stage.build_dir, "2_floorplan.odb"))

@@ -28,11 +28,28 @@ proc read_physical_views {} {
     }
 }
 
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a value in
+# farads where the library unit is pF, and repair stops on it (RSZ-0169).
+# The flow reads a copy with 0.064 pF, the last load of the pin's tables.
+proc sram_view {corner} {
+    global sram_lib build_dir
+    set channel [open $sram_lib($corner) r]
+    set text [read $channel]
+    close $channel
+    set copy $build_dir/kit/[file tail $sram_lib($corner)]
+    file mkdir [file dirname $copy]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} $text]
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 # Timing views of one corner, cells first, then SRAM and partition views
 proc read_timing_views {corner} {
-    global cell_lib sram_lib level
+    global cell_lib level
     read_liberty $cell_lib($corner)
-    read_liberty $sram_lib($corner)
+    read_liberty [sram_view $corner]
     foreach lib [dict get $level(macro_libs) $corner] {
         read_liberty $lib
     }
@@ -85,5 +102,17 @@ proc check_constraints {report} {
     if {[regexp {unconstrained endpoints} $text]} {
         puts $text
         error "unconstrained endpoints, see $report"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# tee runs one command, so a report of several is appended command by command
+proc write_report {path commands} {
+    close [open $path w]
+    foreach command $commands {
+        tee -quiet -append -file $path $command
     }
 }

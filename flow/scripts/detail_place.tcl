@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/path_units.tcl
 
 load_stage $build_dir/3_1_gpl.odb slow
 read_constraints $level(sdc)
@@ -15,6 +16,9 @@ set_max_fanout $place(max_fanout) [current_design]
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+source $flow_dir/scripts/macro_drivers.tcl
+source $flow_dir/scripts/fanout_tree.tcl
+
 estimate_parasitics -placement
 repair_design
 
@@ -26,7 +30,14 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place(setup_margin) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin $place(setup_margin)
+
+# The removed chains can leave a net over its slew limit, so the electrical
+# repair runs again before the last setup pass.
+source $flow_dir/scripts/buffer_chains.tcl
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place(setup_margin) -skip_buffering
 
 source $flow_dir/scripts/padding.tcl
 detailed_placement
@@ -34,6 +45,7 @@ optimize_mirroring
 global_connect
 
 check_placement -verbose
+check_constraints $build_dir/reports/3_place_check_setup.txt
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -41,17 +53,24 @@ check_placement -verbose
 
 estimate_parasitics -placement
 set reports $build_dir/reports
-tee -quiet -file $reports/3_place_timing.txt {
-    report_worst_slack -max -digits 3
-    report_tns -digits 3
-    report_checks -path_delay max -group_path_count $place(report_paths) -fields {slew cap fanout} -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_report $reports/3_place_timing.txt {
+    {report_worst_slack -max -digits 3}
+    {report_tns -max -digits 3}
+    {report_worst_slack -min -digits 3}
+    {report_tns -min -digits 3}
+    {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+    {report_checks -path_delay min -group_path_count 5 -digits 3}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
-tee -quiet -file $reports/3_place_cells.txt {
-    report_design_area
-    report_cell_usage
+write_path_units $reports/3_place_paths.txt $place(report_paths)
+write_report $reports/3_place_cells.txt {
+    {report_design_area}
+    {report_cell_usage}
 }
+
 report_worst_slack -max -digits 3
-report_tns -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
 
 write_db $build_dir/3_place.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : timing-driven global placement and scan stitching
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/common.tcl
@@ -8,24 +8,48 @@ load_stage $build_dir/2_floorplan.odb slow
 read_constraints $level(sdc)
 set_layer_parasitics
 set_dont_use $dont_use_cells
-
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
-source $flow_dir/scripts/padding.tcl
-
-# ----------------------------------------------------------------------------
-# Constraint checks
-# ----------------------------------------------------------------------------
-
-check_constraints $build_dir/reports/3_1_check_setup.txt
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
+source $flow_dir/scripts/padding.tcl
 global_placement -density $place(density) -timing_driven -skip_io
 
+# Regions guide global placement only. The legalizer keeps cells of no group,
+# such as repair and clock buffers, out of every region, so the groups and
+# regions are removed once the cells are spread.
+foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $flow_dir/scripts/scan_chains.tcl
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
+write_report $build_dir/reports/3_1_gpl_timing.txt {
+    {report_worst_slack -max -digits 3}
+    {report_tns -max -digits 3}
+    {report_checks -path_delay max -group_path_count 5 -digits 3}
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+set check_stage_name global_place
+source $flow_dir/scripts/check_stage.tcl
 
 write_db $build_dir/3_1_gpl.odb

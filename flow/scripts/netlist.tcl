@@ -47,8 +47,8 @@ if {[llength $synchronizers] > 0} {
 }
 
 set plain [get_cells -quiet -filter "ref_name =~ sg13g2_dfrbp*" *]
-set scan  [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
-puts "Scan flip-flops: [llength $scan], plain flip-flops: [llength $plain], synchronizer stages: [llength $synchronizers]"
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
+puts "Scan flip-flops: [llength $scan_flops], plain flip-flops: [llength $plain], synchronizer stages: [llength $synchronizers]"
 if {[llength $plain] != [llength $synchronizers]} {
     error "[expr {[llength $plain] - [llength $synchronizers]}] flip-flops outside synchronizers were not replaced"
 }

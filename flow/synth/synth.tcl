@@ -38,6 +38,17 @@ setattr -unset init
 
 hierarchy -check -top $design
 
+# The reader keeps a black box's resolved parameters on its instances, and
+# the netlist reader of OpenROAD cannot parse them. A hardened block is built
+# with the same values, so the listed parameters are dropped.
+if {[info exists synth(blackbox_parameters)]} {
+    foreach module $synth(blackboxes) {
+        foreach name $synth(blackbox_parameters) {
+            setparam -unset $name t:$module
+        }
+    }
+}
+
 # Synchronizer stages stay plain flip-flops, so they are marked before the
 # hierarchy goes away and listed for the scan replacement.
 setattr -set ase_sync_stage 1 $synth(sync_module)/t:*

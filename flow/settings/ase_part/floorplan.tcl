@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 set floorplan(utilization) 0.52
-set floorplan(rows)        232
-set floorplan(margin_y)    0.84
+set floorplan(strip)       76.0
+set floorplan(height_grid) 15.12
 
 # Macro columns west to east, each an instance pattern and an orientation.
 # R90 faces the pins east and R270 west.
@@ -18,11 +18,15 @@ set floorplan(columns) {
     {*/u_sram_r/u_macro R90}
     {*/u_sram_w/u_macro R270}
 }
-set floorplan(zone_1_share) 0.477
-set floorplan(back_gap)     2.88
-set floorplan(halo_pin)     9.60
-set floorplan(halo_back)    1.92
-set floorplan(halo_end)     3.78
+
+# Zone widths follow the cell area of the units that each zone holds
+set floorplan(zone_1_units) {u_front_end/*}
+set floorplan(zone_2_units) {u_classifier/*}
+
+set floorplan(back_gap)  2.88
+set floorplan(halo_pin)  9.60
+set floorplan(halo_back) 1.92
+set floorplan(halo_end)  3.78
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -38,5 +42,7 @@ set floorplan(north_pins) {rej_* rec_*}
 # Reserved Metal5 tracks
 # ----------------------------------------------------------------------------
 
-set reserved(layer) Metal5
-set reserved(pitch) 1.68
+set reserved(layer)   Metal5
+set reserved(pitch)   1.68
+set reserved(width)   0.20
+set reserved(spacing) 0.21

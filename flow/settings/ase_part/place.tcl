@@ -11,9 +11,34 @@ set place(clock_layers)   Metal3-Metal4
 set place(density)        0.62
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan(chains) 4
+set scan(column) 30.0
+set scan(enable) scan_en
+set scan(input)  scan_in
+set scan(output) scan_out
+
+# ----------------------------------------------------------------------------
+# Fanout trees
+# ----------------------------------------------------------------------------
+
+# Net, masters and pins of the sinks that join the tree
+set tree(nets) {
+    {scan_en    {*}           {*}}
+    {rst_core_n {sg13g2_sdf*} {RESET_B}}
+}
+set tree(fanouts)     {8 8 4}
+set tree(root_buffer) sg13g2_buf_16
+set tree(buffer)      sg13g2_buf_8
+set tree(leaf_buffer) sg13g2_buf_4
+set tree(buffer_pins) {A X}
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
 set place(max_fanout)     8
 set place(setup_margin)   0.0
-set place(report_paths)   10
+set place(report_paths)   20

@@ -6,7 +6,7 @@
 # Synthesis
 # ----------------------------------------------------------------------------
 
-set synth(parameters)  {MAC_LANES 8}
+set synth(parameters)  {}
 set synth(blackboxes)  {}
 set synth(sync_module) ase_sync
 set synth(period_ns)   7.512

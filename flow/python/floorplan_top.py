@@ -1,0 +1,708 @@
+# ============================================================================
+# floorplan_top.py : top die, partitions, bands, pins and power grid
+# ============================================================================
+
+import fnmatch
+import os
+import sys
+
+import odb
+
+from common import Stage, block_reserved_tracks, build_rows, cell_area_um2, fail, place_pin_row, select_pins
+
+
+def flat_name(inst):
+    return inst.getName().replace("\\", "")
+
+
+def round_up(value, grid):
+    return -(-value // grid) * grid
+
+
+def round_down(value, grid):
+    return value // grid * grid
+
+
+def unit_labels(stage, units):
+    """Top unit of every standard cell, by name or else by its neighbours.
+
+    Registers, clock gates and tie cells keep their unit's instance path.
+    Logic that synthesis renamed takes the unit of the named cells it meets
+    on small nets, one sweep after another, and stays unlabelled where it
+    meets several units.
+    """
+    labels = {}
+    cells = [inst for inst in stage.block.getInsts() if inst.getMaster().isCore()]
+    for inst in cells:
+        name = flat_name(inst)
+        for unit in units:
+            if name.startswith(unit + "/"):
+                labels[inst.getId()] = unit
+                break
+
+    neighbours = {}
+    for inst in cells:
+        found = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial() or net.getSigType() != "SIGNAL" or len(net.getITerms()) > 24:
+                continue
+            found.extend(other.getInst().getId() for other in net.getITerms() if other.getInst() != inst)
+        neighbours[inst.getId()] = found
+
+    while True:
+        found = {}
+        for inst in cells:
+            if inst.getId() in labels:
+                continue
+            seen = {labels[other] for other in neighbours[inst.getId()] if other in labels}
+            if len(seen) == 1:
+                found[inst.getId()] = seen.pop()
+        if not found:
+            break
+        labels.update(found)
+    return labels
+
+
+def pin_centre(insts, patterns, axis):
+    """Mean x or y of the matching pins of some placed instances."""
+    positions = []
+    for inst in insts:
+        for iterm in inst.getITerms():
+            if any(fnmatch.fnmatchcase(iterm.getMTerm().getName(), pattern) for pattern in patterns):
+                box = iterm.getBBox()
+                positions.append((box.xMin() + box.xMax()) // 2 if axis == "x" else (box.yMin() + box.yMax()) // 2)
+    if not positions:
+        fail(f"no partition pins match {' '.join(patterns)}")
+    return sum(positions) // len(positions)
+
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+def floorplan():
+    stage = Stage(os.path.join(os.environ["BUILD_DIR"], "2_0_netlist.odb"))
+    block = stage.block
+    um = stage.to_dbu
+    to_um = stage.to_um
+
+    # ------------------------------------------------------------------------
+    # Partitions and sites
+    # ------------------------------------------------------------------------
+
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=flat_name)
+    names = [flat_name(inst) for inst in partitions]
+    if names != [f"u_part{index}" for index in range(4)]:
+        fail(f"expected u_part0 to u_part3 as the only blocks, found {' '.join(names) or 'none'}")
+    master = partitions[0].getMaster()
+    if any(inst.getMaster() != master for inst in partitions):
+        fail("the partitions do not share one master")
+    part_width = master.getWidth()
+    part_height = master.getHeight()
+
+    site = None
+    for library in stage.db.getLibs():
+        site = site or library.findSite(stage.setting("site_name"))
+    site_width = site.getWidth()
+    row_height = site.getHeight()
+
+    # ------------------------------------------------------------------------
+    # Cell area by unit
+    # ------------------------------------------------------------------------
+
+    units = stage.setting("floorplan(units)").split()
+    south_units = stage.setting("floorplan(south_units)").split()
+    north_units = stage.setting("floorplan(north_units)").split()
+    labels = unit_labels(stage, units)
+    unit_cells = {}
+    for inst in block.getInsts():
+        master_cell = inst.getMaster()
+        if master_cell.isCore():
+            entry = unit_cells.setdefault(labels.get(inst.getId(), "(unlabelled)"), [0, 0])
+            entry[0] += 1
+            entry[1] += master_cell.getWidth() * master_cell.getHeight() / stage.dbu / stage.dbu
+    cell_area = cell_area_um2(stage)
+    south_area = sum(unit_cells.get(unit, [0, 0])[1] for unit in south_units)
+    north_area = sum(unit_cells.get(unit, [0, 0])[1] for unit in north_units)
+    other_area = cell_area - south_area - north_area
+
+    # ------------------------------------------------------------------------
+    # Outline
+    # ------------------------------------------------------------------------
+
+    # The west margin holds the cells of no band at its own density, and is at
+    # least as wide as a channel and as the widest of its cells with padding.
+    utilization = stage.number("floorplan(utilization)")
+    origin_grid = um(stage.number("floorplan(origin_grid)"))
+    channel = round_down(um(stage.number("floorplan(channel)")), site_width)
+    band = um(stage.number("floorplan(band)"))
+    halo_x = um(stage.number("floorplan(halo_x)"))
+    halo_y = um(stage.number("floorplan(halo_y)"))
+
+    part_y = round_up(band, origin_grid)
+    die_height = part_y + part_height + band
+    core = (0, row_height, 0, round_down(die_height, row_height))
+    margin_um = other_area / stage.number("floorplan(margin_density)") / to_um(core[3] - core[1]) + to_um(halo_x)
+    west_margin = round_up(um(margin_um), site_width)
+    band_units = set(south_units) | set(north_units)
+    widest = max(inst.getMaster().getWidth() for inst in block.getInsts()
+                 if inst.getMaster().isCore() and labels.get(inst.getId()) not in band_units)
+    west_margin = max(west_margin, channel, widest + 2 * site_width + halo_x)
+    if west_margin > um(stage.number("floorplan(west_margin)")):
+        fail(f"the west margin needs {to_um(west_margin):.2f} um")
+
+    part_x = []
+    x = west_margin
+    for _ in partitions:
+        part_x.append(x)
+        x = round_up(x + part_width + channel, site_width)
+    die_width = part_x[-1] + part_width
+    core = (0, core[1], die_width, core[3])
+
+    block.setDieArea(odb.Rect(0, 0, die_width, die_height))
+    block.setCoreArea(odb.Rect(0, 0, die_width, die_height))
+    stage.tcl("source $flow_dir/scripts/tracks.tcl")
+
+    for inst, x in zip(partitions, part_x):
+        inst.setOrient("R0")
+        inst.setLocation(x, part_y)
+        inst.setPlacementStatus("FIRM")
+
+    # ------------------------------------------------------------------------
+    # Rows
+    # ------------------------------------------------------------------------
+
+    # The west margin has rows over its whole height and the channels none.
+    # In each band the rows lie next to the partitions and take the band's
+    # units, and the west margin takes the others. Of the row counts that
+    # keep each of these regions within the region density, the one nearest
+    # the target utilization is taken, and then the one with the lowest
+    # density.
+    south_top = round_down(part_y - halo_y, row_height)
+    north_bottom = round_up(part_y + part_height + halo_y, row_height)
+    south_capacity = (south_top - core[1]) // row_height
+    north_capacity = (core[3] - north_bottom) // row_height
+    lane_x = part_x[0] - halo_x
+    partition_keepout = (lane_x, part_y - halo_y, die_width, part_y + part_height + halo_y)
+    band_row_area = to_um(die_width - lane_x) * to_um(row_height)
+    region_density = stage.number("floorplan(region_density)")
+
+    def lay_rows(south_rows, north_rows):
+        keepouts = [partition_keepout]
+        south_bottom = south_top - south_rows * row_height
+        north_top = north_bottom + north_rows * row_height
+        if south_bottom > core[1]:
+            keepouts.append((lane_x, core[1], die_width, south_bottom))
+        if north_top < core[3]:
+            keepouts.append((lane_x, north_top, die_width, core[3]))
+        return build_rows(stage, core, keepouts)
+
+    west_row_area = lay_rows(0, 0)
+    best = None
+    for south_rows in range(1, south_capacity + 1):
+        for north_rows in range(1, north_capacity + 1):
+            densities = (south_area / (south_rows * band_row_area),
+                         north_area / (north_rows * band_row_area),
+                         other_area / west_row_area)
+            if max(densities) > region_density:
+                continue
+            row_area = west_row_area + (south_rows + north_rows) * band_row_area
+            key = (round(abs(cell_area / row_area - utilization), 4), max(densities))
+            if best is None or key < best[0]:
+                best = (key, south_rows, north_rows, densities)
+    if best is None:
+        fail(f"the bands cannot hold their units within {100 * region_density:.0f} % region density")
+    _, south_rows, north_rows, densities = best
+    row_area = lay_rows(south_rows, north_rows)
+
+    # Global placement takes a region as the box around its boundaries, so
+    # each region is one rectangle.
+    regions = {
+        "south_band": ((lane_x, south_top - south_rows * row_height, die_width, south_top), south_units),
+        "north_band": ((lane_x, north_bottom, die_width, north_bottom + north_rows * row_height), north_units),
+        "west_margin": ((0, core[1], lane_x, core[3]), None),
+    }
+
+    obstructions = block_reserved_tracks(stage)
+
+    # ------------------------------------------------------------------------
+    # Regions
+    # ------------------------------------------------------------------------
+
+    # Every standard cell joins one region. Cells left outside all regions
+    # would share the rows with the regions' cells in global placement, and
+    # that placement diverged.
+    for name, (box, members) in regions.items():
+        region = odb.dbRegion_create(block, name)
+        region.setRegionType("INCLUSIVE")
+        odb.dbBox_create(region, *box)
+        group = odb.dbGroup_create(region, name)
+        count = 0
+        for inst in block.getInsts():
+            if not inst.getMaster().isCore():
+                continue
+            label = labels.get(inst.getId())
+            if (label in members) if members else (label not in band_units):
+                group.addInst(inst)
+                count += 1
+        if count == 0:
+            fail(f"region {name} has no cells")
+
+    # ------------------------------------------------------------------------
+    # Pins
+    # ------------------------------------------------------------------------
+
+    edge_layer = stage.setting("floorplan(edge_pin_layer)")
+    edge_pitch = um(stage.number("floorplan(edge_pin_pitch)"))
+    west_layer = stage.setting("floorplan(west_pin_layer)")
+    west_pitch = um(stage.number("floorplan(west_pin_pitch)"))
+    pin_length = um(stage.number("floorplan(pin_length)"))
+    south = select_pins(stage, stage.setting("floorplan(south_pins)").split())
+    north = select_pins(stage, stage.setting("floorplan(north_pins)").split())
+    west = select_pins(stage, stage.setting("floorplan(west_pins)").split())
+    placed = {term.getName() for term in south + north + west}
+    missing = [term.getName() for term in block.getBTerms()
+               if term.getName() not in placed and term.getSigType() not in ("POWER", "GROUND")]
+    if missing:
+        fail(f"ports without a side: {' '.join(missing)}")
+
+    # Samples enter below the first partition's sample pins, the merge leaves
+    # midway between the outer partitions, and clk_core comes first on the
+    # west edge at the height of the south band.
+    south_centre = pin_centre(partitions[:1], ["smp_*"], "x")
+    north_centre = (pin_centre(partitions[:1], ["rej_*", "rec_*"], "x")
+                    + pin_centre(partitions[3:], ["rej_*", "rec_*"], "x")) // 2
+    west_centre = part_y // 2 + (len(west) - 1) * west_pitch // 2
+    south_span = place_pin_row(stage, south, "south", south_centre, edge_pitch, edge_layer, pin_length)
+    north_span = place_pin_row(stage, north, "north", north_centre, edge_pitch, edge_layer, pin_length)
+    west_span = place_pin_row(stage, west, "west", west_centre, west_pitch, west_layer, pin_length)
+
+    # ------------------------------------------------------------------------
+    # Nets between the bands
+    # ------------------------------------------------------------------------
+
+    # No signal can cross a partition, so a net with pins in both bands must
+    # run through the west margin. The resizer does not know that and puts
+    # its repeaters on the straight line over the partition, out of reach of
+    # the legalizer. Each such net therefore gets a buffer for each band, held
+    # in the west margin's region: the near buffer drives the near band and
+    # the far buffer, and the far buffer drives the far band.
+    part_top = part_y + part_height
+    buffer_master = stage.db.findMaster(stage.setting("floorplan(band_buffer)"))
+    clock_pins = set(stage.setting("floorplan(clock_pins)").split())
+
+    def side(point):
+        return "south" if point < part_y else "north" if point > part_top else "margin"
+
+    def pin_side(iterm):
+        inst = iterm.getInst()
+        if inst.getMaster().isBlock():
+            box = iterm.getBBox()
+            return side(part_y - 1) if box.yMin() < part_y + part_height // 2 else side(part_top + 1)
+        label = labels.get(inst.getId())
+        return "south" if label in south_units else "north" if label in north_units else "margin"
+
+    # Buffers start one a margin row at the band's end of the margin.
+    slots = {"south": south_top - row_height, "north": north_bottom}
+    margin_group = block.findGroup("west_margin")
+
+    def band_buffer(band, name):
+        y = slots[band]
+        if side(y) != band or y < core[1] or y + row_height > core[3]:
+            fail(f"no room for band buffers in the {band} end of the west margin")
+        slots[band] = y - row_height if band == "south" else y + row_height
+        inst = odb.dbInst_create(block, buffer_master, name)
+        inst.setOrient("R0" if (y - core[1]) // row_height % 2 == 0 else "MX")
+        inst.setLocation(site_width, y)
+        inst.setPlacementStatus("PLACED")
+        margin_group.addInst(inst)
+        return inst
+
+    crossing = []
+    for net in list(block.getNets()):
+        if net.isSpecial() or net.getSigType() != "SIGNAL":
+            continue
+        iterms = list(net.getITerms())
+        if any(iterm.getMTerm().getName() in clock_pins for iterm in iterms):
+            continue
+        sides = {}
+        driver = None
+        for iterm in iterms:
+            if iterm.isOutputSignal():
+                driver = pin_side(iterm)
+            else:
+                sides.setdefault(pin_side(iterm), []).append(iterm)
+        for term in net.getBTerms():
+            box = term.getBBox()
+            if term.getIoType() == "INPUT":
+                driver = side((box.yMin() + box.yMax()) // 2)
+            else:
+                sides.setdefault(side((box.yMin() + box.yMax()) // 2), [])
+        if driver is None or not {"south", "north"} <= {driver} | set(sides):
+            continue
+        crossing.append((net, driver, sides))
+
+    for index, (net, driver, sides) in enumerate(crossing):
+        near = driver if driver != "margin" else "south"
+        far = "north" if near == "south" else "south"
+        buffers = {band: band_buffer(band, f"band_{band}_{index}") for band in (near, far)}
+        near_net = odb.dbNet_create(block, f"band_{near}_{index}")
+        far_net = odb.dbNet_create(block, f"band_{far}_{index}")
+        buffers[near].findITerm("A").connect(net)
+        buffers[near].findITerm("X").connect(near_net)
+        buffers[far].findITerm("A").connect(near_net)
+        buffers[far].findITerm("X").connect(far_net)
+        for band, target in ((near, near_net), (far, far_net)):
+            for iterm in sides.get(band, []):
+                iterm.disconnect()
+                iterm.connect(target)
+
+    # ------------------------------------------------------------------------
+    # Checks and report
+    # ------------------------------------------------------------------------
+
+    if south_span[0] < part_x[0] or south_span[1] > part_x[0] + part_width:
+        fail("sample pins do not fit under the first partition")
+    if west_span[0] < 0 or west_span[1] > die_height:
+        fail("west pins do not fit the west edge")
+    for inst in partitions:
+        box = inst.getBBox()
+        if box.xMax() > die_width or box.yMax() > die_height:
+            fail(f"{flat_name(inst)} lies outside the die")
+        if (box.yMin() % origin_grid) or (box.xMin() % site_width):
+            fail(f"{flat_name(inst)} is off the origin grid")
+
+    stage.report(f"Die                  {to_um(die_width):9.2f} x {to_um(die_height):8.2f} um, aspect {die_width / die_height:.2f}:1")
+    stage.report(f"Partition            {to_um(part_width):9.2f} x {to_um(part_height):8.2f} um, origin y {to_um(part_y):.2f} um")
+    for inst in partitions:
+        stage.report(f"  {flat_name(inst):18s} at {to_um(inst.getBBox().xMin()):8.2f} {to_um(inst.getBBox().yMin()):8.2f}")
+    stage.report(f"West margin          {to_um(west_margin):9.2f} um")
+    stage.report(f"Channels             {to_um(channel):9.2f} um, no rows")
+    stage.report(f"South band           {to_um(part_y):9.2f} um, {south_rows} rows of band units")
+    stage.report(f"North band           {to_um(die_height - part_y - part_height):9.2f} um, {north_rows} rows of band units")
+    stage.report(f"Region density       south {100 * densities[0]:.1f} %, north {100 * densities[1]:.1f} %, west margin {100 * densities[2]:.1f} %")
+    stage.report(f"Cell area            {cell_area:12.0f} um2")
+    stage.report(f"Row area             {row_area:12.0f} um2")
+    stage.report(f"Utilization          {100 * cell_area / row_area:11.1f} %")
+    stage.report(f"Pins                 south {len(south)}, north {len(north)}, west {len(west)}")
+    stage.report(f"Nets between bands   {len(crossing)}, buffered in the west margin")
+    stage.report(f"Reserved-track obstructions {obstructions}")
+    stage.report("")
+    stage.report(f"{'Unit':14s} {'Cells':>6s} {'Area um2':>9s}  Place")
+    for unit in sorted(unit_cells):
+        place = "south band" if unit in south_units else "north band" if unit in north_units else "west margin"
+        stage.report(f"{unit:14s} {unit_cells[unit][0]:6d} {unit_cells[unit][1]:9.0f}  {place}")
+    stage.report(f"{'total':14s} {sum(entry[0] for entry in unit_cells.values()):6d} {cell_area:9.0f}")
+    stage.write_report("floorplan.txt")
+    stage.write(os.path.join(stage.build_dir, "2_1_floorplan.odb"))
+
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+def grid():
+    stage = Stage(os.path.join(os.environ["BUILD_DIR"], "2_1_floorplan.odb"))
+    block = stage.block
+    um = stage.to_dbu
+    to_um = stage.to_um
+    tech = stage.db.getTech()
+    die = block.getDieArea()
+
+    # ------------------------------------------------------------------------
+    # Supply nets
+    # ------------------------------------------------------------------------
+
+    stage.tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
+    stage.tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
+    stage.tcl("global_connect")
+
+    nets = {}
+    wires = {}
+    for name, kind in (("VDD", "POWER"), ("VSS", "GROUND")):
+        net = block.findNet(name)
+        net.setSpecial()
+        net.setSigType(kind)
+        for wire in list(net.getSWires()):
+            odb.dbSWire_destroy(wire)
+        nets[name] = net
+        wires[name] = odb.dbSWire_create(net, "ROUTED")
+
+    def box(net, layer, x1, y1, x2, y2, shape="STRIPE"):
+        odb.dbSBox_create(wires[net], stage.layer(layer), int(x1), int(y1), int(x2), int(y2), shape)
+
+    def via(net, name, x, y):
+        odb.dbSBox_create(wires[net], tech.findVia(name), int(x), int(y), "STRIPE")
+
+    parent = {}
+
+    def find(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    # ------------------------------------------------------------------------
+    # Metal1 rails on row boundaries
+    # ------------------------------------------------------------------------
+
+    # R0 rows have ground at the bottom and MX rows power.
+    rail_half = um(stage.number("grid(rail_width)")) // 2
+    boundaries = {}
+    for row in block.getRows():
+        bounds = row.getBBox()
+        bottom_net = "VSS" if row.getOrient() == "R0" else "VDD"
+        top_net = "VDD" if bottom_net == "VSS" else "VSS"
+        for y, net in ((bounds.yMin(), bottom_net), (bounds.yMax(), top_net)):
+            entry = boundaries.setdefault(y, [net, []])
+            if entry[0] != net:
+                fail(f"rows disagree on the rail net at y = {to_um(y)}")
+            entry[1].append((bounds.xMin(), bounds.xMax()))
+
+    rails = []
+    for y, (net, spans) in sorted(boundaries.items()):
+        spans.sort()
+        merged = [list(spans[0])]
+        for start, end in spans[1:]:
+            if start <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], end)
+            else:
+                merged.append([start, end])
+        for start, end in merged:
+            box(net, "Metal1", start, y - rail_half, end, y + rail_half, "FOLLOWPIN")
+            rails.append((net, y, start, end))
+            parent.setdefault(("rail", y, start), ("rail", y, start))
+
+    # ------------------------------------------------------------------------
+    # Metal5 gaps and their nets
+    # ------------------------------------------------------------------------
+
+    # Every rail takes the nearest gap within half a reserved pitch that is
+    # free or already of its own net.
+    reserved_pitch = um(stage.number("reserved(pitch)"))
+    gap_centres = list(range(reserved_pitch // 2, die.yMax(), reserved_pitch))
+    reach = reserved_pitch // 2
+    gap_net = {}
+    rail_gap = {}
+    for net, y, start, end in rails:
+        if y in rail_gap:
+            continue
+        candidates = sorted((abs(centre - y), centre) for centre in gap_centres if abs(centre - y) <= reach)
+        chosen = None
+        for _, centre in candidates:
+            if gap_net.get(centre, net) == net:
+                chosen = centre
+                break
+        if chosen is None:
+            fail(f"no Metal5 gap for the {net} rail at y = {to_um(y)}")
+        gap_net[chosen] = net
+        rail_gap[y] = chosen
+
+    # ------------------------------------------------------------------------
+    # TopMetal1 straps
+    # ------------------------------------------------------------------------
+
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=flat_name)
+    part_boxes = [inst.getBBox() for inst in partitions]
+    track = um(0.48)
+    top1_half = um(stage.number("grid(top1_width)")) // 2
+    pair_half = um(stage.number("grid(top1_pair)")) // 2
+    top1_pitch = um(stage.number("grid(top1_pitch)"))
+    clearance = um(stage.number("grid(top1_clearance)"))
+
+    # West margin and channels, die edge to die edge
+    columns = [(die.xMin() + part_boxes[0].xMin()) // 2]
+    for west, east in zip(part_boxes, part_boxes[1:]):
+        columns.append((west.xMax() + east.xMin()) // 2)
+    top1 = []
+    for centre in columns:
+        centre = round_down(centre, track)
+        top1.append(("VDD", centre - pair_half, die.yMin(), die.yMax()))
+        top1.append(("VSS", centre + pair_half, die.yMin(), die.yMax()))
+
+    # Pairs across the bands over each partition
+    south_band = (die.yMin(), min(part.yMin() for part in part_boxes) - clearance)
+    north_band = (max(part.yMax() for part in part_boxes) + clearance, die.yMax())
+    for part in part_boxes:
+        centre = part.xMin() + top1_pitch // 2
+        while centre + top1_pitch // 2 <= part.xMax():
+            x = round_down(centre, track)
+            for low, high in (south_band, north_band):
+                top1.append(("VDD", x - pair_half, low, high))
+                top1.append(("VSS", x + pair_half, low, high))
+            centre += top1_pitch
+
+    for net, x, low, high in top1:
+        box(net, "TopMetal1", x - top1_half, low, x + top1_half, high)
+        parent.setdefault(("top1", x, low), ("top1", x, low))
+
+    # ------------------------------------------------------------------------
+    # Via stacks, Metal4 jogs and Metal5 stubs from rails to TopMetal1
+    # ------------------------------------------------------------------------
+
+    stub_half = um(stage.number("grid(stub_width)")) // 2
+    pad_long = um(0.50)
+    edge = um(0.145)
+    keepout = um(0.60)
+    metal4 = stage.layer("Metal4")
+    pin_boxes = [shape for term in block.getBTerms() for pin in term.getBPins() for shape in pin.getBoxes()
+                 if shape.getTechLayer() == metal4]
+
+    def clear_of_pins(x, low, high):
+        for shape in pin_boxes:
+            if (shape.xMin() - keepout < x + edge and shape.xMax() + keepout > x - edge
+                    and shape.yMin() - keepout < high and shape.yMax() + keepout > low):
+                return False
+        return True
+
+    stubs = set()
+    stacks = 0
+    longest_jog = 0
+    for net, y, start, end in rails:
+        centre = rail_gap[y]
+        low = min(y, centre) - edge
+        high = max(y, centre) + edge
+        if high - low < pad_long:
+            middle = (low + high) // 2
+            low, high = middle - pad_long // 2, middle + pad_long // 2
+        for strap_net, x, strap_low, strap_high in top1:
+            if strap_net != net or not (start + pad_long <= x <= end - pad_long):
+                continue
+            if not (strap_low + stub_half <= centre <= strap_high - stub_half) or not clear_of_pins(x, low, high):
+                continue
+            via(net, "Via1_YX", x, y)
+            box(net, "Metal2", x - edge, y - pad_long // 2, x + edge, y + pad_long // 2)
+            via(net, "Via2_YX", x, y)
+            box(net, "Metal3", x - pad_long // 2, y - edge, x + pad_long // 2, y + edge)
+            via(net, "Via3_YX", x, y)
+            box(net, "Metal4", x - edge, low, x + edge, high)
+            via(net, "Via4_YX", x, centre)
+            if (x, centre) not in stubs:
+                box(net, "Metal5", x - top1_half, centre - stub_half, x + top1_half, centre + stub_half)
+                via(net, "TopVia1EWNS", x, centre)
+                stubs.add((x, centre))
+            join(("rail", y, start), ("top1", x, strap_low))
+            stacks += 1
+            longest_jog = max(longest_jog, abs(centre - y))
+
+    # ------------------------------------------------------------------------
+    # TopMetal2 straps and supply pins
+    # ------------------------------------------------------------------------
+
+    top2_half = um(stage.number("grid(top2_width)")) // 2
+    top2_pitch = um(stage.number("grid(top2_pitch)"))
+    top2_offset = um(stage.number("grid(top2_offset)"))
+    via2_half = um(0.95)
+    via2_pitch = um(1.96)
+    terms = {}
+    for net in ("VDD", "VSS"):
+        term = block.findBTerm(net) or odb.dbBTerm_create(nets[net], net)
+        term.setSigType(nets[net].getSigType())
+        term.setIoType("INOUT")
+        for pin in list(term.getBPins()):
+            odb.dbBPin_destroy(pin)
+        terms[net] = term
+
+    # Partition supply pins in die coordinates; the partitions stand in R0.
+    part_pins = []
+    top_metal1 = stage.layer("TopMetal1")
+    for inst in partitions:
+        if inst.getOrient() != "R0":
+            fail(f"{flat_name(inst)} is not in R0")
+        origin_x, origin_y = inst.getLocation()
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            if net is None or net.getName() not in nets:
+                fail(f"{flat_name(inst)}/{iterm.getMTerm().getName()} is on no supply net")
+            for mpin in iterm.getMTerm().getMPins():
+                for shape in mpin.getGeometry():
+                    if shape.getTechLayer() == top_metal1:
+                        key = ("pin", flat_name(inst), shape.xMin())
+                        parent.setdefault(key, key)
+                        part_pins.append((net.getName(), origin_x + shape.xMin(), origin_y + shape.yMin(),
+                                          origin_x + shape.xMax(), origin_y + shape.yMax(), key))
+
+    # Vias stand every 1.96 um along a crossing, centred on the TopMetal2 strap.
+    offsets = []
+    offset = 0
+    while offset + via2_half <= top2_half:
+        offsets.extend([offset] if offset == 0 else [-offset, offset])
+        offset += via2_pitch
+
+    def cross(net, y, x, low, high, key):
+        placed = 0
+        for offset in offsets:
+            if low + via2_half <= y + offset <= high - via2_half:
+                via(net, "TopVia2EWNS", x, y + offset)
+                placed += 1
+        if placed:
+            join(key, ("top2", y))
+        return placed
+
+    top2_straps = 0
+    top2_vias = 0
+    index = 0
+    y = top2_offset
+    while y + top2_half <= die.yMax():
+        net = "VDD" if index % 2 == 0 else "VSS"
+        box(net, "TopMetal2", die.xMin(), y - top2_half, die.xMax(), y + top2_half)
+        pin = odb.dbBPin_create(terms[net])
+        odb.dbBox_create(pin, stage.layer("TopMetal2"), die.xMin(), y - top2_half, die.xMax(), y + top2_half)
+        pin.setPlacementStatus("FIRM")
+        parent.setdefault(("top2", y), ("top2", y))
+        for strap_net, x, low, high in top1:
+            if strap_net == net:
+                top2_vias += cross(net, y, x, max(low, y - top2_half), min(high, y + top2_half), ("top1", x, low))
+        for pin_net, x1, y1, x2, y2, key in part_pins:
+            if pin_net == net and x2 - x1 >= 2 * via2_half:
+                top2_vias += cross(net, y, (x1 + x2) // 2, max(y1, y - top2_half), min(y2, y + top2_half), key)
+        top2_straps += 1
+        index += 1
+        y += top2_pitch
+
+    # ------------------------------------------------------------------------
+    # Connection report
+    # ------------------------------------------------------------------------
+
+    fed = {find(node) for node in list(parent) if node[0] == "top2"}
+    open_rails = [rail for rail in rails if find(("rail", rail[1], rail[2])) not in fed]
+    open_top1 = [strap for strap in top1 if find(("top1", strap[1], strap[2])) not in fed]
+    open_pins = [pin for pin in part_pins if find(pin[5]) not in fed]
+
+    stage.report(f"Rails                       {len(rails):6d}, connected {len(rails) - len(open_rails)}")
+    stage.report(f"Rail via stacks             {stacks:6d}, longest jog {to_um(longest_jog):.2f} um")
+    stage.report(f"Metal5 stubs                {len(stubs):6d}")
+    stage.report(f"TopMetal1 straps            {len(top1):6d}, connected {len(top1) - len(open_top1)}")
+    stage.report(f"TopMetal2 straps            {top2_straps:6d}, vias to TopMetal1 {top2_vias}")
+    stage.report(f"Partition supply pins       {len(part_pins):6d}, connected {len(part_pins) - len(open_pins)}")
+    for net, y, start, end in open_rails[:20]:
+        stage.report(f"  open rail {net} at y = {to_um(y):.2f} from x = {to_um(start):.2f} to {to_um(end):.2f}")
+    for net, x, low, high in open_top1[:20]:
+        stage.report(f"  open TopMetal1 {net} at x = {to_um(x):.2f} from y = {to_um(low):.2f}")
+    for pin in open_pins[:20]:
+        stage.report(f"  open partition pin {pin[5][1]} {pin[0]} at x = {to_um(pin[1]):.2f}")
+
+    failed_nets = []
+    for net in ("VDD", "VSS"):
+        if stage.tcl(f"catch {{check_power_grid -net {net} -floorplanning}}") != "0":
+            failed_nets.append(net)
+    stage.report(f"check_power_grid            {'failed on ' + ' '.join(failed_nets) if failed_nets else 'clean on VDD and VSS'}")
+    stage.write_report("grid.txt")
+
+    if open_rails or open_top1 or open_pins or failed_nets or not part_pins:
+        fail(f"{len(open_rails)} rails, {len(open_top1)} TopMetal1 straps and {len(open_pins)} of "
+             f"{len(part_pins)} partition supply pins are not connected")
+
+    stage.write(os.path.join(stage.build_dir, "2_floorplan.odb"))
+
+
+if len(sys.argv) > 1 and sys.argv[1] == "grid":
+    grid()
+else:
+    floorplan()

@@ -1,0 +1,155 @@
+# ============================================================================
+# cts.tcl : clock tree, post-tree timing repair and legalization
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/route_common.tcl
+
+set start [clock seconds]
+load_corners $build_dir/3_place.odb $cts(corners)
+read_constraints $level(sdc)
+set_layer_parasitics
+set_wire_rc -clock -layers [split [string map {- " "} $cts(clock_layers)]]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $place(signal_layers) -clock $cts(clock_layers)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains are stitched by location after global placement. A scan flop whose
+# scan input or enable is open means that step was skipped, and the tree
+# would then be built for a netlist that changes again.
+set open_scan_pins {}
+foreach inst [$block getInsts] {
+    foreach pin {SCD SCE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] eq "NULL"} {
+            lappend open_scan_pins "[$inst getName]/$pin"
+        }
+    }
+}
+if {[llength $open_scan_pins] > 0} {
+    error "[llength $open_scan_pins] open scan pins, first [lindex $open_scan_pins 0]: chains are not stitched"
+}
+set scan_masters {}
+foreach {plain twin} [array get scan_twin] {
+    lappend scan_masters $twin
+}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    set driver [[[$block findBTerm "$scan(output)\[$chain\]"] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $scan_masters} {
+        error "$scan(output)\[$chain\] is not driven by a scan flop"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_net [[$block findBTerm clk_core] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm $cts(macro_clock_pin)]
+        if {[$iterm getNet] ne $clock_net} {
+            error "[$inst getName]/$cts(macro_clock_pin) is not on [$clock_net getName]"
+        }
+        $iterm disconnect
+        lappend macro_clock_pins $iterm
+    }
+}
+
+# The builder stops with CTS-0118 on its dummy load (sg13g2_inv_8) when two
+# corners are loaded, so the tree is balanced without dummy loads.
+clock_tree_synthesis \
+    -root_buf $cts(root_buffer) \
+    -buf_list $cts(buffers) \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -distance_between_buffers $cts(buffer_distance) \
+    -apply_ndr none \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# Each SRAM clock pin joins the nearest ungated leaf net that has room for
+# one more sink.
+set leaf_nets {}
+foreach entry [clock_tree_nets clk_core] {
+    lassign $entry net tree_cells
+    if {$tree_cells > 0 || $net eq $clock_net} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] && $sinks < $cts(max_fanout)} {
+        lappend leaf_nets $net
+    }
+}
+foreach iterm $macro_clock_pins {
+    set pin [$iterm getBBox]
+    set best ""
+    set best_distance 0
+    foreach net $leaf_nets {
+        set location [[[$net getFirstOutput] getInst] getLocation]
+        set distance [expr {abs([lindex $location 0] - [$pin xCenter]) + abs([lindex $location 1] - [$pin yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf clock net for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    set leaf_nets [lsearch -all -inline -not -exact $leaf_nets $best]
+    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] $cts(macro_clock_pin) \
+        [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+source $flow_dir/scripts/padding.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the register nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $level(sdc)
+estimate_parasitics -placement
+report_stage 4_1_cts_tree $cts(corners) $start
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set_max_fanout $cts(max_fanout) [current_design]
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
+
+source $flow_dir/scripts/padding.tcl
+detailed_placement
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 4_cts $cts(corners) $start [list \
+    [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end] \
+    [list report_checks -path_delay min -group_path_count $cts(report_paths) -format end] \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
+    {report_design_area}]
+
+write_db $build_dir/4_cts.odb

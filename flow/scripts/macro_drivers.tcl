@@ -1,0 +1,45 @@
+# ============================================================================
+# macro_drivers.tcl : gates that drive one macro pin moved to it
+# ============================================================================
+
+# A gate whose only load is a macro input (the SRAM enable behind the scan
+# enable) is placed by its inputs, and global placement left such gates up
+# to 400 um from the pin. Each one is moved onto its pin, and legalization
+# then puts it in the nearest row outside the halo. Flip-flops are not moved
+# because their scan links give them a second load, and tie cells have no
+# input and stay where global placement put them.
+set block [ord::get_db_block]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$macro getITerms] {
+        if {[$pin getIoType] ne "INPUT" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set inputs 0
+            foreach driver_pin [$driver getITerms] {
+                if {[$driver_pin isInputSignal]} {
+                    incr inputs
+                }
+            }
+            if {$inputs == 0 || [$driver getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set box [$pin getBBox]
+            $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr moved
+        }
+    }
+}
+puts "Macro pin drivers moved: $moved"

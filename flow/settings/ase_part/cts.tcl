@@ -1,0 +1,33 @@
+# ============================================================================
+# cts.tcl : partition clock tree and post-tree repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock nets run on Metal3 and Metal4 only. The macro columns block Metal1
+# to Metal4, so the tree reaches zone 2 through the south and north strips.
+set cts(clock_layers)     Metal3-Metal4
+set cts(root_buffer)      sg13g2_buf_16
+set cts(buffers)          {sg13g2_buf_8 sg13g2_buf_16}
+set cts(cluster_size)     8
+set cts(cluster_diameter) 60
+set cts(buffer_distance)  100
+set cts(max_fanout)       8
+
+# SRAM clock pins are taken off the clock net while the tree is built and
+# joined to the nearest leaf net of the register tree afterwards. The tree
+# builder would otherwise give them a macro tree of their own, clocked well
+# ahead of the registers that feed and capture them.
+set cts(macro_clock_pin)  A_CLK
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+
+set cts(corners)          {slow fast}
+set cts(setup_margin)     0.10
+set cts(hold_margin)      0.03
+set cts(max_buffer_pct)   20
+set cts(report_paths)     20

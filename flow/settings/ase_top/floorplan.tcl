@@ -1,0 +1,71 @@
+# ============================================================================
+# floorplan.tcl : top die, bands, partition row and pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set floorplan(utilization) 0.52
+set floorplan(origin_grid) 15.12
+set floorplan(channel)     9.60
+
+# The west margin is sized from the cells of no band, up to this width.
+set floorplan(west_margin)     28.80
+set floorplan(margin_density)  0.35
+
+# Each band is as high as its through-nets need at half the horizontal
+# tracks. Only part of it gets rows, sized from the cell area, and the rest
+# is left to routing.
+set floorplan(band)        30.24
+
+# Rows stop this far from a partition, so that no rail or cell shape meets
+# the partition's obstructions.
+set floorplan(halo_x)      0.96
+set floorplan(halo_y)      0.42
+
+# ----------------------------------------------------------------------------
+# Units and bands
+# ----------------------------------------------------------------------------
+
+# Units are matched in this order, so the configuration bus is told apart
+# from the rest of the control unit. Units of no band, and logic that joins
+# units of different places, stay in the west margin.
+#
+# The register port stands at the west end of the south band and not in the
+# margin. A margin row of at most 28.8 um holds one padded scan flop (17.76
+# um), and the tie cell of a flop without reset, placed beside it, then splits
+# the row so that no flop fits. The legalizer failed on 48 of its flops so.
+set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg}
+set floorplan(south_units) {u_dist u_control/u_cfg_bus u_control u_loader u_regport}
+set floorplan(north_units) {u_merge}
+
+# Highest cell density of a region, padding not counted
+set floorplan(region_density) 0.55
+
+# Buffer for the nets between the bands, and the clock pins whose nets are
+# left to the clock tree
+set floorplan(band_buffer) sg13g2_buf_8
+set floorplan(clock_pins)  {CLK GCLK clk_core}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set floorplan(edge_pin_layer)  Metal4
+set floorplan(edge_pin_pitch)  1.92
+set floorplan(west_pin_layer)  Metal3
+set floorplan(west_pin_pitch)  1.68
+set floorplan(pin_length)      0.84
+set floorplan(south_pins) {smp_valid smp_slot* smp_data*}
+set floorplan(north_pins) {rej_* rec_*}
+set floorplan(west_pins)  {clk_core rst_core_n test_mode scan_en scan_in* scan_out* clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+
+# ----------------------------------------------------------------------------
+# Reserved Metal5 tracks
+# ----------------------------------------------------------------------------
+
+set reserved(layer)   Metal5
+set reserved(pitch)   1.68
+set reserved(width)   0.20
+set reserved(spacing) 0.21

@@ -1,0 +1,34 @@
+# ============================================================================
+# grid.tcl : top power grid on TopMetal1 and TopMetal2
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Rails and Metal5 stubs
+# ----------------------------------------------------------------------------
+
+# A rail reaches a Metal5 stub in its nearest gap between reserved tracks
+# through a via stack and a Metal4 jog. Stubs stand only under TopMetal1, so
+# the other gaps stay free for signals.
+set grid(rail_width)  0.44
+set grid(stub_width)  0.80
+
+# ----------------------------------------------------------------------------
+# TopMetal1
+# ----------------------------------------------------------------------------
+
+# One VDD and one VSS strap in the west margin and in every channel, from
+# die edge to die edge, and pairs across each band outside the partitions.
+set grid(top1_width)     2.00
+set grid(top1_pair)      4.00
+set grid(top1_pitch)     30.24
+set grid(top1_clearance) 1.64
+
+# ----------------------------------------------------------------------------
+# TopMetal2
+# ----------------------------------------------------------------------------
+
+# Full-length straps, alternately VDD and VSS, over bands and partitions.
+# They are the block's supply pins and cross the partitions' TopMetal1 pins.
+set grid(top2_width)  6.00
+set grid(top2_pitch)  15.12
+set grid(top2_offset) 7.56

@@ -5,7 +5,8 @@
 CI_DIR      := build/ci
 CI_PART_ODB := build/ase_part/3_1_gpl.odb
 CI_TOP_DATA := build/ase_top/1_synth.v
-CI_CHECKS   := lock,design,bench
+CI_CHECKS   := lock,design,bench,mutants
+CI_JOBS     ?= 5
 
 CI_STEPS := bench-part bench-top flow early-part synth-top early-top floorplan-part
 
@@ -36,16 +37,16 @@ ci_passed = grep -qs '^pass ' $(CI_DIR)/$(1).result || { echo "step $(1) did not
 # ----------------------------------------------------------------------------
 
 ci-step-bench-part:
-	$(call ci_step,bench-part,signoff run signoff/ase_part.toml --only $(CI_CHECKS))
+	$(call ci_step,bench-part,signoff run signoff/ase_part.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff_part)
 
-ci-step-bench-top: ci-step-bench-part
-	$(call ci_step,bench-top,signoff run signoff/ase_top.toml --only $(CI_CHECKS))
+ci-step-bench-top:
+	$(call ci_step,bench-top,signoff run signoff/ase_top.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/signoff_top)
 
 ci-step-flow:
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow THREADS=$(THREADS))
 
 ci-step-early-part: ci-step-flow
-	$(call ci_step,early-part,$(call ci_passed,flow) && signoff run signoff/ase_part.toml --early $(CI_PART_ODB))
+	$(call ci_step,early-part,$(call ci_passed,flow) && signoff run signoff/ase_part.toml --early $(CI_PART_ODB) --out $(CI_DIR)/early_part)
 
 ci-step-floorplan-part: ci-step-flow
 	$(call ci_step,floorplan-part,$(call ci_passed,flow) && openroad -python -exit -no_splash -threads 1 scripts/check_floorplan.py ase_part $(CI_PART_ODB) --require-chains)
@@ -55,7 +56,7 @@ ci-step-synth-top:
 
 # The top is not placed in CI, so its netlist is what it has.
 ci-step-early-top: ci-step-synth-top
-	$(call ci_step,early-top,$(call ci_passed,synth-top) && signoff run signoff/ase_top.toml --early $(CI_TOP_DATA))
+	$(call ci_step,early-top,$(call ci_passed,synth-top) && signoff run signoff/ase_top.toml --early $(CI_TOP_DATA) --out $(CI_DIR)/early_top)
 
 # ----------------------------------------------------------------------------
 # Summary

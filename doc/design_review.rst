@@ -28,7 +28,7 @@ says *open* has no test or run yet.
        edges, so the logic zones run near 92% while one strip is nearly
        empty.
      - Macros rotated into four columns whose pins face two logic zones.
-     - COVER-DR1
+     - Run part-place-3: zone widths 256.80 and 464.24 um at 52.1% utilization; own check ``check_floorplan.py`` (macro columns and pin sides). Global-route congestion is open.
    * - DR-2
      - serious
      - Four separate configuration buses and full-width record buses
@@ -36,67 +36,67 @@ says *open* has no test or run yet.
      - One broadcast 16-bit ``cfg_`` bus with ORed answers, records in four
        16-bit beats, 0.42 um horizontal tracks, through-nets held to half a
        band.
-     - COVER-DR2
+     - Top floorplan report (pins by edge, band widths); global route of ``ase_top`` is open.
    * - DR-3
      - serious
      - With rows on 15.12 um one Metal1 rail in four lies under a reserved
        Metal5 track and cannot reach a strap.
      - Via stack to Metal4 and a short Metal4 jog to a strap of the same
        net, strap nets assigned so every rail reaches one.
-     - COVER-DR3
+     - Grid stage of run part-place-3: 442 of 442 rails connected, longest jog 0.84 um; ``compliance.py`` reserved-track occupancy. Top level open.
    * - DR-4
      - serious
      - No Metal5 fill shape fits between reserved tracks.
      - A 0.8 um Metal5 strap in every gap outside the macros gives the
        density.
-     - COVER-DR4
+     - ``compliance.py`` Metal5 density (37.9% on the placed partition).
    * - DR-5
      - serious
      - A west column and a wide north band would leave the top's own
        region near 37% utilization.
      - Two bands of about 30 um, a west margin and channels of at most
        28.8 um, sized from synthesis.
-     - COVER-DR5
+     - ``check_floorplan.py`` utilization of the top's own region on the top floorplan.
    * - DR-6
      - serious
      - An image swap during a step followed by weight writes to the old
        image mixes weights inside one step.
      - Swaps apply at a step boundary, ``reg_ack`` waits for all four
        partitions, and the loader writes only the unused image.
-     - COVER-DR6
+     - ``+test=images`` (swap during steps, then back-to-back weight writes, against the model).
    * - DR-7
      - serious
      - A calibration write in the first cycle after a core reset lands in
        the 256-cycle clear.
      - ``reg_ack`` is held until every partition has cleared.
-     - COVER-DR7
+     - ``+test=resets_core`` (core reset alone, a write in the first cycle after it, read back).
    * - DR-8
      - serious
      - MAD of 0 after the clear divides by zero, and a quiet channel
        closes false events.
      - MAD floor, saturated quotient, fill count of 12, median seeded from
        the first sample and reseeded by a calibration write.
-     - COVER-DR8
+     - ``+test=frontend`` (constant and gain-0 channels, no event in the first 12 samples); ``make sim-x`` (four-state reset simulation).
    * - DR-9
      - serious
      - Random power-up weights classify events and send ejects before the
        host can load an image.
      - Decision-enable bit cleared by ``rst_core_n``, a sticky core-reset
        status bit.
-     - COVER-DR9
+     - ``+test=images`` (nothing leaves before enable); ``+test=resets_min`` (both resets from a random state).
    * - DR-10
      - minor
      - SRAM access time, 125 weight reads and loader writes left the
        planned step without margin.
      - Registered SRAM outputs, overlapped phases, loader writes only
        between steps, step planned at 145 cycles.
-     - COVER-DR10
+     - Bench figure ``event_step_cycles`` (250 at 4 lanes, limit 270); placed SRAM paths in run part-place-3.
    * - DR-11
      - minor
      - The size estimate left out the tie and hold cells at the macro
        pins.
      - Added to the estimate and the zone sizing.
-     - COVER-DR11
+     - Cells by unit in runs part-place-1 and part-place-2.
    * - DR-12
      - minor
      - A register-port reset in mid-transfer corrupts the held request or
@@ -104,54 +104,54 @@ says *open* has no test or run yet.
      - Held registers without reset, copied by the core on the
        synchronized request, and a minimum reset length that covers the
        longest core access.
-     - COVER-DR12
+     - ``+test=resets_reg`` (register reset in each cycle of a transfer).
    * - DR-13
      - minor
      - A core reset between a write and its acknowledge repeats the write,
        and halves paired by order then misalign.
      - Halves selected by an address bit and committed on the high half,
        no clear-on-read registers.
-     - COVER-DR13
+     - ``+test=resets_core`` (core reset in every cycle of a weight-word write, image read back).
    * - DR-14
      - minor
      - Reset assertion and scan shift move SRAM controls out of step with
        the macro clock and can write a wrong word.
      - Synchronous reset on SRAM-control and output registers, ``A_MEN``
        held low during shift.
-     - COVER-DR14
+     - ``+test=resets_core`` (both images read back after resets during loader writes); the scan shift simulation is open.
    * - DR-15
      - minor
      - Slots 520 to 1023 decode onto calibration or channel state.
      - Dropped and counted.
-     - COVER-DR15
+     - ``+test=frontend`` (every slot from 520 to 1023).
    * - DR-16
      - minor
      - The partition number in the high channel bits ejects the wrong
        channel.
      - Channel is ``{local, p}`` on both outputs.
-     - COVER-DR16
+     - ``+test=long`` (all 512 channels on both outputs, against the model).
    * - DR-17
      - minor
      - Unbounded sums and dwell do not fit their B word.
      - Sums over at most 64 samples, saturating dwell, score and count.
-     - COVER-DR17
+     - ``+test=long`` (64-sample sums, dwell, score and count saturation).
    * - DR-18
      - minor
      - At 4 lanes an all-event burst overflows the queue with no stated
        outcome.
      - The new event is dropped and counted and its accumulators restart.
-     - COVER-DR18
+     - ``+test=workload`` (every sample closes an event, ``EVENTS_DROPPED`` checked).
    * - DR-19
      - minor
      - A long ``rej_ready`` stall keeps the oldest requests, which then eject
        whatever molecule is in the pore.
      - The oldest request is dropped and counted.
-     - COVER-DR19
+     - ``+test=backpressure`` (``rej_ready`` low for four frames, newest four kept). The merge stages still hold up to 3 older requests of each partition ahead of them, listed as open in the README.
    * - DR-20
      - minor
      - A gain change leaves median and MAD in old units.
      - A calibration write reseeds the channel's estimators.
-     - COVER-DR20
+     - ``+test=frontend`` and ``+test=workload`` (gain change while running).
    * - DR-21
      - serious
      - The state of an earlier molecule (hidden state, score past the
@@ -159,35 +159,35 @@ says *open* has no test or run yet.
        channel, which is then judged on old evidence.
      - A molecule ends with an eject, an unblock or an open-pore event, and
        the channel's next step starts from zero state, score and count.
-     - COVER-DR21
+     - ``+test=long`` (new molecule after an eject at count 127, after an unblock and after open-pore events).
    * - DR-22
      - serious
      - A pore blocked at constant current never closes an event, so an
        unblock made only with a closed event never comes.
      - The front end sends the unblock while the event is open, when dwell
        passes the limit, and the dwell field reaches 255.
-     - COVER-DR22
+     - ``+test=long`` (blocked pore at constant current, unblock at limits 30 and 254, dwell held at 255).
    * - DR-23
      - serious
      - A broadcast weight word acknowledged on the first answer can be
        overtaken in a busy partition by the next word and lost there.
      - Each word is written to the four partitions in turn as addressed
        accesses, each answered after the SRAM write.
-     - COVER-DR23
+     - ``+test=images`` (128 words into the inactive image, each reaching partition 3 during a step, all partitions read back, then classification on the new image).
    * - DR-24
      - serious
      - A front-end write-back based on values read before a calibration
        write undoes the reseed and closes false events.
      - A host calibration access waits while the front end is between the
        read and the write-back of any channel.
-     - COVER-DR24
+     - ``+test=workload`` (calibration write 0 to 31 cycles after the channel's sample, reseed checked against the model).
    * - DR-25
      - serious
      - Steps run on unloaded or replaced weights leave hidden states and
        scores that later decisions build on.
      - Decision-enable in every partition stops steps and discards events;
        enable and each applied swap start every channel afresh.
-     - COVER-DR25
+     - ``+test=images`` (events before enable with image 0 unwritten, fresh steps after enable, after an off-on cycle and after a swap).
    * - DR-26
      - serious
      - An asynchronous reset assertion clears some bits of an output or a
@@ -195,4 +195,4 @@ says *open* has no test or run yet.
        corrupted word.
      - Both edges of each reset are synchronized, so every register enters
        reset on a clock edge on timed paths.
-     - COVER-DR26
+     - ``+test=resets_core`` (core reset at 16 phases around requests and records leaving the merge, every ``rej_valid`` beat checked); recovery and removal of the synchronized reset are timed in the SDC.

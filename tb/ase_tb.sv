@@ -37,6 +37,7 @@ module ase_tb;
   localparam logic [7:0] OP_WRITE_AT     = 8'h12;
   localparam logic [7:0] OP_CORE_RESET_AT = 8'h13;
   localparam logic [7:0] OP_WEIGHT_STEPPING = 8'h14;
+  localparam logic [7:0] OP_CHECK_EVENT_DROPS = 8'h15;
 
   localparam int MARK_STEADY_START = 1;
   localparam int MARK_STEADY_END   = 2;
@@ -52,6 +53,7 @@ module ase_tb;
   localparam logic [7:0] FLAG_OPTIONAL    = 8'h01;
   localparam logic [7:0] FLAG_ALTERNATIVE = 8'h02;
   localparam logic [7:0] FLAG_STALL       = 8'h04;
+  localparam logic [7:0] FLAG_BURST       = 8'h08;
 
   // register map
   localparam logic [15:0] REG_ID              = 16'h0000;
@@ -60,6 +62,8 @@ module ase_tb;
   localparam logic [15:0] REG_PART            = 16'h4000;
   localparam logic [11:0] PREG_STATUS          = 12'h000;
   localparam logic [11:0] PREG_SAMPLES_DROPPED = 12'h011;
+  localparam logic [11:0] PREG_EVENTS          = 12'h012;
+  localparam logic [11:0] PREG_EVENTS_DROPPED  = 12'h013;
   localparam logic [11:0] PREG_REJECTS_DROPPED = 12'h016;
   localparam logic [11:0] PREG_RECORDS_DROPPED = 12'h017;
   localparam logic [11:0] PREG_WEIGHT          = 12'h800;
@@ -209,6 +213,7 @@ module ase_tb;
   int     rejects_seen;
   int     skipped_stall_rec [4];
   int     skipped_stall_rej [4];
+  int     skipped_burst [4];
   int     skipped_other;
 
   // figures
@@ -366,6 +371,8 @@ module ase_tb;
         void'(rec_queue[channel].pop_front());
         if ((flags & FLAG_STALL) != 0)
           skipped_stall_rec[channel % 4]++;
+        else if ((flags & FLAG_BURST) != 0)
+          skipped_burst[channel % 4]++;
         else
           skipped_other++;
         continue;
@@ -700,6 +707,7 @@ module ase_tb;
     end
     $display("NOTE core reset during a weight write: low half lost in %0d of %0d points", low_lost, points);
     skipped_stall_rec = '{default: 0};
+    skipped_burst = '{default: 0};
     skipped_stall_rej = '{default: 0};
   endtask
 
@@ -788,7 +796,11 @@ module ase_tb;
     if (longint'(op.start) > cycle)
       core_wait(longint'(op.start) - cycle);
     case (op.code)
-      OP_WRITE: reg_access(1'b1, op.b[15:0], op.c, immediate, data, completed);
+      OP_WRITE: begin
+        reg_access(1'b1, op.b[15:0], op.c, immediate, data, completed);
+        if (trace)
+          $display("TRACE cycle %0d: write 0x%04h acknowledged after %0d cycles", cycle, op.b[15:0], access_cycles);
+      end
       OP_READ: begin
         reg_access(1'b0, op.a[15:0], '0, immediate, data, completed);
         if (completed && (data & op.c) != op.b)
@@ -866,6 +878,8 @@ module ase_tb;
       steady_samples++;
     last_capture = cycle + 1;
     samples_sent++;
+    if (trace)
+      $display("TRACE cycle %0d: sample %0d slot %0d", cycle + 1, sample_index, slot);
     drive_sample(slot, data);
   endtask
 
@@ -922,6 +936,8 @@ module ase_tb;
         if (int'(rec_expected[index][87:64]) < samples_sent && (rec_expected[index][88] == 1'b1 || everything)) begin
           if ((rec_expected[index][95:88] & FLAG_STALL) != 0)
             skipped_stall_rec[channel % 4]++;
+          else if ((rec_expected[index][95:88] & FLAG_BURST) != 0)
+            skipped_burst[channel % 4]++;
           else
             skipped_other++;
         end else
@@ -977,6 +993,23 @@ module ase_tb;
     end
   endtask
 
+  // events of the model, the dropped ones among them seen as missing records
+  task automatic check_event_drops(input int model_events [4]);
+    logic [31:0] data;
+    host_sync(0);
+    for (int partition = 0; partition < 4; partition++) begin
+      reg_read_value(partition_address(partition, PREG_EVENTS_DROPPED), data);
+      if (data[15:0] != 16'(skipped_burst[partition]))
+        fail($sformatf("partition %0d EVENTS_DROPPED %0d, burst records missing at the pins %0d", partition,
+                       data[15:0], skipped_burst[partition]));
+      reg_read_value(partition_address(partition, PREG_EVENTS), data);
+      if (int'(data[15:0]) != model_events[partition] - skipped_burst[partition])
+        fail($sformatf("partition %0d EVENTS %0d, expected %0d less %0d dropped", partition, data[15:0],
+                       model_events[partition], skipped_burst[partition]));
+      $display("NOTE partition %0d dropped %0d events of its burst", partition, skipped_burst[partition]);
+    end
+  endtask
+
   task automatic core_reset(input int length, input logic [31:0] flags, input logic [31:0] packed_sample,
                             input int op_index);
     host_op_t op;
@@ -1012,6 +1045,7 @@ module ase_tb;
       end
     end
     skipped_stall_rec = '{default: 0};
+    skipped_burst = '{default: 0};
     skipped_stall_rej = '{default: 0};
   endtask
 
@@ -1298,6 +1332,10 @@ module ase_tb;
         OP_DRAIN: drain(int'(a));
         OP_CHECK_DROPS: begin
           check_drops();
+          core_tick();
+        end
+        OP_CHECK_EVENT_DROPS: begin
+          check_event_drops('{int'(a), int'(b[15:0]), int'(b[31:16]), int'(c)});
           core_tick();
         end
         OP_FIGURE: begin

@@ -168,6 +168,19 @@ class Jumps:
         return self.level + self.rng.randint(-self.noise, self.noise)
 
 
+class Spikes:
+    """A flat current with short upward spikes at random, one sample in every few."""
+
+    def __init__(self, rng, level, height, every):
+        self.rng = rng
+        self.level = level
+        self.height = height
+        self.every = every
+
+    def next(self):
+        return self.level + (self.height if self.rng.randrange(self.every) == 0 else 0)
+
+
 # -----------------------------------------------------------------------------
 # Common steps
 # -----------------------------------------------------------------------------
@@ -254,14 +267,26 @@ def case_workload():
     case.mark(MARK_STEADY_END)
     case.idle(2048)
 
-    # bursts of six events on one partition, one sample every 64 cycles
+    # Bursts of eight events on one partition, 40 cycles apart, overrun the
+    # feature queue. Which events are dropped depends on the step length, so
+    # their outputs are optional and EVENTS_DROPPED must count the missing
+    # records. A channel whose event was dropped keeps its old count and
+    # state, so decisions go off and on again to start every molecule afresh.
+    case.burst = True
     for partition in range(4):
         case.mark(MARK_BURST_START, partition)
-        for k in range(6):
+        for k in range(8):
             slot = 4 * k + partition
-            case.sample(slot, signals[slot].next(), 64)
-        case.idle(1800)
+            case.sample(slot, signals[slot].next(), 40)
+        case.idle(2400)
         case.mark(MARK_BURST_END)
+    case.burst = False
+    case.drain()
+    case.check_event_drops()
+    case.write(M.REG_CONTROL, 0)
+    case.write(M.REG_CONTROL, 1)
+    frame(case, signals)
+    case.idle(1200)
 
     # isolated ejects for the latency figure
     for round_number in range(2):
@@ -271,8 +296,6 @@ def case_workload():
     case.idle(1200)
 
     case.figure(FIGURE_OVERRUNS)
-    for p in range(4):
-        case.partition_read(p, M.PREG_EVENTS_DROPPED)
     case.drain()
     case.figure(FIGURE_FINAL)
 
@@ -305,42 +328,45 @@ def case_long():
     case = Case("long", "blocked pores up to dwell 255, saturation, all 512 channels, molecule boundaries")
 
     settings = {
-        # natural events, every second one of a molecule ejected; a blocked pore
-        # at local 0 with the largest limit
+        # natural events, ejected once a molecule's score reaches -60; a blocked
+        # pore at local 0 with the largest limit, a busy channel at local 1
         0: {M.PREG_DETECT: detect(threshold=1, var_floor=1),
-            M.PREG_DECISION: decision(dwell_limit=254, min_events=2, eject_threshold=2047)},
+            M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
+            M.PREG_DECISION: decision(dwell_limit=254, min_events=1, eject_threshold=-60)},
         # an event at every sample; score and count saturate high on local 0
         1: {M.PREG_DETECT: detect(threshold=0),
             M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
             M.PREG_DECISION: decision(dwell_limit=1, min_events=127, eject_threshold=-2048)},
         # a blocked pore at local 0 with limit 30, long plateaus on local 1
         2: {M.PREG_DETECT: detect(threshold=16, var_floor=0xFFFF),
-            M.PREG_DECISION: decision(dwell_limit=30, min_events=1, eject_threshold=2047)},
+            M.PREG_DECISION: decision(dwell_limit=30, min_events=1, eject_threshold=-20)},
         # score saturates low on local 0 and ejects at count 127; open pores on local 1
         3: {M.PREG_DETECT: detect(threshold=0, open_level=60),
             M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
             M.PREG_DECISION: decision(dwell_limit=1, min_events=127, eject_threshold=-2048)},
     }
-    fast = {0: {0: 0}, 1: {0: 0}, 2: {0: 0, 4: 1}, 3: {0: 0, 4: 1}}
+    fast = {0: {0: 0, 4: 1}, 1: {0: 0}, 2: {0: 0, 4: 1}, 3: {0: 0, 4: 1}}
     calibrations = {slot: calibration(0, 256) for slot in range(512)}
     configure(case, settings, {0: molecule_image()}, calibrations)
     case.write(M.REG_CONTROL, 1)
 
+    # Other channels step down after six samples, so their events have a
+    # negative mean and the molecule is ejected at its second event.
     signals = {}
     for slot in range(512):
-        partition, local = slot & 3, slot >> 2
-        low = rng.randint(1500, 2300)
-        high = low + rng.choice([-1, 1]) * rng.randint(150, 400)
-        if partition == 0:
-            # a square wave of six samples a level closes events at samples 12 to 14
-            levels = [low] * 6 + [high] * 6 + [low] * 6
+        partition = slot & 3
+        low = rng.randint(1700, 2400)
+        high = low - rng.randint(150, 400)
+        if partition in (0, 2):
+            levels = [low] * 6 + [high] * 8
             signals[slot] = Sequence([level + rng.randint(-2, 2) for level in levels], Constant(high))
         else:
-            hold = (7, 10) if partition == 2 else (2, 5)
             signals[slot] = Sequence([low + rng.randint(-4, 4) for _ in range(6)],
-                                     Signal(rng, level=high, noise=4, step=300, hold=hold))
+                                     Signal(rng, level=high, noise=4, step=300, hold=(2, 5)))
     # one current excursion closes a few events, then the pore stays blocked
     signals[0] = Sequence([2222] * 11 + [2522], Constant(2222))
+    rising = Spikes(rng, 2148, 300, 3)
+    signals[4] = Sequence([2048] + [rising.next() for _ in range(150)], Spikes(rng, 1948, -300, 3))
     signals[1] = Sequence([2048], Constant(2500))
     signals[2] = Constant(1999)
     signals[6] = Plateaus(rng, 1900, 2300, (80, 110), 2)
@@ -367,6 +393,12 @@ def case_long():
                 held += 1
         step += 1
 
+        # A calibration write restarts the window, so with limit 1 the next
+        # sample makes an unblock while the molecule has a score and a count.
+        if step in (1600, 1700):
+            slot = 1 if step == 1600 else 7
+            case.write(M.REG_CAL + slot, calibration(0, 256))
+
     # Close both blocked pores' events. Local 0 has seen one sample past the
     # unblock with its dwell held at 255.
     case.idle(2048)
@@ -382,6 +414,24 @@ def case_long():
     blocked = [M.unpack_record(entry[2]) for entry in case.records if entry[2] >> 55 == 0]
     if len(blocked) < 2 or blocked[-2]["eject"] or blocked[-1]["count"] != 1 or blocked[-1]["dwell"] != 127:
         raise CaseError(f"long: blocked pore records {blocked[-2:]}")
+
+    # molecules with state that end by an unblock, and channels that count past 64
+    for slot in (1, 6, 7):
+        records = [M.unpack_record(entry[2]) for entry in case.records if entry[2] >> 55 == slot]
+        unblocks = [entry[1] for entry in case.rejects if entry[2] == slot and entry[3] == M.ACTION_UNBLOCK]
+        samples = [entry[1] for entry in case.records if entry[2] >> 55 == slot]
+        stateful = 0
+        for sample in unblocks:
+            before = [r for s_, r in zip(samples, records) if s_ < sample]
+            after = [r for s_, r in zip(samples, records) if s_ > sample]
+            if before and after and not before[-1]["eject"] and before[-1]["count"] > 1 and after[0]["count"] == 1:
+                stateful += 1
+        if not stateful:
+            raise CaseError(f"long: channel {slot} has no unblock that ends a molecule with state")
+    for slot in (1, 3, 4):
+        top = max(M.unpack_record(entry[2])["count"] for entry in case.records if entry[2] >> 55 == slot)
+        if top < 64:
+            raise CaseError(f"long: channel {slot} counts only to {top}")
 
     # every channel number on both outputs
     for kind, entries in (("record", case.records), ("request", case.rejects)):
@@ -413,7 +463,7 @@ def case_frontend():
             case.partition_read(p, address)
 
     settings = {
-        0: {M.PREG_DETECT: detect(threshold=0), M.PREG_ESTIMATOR: estimator(2, 3, 8),
+        0: {M.PREG_DETECT: detect(threshold=0), M.PREG_ESTIMATOR: estimator(2, 3, 165),
             M.PREG_REFERENCE: 2000, M.PREG_DECISION: decision(min_events=3, eject_threshold=-100)},
         1: {M.PREG_DETECT: detect(threshold=0), M.PREG_ESTIMATOR: estimator(1, 1, 0),
             M.PREG_REFERENCE: 2100},
@@ -443,6 +493,13 @@ def case_frontend():
             else:
                 calibrations[slot] = calibration(0, 1023)              # y saturates high
                 signals[slot] = Signal(rng, level=3800, noise=50, step=100)
+        elif local == 6 and slot & 3 == 1:
+            calibrations[slot] = calibration(4095, 256)               # y near the low clamp
+            signals[slot] = Signal(rng, level=20, noise=20, step=0)
+        elif local == 6 and slot & 3 == 3:
+            # steps just large enough that the variance floor decides the boundary
+            calibrations[slot] = calibration(0, 256)
+            signals[slot] = Plateaus(rng, 2000, 2154, (6, 9), 0)
         else:
             signals[slot] = Signal(rng, level=rng.randint(1500, 2500), noise=rng.randint(2, 80))
     configure(case, settings, {0: balanced_image(rng)}, calibrations)
@@ -540,6 +597,33 @@ def case_backpressure():
     case.ready(1, 1)
     case.drain()
     case.check_drops()
+
+    # decisions switched off while both outputs are held back: nothing that
+    # waited may leave, then or after decisions are on again
+    case.ready(0, 0)
+    case.ready(1, 0)
+    for number in range(2):
+        frame(case, signals)
+    case.idle(1200)
+    case.write(M.REG_CONTROL, 0)
+    case.ready(0, 1)
+    case.ready(1, 1)
+    case.idle(1200)
+    case.write(M.REG_CONTROL, 1)
+    for number in range(2):
+        frame(case, signals)
+    case.idle(1200)
+    case.drain()
+
+    # decisions off and on again while four steps run, one in each partition
+    first = None
+    for slot in range(4):
+        sequence = case.sample(slot, signals[slot].next(), 2048 if slot == 0 else 1)
+        first = sequence if first is None else first
+    case.disable_during_steps(first)
+    frame(case, signals)
+    case.idle(1200)
+    case.drain()
     return case
 
 
@@ -672,12 +756,14 @@ def case_resets_core():
     calibrations = random_calibration(rng, slots)
     configure(case, settings, {0: image_a, 1: image_old}, calibrations)
     case.write(M.REG_CONTROL, 1)
+    case.write(M.REG_IMAGE, 1)
     signals = {s: Signal(rng, level=rng.randint(1500, 2600), noise=rng.randint(5, 60)) for s in slots}
 
     for number in range(14):
         frame(case, signals)
 
-    # core reset in mid-frame, a sample and a calibration write right after it
+    # Core reset in mid-frame, a sample and a calibration write right after it.
+    # Image 1 is in use, and the reset returns every partition to image 0.
     frame(case, signals, slots=slots[:13])
     case.core_reset(0, sample_after=(9, 2500), host_after=True)
     case.write(M.REG_CAL + 9, calibration(77, 301), sync=False)
@@ -738,8 +824,9 @@ def case_resets_reg():
     rng = random.Random(808)
     case = Case("resets_reg", "register port reset in traffic and in each cycle of a transfer")
 
+    # no ejects, so every channel's count passes 32
     settings = {p: {M.PREG_DETECT: detect(threshold=0),
-                    M.PREG_DECISION: decision(min_events=2, eject_threshold=-40)} for p in range(4)}
+                    M.PREG_DECISION: decision(min_events=127, eject_threshold=-2048)} for p in range(4)}
     slots = list(range(32))
     configure(case, settings, {0: balanced_image(rng)}, random_calibration(rng, slots))
     case.write(M.REG_CONTROL, 1)
@@ -759,7 +846,7 @@ def case_resets_reg():
 
     # register reset in each cycle of a transfer, with traffic running
     case.register_sweep(M.REG_CAL + 300, 0x01000100)
-    for number in range(24):
+    for number in range(28):
         frame(case, signals)
     case.sync()
     case.write(M.REG_CAL + 300, calibration(12, 34))

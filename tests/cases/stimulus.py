@@ -36,6 +36,7 @@ OP_WEIGHT_CHECK = 0x11    # a partition, b image, c table
 OP_WRITE_AT = 0x12        # a cycles after the last sample, b address, c data
 OP_CORE_RESET_AT = 0x13   # a cycles after the reference request's latency, b reference sample, c target sample
 OP_WEIGHT_STEPPING = 0x14 # a words, b {image, first word}, c {table, partition}
+OP_CHECK_EVENT_DROPS = 0x15
 
 MARK_STEADY_START = 1
 MARK_STEADY_END = 2
@@ -56,6 +57,7 @@ REG_RESET_HOST_AFTER = 1
 FLAG_OPTIONAL = 1
 FLAG_ALTERNATIVE = 2
 FLAG_STALL = 4
+FLAG_BURST = 8            # the event may be dropped at a full feature queue
 
 # Longest time from a sample to its outputs at the pins, with margin for 4 lanes
 FLIGHT_CYCLES = 1200
@@ -84,6 +86,7 @@ class Case:
         self.sample_times = []
         self.rej_stall = None
         self.rec_stall = None
+        self.burst = False
         self.last_output_time = -10 ** 9
         self.weight_tables = []
 
@@ -125,6 +128,8 @@ class Case:
         self.last_output_time = self.time
         if output.discarded:
             return
+        if self.burst:
+            flags |= FLAG_OPTIONAL | FLAG_BURST
         if output.kind == "record":
             if self.rec_stall is not None:
                 flags |= FLAG_OPTIONAL | FLAG_STALL
@@ -147,6 +152,14 @@ class Case:
                 raise CaseError(f"{self.name}: decision-enable changes with outputs in flight")
             if data & 1:
                 self.mark(MARK_QUIET_OFF)
+        if address == model.REG_CONTROL and not data & 1:
+            # outputs held back by rej_ready or rec_ready are discarded by the merge
+            if self.rej_stall is not None:
+                del self.rejects[self.rej_stall:]
+                self.rej_stall = None
+            if self.rec_stall is not None:
+                del self.records[self.rec_stall:]
+                self.rec_stall = None
         self.engine.write(address, data)
         self.op(OP_WRITE, 0, address, data)
         if sync:
@@ -256,6 +269,29 @@ class Case:
 
     def check_drops(self):
         self.op(OP_CHECK_DROPS)
+
+    def check_event_drops(self):
+        """EVENTS_DROPPED of each partition against the burst records that never left,
+        and EVENTS against the model's count less those."""
+        events = [p.counters["events"] for p in self.engine.partitions]
+        self.op(OP_CHECK_EVENT_DROPS, events[0], events[1] | events[2] << 16, events[3])
+
+    def disable_during_steps(self, first_sample):
+        """Decisions off and on again while the steps of the latest samples run.
+
+        Their requests and records must be discarded, even when a step ends
+        after decisions are on again."""
+        self.records = [entry for entry in self.records if entry[1] < first_sample]
+        self.rejects = [entry for entry in self.rejects if entry[1] < first_sample]
+        self.mark(MARK_QUIET_ON)
+        for value in (0, 1):
+            self.engine.write(model.REG_CONTROL, value)
+            self.op(OP_WRITE_AT, 8, model.REG_CONTROL, value)
+        self.sync()
+        self.idle(2048)
+        self.op(OP_DRAIN, 400)
+        self.mark(MARK_QUIET_OFF)
+        self.last_output_time = -10 ** 9
 
     def register_sweep(self, address, base):
         self.op(OP_REG_SWEEP, 0, address, base)

@@ -76,7 +76,7 @@ load_ff = 20.0
 # Scan, added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the functional flops after synthesis and are stitched into four chains after placement"

@@ -42,7 +42,7 @@ reason = "both reset pins are asynchronous to their clocks and enter two-stage s
 # Scan, added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the functional flops after synthesis and are stitched into eight chains after placement"

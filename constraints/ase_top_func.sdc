@@ -51,6 +51,11 @@ set_input_delay {*}$core_outside -min 0.0 $sample_inputs
 
 set reject_outputs [get_ports {rej_valid rej_channel[*] rej_action[*]}]
 
+# Action codes 2 and 3 are reserved, so each partition ties its action bit 1
+# to 0 and its timing view has no arc to that pin. The constant is stated
+# here so that the merge registers it carries are seen as constant.
+set_case_analysis 0 [get_pins {u_part0/rej_action[1] u_part1/rej_action[1] u_part2/rej_action[1] u_part3/rej_action[1]}]
+
 set_input_delay  {*}$core_outside -max 3.4 [get_ports rej_ready]
 set_input_delay  {*}$core_outside -min 0.0 [get_ports rej_ready]
 set_output_delay {*}$core_outside -max 3.4 $reject_outputs

@@ -49,6 +49,11 @@ set tester_delay 10.0
 set core_inputs  [get_ports {smp_valid smp_slot[*] smp_data[*] rej_ready rec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {rej_valid rej_channel[*] rej_action[*] rec_valid rec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
+# Action codes 2 and 3 are reserved, so each partition ties its action bit 1
+# to 0 and its timing view has no arc to that pin. The constant is stated
+# here so that the merge registers it carries are seen as constant.
+set_case_analysis 0 [get_pins {u_part0/rej_action[1] u_part1/rej_action[1] u_part2/rej_action[1] u_part3/rej_action[1]}]
+
 set_input_delay  {*}$core_outside -max $tester_delay $core_inputs
 set_input_delay  {*}$core_outside -min 0.0           $core_inputs
 set_output_delay {*}$core_outside -max $tester_delay $core_outputs

@@ -32,7 +32,7 @@ place-part:     $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/reports/ase_part
 views-part:     $(BUILD)/ase_part/views/ase_part.lef $(foreach corner,slow typ fast,$(BUILD)/ase_part/views/ase_part_$(corner).lib)
 synth-top:      $(BUILD)/ase_top/1_synth.v
 floorplan-top:  $(BUILD)/ase_top/2_floorplan.odb
-place-top:      $(BUILD)/ase_top/3_place.odb
+place-top:      $(BUILD)/ase_top/3_place.odb $(BUILD)/ase_top/reports/3_place_top.txt $(BUILD)/ase_top/reports/ase_top_place.png
 
 ci-flow: $(BUILD)/ase_part/3_1_gpl.odb
 
@@ -124,6 +124,22 @@ PART_VIEWS := $(PART_VIEWS_DIR)/ase_part.lef $(foreach corner,slow typ fast,$(PA
 
 $(eval $(call level_stages,ase_part,$(PART_RTL),floorplan_part.py,,,grid.py))
 $(eval $(call level_stages,ase_top,$(TOP_RTL),floorplan_top.py,$(PART_VIEWS_DIR)/ase_part.lef,$(PART_VIEWS),floorplan_top.py grid))
+
+# ----------------------------------------------------------------------------
+# Top placement report and picture
+# ----------------------------------------------------------------------------
+
+$(BUILD)/ase_top/reports/3_place_top.txt: $(BUILD)/ase_top/3_place.odb $(FLOW_DIR)/scripts/top_report.tcl $(FLOW_DIR)/settings/ase_top/place.tcl
+	DESIGN=ase_top BUILD_DIR=$(BUILD)/ase_top $(OPENROAD) -log $(BUILD)/ase_top/logs/3_report.log $(FLOW_DIR)/scripts/top_report.tcl
+
+# The picture needs the GUI, drawn off screen. A picture that was not
+# written, or is too large for the documents, fails the target.
+$(BUILD)/ase_top/reports/ase_top_place.png: $(BUILD)/ase_top/3_place.odb $(FLOW_DIR)/scripts/top_picture.tcl $(FLOW_DIR)/settings/ase_top/place.tcl
+	rm -f $@
+	DESIGN=ase_top BUILD_DIR=$(BUILD)/ase_top QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -threads $(THREADS) $(FLOW_DIR)/scripts/top_picture.tcl > $(BUILD)/ase_top/logs/3_picture.log 2>&1
+	@test -s $@ || { echo "no picture written, see $(BUILD)/ase_top/logs/3_picture.log"; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 kB or more"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

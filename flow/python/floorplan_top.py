@@ -28,8 +28,8 @@ def unit_labels(stage, units):
 
     Registers, clock gates and tie cells keep their unit's instance path.
     Logic that synthesis renamed takes the unit of the named cells it meets
-    on small nets, one sweep after another, and stays unlabelled where it
-    meets several units.
+    on small nets, one sweep after another. Logic between units then takes
+    the unit of most of its neighbours.
     """
     labels = {}
     cells = [inst for inst in stage.block.getInsts() if inst.getMaster().isCore()]
@@ -50,17 +50,32 @@ def unit_labels(stage, units):
             found.extend(other.getInst().getId() for other in net.getITerms() if other.getInst() != inst)
         neighbours[inst.getId()] = found
 
-    while True:
-        found = {}
-        for inst in cells:
-            if inst.getId() in labels:
-                continue
-            seen = {labels[other] for other in neighbours[inst.getId()] if other in labels}
-            if len(seen) == 1:
-                found[inst.getId()] = seen.pop()
-        if not found:
-            break
-        labels.update(found)
+    # Unanimous neighbours first, then the unit that most neighbours share.
+    # Cells that meet only large nets, such as the drivers of a wide select,
+    # finally count the cells on those nets too.
+    for unanimous in (True, False):
+        while True:
+            found = {}
+            for inst in cells:
+                if inst.getId() in labels:
+                    continue
+                seen = [labels[other] for other in neighbours[inst.getId()] if other in labels]
+                if seen and (len(set(seen)) == 1 or not unanimous):
+                    found[inst.getId()] = max(sorted(set(seen)), key=seen.count)
+            if not found:
+                break
+            labels.update(found)
+    for inst in cells:
+        if inst.getId() in labels:
+            continue
+        seen = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial() and net.getSigType() == "SIGNAL":
+                seen.extend(labels[other.getInst().getId()] for other in net.getITerms()
+                            if other.getInst().getId() in labels)
+        if seen:
+            labels[inst.getId()] = max(sorted(set(seen)), key=seen.count)
     return labels
 
 
@@ -96,7 +111,7 @@ def floorplan():
     if names != [f"u_part{index}" for index in range(4)]:
         fail(f"expected u_part0 to u_part3 as the only blocks, found {' '.join(names) or 'none'}")
     master = partitions[0].getMaster()
-    if any(inst.getMaster() != master for inst in partitions):
+    if any(inst.getMaster().getName() != master.getName() for inst in partitions):
         fail("the partitions do not share one master")
     part_width = master.getWidth()
     part_height = master.getHeight()
@@ -112,7 +127,6 @@ def floorplan():
     # ------------------------------------------------------------------------
 
     units = stage.setting("floorplan(units)").split()
-    south_units = stage.setting("floorplan(south_units)").split()
     north_units = stage.setting("floorplan(north_units)").split()
     labels = unit_labels(stage, units)
     unit_cells = {}
@@ -123,16 +137,13 @@ def floorplan():
             entry[0] += 1
             entry[1] += master_cell.getWidth() * master_cell.getHeight() / stage.dbu / stage.dbu
     cell_area = cell_area_um2(stage)
-    south_area = sum(unit_cells.get(unit, [0, 0])[1] for unit in south_units)
     north_area = sum(unit_cells.get(unit, [0, 0])[1] for unit in north_units)
-    other_area = cell_area - south_area - north_area
+    south_area = cell_area - north_area
 
     # ------------------------------------------------------------------------
     # Outline
     # ------------------------------------------------------------------------
 
-    # The west margin holds the cells of no band at its own density, and is at
-    # least as wide as a channel and as the widest of its cells with padding.
     utilization = stage.number("floorplan(utilization)")
     origin_grid = um(stage.number("floorplan(origin_grid)"))
     channel = round_down(um(stage.number("floorplan(channel)")), site_width)
@@ -143,14 +154,7 @@ def floorplan():
     part_y = round_up(band, origin_grid)
     die_height = part_y + part_height + band
     core = (0, row_height, 0, round_down(die_height, row_height))
-    margin_um = other_area / stage.number("floorplan(margin_density)") / to_um(core[3] - core[1]) + to_um(halo_x)
-    west_margin = round_up(um(margin_um), site_width)
-    band_units = set(south_units) | set(north_units)
-    widest = max(inst.getMaster().getWidth() for inst in block.getInsts()
-                 if inst.getMaster().isCore() and labels.get(inst.getId()) not in band_units)
-    west_margin = max(west_margin, channel, widest + 2 * site_width + halo_x)
-    if west_margin > um(stage.number("floorplan(west_margin)")):
-        fail(f"the west margin needs {to_um(west_margin):.2f} um")
+    west_margin = round_down(um(stage.number("floorplan(west_margin)")), site_width)
 
     part_x = []
     x = west_margin
@@ -173,20 +177,19 @@ def floorplan():
     # Rows
     # ------------------------------------------------------------------------
 
-    # The west margin has rows over its whole height and the channels none.
-    # In each band the rows lie next to the partitions and take the band's
-    # units, and the west margin takes the others. Of the row counts that
-    # keep each of these regions within the region density, the one nearest
-    # the target utilization is taken, and then the one with the lowest
-    # density.
+    # The channels have no rows, and the west margin has rows only at the
+    # height of the bands. In each band the rows lie next to the partitions
+    # and take the band's units. Of the row counts that keep both bands
+    # within their region density, the one nearest the target utilization is
+    # taken, and then the one with the lower density.
     south_top = round_down(part_y - halo_y, row_height)
     north_bottom = round_up(part_y + part_height + halo_y, row_height)
     south_capacity = (south_top - core[1]) // row_height
     north_capacity = (core[3] - north_bottom) // row_height
     lane_x = part_x[0] - halo_x
-    partition_keepout = (lane_x, part_y - halo_y, die_width, part_y + part_height + halo_y)
+    partition_keepout = (0, part_y - halo_y, die_width, part_y + part_height + halo_y)
     band_row_area = to_um(die_width - lane_x) * to_um(row_height)
-    region_density = stage.number("floorplan(region_density)")
+    region_density = [float(value) for value in stage.setting("floorplan(region_density)").split()]
 
     def lay_rows(south_rows, north_rows):
         keepouts = [partition_keepout]
@@ -203,25 +206,25 @@ def floorplan():
     for south_rows in range(1, south_capacity + 1):
         for north_rows in range(1, north_capacity + 1):
             densities = (south_area / (south_rows * band_row_area),
-                         north_area / (north_rows * band_row_area),
-                         other_area / west_row_area)
-            if max(densities) > region_density:
+                         north_area / (north_rows * band_row_area))
+            if any(density > limit for density, limit in zip(densities, region_density)):
                 continue
             row_area = west_row_area + (south_rows + north_rows) * band_row_area
             key = (round(abs(cell_area / row_area - utilization), 4), max(densities))
             if best is None or key < best[0]:
                 best = (key, south_rows, north_rows, densities)
     if best is None:
-        fail(f"the bands cannot hold their units within {100 * region_density:.0f} % region density")
+        fail(f"the bands cannot hold their units within the region densities {' '.join(map(str, region_density))}")
     _, south_rows, north_rows, densities = best
     row_area = lay_rows(south_rows, north_rows)
 
     # Global placement takes a region as the box around its boundaries, so
-    # each region is one rectangle.
+    # each region is one rectangle. The west margin's region takes only the
+    # buffers of the nets between the bands, made below.
     regions = {
-        "south_band": ((lane_x, south_top - south_rows * row_height, die_width, south_top), south_units),
-        "north_band": ((lane_x, north_bottom, die_width, north_bottom + north_rows * row_height), north_units),
-        "west_margin": ((0, core[1], lane_x, core[3]), None),
+        "south_band": (lane_x, south_top - south_rows * row_height, die_width, south_top),
+        "north_band": (lane_x, north_bottom, die_width, north_bottom + north_rows * row_height),
+        "west_margin": (0, core[1], lane_x, core[3]),
     }
 
     obstructions = block_reserved_tracks(stage)
@@ -230,24 +233,19 @@ def floorplan():
     # Regions
     # ------------------------------------------------------------------------
 
-    # Every standard cell joins one region. Cells left outside all regions
-    # would share the rows with the regions' cells in global placement, and
-    # that placement diverged.
-    for name, (box, members) in regions.items():
+    # Every standard cell joins a band region, the cells of no listed unit
+    # the south band's. Cells left outside all regions would share the rows
+    # with the regions' cells in global placement, and that placement
+    # diverged.
+    groups = {}
+    for name, box in regions.items():
         region = odb.dbRegion_create(block, name)
         region.setRegionType("INCLUSIVE")
         odb.dbBox_create(region, *box)
-        group = odb.dbGroup_create(region, name)
-        count = 0
-        for inst in block.getInsts():
-            if not inst.getMaster().isCore():
-                continue
-            label = labels.get(inst.getId())
-            if (label in members) if members else (label not in band_units):
-                group.addInst(inst)
-                count += 1
-        if count == 0:
-            fail(f"region {name} has no cells")
+        groups[name] = odb.dbGroup_create(region, name)
+    for inst in block.getInsts():
+        if inst.getMaster().isCore():
+            groups["north_band" if labels.get(inst.getId()) in north_units else "south_band"].addInst(inst)
 
     # ------------------------------------------------------------------------
     # Pins
@@ -285,11 +283,12 @@ def floorplan():
     # No signal can cross a partition, so a net with pins in both bands must
     # run through the west margin. The resizer does not know that and puts
     # its repeaters on the straight line over the partition, out of reach of
-    # the legalizer. Each such net therefore gets a buffer for each band, held
-    # in the west margin's region: the near buffer drives the near band and
-    # the far buffer, and the far buffer drives the far band.
+    # the legalizer. Each such net therefore gets two buffers held in the west
+    # margin's region. The near one, at the driver's band, is one more load of
+    # the net and drives the far one, which drives the far band's loads.
     part_top = part_y + part_height
-    buffer_master = stage.db.findMaster(stage.setting("floorplan(band_buffer)"))
+    buffer_name, buffer_input, buffer_output = stage.setting("floorplan(band_buffer)").split()
+    buffer_master = stage.db.findMaster(buffer_name)
     clock_pins = set(stage.setting("floorplan(clock_pins)").split())
 
     def side(point):
@@ -298,25 +297,18 @@ def floorplan():
     def pin_side(iterm):
         inst = iterm.getInst()
         if inst.getMaster().isBlock():
-            box = iterm.getBBox()
-            return side(part_y - 1) if box.yMin() < part_y + part_height // 2 else side(part_top + 1)
-        label = labels.get(inst.getId())
-        return "south" if label in south_units else "north" if label in north_units else "margin"
+            return "south" if iterm.getBBox().yMin() < part_y + part_height // 2 else "north"
+        return "north" if labels.get(inst.getId()) in north_units else "south"
 
-    # Buffers start one a margin row at the band's end of the margin.
-    slots = {"south": south_top - row_height, "north": north_bottom}
-    margin_group = block.findGroup("west_margin")
+    # Global placement spreads the buffers in the margin's rows, so they all
+    # start on the band's end row of the margin.
+    start_rows = {"south": south_top - row_height, "north": north_bottom}
 
     def band_buffer(band, name):
-        y = slots[band]
-        if side(y) != band or y < core[1] or y + row_height > core[3]:
-            fail(f"no room for band buffers in the {band} end of the west margin")
-        slots[band] = y - row_height if band == "south" else y + row_height
         inst = odb.dbInst_create(block, buffer_master, name)
-        inst.setOrient("R0" if (y - core[1]) // row_height % 2 == 0 else "MX")
-        inst.setLocation(site_width, y)
+        inst.setLocation(site_width, start_rows[band])
         inst.setPlacementStatus("PLACED")
-        margin_group.addInst(inst)
+        groups["west_margin"].addInst(inst)
         return inst
 
     crossing = []
@@ -349,14 +341,13 @@ def floorplan():
         buffers = {band: band_buffer(band, f"band_{band}_{index}") for band in (near, far)}
         near_net = odb.dbNet_create(block, f"band_{near}_{index}")
         far_net = odb.dbNet_create(block, f"band_{far}_{index}")
-        buffers[near].findITerm("A").connect(net)
-        buffers[near].findITerm("X").connect(near_net)
-        buffers[far].findITerm("A").connect(near_net)
-        buffers[far].findITerm("X").connect(far_net)
-        for band, target in ((near, near_net), (far, far_net)):
-            for iterm in sides.get(band, []):
-                iterm.disconnect()
-                iterm.connect(target)
+        buffers[near].findITerm(buffer_input).connect(net)
+        buffers[near].findITerm(buffer_output).connect(near_net)
+        buffers[far].findITerm(buffer_input).connect(near_net)
+        buffers[far].findITerm(buffer_output).connect(far_net)
+        for iterm in sides.get(far, []):
+            iterm.disconnect()
+            iterm.connect(far_net)
 
     # ------------------------------------------------------------------------
     # Checks and report
@@ -377,11 +368,11 @@ def floorplan():
     stage.report(f"Partition            {to_um(part_width):9.2f} x {to_um(part_height):8.2f} um, origin y {to_um(part_y):.2f} um")
     for inst in partitions:
         stage.report(f"  {flat_name(inst):18s} at {to_um(inst.getBBox().xMin()):8.2f} {to_um(inst.getBBox().yMin()):8.2f}")
-    stage.report(f"West margin          {to_um(west_margin):9.2f} um")
+    stage.report(f"West margin          {to_um(west_margin):9.2f} um, rows only at the bands")
     stage.report(f"Channels             {to_um(channel):9.2f} um, no rows")
     stage.report(f"South band           {to_um(part_y):9.2f} um, {south_rows} rows of band units")
     stage.report(f"North band           {to_um(die_height - part_y - part_height):9.2f} um, {north_rows} rows of band units")
-    stage.report(f"Region density       south {100 * densities[0]:.1f} %, north {100 * densities[1]:.1f} %, west margin {100 * densities[2]:.1f} %")
+    stage.report(f"Region density       south {100 * densities[0]:.1f} %, north {100 * densities[1]:.1f} %")
     stage.report(f"Cell area            {cell_area:12.0f} um2")
     stage.report(f"Row area             {row_area:12.0f} um2")
     stage.report(f"Utilization          {100 * cell_area / row_area:11.1f} %")
@@ -389,11 +380,11 @@ def floorplan():
     stage.report(f"Nets between bands   {len(crossing)}, buffered in the west margin")
     stage.report(f"Reserved-track obstructions {obstructions}")
     stage.report("")
-    stage.report(f"{'Unit':14s} {'Cells':>6s} {'Area um2':>9s}  Place")
+    stage.report(f"{'Unit':20s} {'Cells':>6s} {'Area um2':>9s}  Place")
     for unit in sorted(unit_cells):
-        place = "south band" if unit in south_units else "north band" if unit in north_units else "west margin"
-        stage.report(f"{unit:14s} {unit_cells[unit][0]:6d} {unit_cells[unit][1]:9.0f}  {place}")
-    stage.report(f"{'total':14s} {sum(entry[0] for entry in unit_cells.values()):6d} {cell_area:9.0f}")
+        place = "north band" if unit in north_units else "south band"
+        stage.report(f"{unit:20s} {unit_cells[unit][0]:6d} {unit_cells[unit][1]:9.0f}  {place}")
+    stage.report(f"{'total':20s} {sum(entry[0] for entry in unit_cells.values()):6d} {cell_area:9.0f}")
     stage.write_report("floorplan.txt")
     stage.write(os.path.join(stage.build_dir, "2_1_floorplan.odb"))
 

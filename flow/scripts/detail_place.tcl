@@ -45,7 +45,12 @@ optimize_mirroring
 global_connect
 
 check_placement -verbose
-check_constraints $build_dir/reports/3_place_check_setup.txt
+
+# Same gate as after global placement, which counts the open scan pins of a
+# level whose chains are stitched later apart from other unconstrained
+# endpoints.
+set check_stage_name detail_place
+source $flow_dir/scripts/check_stage.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -36,6 +36,14 @@ foreach macro [$block getInsts] {
             if {$inputs == 0 || [$driver getPlacementStatus] ne "PLACED"} {
                 continue
             }
+
+            # Flip-flops of a level whose chains are not stitched yet have
+            # the macro pin as their only load. At the top, some 40 of them
+            # sit on each partition's south pins, and stacked on the pins
+            # they overfilled the band's rows for the legalizer.
+            if {[[$driver getMaster] isSequential]} {
+                continue
+            }
             set box [$pin getBBox]
             $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
             incr moved

@@ -22,6 +22,7 @@ set dbu    [$block getDbUnitsPerMicron]
 # register paths are listed apart from them.
 set test_ports [get_ports {test_mode scan_en scan_in*}]
 set registers  [all_registers -clock_pins]
+set data_pins  [all_registers -data_pins]
 
 set inputs [get_ports {smp_* rej_ready rec_ready reg_*}]
 write_report $report [list \
@@ -38,8 +39,8 @@ write_report $report [list \
     [list report_checks -path_delay max -from $inputs -group_path_count 5 -endpoint_path_count 1 -format end] \
     {puts "\nWorst hold endpoints\n"} \
     {report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end} \
-    {puts "\nWorst register path\n"} \
-    [list report_checks -path_delay max -from $registers -fields {fanout cap slew} -digits 3] \
+    {puts "\nWorst path between registers of the top\n"} \
+    [list report_checks -path_delay max -from $registers -to $data_pins -fields {fanout cap slew} -digits 3] \
     {puts "\nWorst path from a test port\n"} \
     [list report_checks -path_delay max -from $test_ports -digits 3]]
 
@@ -119,9 +120,11 @@ close $channel
 foreach {layer adjustment} $place(route_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router stops after a set number of rounds, so that the report also
+# comes when the bands overflow.
 set channel [open $report a]
 puts $channel "\nGlobal route"
 close $channel
-tee -quiet -append -file $report {
-    global_route -congestion_report_file $build_dir/reports/3_place_congestion.rpt -allow_congestion -verbose
-}
+tee -quiet -append -file $report [list global_route -allow_congestion -verbose \
+    -congestion_iterations $place(route_iterations) \
+    -congestion_report_file $build_dir/reports/3_place_congestion.rpt]

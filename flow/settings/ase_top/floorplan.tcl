@@ -10,9 +10,9 @@ set floorplan(utilization) 0.52
 set floorplan(origin_grid) 15.12
 set floorplan(channel)     9.60
 
-# The west margin is sized from the cells of no band, up to this width.
-set floorplan(west_margin)     28.80
-set floorplan(margin_density)  0.35
+# The west pins above the south band reach it through the west margin, on
+# its vertical tracks, so the margin is as wide as the limit allows.
+set floorplan(west_margin) 28.80
 
 # Each band is as high as its through-nets need at half the horizontal
 # tracks. Only part of it gets rows, sized from the cell area, and the rest
@@ -29,23 +29,27 @@ set floorplan(halo_y)      0.42
 # ----------------------------------------------------------------------------
 
 # Units are matched in this order, so the configuration bus is told apart
-# from the rest of the control unit. Units of no band, and logic that joins
-# units of different places, stay in the west margin.
+# from the rest of the control unit. Cells of other units, and logic that
+# joins units of both bands, go to the south band with the distributor, the
+# configuration bus, the control unit, the loader and the register port.
 #
 # The register port stands at the west end of the south band and not in the
 # margin. A margin row of at most 28.8 um holds one padded scan flop (17.76
 # um), and the tie cell of a flop without reset, placed beside it, then splits
 # the row so that no flop fits. The legalizer failed on 48 of its flops so.
 set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg}
-set floorplan(south_units) {u_dist u_control/u_cfg_bus u_control u_loader u_regport}
 set floorplan(north_units) {u_merge}
 
-# Highest cell density of a region, padding not counted
-set floorplan(region_density) 0.55
+# Highest cell density of the south band and north band regions, padding
+# not counted. The south band is held lower because the control unit, the
+# register port and the loader cluster at its west end, and repair there
+# raised the local density from 55 to 77 %, beyond what legalization in four
+# rows could place.
+set floorplan(region_density) {0.45 0.55}
 
-# Buffer for the nets between the bands, and the clock pins whose nets are
-# left to the clock tree
-set floorplan(band_buffer) sg13g2_buf_8
+# Buffer and its pins for the nets between the bands, and the clock pins
+# whose nets are left to the clock tree
+set floorplan(band_buffer) {sg13g2_buf_8 A X}
 set floorplan(clock_pins)  {CLK GCLK clk_core}
 
 # ----------------------------------------------------------------------------
@@ -55,7 +59,7 @@ set floorplan(clock_pins)  {CLK GCLK clk_core}
 set floorplan(edge_pin_layer)  Metal4
 set floorplan(edge_pin_pitch)  1.92
 set floorplan(west_pin_layer)  Metal3
-set floorplan(west_pin_pitch)  1.68
+set floorplan(west_pin_pitch)  0.84
 set floorplan(pin_length)      0.84
 set floorplan(south_pins) {smp_valid smp_slot* smp_data*}
 set floorplan(north_pins) {rej_* rec_*}

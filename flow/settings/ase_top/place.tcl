@@ -8,7 +8,10 @@
 
 set place(signal_layers)  Metal2-Metal5
 set place(clock_layers)   Metal3-Metal5
-set place(density)        0.50
+
+# The legalizer searches only the few rows of a band, and at 0.60 and above
+# it failed on cells beside the partitions' pin groups after repair.
+set place(density)        0.55
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -48,4 +51,14 @@ set place(report_paths)   20
 # Global route for the placement report
 # ----------------------------------------------------------------------------
 
+# Layer adjustments as the routing stages will use them, so that overflow
+# here is judged against the same resources
 set place(route_adjustments) {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set place(route_iterations)  10
+
+# ----------------------------------------------------------------------------
+# Picture of the placement
+# ----------------------------------------------------------------------------
+
+set picture(units) {u_merge* u_dist* u_control* *u_cfg_bus* u_regport* u_loader* band_*}
+set picture(width) 2400

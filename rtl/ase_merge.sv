@@ -27,6 +27,25 @@ module ase_merge (
 );
 
   // ==========================================================================
+  // Decision enable copy
+  // ==========================================================================
+  // The control unit's bit is copied into the north band, so the arbiters
+  // see a change one cycle late. That cycle is harmless because the control
+  // unit writes the partitions' own copies over the configuration bus, which
+  // takes several cycles more. A clear therefore still stops the outputs
+  // before any partition stops, and after a set no partition sends anything
+  // before the arbiters accept it.
+  logic merge_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_enable <= 1'b0;
+    end else begin
+      merge_enable <= decision_enable;
+    end
+  end
+
+  // ==========================================================================
   // Partition paths
   // ==========================================================================
   logic [3:0]       request_valid;
@@ -87,7 +106,7 @@ module ase_merge (
 
   // While decisions are disabled every request is taken and discarded
   always_comb begin
-    if (!decision_enable) begin
+    if (!merge_enable) begin
       request_pop = request_valid;
     end else if (rej_free && rej_any) begin
       request_pop = 4'b0001 << rej_grant;
@@ -99,7 +118,7 @@ module ase_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rej_last <= 2'd0;
-    end else if (decision_enable && rej_free && rej_any) begin
+    end else if (merge_enable && rej_free && rej_any) begin
       rej_last <= rej_grant;
     end
   end
@@ -109,7 +128,7 @@ module ase_merge (
       rej_valid   <= 1'b0;
       rej_channel <= 9'd0;
       rej_action  <= 2'd0;
-    end else if (!decision_enable) begin
+    end else if (!merge_enable) begin
       rej_valid <= 1'b0;
     end else if (rej_free) begin
       rej_valid <= rej_any;
@@ -134,11 +153,11 @@ module ase_merge (
   assign rec_free       = ~rec_valid | rec_ready;
   assign rec_any        = |record_valid;
   assign rec_grant      = next_grant(record_valid, rec_last);
-  assign rec_load       = decision_enable & rec_free & rec_any;
+  assign rec_load       = merge_enable & rec_free & rec_any;
   assign granted_record = record_data[rec_grant];
 
   always_comb begin
-    if (!decision_enable) begin
+    if (!merge_enable) begin
       record_pop = record_valid;
     end else if (rec_load) begin
       record_pop = 4'b0001 << rec_grant;
@@ -158,7 +177,7 @@ module ase_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-    end else if (!decision_enable) begin
+    end else if (!merge_enable) begin
       rec_valid <= 1'b0;
     end else if (rec_free) begin
       rec_valid <= rec_any;

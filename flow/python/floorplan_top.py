@@ -4,6 +4,7 @@
 
 import fnmatch
 import os
+import re
 import sys
 
 import odb
@@ -350,6 +351,60 @@ def floorplan():
             iterm.connect(far_net)
 
     # ------------------------------------------------------------------------
+    # Merge stages along the north band
+    # ------------------------------------------------------------------------
+
+    # Each partition's three merge stages relay its requests and records from
+    # its own pins to the arbiter under the north pins. Left to itself, global
+    # placement kept whole stage chains at one end, so a stage's control
+    # registers and clock gates get a small region at 1/3, 2/3 and 3/3 of the
+    # way. Data registers follow their clock gates. Held in regions as well,
+    # they made the band too dense where the regions overlap it, and the
+    # legalizer failed on 255 cells.
+    band_box = regions["north_band"]
+    stage_area = um(stage.number("floorplan(merge_stage_box)"))
+    stage_cells = {}
+    for inst in block.getInsts():
+        name = flat_name(inst)
+        match = re.match(r"u_merge/g_path\[(\d)\]\.u_path/(.*)", name)
+        if match:
+            path, local = int(match.group(1)), match.group(2)
+            stage_match = re.match(r"(rej_stage_valid|rec_main_valid|rec_skid_valid)\[(\d)\]\$"
+                                   r"|g_(?:rej|rec)_stage\[(\d)\]\.(u_gate|u_main_gate|u_skid_gate|stage_data|main_data|skid_data)", local)
+            if stage_match:
+                index = int(stage_match.group(2) or stage_match.group(3))
+                data = stage_match.group(4) in ("stage_data", "main_data", "skid_data")
+                if not data:
+                    stage_cells.setdefault((path, index) if index < 2 else "arbiter", []).append(inst)
+            elif re.match(r"beat_count\[|g_beat\[\d\]\.u_gate/", local):
+                stage_cells.setdefault("arbiter", []).append(inst)
+        elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_last|merge_enable)\b|u_merge/u_rec_gate/", name):
+            stage_cells.setdefault("arbiter", []).append(inst)
+
+    arbiter_x = north_centre
+    path_x = [pin_centre([inst], ["rej_*", "rec_*"], "x") for inst in partitions]
+    targets = {"arbiter": arbiter_x}
+    for path, x in enumerate(path_x):
+        for index in range(2):
+            targets[(path, index)] = x + (index + 1) * (arbiter_x - x) // 3
+
+    band_height = to_um(band_box[3] - band_box[1])
+    for key, insts in stage_cells.items():
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / stage.dbu / stage.dbu
+        half = max(stage_area, um(area / band_height / region_density[1])) // 2
+        x1 = max(band_box[0], targets[key] - half)
+        x2 = min(band_box[2], targets[key] + half)
+        name = "merge_arbiter" if key == "arbiter" else f"merge_path{key[0]}_stage{key[1]}"
+        region = odb.dbRegion_create(block, name)
+        region.setRegionType("INCLUSIVE")
+        odb.dbBox_create(region, x1, band_box[1], x2, band_box[3])
+        group = odb.dbGroup_create(region, name)
+        for inst in insts:
+            groups["north_band"].removeInst(inst)
+            group.addInst(inst)
+        regions[name] = (x1, band_box[1], x2, band_box[3])
+
+    # ------------------------------------------------------------------------
     # Checks and report
     # ------------------------------------------------------------------------
 
@@ -378,6 +433,10 @@ def floorplan():
     stage.report(f"Utilization          {100 * cell_area / row_area:11.1f} %")
     stage.report(f"Pins                 south {len(south)}, north {len(north)}, west {len(west)}")
     stage.report(f"Nets between bands   {len(crossing)}, buffered in the west margin")
+    for name in sorted(regions):
+        if name.startswith("merge_"):
+            box = regions[name]
+            stage.report(f"  {name:18s} x {to_um(box[0]):8.2f} to {to_um(box[2]):8.2f}, {len(stage_cells['arbiter' if name == 'merge_arbiter' else (int(name[10]), int(name[-1]))])} cells")
     stage.report(f"Reserved-track obstructions {obstructions}")
     stage.report("")
     stage.report(f"{'Unit':20s} {'Cells':>6s} {'Area um2':>9s}  Place")

@@ -53,6 +53,13 @@ set floorplan(band_buffer) {sg13g2_buf_8 A X}
 set floorplan(clock_pins)  {CLK GCLK clk_core}
 
 # ----------------------------------------------------------------------------
+# Merge stages
+# ----------------------------------------------------------------------------
+
+# Least width of the region that holds one merge stage's control cells
+set floorplan(merge_stage_box)      120.0
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

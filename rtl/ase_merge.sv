@@ -142,25 +142,32 @@ module ase_merge (
   // ==========================================================================
   // Record arbiter and pin register
   // ==========================================================================
+  // The grant is chosen one cycle ahead and held in rec_select, so the 64-bit
+  // record mux is steered by a register. While a choice is held, the next one
+  // is made among the other waiting paths, which keeps back-to-back records
+  // and the round-robin order. rec_select keeps the last grant while empty.
   logic        rec_free;
-  logic        rec_any;
-  logic [1:0]  rec_grant;
-  logic [1:0]  rec_last;
+  logic        rec_selected;
+  logic [1:0]  rec_select;
+  logic [3:0]  rec_taken;
+  logic [3:0]  rec_waiting;
+  logic        rec_advance;
   logic        rec_load;
   logic        rec_clk;
-  logic [63:0] granted_record;
+  logic [63:0] selected_record;
 
-  assign rec_free       = ~rec_valid | rec_ready;
-  assign rec_any        = |record_valid;
-  assign rec_grant      = next_grant(record_valid, rec_last);
-  assign rec_load       = merge_enable & rec_free & rec_any;
-  assign granted_record = record_data[rec_grant];
+  assign rec_free        = ~rec_valid | rec_ready;
+  assign rec_taken       = rec_selected ? 4'b0001 << rec_select : 4'b0000;
+  assign rec_waiting     = record_valid & ~rec_taken;
+  assign rec_advance     = ~rec_selected | rec_free;
+  assign rec_load        = merge_enable & rec_selected & rec_free;
+  assign selected_record = record_data[rec_select];
 
   always_comb begin
     if (!merge_enable) begin
       record_pop = record_valid;
     end else if (rec_load) begin
-      record_pop = 4'b0001 << rec_grant;
+      record_pop = rec_taken;
     end else begin
       record_pop = 4'b0000;
     end
@@ -168,9 +175,15 @@ module ase_merge (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_last <= 2'd0;
-    end else if (rec_load) begin
-      rec_last <= rec_grant;
+      rec_selected <= 1'b0;
+      rec_select   <= 2'd0;
+    end else if (!merge_enable) begin
+      rec_selected <= 1'b0;
+    end else if (rec_advance) begin
+      rec_selected <= |rec_waiting;
+      if (|rec_waiting) begin
+        rec_select <= next_grant(rec_waiting, rec_select);
+      end
     end
   end
 
@@ -180,7 +193,7 @@ module ase_merge (
     end else if (!merge_enable) begin
       rec_valid <= 1'b0;
     end else if (rec_free) begin
-      rec_valid <= rec_any;
+      rec_valid <= rec_selected;
     end
   end
 
@@ -197,7 +210,7 @@ module ase_merge (
     if (!rst_n) begin
       rec_data <= 64'd0;
     end else begin
-      rec_data <= {granted_record[63:57], rec_grant, granted_record[54:0]};
+      rec_data <= {selected_record[63:57], rec_select, selected_record[54:0]};
     end
   end
 

@@ -378,7 +378,7 @@ def floorplan():
                     stage_cells.setdefault((path, index) if index < 2 else "arbiter", []).append(inst)
             elif re.match(r"beat_count\[|g_beat\[\d\]\.u_gate/", local):
                 stage_cells.setdefault("arbiter", []).append(inst)
-        elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_last|merge_enable)\b|u_merge/u_rec_gate/", name):
+        elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_selected|rec_select|merge_enable)\b|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
 
     arbiter_x = north_centre
@@ -403,6 +403,74 @@ def floorplan():
             groups["north_band"].removeInst(inst)
             group.addInst(inst)
         regions[name] = (x1, band_box[1], x2, band_box[3])
+
+    # ------------------------------------------------------------------------
+    # Scan enable repeaters
+    # ------------------------------------------------------------------------
+
+    # The partitions' scan_en pins can get the port through a chain of large
+    # repeaters at a fixed pitch along the south band, with a tap buffer
+    # beside each pin. The top's scan flops stay on the port net for the
+    # resizer, and the chain's nets are marked do-not-touch. Fixed repeaters
+    # failed legalization and free ones piled up at one end, so each one gets
+    # its own small region around its place. An empty repeater setting leaves
+    # the whole net to the resizer.
+    repeaters = []
+    repeater_setting = stage.setting("floorplan(scan_repeater)").split()
+    if repeater_setting:
+        repeater_name, repeater_input, repeater_output = repeater_setting
+        repeater_master = stage.db.findMaster(repeater_name)
+        repeater_pitch = round_down(um(stage.number("floorplan(scan_repeater_pitch)")), site_width)
+        repeater_half = round_down(um(stage.number("floorplan(scan_repeater_box)")), site_width) // 2
+        scan_net = block.findNet(stage.setting("scan(enable)"))
+        if scan_net is None:
+            fail("no scan enable net")
+        scan_pins = sorted(((iterm.getBBox().xMin(), iterm) for iterm in scan_net.getITerms()
+                            if iterm.getInst().getMaster().isBlock()), key=lambda item: item[0])
+        if len(scan_pins) != len(partitions):
+            fail(f"{len(scan_pins)} partition pins on the scan enable net, expected {len(partitions)}")
+        south_box = regions["south_band"]
+        repeater_y = (south_box[1] + south_box[3]) // 2
+
+        def held_buffer(name, x):
+            inst = odb.dbInst_create(block, repeater_master, name)
+            inst.setLocation(x, repeater_y)
+            inst.setPlacementStatus("PLACED")
+            box = (max(south_box[0], x - repeater_half), south_box[1], min(south_box[2], x + repeater_half), south_box[3])
+            region = odb.dbRegion_create(block, name)
+            region.setRegionType("INCLUSIVE")
+            odb.dbBox_create(region, *box)
+            odb.dbGroup_create(region, name).addInst(inst)
+            regions[name] = box
+            return inst
+
+        x = lane_x + repeater_pitch // 2
+        while x < scan_pins[-1][0]:
+            repeaters.append((x, held_buffer(f"scan_repeater_{len(repeaters)}", x)))
+            x += repeater_pitch
+
+        driver_net = scan_net
+        segment_nets = []
+        for index, (x, inst) in enumerate(repeaters):
+            inst.findITerm(repeater_input).connect(driver_net)
+            driver_net = odb.dbNet_create(block, f"scan_repeater_{index}")
+            inst.findITerm(repeater_output).connect(driver_net)
+            segment_nets.append(driver_net)
+
+        # A tap buffer keeps the pin's large input load off the trunk
+        for index, (pin_x, iterm) in enumerate(scan_pins):
+            segment = max([number for number, (x, inst) in enumerate(repeaters) if x <= pin_x] or [0])
+            tap = held_buffer(f"scan_tap_{index}", min(pin_x, south_box[2] - repeater_master.getWidth()))
+            tap_net = odb.dbNet_create(block, f"scan_tap_{index}")
+            tap.findITerm(repeater_input).connect(segment_nets[segment])
+            tap.findITerm(repeater_output).connect(tap_net)
+            iterm.disconnect()
+            iterm.connect(tap_net)
+            segment_nets.append(tap_net)
+
+        # Marked only once connected, because a do-not-touch net refuses new pins
+        for net in segment_nets:
+            net.setDoNotTouch(True)
 
     # ------------------------------------------------------------------------
     # Checks and report
@@ -437,6 +505,10 @@ def floorplan():
         if name.startswith("merge_"):
             box = regions[name]
             stage.report(f"  {name:18s} x {to_um(box[0]):8.2f} to {to_um(box[2]):8.2f}, {len(stage_cells['arbiter' if name == 'merge_arbiter' else (int(name[10]), int(name[-1]))])} cells")
+    if repeaters:
+        stage.report(f"Scan enable          {len(repeaters)} {repeater_name} repeaters at {to_um(repeater_pitch):.0f} um")
+    else:
+        stage.report("Scan enable          left to the resizer")
     stage.report(f"Reserved-track obstructions {obstructions}")
     stage.report("")
     stage.report(f"{'Unit':20s} {'Cells':>6s} {'Area um2':>9s}  Place")

@@ -60,6 +60,17 @@ set floorplan(clock_pins)  {CLK GCLK clk_core}
 set floorplan(merge_stage_box)      120.0
 
 # ----------------------------------------------------------------------------
+# Scan enable repeaters
+# ----------------------------------------------------------------------------
+
+# Repeater, its pins, pitch along the south band and width of the region
+# that holds each one in global placement. An empty repeater leaves the net
+# to the resizer, which legalized here only with the chain in place.
+set floorplan(scan_repeater)        {sg13g2_buf_16 A X}
+set floorplan(scan_repeater_pitch)  480.0
+set floorplan(scan_repeater_box)    40.0
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -21,6 +21,7 @@ part-place-2 ase_part  placement -0.239    -198.4    -0.392    not run   not run
 part-place-3 ase_part  placement -0.344    -1.98     -0.421    not run   not run        1,160,025 (1237.44 x 937.44)
 top-place-1  ase_top   placement -1.304    -12.3     +0.204    99,186    not run        4,996,945 (5007.36 x 997.92)
 top-place-2  ase_top   placement -0.593    -9.75     +0.236    113,637   not run        4,996,945 (5007.36 x 997.92)
+top-place-3  ase_top   placement -0.497    -6.88     +0.221    not run   not run        4,996,945 (5007.36 x 997.92)
 ============ ========= ========= ========= ========= ========= ========= ============== ==========================
 
 2. Records
@@ -31,3 +32,4 @@ top-place-2  ase_top   placement -0.593    -9.75     +0.236    113,637   not run
 * ``part-place-3.rst``: taller strips for a 5:1 block, scan-enable share
 * ``top-place-1.rst``: first placement of the top
 * ``top-place-2.rst``: north-band enable copy and merge stage regions
+* ``top-place-3.rst``: registered record grant, scan-enable repeaters

@@ -50,7 +50,9 @@ Port                        Dir    Width Edge           Clock       Function
 A transfer on ``rej_`` or ``rec_`` takes place in a ``clk_core`` cycle in which
 both valid and ready are 1. Valid, once raised, stays with its data until
 the transfer, except that clearing decision-enable withdraws an offered
-request or record. ``smp_valid`` has no ready, and the sample pipeline never
+request or record. While ``rej_valid`` or ``rec_valid`` is 0, the data ports of
+that output hold the value of the last transfer offered (0 after
+``rst_core_n``). ``smp_valid`` has no ready, and the sample pipeline never
 stalls.
 
 1.2 Partition ports

@@ -9,20 +9,22 @@ Each run of the flow that decided something is listed below with the
 stage it reached. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.225 ns setup uncertainty, from placement-estimated
 parasitics and an ideal clock. Hold before the clock tree is shown for
-completeness and is repaired after it. Area is the die area. Overflow and
-DRC count come from global and detailed routing. Overflow is the global
-router's total after placement where a run measured it.
+completeness and is repaired after it. Overflow is the global router's
+total after placement where a run measured it, and no run has reached
+detailed routing. The commit column names the commit that holds each
+run's inputs. Runs part-place-1 and part-place-2 ran on working trees
+between commits, with the RTL of the commit named.
 
-============ ========= ========= ========= ========= ========= ========= ============== ==========================
-Run          Level     Stage     WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC count      Area (um2)
-============ ========= ========= ========= ========= ========= ========= ============== ==========================
-part-place-1 ase_part  placement -0.189    -65.7     -0.393    not run   not run        1,249,773 (1425.12 x 876.96)
-part-place-2 ase_part  placement -0.239    -198.4    -0.392    not run   not run        1,160,113 (1322.88 x 876.96)
-part-place-3 ase_part  placement -0.344    -1.98     -0.421    not run   not run        1,160,025 (1237.44 x 937.44)
-top-place-1  ase_top   placement -1.304    -12.3     +0.204    99,186    not run        4,996,945 (5007.36 x 997.92)
-top-place-2  ase_top   placement -0.593    -9.75     +0.236    113,637   not run        4,996,945 (5007.36 x 997.92)
-top-place-3  ase_top   placement -0.497    -6.88     +0.221    not run   not run        4,996,945 (5007.36 x 997.92)
-============ ========= ========= ========= ========= ========= ========= ============== ==========================
+============ ======== ========= ======== ======== ========= ======== ========= ================ ==============
+Run          Level    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
+============ ======== ========= ======== ======== ========= ======== ========= ================ ==============
+part-place-1 ase_part placement -0.189   -65.7    -0.393    not run  not run   1425.12 x 876.96 before dc72945
+part-place-2 ase_part placement -0.239   -198.4   -0.392    not run  not run   1322.88 x 876.96 dc72945
+part-place-3 ase_part placement -0.344   -1.98    -0.421    not run  not run   1237.44 x 937.44 2fce591
+top-place-1  ase_top  placement -1.304   -12.3    +0.204    99,186   not run   5007.36 x 997.92 5129bd1
+top-place-2  ase_top  placement -0.593   -9.75    +0.236    113,637  not run   5007.36 x 997.92 cb4809f
+top-place-3  ase_top  placement -0.497   -6.88    +0.221    not run  not run   5007.36 x 997.92 afba595
+============ ======== ========= ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
 ==========

@@ -396,6 +396,28 @@ module ase_tb;
   bit trace;
   initial trace = $test$plusargs("trace");
 
+  // Output data holds while valid is low. The check waits a few cycles
+  // after each core reset, whose synchronizer delays the clearing edge.
+  logic [10:0] last_rej_data;
+  logic [63:0] last_rec_data;
+  int          hold_guard = 1000;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      hold_guard <= 8;
+    end else if (hold_guard > 0) begin
+      hold_guard <= hold_guard - 1;
+    end else begin
+      if (!rej_valid && {rej_channel, rej_action} !== last_rej_data)
+        fail($sformatf("rej_channel or rej_action changed while rej_valid is low (%0d to %0d)",
+                       last_rej_data[10:2], rej_channel));
+      if (!rec_valid && rec_data !== last_rec_data)
+        fail("rec_data changed while rec_valid is low");
+    end
+    last_rej_data <= {rej_channel, rej_action};
+    last_rec_data <= rec_data;
+  end
+
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     if (!rej_ready)

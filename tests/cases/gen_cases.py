@@ -280,6 +280,23 @@ def case_workload():
             case.sample(slot, signals[slot].next(), 40)
         case.idle(2400)
         case.mark(MARK_BURST_END)
+
+    # Bursts on all partitions at once, each with its seventh event closing in
+    # the cycle in which the first step ends and the full queue frees a place,
+    # and one cycle either side. Decisions go off and on first, so channels
+    # whose events were dropped start afresh.
+    for shift in (0, -1, 1):
+        case.write(M.REG_CONTROL, 0)
+        case.write(M.REG_CONTROL, 1)
+        timeline = []
+        for partition in range(4):
+            offsets = [40 * k for k in range(6)] + [252 + shift, 292]
+            timeline += [(10 * partition + offset, 4 * k + partition) for k, offset in enumerate(offsets)]
+        previous = None
+        for time, slot in sorted(timeline):
+            case.sample(slot, signals[slot].next(), 1 if previous is None else time - previous)
+            previous = time
+        case.idle(2400)
     case.burst = False
     case.drain()
     case.check_event_drops()
@@ -339,13 +356,13 @@ def case_long():
             M.PREG_DECISION: decision(dwell_limit=1, min_events=127, eject_threshold=-2048)},
         # a blocked pore at local 0 with limit 30, long plateaus on local 1
         2: {M.PREG_DETECT: detect(threshold=16, var_floor=0xFFFF),
-            M.PREG_DECISION: decision(dwell_limit=30, min_events=1, eject_threshold=-20)},
+            M.PREG_DECISION: decision(dwell_limit=30, min_events=1, eject_threshold=-60)},
         # score saturates low on local 0 and ejects at count 127; open pores on local 1
         3: {M.PREG_DETECT: detect(threshold=0, open_level=60),
             M.PREG_ESTIMATOR: estimator(med_step=0, mad_step=0, mad_floor=16),
             M.PREG_DECISION: decision(dwell_limit=1, min_events=127, eject_threshold=-2048)},
     }
-    fast = {0: {0: 0, 4: 1}, 1: {0: 0}, 2: {0: 0, 4: 1}, 3: {0: 0, 4: 1}}
+    fast = {0: {0: 0, 4: 1}, 1: {0: 0, 4: 1}, 2: {0: 0, 4: 1}, 3: {0: 0, 4: 1}}
     calibrations = {slot: calibration(0, 256) for slot in range(512)}
     configure(case, settings, {0: molecule_image()}, calibrations)
     case.write(M.REG_CONTROL, 1)
@@ -374,12 +391,23 @@ def case_long():
     signals[7] = Sequence([2048], Jumps(rng, 2048, 3, 500, 23))
 
     # Each partition takes one sample every 256 cycles. Fast channels get one
-    # slot in eight (2,048 cycles apart), the others share the rest in turn.
+    # slot in eight (2,048 cycles apart), the other 126 share the rest in turn
+    # and come back every 168 rounds.
+    #
+    # Rounds 1 and 5 of every eight start 14 cycles late, so the score write
+    # of the step before them meets the next sample's accesses to B and must
+    # wait. One cycle more every 168 rounds makes the gap between any two
+    # samples of a rotating channel odd, which a fresh bit that toggles
+    # would show.
+    #
+    # Local 0 of partition 0 stays blocked for nine samples after its unblock,
+    # so a dwell that left 255 and came back to the limit would show a second
+    # unblock.
     rotation = {p: [local for local in range(128) if local not in fast[p].values()] for p in range(4)}
     pointer = {p: 0 for p in range(4)}
     step = 0
     held = 0
-    while held < 2:
+    while held < 10:
         for p in range(4):
             position = step % 8
             if position in fast[p]:
@@ -388,19 +416,24 @@ def case_long():
                 local = rotation[p][pointer[p] % len(rotation[p])]
                 pointer[p] += 1
             slot = 4 * local + p
-            case.sample(slot, signals[slot].next(), 64)
+            gap = 64
+            if p == 0 and position in (1, 5):
+                gap += 14 + (step % 168 == 1)
+            case.sample(slot, signals[slot].next(), gap)
             if slot == 0 and case.engine.partitions[0].channels[0].dwell == 255:
                 held += 1
         step += 1
 
         # A calibration write restarts the window, so with limit 1 the next
         # sample makes an unblock while the molecule has a score and a count.
-        if step in (1600, 1700):
-            slot = 1 if step == 1600 else 7
-            case.write(M.REG_CAL + slot, calibration(0, 256))
+        # The write is issued four rounds ahead of that sample and the samples
+        # go on meanwhile, so the rounds keep their spacing.
+        if step in (1596, 1696):
+            slot = 1 if step == 1596 else 7
+            case.write(M.REG_CAL + slot, calibration(0, 256), sync=False)
 
-    # Close both blocked pores' events. Local 0 has seen one sample past the
-    # unblock with its dwell held at 255.
+    # Close both blocked pores' events. Local 0 has seen nine samples past
+    # the unblock with its dwell held at 255.
     case.idle(2048)
     case.partition_write(0, M.PREG_DETECT, detect(threshold=0, var_floor=1))
     case.partition_write(2, M.PREG_DETECT, detect(threshold=0, var_floor=0xFFFF))

@@ -40,6 +40,9 @@ foreach {plain twin} [array get scan_twin] {
 }
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set driver [[[$block findBTerm "$scan(output)\[$chain\]"] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $scan_masters} {
         error "$scan(output)\[$chain\] is not driven by a scan flop"
     }
@@ -75,10 +78,10 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# Each SRAM clock pin joins the nearest ungated leaf net that has room for
-# one more sink.
+# Each SRAM clock pin joins the ungated leaf net with room for one more
+# sink whose sinks come nearest to the pin.
 set leaf_nets {}
-foreach entry [clock_tree_nets clk_core] {
+foreach entry [clock_tree_nets clk_core 0] {
     lassign $entry net tree_cells
     if {$tree_cells > 0 || $net eq $clock_net} {
         continue
@@ -99,11 +102,16 @@ foreach iterm $macro_clock_pins {
     set best ""
     set best_distance 0
     foreach net $leaf_nets {
-        set location [[[$net getFirstOutput] getInst] getLocation]
-        set distance [expr {abs([lindex $location 0] - [$pin xCenter]) + abs([lindex $location 1] - [$pin yCenter])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            lassign [$sink getAvgXY] found x y
+            set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} {
@@ -111,8 +119,55 @@ foreach iterm $macro_clock_pins {
     }
     $iterm connect $best
     set leaf_nets [lsearch -all -inline -not -exact $leaf_nets $best]
-    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] $cts(macro_clock_pin) \
+    puts [format "%s/%s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] $cts(macro_clock_pin) \
         [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# The builder leaves a branch point unbuffered when its branches are short,
+# so a small gated tree can start with a buffer that drives 16 others. Such
+# loads are split by position behind new buffers of the driver's master.
+set split 0
+foreach entry [clock_tree_nets clk_core] {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $cts(max_fanout) || $driver eq "NULL"} {
+        continue
+    }
+    set master [[$driver getInst] getMaster]
+    foreach mterm [$master getMTerms] {
+        set master_pin([$mterm getIoType]) [$mterm getName]
+    }
+    set groups [expr {($count + $cts(max_fanout) - 1) / $cts(max_fanout)}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set buffer [odb::dbInst_create $block $master "clkfan_${split}_[$net getName]"]
+        set branch [odb::dbNet_create $block "clkfan_${split}_[$net getName]"]
+        $branch setSigType CLOCK
+        [$buffer findITerm $master_pin(INPUT)] connect $net
+        [$buffer findITerm $master_pin(OUTPUT)] connect $branch
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            incr x_sum $x
+            incr y_sum $y
+        }
+        $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts "[$net getName]: $count loads split behind $groups buffers"
 }
 
 source $flow_dir/scripts/padding.tcl

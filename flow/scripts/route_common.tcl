@@ -20,10 +20,10 @@ proc load_corners {odb corners} {
 # Clock nets
 # ----------------------------------------------------------------------------
 
-# Nets from the clock port through buffers, inverters and clock gates, each
-# with the number of buffers, inverters and gates that it drives. A net that
-# drives at least one of them is a trunk.
-proc clock_tree_nets {port} {
+# Nets from the clock port through buffers, inverters and, unless gates is
+# 0, clock gates, each with the number of those cells that it drives. A net
+# that drives at least one of them is a trunk.
+proc clock_tree_nets {port {gates 1}} {
     set block [ord::get_db_block]
     set queue [list [[$block findBTerm $port] getNet]]
     set found [dict create]
@@ -41,7 +41,7 @@ proc clock_tree_nets {port} {
             set master [[$iterm getInst] getMaster]
             set name [$master getName]
             set buffer [regexp {^sg13g2_(buf|inv)_\d+$} $name]
-            set gate [expr {[regexp {^sg13g2_s?lgcp_\d+$} $name] && [[$iterm getMTerm] getName] eq "CLK"}]
+            set gate [expr {$gates && [regexp {^sg13g2_s?lgcp_\d+$} $name] && [[$iterm getMTerm] getName] eq "CLK"}]
             if {!$buffer && !$gate} {
                 continue
             }
@@ -112,7 +112,7 @@ proc wire_layer_lengths {wire} {
 
 # Slack at each corner, clock latency and skew, clock wire by layer and run
 # time, written to reports/NAME.txt and summed up in the log
-proc report_stage {name corners start {extra {}}} {
+proc report_stage {name corners start {extra {}} {notes {}}} {
     global build_dir
     set report $build_dir/reports/$name.txt
     file mkdir [file dirname $report]
@@ -120,6 +120,12 @@ proc report_stage {name corners start {extra {}}} {
 
     puts $channel "Stage $name"
     puts $channel ""
+    foreach note $notes {
+        puts $channel $note
+    }
+    if {[llength $notes] > 0} {
+        puts $channel ""
+    }
     puts $channel [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
     foreach corner $corners {
         set row [list $corner]
@@ -160,8 +166,10 @@ proc report_stage {name corners start {extra {}}} {
 
     foreach corner $corners {
         tee -quiet -append -file $report [list report_clock_latency -clocks clk_core -scenes $corner -include_internal_latency -digits 3]
-        tee -quiet -append -file $report [list report_clock_skew -setup -clocks clk_core -scenes $corner -digits 3]
-        tee -quiet -append -file $report [list report_clock_skew -hold -clocks clk_core -scenes $corner -digits 3]
+        # report_clock_skew fails on its own -clocks option, and the partition
+        # has one clock
+        tee -quiet -append -file $report [list report_clock_skew -setup -scenes $corner -digits 3]
+        tee -quiet -append -file $report [list report_clock_skew -hold -scenes $corner -digits 3]
     }
     foreach command $extra {
         tee -quiet -append -file $report $command

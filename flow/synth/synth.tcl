@@ -57,10 +57,11 @@ setattr -set ase_sync_stage 1 $synth(sync_module)/t:*
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Modules are mapped apart and flattened afterwards, so every mapped cell
+# keeps its unit in its name and placement regions can find it by pattern.
 scratchpad -set flatten.separator /
-set flatten_arg [expr {$hierarchy ? "" : "-flatten"}]
-synth -top $design {*}$flatten_arg -extra-map +/choices/kogge-stone.v -run :fine
-synth -top $design {*}$flatten_arg -extra-map +/choices/kogge-stone.v -run fine: -noabc
+synth -top $design -extra-map +/choices/kogge-stone.v -run :fine
+synth -top $design -extra-map +/choices/kogge-stone.v -run fine: -noabc
 
 chformal -remove
 delete t:\$print
@@ -86,6 +87,24 @@ close $channel
 
 abc -script $flow_dir/synth/abc_delay.script -liberty $cell_lib(slow) {*}$dont_use_args \
     -constr $constraint_file -D [expr {int($synth(period_ns) * 1000)}]
+
+# Mapped cells have private names, which the netlist writer numbers
+# without their path. They are named inside their module before the
+# hierarchy is flattened, so every name keeps its unit.
+if {!$hierarchy} {
+    set index 0
+    foreach line [split [tee -q -s result.string ls] \n] {
+        if {![regexp {^\s+(\S+)$} $line -> module]} {
+            continue
+        }
+        yosys cd $module
+        foreach cell [tee -q -s result.string select -list c:\$*] {
+            yosys rename [string range $cell [expr {[string first / $cell] + 1}] end] "_[incr index]_"
+        }
+        yosys cd ..
+    }
+    flatten
+}
 
 splitnets
 opt_clean -purge

@@ -1,0 +1,47 @@
+# ============================================================================
+# finish.tcl : filler cells, final database, DEF and netlists
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/route_common.tcl
+
+set start [clock seconds]
+load_corners $build_dir/5_route.odb $cts(corners)
+set ::clock_tree_built 1
+read_constraints $level(sdc)
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# Databases and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_power.v
+
+# ----------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 $route(rcx_rules)
+extract_parasitics
+write_spef $build_dir/6_final.spef
+foreach corner $cts(corners) {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+check_antennas -report_file $build_dir/reports/6_final_antennas.txt
+report_stage 6_final $cts(corners) $start [list \
+    [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end] \
+    [list report_checks -path_delay min -group_path_count $cts(report_paths) -format end] \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
+    {report_design_area}]

@@ -1,0 +1,125 @@
+# ============================================================================
+# route.tcl : global route, repair, antennas and detailed route
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/route_common.tcl
+
+set start [clock seconds]
+load_corners $build_dir/4_cts.odb $cts(corners)
+set ::clock_tree_built 1
+read_constraints $level(sdc)
+set_layer_parasitics
+set_wire_rc -clock -layers [split [string map {- " "} $cts(clock_layers)]]
+set_dont_use $dont_use_cells
+set_max_fanout $cts(max_fanout) [current_design]
+set_routing_layers -signal $place(signal_layers) -clock $cts(clock_layers)
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source $flow_dir/scripts/padding.tcl
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The router takes the clock nets first, on their own layers, and stops
+# with an error if any overflow is left.
+tee -file $reports/5_1_grt_overflow.txt [list global_route \
+    -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose]
+estimate_parasitics -global_routing
+report_stage 5_1_grt_initial $cts(corners) $start
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt $cts(corners) $start [list \
+    [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end] \
+    [list report_checks -path_delay min -group_path_count $cts(report_paths) -format end] \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
+    {report_design_area}]
+write_db $build_dir/5_1_grt.odb
+
+# ----------------------------------------------------------------------------
+# Judgement before detailed routing
+# ----------------------------------------------------------------------------
+
+# A detailed route takes most of the run, so it starts only from a global
+# route that is close to closing.
+set setup_wns [tcl::mathfunc::min {*}[lmap corner $cts(corners) {sta::worst_slack -scene $corner -max}]]
+set hold_wns  [tcl::mathfunc::min {*}[lmap corner $cts(corners) {sta::worst_slack -scene $corner -min}]]
+if {$setup_wns < $route(start_setup_wns) || $hold_wns < $route(start_hold_wns)} {
+    error [format "global route leaves setup %.3f ns and hold %.3f ns, against %.3f and %.3f: no detailed route" \
+        $setup_wns $hold_wns $route(start_setup_wns) $route(start_hold_wns)]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer $route(bottom_layer) \
+    -top_routing_layer $route(top_layer) \
+    -output_drc $reports/5_route_drc.rpt \
+    -verbose 1
+
+# Each antenna repair adds diodes, which only a new detailed route connects
+for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
+    if {![repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations)]} {
+        break
+    }
+    detailed_route \
+        -bottom_routing_layer $route(bottom_layer) \
+        -top_routing_layer $route(top_layer) \
+        -output_drc $reports/5_route_drc.rpt \
+        -verbose 1
+}
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/5_route_antennas.txt
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build_dir/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules have one RC corner, which serves both
+define_process_corner -ext_model_index 0 $route(rcx_rules)
+extract_parasitics
+write_spef $build_dir/5_route.spef
+foreach corner $cts(corners) {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+report_stage 5_route $cts(corners) $start [list \
+    [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end] \
+    [list report_checks -path_delay min -group_path_count $cts(report_paths) -format end] \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}] \
+    [list "Router violations $violations" "Antenna repair rounds after detailed route $round"]

@@ -1,0 +1,45 @@
+# ============================================================================
+# route.tcl : partition routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Metal2 is derated hardest because the detailed router is slowest where
+# Metal2 is crowded. Metal5 carries no signal in the partition.
+set route(adjustment) {
+    Metal2 0.50
+    Metal3 0.15
+    Metal4 0.15
+}
+set route(congestion_iterations) 100
+
+# Detailed routing starts only when global routing leaves no overflow and
+# the worst slacks at global route are at least these.
+set route(start_setup_wns) -0.25
+set route(start_hold_wns)  -0.02
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+
+set route(setup_margin) 0.05
+set route(hold_margin)  0.03
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route(bottom_layer)       Metal1
+set route(top_layer)          Metal4
+set route(antenna_cell)       sg13g2_antennanp
+set route(antenna_iterations) 5
+set route(antenna_margin)     10
+set route(antenna_rounds)     3
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+set route(rcx_rules) $platform_dir/rcx_patterns.rules

@@ -1,0 +1,57 @@
+# ============================================================================
+# route.mk : clock tree, routing and GDS of the partition
+# ============================================================================
+
+# This file is read ahead of the Makefile's own variables, so its paths
+# are written out.
+ROUTE_THREADS ?= 4
+ROUTE_DIR     := build/ase_part
+ROUTE_FLOW    := flow
+ROUTE_RUN      = DESIGN=ase_part BUILD_DIR=$(ROUTE_DIR) FLOW_DIR=$(ROUTE_FLOW) THREADS=$(ROUTE_THREADS) \
+                 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
+ROUTE_COMMON := $(ROUTE_FLOW)/settings/platform.tcl $(ROUTE_FLOW)/scripts/common.tcl \
+                $(ROUTE_FLOW)/scripts/route_common.tcl $(ROUTE_FLOW)/scripts/padding.tcl \
+                $(wildcard $(ROUTE_FLOW)/settings/ase_part/*.tcl) constraints/ase_part_func.sdc
+
+.PHONY: cts-part route-part final-part
+
+cts-part:   $(ROUTE_DIR)/4_cts.odb
+route-part: $(ROUTE_DIR)/5_route.odb
+final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+$(ROUTE_DIR)/stamps/cts: FORCE
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/cts.tcl)
+
+$(ROUTE_DIR)/stamps/route: FORCE
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/route.tcl)
+
+$(ROUTE_DIR)/stamps/final: FORCE
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/finish.tcl)
+
+$(ROUTE_DIR)/stamps/gds: FORCE
+	$(call stamp,$(ROUTE_FLOW)/python/gds.py)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/3_place.odb $(ROUTE_DIR)/stamps/cts
+	@mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/4_cts.log $(ROUTE_FLOW)/scripts/cts.tcl
+
+# Global route writes 5_1_grt.odb and its reports even when the judgement
+# before detailed routing stops the stage.
+$(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/route.tcl
+
+$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/stamps/final
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_final.log $(ROUTE_FLOW)/scripts/finish.tcl
+
+$(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/stamps/gds
+	$(PYTHON_EXE) $(ROUTE_FLOW)/python/gds.py ase_part $(ROUTE_DIR)/6_final.def $@ \
+	  2>&1 | tee $(ROUTE_DIR)/logs/6_gds.log; exit $${PIPESTATUS[0]}

@@ -18,34 +18,34 @@ The top's ports are grouped by interface. Edges refer to the 5:1 strip,
 with the converter bank to the south and the bias controller and host link
 to the north.
 
-=========================== ====== ===== ============== =========== ==========================================
-Port                        Dir    Width Edge           Clock       Function
-=========================== ====== ===== ============== =========== ==========================================
-``clk_core``                in     1     west                       core clock, 133.12 MHz
-``clk_reg``                 in     1     west                       register port clock, 50 MHz
-``rst_core_n``              in     1     west           async       core reset, active low
-``rst_reg_n``               in     1     west           async       register port reset, active low
-``smp_valid``               in     1     south          ``clk_core`` a sample is on ``smp_slot`` and ``smp_data``
-``smp_slot``                in     10    south          ``clk_core`` converter slot, 0 to 519 in use
-``smp_data``                in     12    south          ``clk_core`` unsigned sample code
-``rej_valid``               out    1     north          ``clk_core`` a reject request is offered
-``rej_channel``             out    9     north          ``clk_core`` channel, ``{local[6:0], p[1:0]}``
-``rej_action``              out    2     north          ``clk_core`` action code (section 3.1)
-``rej_ready``               in     1     north          ``clk_core`` the bias controller takes the request
-``rec_valid``               out    1     north          ``clk_core`` a record is offered
-``rec_data``                out    64    north          ``clk_core`` record (section 3.2)
-``rec_ready``               in     1     north          ``clk_core`` the host link takes the record
-``reg_req``                 in     1     west           ``clk_reg``  request of the four-phase handshake
-``reg_write``               in     1     west           ``clk_reg``  1 for a write
-``reg_addr``                in     16    west           ``clk_reg``  register address (section 5.1)
-``reg_wdata``               in     32    west           ``clk_reg``  write data
-``reg_ack``                 out    1     west           ``clk_reg``  acknowledge
-``reg_rdata``               out    32    west           ``clk_reg``  read data, valid while ``reg_ack`` is 1
-``scan_en``                 in     1     west           tester      shift enable
-``test_mode``               in     1     west           tester      test mode, bypasses the reset synchronizers
-``scan_in``                 in     8     west           tester      chain inputs (chain 7 in ``clk_reg``)
-``scan_out``                out    8     west           tester      chain outputs
-=========================== ====== ===== ============== =========== ==========================================
+=============== === ===== ===== ============ ============================================
+Port            Dir Width Edge  Clock        Function
+=============== === ===== ===== ============ ============================================
+``clk_core``    in  1     west               core clock, 133.12 MHz
+``clk_reg``     in  1     west               register port clock, 50 MHz
+``rst_core_n``  in  1     west  async        core reset, active low
+``rst_reg_n``   in  1     west  async        register port reset, active low
+``smp_valid``   in  1     south ``clk_core`` a sample is on ``smp_slot`` and ``smp_data``
+``smp_slot``    in  10    south ``clk_core`` converter slot, 0 to 519 in use
+``smp_data``    in  12    south ``clk_core`` unsigned sample code
+``rej_valid``   out 1     north ``clk_core`` a reject request is offered
+``rej_channel`` out 9     north ``clk_core`` channel, ``{local[6:0], p[1:0]}``
+``rej_action``  out 2     north ``clk_core`` action code (section 3.1)
+``rej_ready``   in  1     north ``clk_core`` the bias controller takes the request
+``rec_valid``   out 1     north ``clk_core`` a record is offered
+``rec_data``    out 64    north ``clk_core`` record (section 3.2)
+``rec_ready``   in  1     north ``clk_core`` the host link takes the record
+``reg_req``     in  1     west  ``clk_reg``  request of the four-phase handshake
+``reg_write``   in  1     west  ``clk_reg``  1 for a write
+``reg_addr``    in  16    west  ``clk_reg``  register address (section 5.1)
+``reg_wdata``   in  32    west  ``clk_reg``  write data
+``reg_ack``     out 1     west  ``clk_reg``  acknowledge
+``reg_rdata``   out 32    west  ``clk_reg``  read data, valid while ``reg_ack`` is 1
+``scan_en``     in  1     west  tester       shift enable
+``test_mode``   in  1     west  tester       test mode, bypasses the reset synchronizers
+``scan_in``     in  8     west  tester       chain inputs (chain 7 in ``clk_reg``)
+``scan_out``    out 8     west  tester       chain outputs
+=============== === ===== ===== ============ ============================================
 
 A transfer on ``rej_`` or ``rec_`` takes place in a ``clk_core`` cycle in which
 both valid and ready are 1. Valid, once raised, stays with its data until

@@ -7,18 +7,18 @@ from the placed partition's views (run part-place-3) and placed by
 ``make place-top THREADS=4``. The top's own cells after scan insertion are
 listed below.
 
-================== ======= =========== ===========
-Unit               Cells   Area (um2)  Band
-================== ======= =========== ===========
-``u_merge``         2,581   68,316      north
-``u_control``       835     16,819      south
-``u_cfg_bus``       301     10,493      south
-``u_dist``          253     8,586       south
-``u_regport``       250     6,895       south
-``u_loader``        163     3,491       south
-reset synchronizers 12      258         south
-total               4,396   114,864
-================== ======= =========== ===========
+=================== ===== ========== =====
+Unit                Cells Area (um2) Band
+=================== ===== ========== =====
+``u_merge``         2,581 68,316     north
+``u_control``       835   16,819     south
+``u_cfg_bus``       301   10,493     south
+``u_dist``          253   8,586      south
+``u_regport``       250   6,895      south
+``u_loader``        163   3,491      south
+reset synchronizers 12    258        south
+total               4,396 114,864
+=================== ===== ========== =====
 
 The top's own logic is about 44% of the planned 10,000 cells. The outline
 is 5007.36 x 997.92 um (5.02:1), with the partitions at x = 28.80,

@@ -202,21 +202,21 @@ is bounded by 2,400 ``clk_core`` cycles.
 Addresses are register indices on ``reg_addr``. Unlisted addresses read 0
 and ignore writes.
 
-=============== ========== ====== ===========================================================
-Address         Name       Access Fields
-=============== ========== ====== ===========================================================
-0x0000          ID         R      0x41534531
-0x0001          CONTROL    RW     [0] decision_enable (0 after ``rst_core_n``)
-0x0002          STATUS     R/W1C  [0] core_reset_seen (write 1 to clear), [1] ready,
-                                  [2] image in use
-0x0003          IMAGE      RW     [0] image used by every partition (0 after reset)
-0x0004          SAMPLES_DROPPED R [15:0] samples dropped before the partitions were ready
-0x0005          SLOTS_OUT_OF_RANGE R [15:0] slots 520 to 1023
-0x0006          WEIGHTS_REFUSED R [15:0] weight writes refused
-0x1000-0x11FF   WEIGHT     W      ``0x1000 + 256 * image + 2 * word + half``, 32 bits a half
-0x2000-0x21FF   CAL        RW     channel ``c`` at ``0x2000 + c``: [11:0] offset, [25:16] gain
-0x4000-0x7FFF   PART       RW     partition ``p`` register ``a`` at ``0x4000 + 0x1000 * p + a``
-=============== ========== ====== ===========================================================
+=============== ================== ====== ===========================================================
+Address         Name               Access Fields
+=============== ================== ====== ===========================================================
+0x0000          ID                 R      0x41534531
+0x0001          CONTROL            RW     [0] decision_enable (0 after ``rst_core_n``)
+0x0002          STATUS             R/W1C  [0] core_reset_seen (write 1 to clear), [1] ready,
+                                          [2] image in use
+0x0003          IMAGE              RW     [0] image used by every partition (0 after reset)
+0x0004          SAMPLES_DROPPED    R      [15:0] samples dropped before the partitions were ready
+0x0005          SLOTS_OUT_OF_RANGE R      [15:0] slots 520 to 1023
+0x0006          WEIGHTS_REFUSED    R      [15:0] weight writes refused
+0x1000-0x11FF   WEIGHT             W      ``0x1000 + 256 * image + 2 * word + half``, 32 bits a half
+0x2000-0x21FF   CAL                RW     channel ``c`` at ``0x2000 + c``: [11:0] offset, [25:16] gain
+0x4000-0x7FFF   PART               RW     partition ``p`` register ``a`` at ``0x4000 + 0x1000 * p + a``
+=============== ================== ====== ===========================================================
 
 Counters are 16 bits, saturate, and clear only on reset.
 ``core_reset_seen`` is cleared by ``rst_reg_n`` and set by every core reset

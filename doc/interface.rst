@@ -283,14 +283,14 @@ unblock or open-pore event against a    cannot meet: an older event of the chann
 queued event of the same channel        queue (specification section 5.5)
 decision-enable cleared against a       the step finishes and its request, record and score write
 running step or queued events           are discarded; the queue is emptied
-``rst_core_n`` against a transfer on     the synchronized reset takes every register on one edge, so
+``rst_core_n`` against a transfer on    the synchronized reset takes every register on one edge, so
 ``rej_`` or ``rec_``                      valid falls with the data whole; the request is lost
-``rst_core_n`` against a W write         the SRAM controls reset synchronously, so the word is written
+``rst_core_n`` against a W write        the SRAM controls reset synchronously, so the word is written
                                         whole or not at all; the host repeats the access
-back-pressure on ``rej_``                each partition's queue keeps its 4 newest requests; up to 3
+back-pressure on ``rej_``               each partition's queue keeps its 4 newest requests; up to 3
                                         older ones of each partition wait in the merge stages and one
                                         at the pins, and these leave first
-back-pressure on ``rec_``                records wait in the merge, then in the partition (2), then
+back-pressure on ``rec_``               records wait in the merge, then in the partition (2), then
                                         new ones are dropped
 out-of-range slots                      dropped and counted, never decoded
 ======================================= ==============================================================

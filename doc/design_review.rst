@@ -28,7 +28,7 @@ says *open* has no test or run yet.
        edges, so the logic zones run near 92% while one strip is nearly
        empty.
      - Macros rotated into four columns whose pins face two logic zones.
-     - Run part-place-3: zone widths 256.80 and 464.24 um at 52.1% utilization; own check ``check_floorplan.py`` (macro columns and pin sides). Global-route congestion is open.
+     - Run part-place-4: zones of 322.56 and 435.44 um at 52.1% utilization; own check ``check_floorplan.py`` (macro columns and pin sides). Global routing still overflows by 12,630, 10,970 of it over the B and R columns, so the congestion at the pin edges is open.
    * - DR-2
      - serious
      - Four separate configuration buses and full-width record buses
@@ -36,14 +36,14 @@ says *open* has no test or run yet.
      - One broadcast 16-bit ``cfg_`` bus with ORed answers, records in four
        16-bit beats, 0.42 um horizontal tracks, through-nets held to half a
        band.
-     - Top floorplan report (pins by edge, band widths); global route of ``ase_top`` is open.
+     - Runs top-place-1 to top-place-4 (pins by edge, 30.24 um bands). Global routing of the top overflows (99,186 in top-place-1), so the band capacity is open.
    * - DR-3
      - serious
      - With rows on 15.12 um one Metal1 rail in four lies under a reserved
        Metal5 track and cannot reach a strap.
      - Via stack to Metal4 and a short Metal4 jog to a strap of the same
        net, strap nets assigned so every rail reaches one.
-     - Grid stage of run part-place-3: 442 of 442 rails connected, longest jog 0.84 um; ``compliance.py`` reserved-track occupancy. Top level open.
+     - Grid stage of runs part-place-3 and top-place-1: every rail connected (442 of 442 in the partition, 15 of 15 at the top), longest jog 0.84 um; ``compliance.py`` reserved-track occupancy on the placed partition.
    * - DR-4
      - serious
      - No Metal5 fill shape fits between reserved tracks.
@@ -56,7 +56,7 @@ says *open* has no test or run yet.
        region near 37% utilization.
      - Two bands of about 30 um, a west margin and channels of at most
        28.8 um, sized from synthesis.
-     - ``check_floorplan.py`` utilization of the top's own region on the top floorplan.
+     - ``check_floorplan.py`` utilization of the top's own region: 46.7% in top-place-1 and 45.5% in top-place-4, against 52%, so the region is now too large and is open.
    * - DR-6
      - serious
      - An image swap during a step followed by weight writes to the old
@@ -90,13 +90,13 @@ says *open* has no test or run yet.
        planned step without margin.
      - Registered SRAM outputs, overlapped phases, loader writes only
        between steps, step planned at 145 cycles.
-     - Bench figure ``event_step_cycles`` (250 at 4 lanes, limit 270); placed SRAM paths in run part-place-3.
+     - Bench figure ``event_step_cycles`` (250 at 4 lanes, limit 270); placed SRAM paths in runs part-place-3 and part-place-4.
    * - DR-11
      - minor
      - The size estimate left out the tie and hold cells at the macro
        pins.
      - Added to the estimate and the zone sizing.
-     - Cells by unit in runs part-place-1 and part-place-2.
+     - Cells by unit in runs part-place-1 and part-place-2 (SRAM wrappers 66 to 68 cells each).
    * - DR-12
      - minor
      - A register-port reset in mid-transfer corrupts the held request or

@@ -39,6 +39,3 @@ The WNS is within the 0.38 ns (5% of the period) allowed at placement.
 The divider's first step takes the event sum straight from B's output
 register, and a register between them would remove the path. Hold is
 left for the repair after the clock tree.
-
-.. image:: pictures/ase_part_place.png
-   :width: 600

@@ -15,7 +15,10 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scripts/padding.tcl
+source $flow_dir/scripts/macro_proxies.tcl
+macro_proxies_on
 global_placement -density $place(density) -timing_driven -skip_io
+macro_proxies_off
 
 # Regions guide global placement only. The legalizer keeps cells of no group,
 # such as repair and clock buffers, out of every region, so the groups and

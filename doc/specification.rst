@@ -41,8 +41,11 @@ Name            Value                                    Use
 
 Scan capture uses the functional clocks and is not a separate sign-off
 mode. Every register is a scan flip-flop except synchronizer stages.
-Clock gates are test-enabled cells, forced open while ``scan_en`` or
-``test_mode`` is 1.
+Clock gates are test-enabled cells whose test enable is ``test_mode``,
+so every gate is open throughout a test session, in shift and capture.
+``scan_en`` therefore reaches only the scan flip-flops and the SRAM
+wrappers, and functional timing never sees it at a clock gate. The
+enable logic of the gates is not observed by capture.
 
 2.2 Resets
 ----------

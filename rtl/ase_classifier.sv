@@ -7,6 +7,7 @@ module ase_classifier #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
 
     // feature queue
     input  logic        q_valid,
@@ -38,10 +39,11 @@ module ase_classifier #(
     // host access to W
     input  logic        w_req,
     input  logic        w_write,
-    input  logic [7:0]  w_addr,
-    input  logic [63:0] w_wdata,
+    input  logic [8:0]  w_addr,
+    input  logic        w_low_write,
+    input  logic [31:0] w_wdata,
     output logic        w_done,
-    output logic [63:0] w_rdata,
+    output logic [31:0] w_rdata,
 
     // clear after reset
     input  logic        clear_active,
@@ -486,7 +488,7 @@ module ase_classifier #(
   ase_clock_gate u_event_gate (
       .clk         (clk),
       .enable      (start_step),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (event_clk)
   );
 
@@ -578,7 +580,7 @@ module ase_classifier #(
       if (issue_w_read) begin
         w_address <= {image_active, issue_w_word};
       end else if (start_host) begin
-        w_address <= w_addr;
+        w_address <= w_addr[7:0];
       end
     end
   end
@@ -629,7 +631,25 @@ module ase_classifier #(
       .dout    (r_dout)
   );
 
-  assign w_rdata = w_dout;
+  // Host word halves, joined and selected here so that only 32 bits cross
+  // the macro columns to the control unit
+  logic        low_half_clk;
+  logic [31:0] low_half;
+  logic [63:0] host_word;
+
+  ase_clock_gate u_low_half_gate (
+      .clk         (clk),
+      .enable      (w_low_write),
+      .test_enable (test_mode),
+      .gclk        (low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk) begin
+    low_half <= w_wdata;
+  end
+
+  assign host_word = {w_wdata, low_half};
+  assign w_rdata   = w_addr[8] ? w_dout[63:32] : w_dout[31:0];
 
   // A fresh channel starts from h = 0 whatever R holds. The lanes see h only
   // in the tail, where a fresh step selects a zero operand in its place, so
@@ -693,7 +713,7 @@ module ase_classifier #(
     ) u_mac (
         .clk                (clk),
         .rst_n              (rst_n),
-        .scan_en            (scan_en),
+        .test_mode          (test_mode),
         .weight             (weight),
         .state              (state_bytes),
         .candidate          (candidate),
@@ -735,21 +755,21 @@ module ase_classifier #(
         .clk         (clk),
         .enable      (phase_match && ((capture == CAP_RESET) || (capture == CAP_UPDATE0)
                                    || (capture == CAP_UPDATE1))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (gate_clk)
     );
 
     ase_clock_gate u_input_gate (
         .clk         (clk),
         .enable      (phase_match && (capture == CAP_INPUT)),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (input_clk)
     );
 
     ase_clock_gate u_hidden_gate (
         .clk         (clk),
         .enable      (phase_match && ((capture == CAP_HIDDEN0) || (capture == CAP_HIDDEN1))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (hidden_clk)
     );
 
@@ -813,7 +833,7 @@ module ase_classifier #(
   ase_gate_unit u_gate_unit (
       .clk          (clk),
       .rst_n        (rst_n),
-      .scan_en      (scan_en),
+      .test_mode    (test_mode),
       .start        (serial_start),
       .start_kind   (serial_kind),
       .gates        (gates_flat),
@@ -834,14 +854,14 @@ module ase_classifier #(
     ase_clock_gate u_candidate0_gate (
         .clk         (clk),
         .enable      (serial_valid && (serial_write_kind == SERIAL_N0) && (serial_index == 3'(b))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (candidate0_clk)
     );
 
     ase_clock_gate u_candidate1_gate (
         .clk         (clk),
         .enable      (serial_valid && (serial_write_kind == SERIAL_N1) && (serial_index == 3'(b))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (candidate1_clk)
     );
 
@@ -889,7 +909,7 @@ module ase_classifier #(
     ase_clock_gate u_din_gate (
         .clk         (clk),
         .enable      (!rst_n || erase_data || start_host || serial_byte || result_byte),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (din_clk)
     );
 
@@ -899,7 +919,7 @@ module ase_classifier #(
       if (!rst_n || erase_data) begin
         value <= 8'd0;
       end else if (start_host) begin
-        value <= w_wdata[8*b +: 8];
+        value <= host_word[8*b +: 8];
       end else if (serial_byte) begin
         value <= serial_value;
       end else begin
@@ -952,7 +972,7 @@ module ase_classifier #(
   ase_clock_gate u_result_gate (
       .clk         (clk),
       .enable      (output_start || total_valid || delta_valid),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (result_clk)
   );
 

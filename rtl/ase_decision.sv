@@ -4,7 +4,7 @@
 module ase_decision (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
 
     // classified event
     input  logic        res_valid,
@@ -209,14 +209,14 @@ module ase_decision (
   ase_clock_gate u_head_gate (
       .clk         (clk),
       .enable      (head_write),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (head_clk)
   );
 
   ase_clock_gate u_next_gate (
       .clk         (clk),
       .enable      (next_write),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (next_clk)
   );
 

@@ -4,7 +4,7 @@
 module ase_feature_queue (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        decision_enable,
 
     // push from the front end
@@ -79,7 +79,7 @@ module ase_feature_queue (
     ase_clock_gate u_entry_gate (
         .clk         (clk),
         .enable      (push && (write_pointer == 2'(e))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (entry_clk)
     );
 

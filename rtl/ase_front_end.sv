@@ -5,6 +5,7 @@ module ase_front_end (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
 
     // samples
     input  logic        smp_valid,
@@ -107,7 +108,7 @@ module ase_front_end (
   ase_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (start | busy),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (gclk)
   );
 

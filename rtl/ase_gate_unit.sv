@@ -4,7 +4,7 @@
 module ase_gate_unit (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         scan_en,
+    input  logic         test_mode,
 
     input  logic         start,
     input  logic [1:0]   start_kind,
@@ -83,7 +83,7 @@ module ase_gate_unit (
   ase_clock_gate u_stage1_gate (
       .clk         (clk),
       .enable      (run),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (stage1_clk)
   );
 
@@ -122,7 +122,7 @@ module ase_gate_unit (
   ase_clock_gate u_stage2_gate (
       .clk         (clk),
       .enable      (stage1_valid),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (stage2_clk)
   );
 

@@ -7,7 +7,7 @@ module ase_mac_lane #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
-    input  logic                 scan_en,
+    input  logic                 test_mode,
 
     // operands, one byte per unit of the lane
     input  logic [UNITS*8-1:0]   weight,
@@ -124,7 +124,7 @@ module ase_mac_lane #(
     ase_clock_gate u_hold_gate (
         .clk         (clk),
         .enable      (hold_load),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (hold_clk)
     );
 
@@ -175,7 +175,7 @@ module ase_mac_lane #(
   ase_clock_gate u_product_gate (
       .clk         (clk),
       .enable      (mul_valid),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (product_clk)
   );
 
@@ -192,7 +192,7 @@ module ase_mac_lane #(
   ase_clock_gate u_bias_gate (
       .clk         (clk),
       .enable      (mul_bias_load),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (bias_clk)
   );
 
@@ -262,7 +262,7 @@ module ase_mac_lane #(
     ase_clock_gate u_acc_gate (
         .clk         (clk),
         .enable      (acc_valid & (acc_phase == 1'(v))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (acc_clk)
     );
 

@@ -4,7 +4,7 @@
 module ase_merge (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
+    input  logic             test_mode,
     input  logic             decision_enable,
 
     // partition outputs
@@ -60,7 +60,7 @@ module ase_merge (
     ase_merge_path u_path (
         .clk             (clk),
         .rst_n           (rst_n),
-        .scan_en         (scan_en),
+        .test_mode       (test_mode),
         .rej_valid       (part_rej_valid[p]),
         .rej_channel     (part_rej_channel[p]),
         .rej_action      (part_rej_action[p]),
@@ -201,7 +201,7 @@ module ase_merge (
   ase_clock_gate u_rec_gate (
       .clk         (clk),
       .enable      (rec_load | ~rst_n),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (rec_clk)
   );
 

@@ -4,7 +4,7 @@
 module ase_merge_path (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
 
     // partition outputs
     input  logic        rej_valid,
@@ -74,7 +74,7 @@ module ase_merge_path (
     ase_clock_gate u_gate (
         .clk         (clk),
         .enable      (rej_stage_load[k]),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (stage_clk)
     );
 
@@ -143,14 +143,14 @@ module ase_merge_path (
     ase_clock_gate u_main_gate (
         .clk         (clk),
         .enable      (main_load),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (main_clk)
     );
 
     ase_clock_gate u_skid_gate (
         .clk         (clk),
         .enable      (skid_load),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (skid_clk)
     );
 
@@ -196,7 +196,7 @@ module ase_merge_path (
     ase_clock_gate u_gate (
         .clk         (clk),
         .enable      (beat_take & (beat_count == 2'(b))),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (beat_clk)
     );
 

@@ -63,10 +63,11 @@ module ase_part #(
   logic [9:0]  cal_rd_gain;
   logic        w_req;
   logic        w_write;
-  logic [7:0]  w_addr;
-  logic [63:0] w_wdata;
+  logic [8:0]  w_addr;
+  logic        w_low_write;
+  logic [31:0] w_wdata;
   logic        w_done;
-  logic [63:0] w_rdata;
+  logic [31:0] w_rdata;
   logic        image_request;
   logic        image_active;
   logic        swap_pending;
@@ -136,6 +137,7 @@ module ase_part #(
       .clk                  (clk_core),
       .rst_n                (rst_core_n),
       .scan_en              (scan_en),
+      .test_mode            (test_mode),
       .smp_valid            (smp_valid),
       .smp_index            (smp_index),
       .smp_data             (smp_data),
@@ -187,7 +189,7 @@ module ase_part #(
   ase_feature_queue u_queue (
       .clk             (clk_core),
       .rst_n           (rst_core_n),
-      .scan_en         (scan_en),
+      .test_mode       (test_mode),
       .decision_enable (decision_enable),
       .evt_valid       (evt_valid),
       .evt_channel     (evt_channel),
@@ -213,6 +215,7 @@ module ase_part #(
       .clk             (clk_core),
       .rst_n           (rst_core_n),
       .scan_en         (scan_en),
+      .test_mode       (test_mode),
       .q_valid         (q_valid),
       .q_channel       (q_channel),
       .q_mean          (q_mean),
@@ -235,6 +238,7 @@ module ase_part #(
       .w_req           (w_req),
       .w_write         (w_write),
       .w_addr          (w_addr),
+      .w_low_write     (w_low_write),
       .w_wdata         (w_wdata),
       .w_done          (w_done),
       .w_rdata         (w_rdata),
@@ -257,7 +261,7 @@ module ase_part #(
   ase_decision u_decision (
       .clk                  (clk_core),
       .rst_n                (rst_core_n),
-      .scan_en              (scan_en),
+      .test_mode            (test_mode),
       .res_valid            (res_valid),
       .res_discard          (res_discard),
       .res_channel          (res_channel),
@@ -294,7 +298,7 @@ module ase_part #(
   ) u_control (
       .clk                (clk_core),
       .rst_n              (rst_core_n),
-      .scan_en            (scan_en),
+      .test_mode          (test_mode),
       .cfg_valid          (cfg_valid),
       .cfg_data           (cfg_data),
       .cfg_rvalid         (cfg_rvalid),
@@ -324,6 +328,7 @@ module ase_part #(
       .w_req              (w_req),
       .w_write            (w_write),
       .w_addr             (w_addr),
+      .w_low_write        (w_low_write),
       .w_wdata            (w_wdata),
       .w_done             (w_done),
       .w_rdata            (w_rdata),

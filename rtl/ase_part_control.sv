@@ -6,7 +6,7 @@ module ase_part_control #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
 
     // configuration beats
     input  logic        cfg_valid,
@@ -45,10 +45,11 @@ module ase_part_control #(
     // weight access
     output logic        w_req,
     output logic        w_write,
-    output logic [7:0]  w_addr,
-    output logic [63:0] w_wdata,
+    output logic [8:0]  w_addr,
+    output logic        w_low_write,
+    output logic [31:0] w_wdata,
     input  logic        w_done,
-    input  logic [63:0] w_rdata,
+    input  logic [31:0] w_rdata,
 
     // image select
     output logic        image_request,
@@ -226,7 +227,7 @@ module ase_part_control #(
     end else if (state == CAL_WAIT) begin
       next_data = {6'd0, cal_rd_gain, 4'd0, cal_rd_offset};
     end else if (state == WEIGHT_WAIT) begin
-      next_data = access_address[8] ? w_rdata[63:32] : w_rdata[31:0];
+      next_data = w_rdata;
     end else if (is_register) begin
       next_data = register_read_data;
     end else begin
@@ -245,14 +246,14 @@ module ase_part_control #(
   ase_clock_gate u_data_low_gate (
       .clk         (clk),
       .enable      (data_low_load),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (data_low_clk)
   );
 
   ase_clock_gate u_data_high_gate (
       .clk         (clk),
       .enable      (data_high_load),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (data_high_clk)
   );
 
@@ -295,7 +296,7 @@ module ase_part_control #(
     ase_clock_gate u_gate (
         .clk         (clk),
         .enable      (setting_load[k] | ~rst_n),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (setting_clk[k])
     );
   end
@@ -381,7 +382,7 @@ module ase_part_control #(
     ase_clock_gate u_gate (
         .clk         (clk),
         .enable      ((count_pulse[k] & ~&count) | ~rst_n),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (count_clk)
     );
 
@@ -418,30 +419,16 @@ module ase_part_control #(
   // ==========================================================================
   // Calibration and weight access
   // ==========================================================================
-  logic        low_half_clk;
-  logic [31:0] low_half;
-
   assign cal_req     = (state == CAL_WAIT);
   assign cal_write   = access_write;
   assign cal_channel = access_address[6:0];
   assign cal_offset  = data[11:0];
   assign cal_gain    = data[25:16];
 
-  // Low weight half, held until the high half commits the word
-  ase_clock_gate u_low_half_gate (
-      .clk         (clk),
-      .enable      (low_half_write),
-      .test_enable (scan_en),
-      .gclk        (low_half_clk)
-  );
-
-  always_ff @(posedge low_half_clk) begin
-    low_half <= data;
-  end
-
-  assign w_req   = (state == WEIGHT_WAIT);
-  assign w_write = access_write;
-  assign w_addr  = access_address[7:0];
-  assign w_wdata = {data, low_half};
+  assign w_req       = (state == WEIGHT_WAIT);
+  assign w_write     = access_write;
+  assign w_addr      = access_address[8:0];
+  assign w_low_write = low_half_write;
+  assign w_wdata     = data;
 
 endmodule

@@ -6,7 +6,7 @@ module ase_reg_port (
     input  logic        rst_reg_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
 
     // host side
     input  logic        reg_req,
@@ -74,7 +74,7 @@ module ase_reg_port (
   ase_clock_gate u_held_gate (
       .clk         (clk_reg),
       .enable      (start),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (held_clk)
   );
 

@@ -4,7 +4,7 @@
 module ase_slot_distributor (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
+    input  logic             test_mode,
     input  logic             ready,
 
     // converter pins
@@ -90,7 +90,7 @@ module ase_slot_distributor (
     ase_clock_gate u_gate (
         .clk         (clk),
         .enable      (upstream_valid),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (stage_clk)
     );
 

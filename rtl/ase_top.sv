@@ -93,7 +93,7 @@ module ase_top (
       .rst_reg_n        (reg_rst_n),
       .clk_core         (clk_core),
       .rst_core_n       (core_rst_n),
-      .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .reg_req          (reg_req),
       .reg_write        (reg_write),
       .reg_addr         (reg_addr),
@@ -112,7 +112,7 @@ module ase_top (
   ase_top_control u_control (
       .clk                   (clk_core),
       .rst_n                 (core_rst_n),
-      .scan_en               (scan_en),
+      .test_mode             (test_mode),
       .core_request          (core_request),
       .held_write            (held_write),
       .held_address          (held_address),
@@ -144,7 +144,7 @@ module ase_top (
   ase_weight_loader u_loader (
       .clk             (clk_core),
       .rst_n           (core_rst_n),
-      .scan_en         (scan_en),
+      .test_mode       (test_mode),
       .start           (loader_start),
       .address         (loader_address),
       .write_data      (loader_write_data),
@@ -169,7 +169,7 @@ module ase_top (
   ase_slot_distributor u_dist (
       .clk                   (clk_core),
       .rst_n                 (core_rst_n),
-      .scan_en               (scan_en),
+      .test_mode             (test_mode),
       .ready                 (ready),
       .smp_valid             (smp_valid),
       .smp_slot              (smp_slot),
@@ -195,7 +195,7 @@ module ase_top (
   ase_merge u_merge (
       .clk              (clk_core),
       .rst_n            (core_rst_n),
-      .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .decision_enable  (decision_enable),
       .part_rej_valid   (part_rej_valid),
       .part_rej_channel (part_rej_channel),

@@ -4,7 +4,7 @@
 module ase_top_control (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
+    input  logic             test_mode,
 
     // register port
     input  logic             core_request,
@@ -78,7 +78,7 @@ module ase_top_control (
   ase_clock_gate u_access_gate (
       .clk         (clk),
       .enable      (accept),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (access_clk)
   );
 
@@ -132,7 +132,7 @@ module ase_top_control (
     ase_clock_gate u_gate (
         .clk         (clk),
         .enable      (count_pulse[k] & ~&count),
-        .test_enable (scan_en),
+        .test_enable (test_mode),
         .gclk        (count_clk)
     );
 

@@ -4,7 +4,7 @@
 module ase_weight_loader (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
 
     // access from the top control
     input  logic        start,
@@ -51,7 +51,7 @@ module ase_weight_loader (
   ase_clock_gate u_hold_gate (
       .clk         (clk),
       .enable      (hold),
-      .test_enable (scan_en),
+      .test_enable (test_mode),
       .gclk        (hold_clk)
   );
 

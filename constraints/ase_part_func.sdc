@@ -56,7 +56,8 @@ set core_outside [at_mean_arrival clk_core]
 #   cfg_rvalid, cfg_rdata           1.04             0.60       3.8
 #   rej_, rec_ outputs              1.20             0.45       4.0
 #   rst_core_n                      1.80             1.37       3.8
-#   scan_en, test_mode, scan_in     5.10             2.05       5.1
+#   scan_en                         2.91             3.00       3.6
+#   test_mode, scan_in              5.10             2.05       5.1
 #   scan_out                        5.26             0.60       5.9
 #
 # The top's needs are a band register (0.30), up to 0.6 mm of band wire to
@@ -64,12 +65,13 @@ set core_outside [at_mean_arrival clk_core]
 # three gates ahead of a merge stage, and the mismatch. The reset runs about
 # 4 mm from the synchronizer in the west margin to the farthest partition.
 # Scan and test ports take half the period at the top's pins and the same
-# 4 mm run. Inside, configuration beats travel 0.9 mm to the control unit in
+# 4 mm run, except scan_en, which leaves a register stage beside the top's
+# pins (clock to output 0.30) and took 2.31 ns to the farthest partition's
+# pin in run top-place-4. Inside, configuration beats travel 0.9 mm to the control unit in
 # the north strip, the ready inputs feed the queues' pop logic (about eight
 # gates), and reset and scan enable need a four-level tree.
-# The placed partition's located scan-enable tree needed 1.63 ns for about
-# 3,100 sinks, so scan enable gets 2.05 ns inside and the top's run to the
-# farthest partition is planned at 1.34 ns with large repeaters.
+# The partition's located scan-enable tree needed 2.6 ns for about 3,100
+# sinks at global route, and the scan flop's setup adds 0.4 ns.
 #
 # Minimum delays are 0, which holds while the band registers are clocked no
 # earlier than the port registers less their fast-corner clock to output.
@@ -78,7 +80,8 @@ set sample_inputs   [get_ports {smp_valid smp_index[*] smp_data[*] cfg_valid cfg
 set ready_inputs    [get_ports {rej_ready rec_ready}]
 set answer_outputs  [get_ports {cfg_rvalid cfg_rdata[*]}]
 set request_outputs [get_ports {rej_valid rej_channel[*] rej_action[*] rec_valid rec_data[*]}]
-set test_inputs     [get_ports {scan_en test_mode scan_in[*]}]
+set scan_enable     [get_ports scan_en]
+set test_inputs     [get_ports {test_mode scan_in[*]}]
 set test_outputs    [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
@@ -113,6 +116,8 @@ set_input_delay  {*}$core_outside -min 0.0 [get_ports rst_core_n]
 # clk_core: scan and test, south edge
 # ----------------------------------------------------------------------------
 
+set_input_delay  {*}$core_outside -max 3.6 $scan_enable
+set_input_delay  {*}$core_outside -min 0.0 $scan_enable
 set_input_delay  {*}$core_outside -max 5.1 $test_inputs
 set_input_delay  {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 5.9 $test_outputs

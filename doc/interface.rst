@@ -41,7 +41,7 @@ Port            Dir Width Edge  Clock        Function
 ``reg_wdata``   in  32    west  ``clk_reg``  write data
 ``reg_ack``     out 1     west  ``clk_reg``  acknowledge
 ``reg_rdata``   out 32    west  ``clk_reg``  read data, valid while ``reg_ack`` is 1
-``scan_en``     in  1     west  tester       shift enable
+``scan_en``     in  1     west  tester       shift enable, effective one clock later
 ``test_mode``   in  1     west  tester       test mode, bypasses the reset synchronizers and opens the clock gates
 ``scan_in``     in  8     west  tester       chain inputs (chain 7 in ``clk_reg``)
 ``scan_out``    out 8     west  tester       chain outputs

@@ -40,7 +40,13 @@ Name            Value                                    Use
 =============== ======================================== ==================================
 
 Scan capture uses the functional clocks and is not a separate sign-off
-mode. Every register is a scan flip-flop except synchronizer stages.
+mode. Every register is a scan flip-flop except synchronizer stages and the
+two scan enable stages. ``scan_en`` is registered once in each clock domain
+beside the top's west pins (``u_scan_core``, ``u_scan_reg``), and only the
+stages' outputs reach scan flip-flops and partitions, so every chain sees
+``scan_en`` one clock after the pin in both directions. The pin's half
+period cannot also carry the 4 mm run to the farthest partition and that
+partition's enable tree (8.2). The stages reset to 0 with their domain.
 Clock gates are test-enabled cells whose test enable is ``test_mode``,
 so every gate is open throughout a test session, in shift and capture.
 ``scan_en`` therefore reaches only the scan flip-flops and the SRAM
@@ -474,8 +480,8 @@ Partition ports                    Top need   Partition need Outside
 ``cfg_rvalid``, ``cfg_rdata``       1.04       0.60           3.8
 ``rej_``, ``rec_`` outputs          1.20       0.45           4.0
 ``rst_core_n``                      1.80       1.37           3.8
-``scan_en``, ``test_mode``,         5.10       2.05           5.1
-``scan_in``
+``scan_en``                         2.91       3.00           3.6
+``test_mode``, ``scan_in``          5.10       2.05           5.1
 ``scan_out``                        5.26       0.60           5.9
 ================================== ========== ============== ===========
 
@@ -483,14 +489,15 @@ The top's needs are the band register, up to 0.6 mm of band wire to the
 south pins or 0.3 mm to the north pins, the OR of the answers or the three
 gates ahead of a merge stage, and the tree mismatch. The synchronized core
 reset runs about 4 mm from the west margin to the farthest partition, and
-the scan and test inputs take half the period at the top's pins before the
-same run. Inside the partition, configuration beats travel 0.9 mm to the
+the test inputs take half the period at the top's pins before the same
+run. ``scan_en`` leaves the top's register stage beside the west pins
+(section 2.1), whose run to the farthest partition took 2.31 ns in run
+top-place-4. Inside the partition, configuration beats travel 0.9 mm to the
 control unit in the north strip, the ready inputs feed the queues' pop
-logic, and reset and scan enable need a four-level buffer tree. The placed
-partition's scan-enable tree needed 1.63 ns for about 3,100 sinks, so scan
-enable gets 2.05 ns inside and the top's run is planned at 1.34 ns with
-large repeaters. Minimum
-delays are 0. In ``shift`` every partition port has 10 ns.
+logic, and reset and scan enable need a buffer tree of four or five levels.
+The scan-enable tree for about 3,100 sinks took 2.6 ns at global route in
+run part-route-1, and the scan flop's setup adds 0.4 ns. Minimum delays
+are 0. In ``shift`` every partition port has 10 ns.
 
 8.3 Crossings
 --------------

@@ -59,6 +59,31 @@ module ase_top (
   );
 
   // ==========================================================================
+  // Scan enable stages
+  // ==========================================================================
+  // scan_en is registered once in each domain before it reaches any scan
+  // flop, because the run to the farthest partition and its tree do not fit
+  // in the half period that the pins leave it. Every chain therefore sees
+  // scan_en one clock late. The flow joins the top's own scan flops to
+  // scan_en_core or scan_en_reg by their clock.
+  logic scan_en_core;
+  logic scan_en_reg;
+
+  ase_scan_stage u_scan_core (
+      .clk   (clk_core),
+      .rst_n (core_rst_n),
+      .d     (scan_en),
+      .q     (scan_en_core)
+  );
+
+  ase_scan_stage u_scan_reg (
+      .clk   (clk_reg),
+      .rst_n (reg_rst_n),
+      .d     (scan_en),
+      .q     (scan_en_reg)
+  );
+
+  // ==========================================================================
   // Register port and control
   // ==========================================================================
   logic             core_request;
@@ -251,7 +276,7 @@ module ase_top (
       .rec_valid   (part_rec_valid[0]),
       .rec_data    (part_rec_data[0]),
       .rec_ready   (part_rec_ready[0]),
-      .scan_en     (scan_en),
+      .scan_en     (scan_en_core),
       .test_mode   (test_mode),
       .scan_in     (part_scan_in[0]),
       .scan_out    (part_scan_out[0])
@@ -274,7 +299,7 @@ module ase_top (
       .rec_valid   (part_rec_valid[1]),
       .rec_data    (part_rec_data[1]),
       .rec_ready   (part_rec_ready[1]),
-      .scan_en     (scan_en),
+      .scan_en     (scan_en_core),
       .test_mode   (test_mode),
       .scan_in     (part_scan_in[1]),
       .scan_out    (part_scan_out[1])
@@ -297,7 +322,7 @@ module ase_top (
       .rec_valid   (part_rec_valid[2]),
       .rec_data    (part_rec_data[2]),
       .rec_ready   (part_rec_ready[2]),
-      .scan_en     (scan_en),
+      .scan_en     (scan_en_core),
       .test_mode   (test_mode),
       .scan_in     (part_scan_in[2]),
       .scan_out    (part_scan_out[2])
@@ -320,7 +345,7 @@ module ase_top (
       .rec_valid   (part_rec_valid[3]),
       .rec_data    (part_rec_data[3]),
       .rec_ready   (part_rec_ready[3]),
-      .scan_en     (scan_en),
+      .scan_en     (scan_en_core),
       .test_mode   (test_mode),
       .scan_in     (part_scan_in[3]),
       .scan_out    (part_scan_out[3])

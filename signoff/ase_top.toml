@@ -38,11 +38,17 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 reason = "both reset pins are asynchronous to their clocks and enter two-stage synchronizers"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+to     = ["u_scan_reg*"]
+reason = "scan_en is held by the tester for whole shift and capture sequences and is registered once in the clk_reg domain, so the stage sees no change near its clock edge"
+
 # ----------------------------------------------------------------------------
 # Scan, added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the functional flops after synthesis and are stitched into eight chains after placement"
+reason = "scan flops replace the functional flops after synthesis and are stitched into eight chains after placement; their enables come from the scan enable stages, which are held at 0 with the port"

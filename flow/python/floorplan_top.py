@@ -408,10 +408,10 @@ def floorplan():
     # Scan enable repeaters
     # ------------------------------------------------------------------------
 
-    # The partitions' scan_en pins can get the port through a chain of large
-    # repeaters at a fixed pitch along the south band, with a tap buffer
-    # beside each pin. The top's scan flops stay on the port net for the
-    # resizer, and the chain's nets are marked do-not-touch. Fixed repeaters
+    # The partitions' scan_en pins get the core scan enable stage through a
+    # chain of large repeaters at a fixed pitch along the south band, with a
+    # tap buffer beside each pin. The top's scan flops stay on the stage's
+    # net for the resizer, and the chain's nets are marked do-not-touch. Fixed repeaters
     # failed legalization and free ones piled up at one end, so each one gets
     # its own small region around its place. An empty repeater setting leaves
     # the whole net to the resizer.
@@ -422,9 +422,9 @@ def floorplan():
         repeater_master = stage.db.findMaster(repeater_name)
         repeater_pitch = round_down(um(stage.number("floorplan(scan_repeater_pitch)")), site_width)
         repeater_half = round_down(um(stage.number("floorplan(scan_repeater_box)")), site_width) // 2
-        scan_net = block.findNet(stage.setting("scan(enable)"))
+        scan_net = block.findNet(stage.setting("floorplan(scan_repeater_net)"))
         if scan_net is None:
-            fail("no scan enable net")
+            fail("no scan enable net for the repeaters")
         scan_pins = sorted(((iterm.getBBox().xMin(), iterm) for iterm in scan_net.getITerms()
                             if iterm.getInst().getMaster().isBlock()), key=lambda item: item[0])
         if len(scan_pins) != len(partitions):

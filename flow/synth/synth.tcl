@@ -49,9 +49,11 @@ if {[info exists synth(blackbox_parameters)]} {
     }
 }
 
-# Synchronizer stages stay plain flip-flops, so they are marked before the
-# hierarchy goes away and listed for the scan replacement.
-setattr -set ase_sync_stage 1 $synth(sync_module)/t:*
+# Synchronizer and scan enable stages stay plain flip-flops, so they are
+# marked before the hierarchy goes away and listed for the scan replacement.
+foreach module $synth(sync_module) {
+    setattr -set ase_sync_stage 1 $module/t:*
+}
 
 # ----------------------------------------------------------------------------
 # Generic synthesis

@@ -67,6 +67,7 @@ set floorplan(merge_stage_box)      120.0
 # that holds each one in global placement. An empty repeater leaves the net
 # to the resizer, which legalized here only with the chain in place.
 set floorplan(scan_repeater)        {sg13g2_buf_16 A X}
+set floorplan(scan_repeater_net)    u_scan_core/stage
 set floorplan(scan_repeater_pitch)  480.0
 set floorplan(scan_repeater_box)    40.0
 

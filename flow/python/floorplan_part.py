@@ -62,11 +62,19 @@ cell_area = cell_area_um2(stage)
 blocked_height = macro_height + 2 * halo_end
 blocked_width = 4 * (macro_width + halo_pin) + back_gap
 blocked_um2 = stage.to_um(blocked_height) * stage.to_um(blocked_width)
+
+# Every net between the zones crosses B and R in the south or north strip,
+# where Metal3 is the only horizontal signal layer. Rows end at the two
+# columns, so no cell, rail or rail via takes a track from those crossings.
+wall_channel = stage.number("floorplan(wall_channel)") > 0
+channel_width = 2 * (macro_width + halo_pin) + back_gap
+if wall_channel:
+    blocked_um2 += stage.to_um(channel_width) * stage.to_um(die_height - blocked_height)
 core_width_um = (cell_area / utilization + blocked_um2) / stage.to_um(core_height)
 die_width = -(-um(core_width_um) // site_width) * site_width
 
-# Zone 1 holds the front end and zone 2 the classifier, in proportion to
-# their cell area. Control, queue and decision go to the strips.
+# Zone 1 holds the front end and control, zone 2 the classifier, queue and
+# decision, each in proportion to its cell area.
 zone_area = {}
 for zone in ("zone_1", "zone_2"):
     patterns = stage.setting(f"floorplan({zone}_units)").split()
@@ -103,6 +111,8 @@ x_w = die_width - macro_width
 positions = [x_a, x_b, x_r, x_w]
 
 keepouts = []
+if wall_channel:
+    keepouts.append((x_b - halo_pin, 0, x_b - halo_pin + channel_width, die_height))
 for (inst, orient), x in zip(columns, positions):
     inst.setOrient(orient)
     inst.setLocation(x, macro_y)
@@ -167,6 +177,8 @@ stage.report(f"Zone 1 width         {to_um(zone_1_box[1] - zone_1_box[0]):9.2f} 
 stage.report(f"Zone 2 width         {to_um(zone_2_box[1] - zone_2_box[0]):9.2f} um")
 stage.report(f"Zone 1 cell share     {100 * zone_1_share:8.1f} %")
 stage.report(f"South, north strips  {to_um(macro_y):9.2f}, {to_um(die_height - macro_y - macro_height):.2f} um")
+if wall_channel:
+    stage.report(f"Wall channel         {to_um(channel_width):9.2f} um wide, no rows")
 for inst, orient in columns:
     box = inst.getBBox()
     stage.report(f"Macro {plain_name(inst):34s} {orient:5s} at {to_um(box.xMin()):8.2f} {to_um(box.yMin()):8.2f}")

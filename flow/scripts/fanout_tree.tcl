@@ -90,12 +90,13 @@ proc tree_level {items name} {
     return $result
 }
 
-# Only the listed pins of matching masters join the tree. Other sinks, such
-# as the logic behind a synchronous reset, stay on the port net for the
-# resizer, which times them one by one.
+# Only the listed pins of matching masters join the tree, less the sinks of
+# the instances listed apart. Other sinks, such as the logic behind a
+# synchronous reset, stay on the port net for the resizer, which times them
+# one by one.
 set block [ord::get_db_block]
 foreach entry $tree(nets) {
-    lassign $entry name masters pins
+    lassign $entry name masters pins apart
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "no net $name for a fanout tree"
@@ -116,7 +117,11 @@ foreach entry $tree(nets) {
         foreach pattern $pins {
             set named [expr {$named || [string match $pattern $pin]}]
         }
-        if {$wanted && $named} {
+        set left 0
+        foreach pattern $apart {
+            set left [expr {$left || [string match $pattern [string map {\\ ""} [$inst getName]]]}]
+        }
+        if {$wanted && $named && !$left} {
             set box [$inst getBBox]
             lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }

@@ -20,8 +20,12 @@ set floorplan(columns) {
 }
 
 # Zone widths follow the cell area of the units that each zone holds
-set floorplan(zone_1_units) {u_front_end/*}
-set floorplan(zone_2_units) {u_classifier/*}
+set floorplan(zone_1_units) {u_front_end/* u_control/*}
+set floorplan(zone_2_units) {u_classifier/* u_decision/* u_queue/*}
+
+# The strips over B and R carry no rows, so that the nets between the zones
+# have every Metal2 to Metal4 track there
+set floorplan(wall_channel) 1
 
 set floorplan(back_gap)  2.88
 set floorplan(halo_pin)  9.60

@@ -8,7 +8,10 @@
 
 set place(signal_layers)  Metal2-Metal4
 set place(clock_layers)   Metal3-Metal4
-set place(density)        0.62
+# The front end fills zone 1 to about 60%. At a target of 0.62 global
+# placement spread it over the macro columns into zone 2, and a hundred
+# more nets had to cross the columns.
+set place(density)        0.72
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -24,10 +27,12 @@ set scan(output) scan_out
 # Fanout trees
 # ----------------------------------------------------------------------------
 
-# Net, masters and pins of the sinks that join the tree
+# Net, masters and pins of the sinks that join the tree, and instances kept
+# apart. The SRAM enables have the largest setup time on scan_en (0.52 ns),
+# so their gates stay on the port net and get a direct buffered path.
 set tree(nets) {
-    {scan_en    {*}           {*}}
-    {rst_core_n {sg13g2_sdf*} {RESET_B}}
+    {scan_en    {*}           {*}       {*/u_sram_?/_*}}
+    {rst_core_n {sg13g2_sdf*} {RESET_B} {}}
 }
 set tree(fanouts)     {8 8 4}
 set tree(root_buffer) sg13g2_buf_16

@@ -7,10 +7,12 @@
 # ----------------------------------------------------------------------------
 
 # Metal2 is derated hardest because the detailed router is slowest where
-# Metal2 is crowded. Metal5 carries no signal in the partition.
+# Metal2 is crowded. Metal3 is the only horizontal layer across the macro
+# columns, where the strips hold no cells and every track can be used, so
+# it keeps its full capacity. Metal5 carries no signal in the partition.
 set route(adjustment) {
     Metal2 0.50
-    Metal3 0.15
+    Metal3 0.00
     Metal4 0.15
 }
 set route(congestion_iterations) 100

@@ -19,7 +19,7 @@ CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 
 export FLOW_DIR THREADS
 
-.PHONY: synth-part floorplan-part place-part views-part synth-top floorplan-top place-top ci-flow clean-part clean-top FORCE
+.PHONY: synth-part floorplan-part place-part views-part views-final-part synth-top floorplan-top place-top ci-flow clean-part clean-top FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -156,6 +156,19 @@ $(BUILD)/ase_part/stamps/abstract: FORCE
 $(BUILD)/ase_part/views/ase_part_%.lib: $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/stamps/views
 	@mkdir -p $(@D)
 	DESIGN=ase_part BUILD_DIR=$(BUILD)/ase_part CORNER=$* $(OPENROAD) -log $(BUILD)/ase_part/logs/4_views_$*.log $(FLOW_DIR)/scripts/views.tcl
+
+# Views of the routed partition, with its clock tree and extracted
+# parasitics. The abstract does not change after placement.
+views-final-part: $(BUILD)/ase_part/views_final/ase_part.lef $(foreach corner,slow typ fast,$(BUILD)/ase_part/views_final/ase_part_$(corner).lib)
+
+$(BUILD)/ase_part/views_final/ase_part_%.lib: $(BUILD)/ase_part/6_final.odb $(BUILD)/ase_part/stamps/views
+	@mkdir -p $(@D)
+	DESIGN=ase_part BUILD_DIR=$(BUILD)/ase_part CORNER=$* VIEWS_STAGE=6_final VIEWS_DIR=$(@D) \
+	  $(OPENROAD) -log $(BUILD)/ase_part/logs/6_views_$*.log $(FLOW_DIR)/scripts/views.tcl
+
+$(BUILD)/ase_part/views_final/ase_part.lef: $(BUILD)/ase_part/views/ase_part.lef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(BUILD)/ase_part/views/ase_part.lef: $(BUILD)/ase_part/3_place.odb $(BUILD)/ase_part/stamps/abstract
 	@mkdir -p $(@D)

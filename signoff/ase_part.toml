@@ -52,7 +52,12 @@ modes    = ["func"]
 input_ns = [0.0, 3.8]
 
 [[timing.port]]
-name     = ["scan_en", "test_mode", "scan_in*"]
+name     = ["scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name     = ["test_mode", "scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 5.1]
 

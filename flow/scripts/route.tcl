@@ -54,8 +54,21 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 # Antennas
 # ----------------------------------------------------------------------------
 
+# A diode can land where the placement check reports a blocked layer
+# (DPL-0010), so the diodes are legalized again before the check.
 repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
 global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Hold buffers and the diodes' legalization cost up to 0.24 ns of setup in
+# run part-route-2, so setup is repaired once more without touching hold.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route(setup_margin)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -84,8 +97,6 @@ if {$setup_wns < $route(start_setup_wns) || $hold_wns < $route(start_hold_wns)} 
 # ----------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer $route(bottom_layer) \
-    -top_routing_layer $route(top_layer) \
     -output_drc $reports/5_route_drc.rpt \
     -verbose 1
 
@@ -95,8 +106,6 @@ for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
         break
     }
     detailed_route \
-        -bottom_routing_layer $route(bottom_layer) \
-        -top_routing_layer $route(top_layer) \
         -output_drc $reports/5_route_drc.rpt \
         -verbose 1
 }

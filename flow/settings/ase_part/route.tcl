@@ -33,8 +33,6 @@ set route(hold_margin)  0.03
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set route(bottom_layer)       Metal1
-set route(top_layer)          Metal4
 set route(antenna_cell)       sg13g2_antennanp
 set route(antenna_iterations) 5
 set route(antenna_margin)     10

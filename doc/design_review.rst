@@ -196,3 +196,75 @@ says *open* has no test or run yet.
      - Both edges of each reset are synchronized, so every register enters
        reset on a clock edge on timed paths.
      - ``+test=resets_core`` (core reset at 16 phases around requests and records leaving the merge, every ``rej_valid`` beat checked); recovery and removal of the synchronized reset are timed in the SDC.
+   * - DR-27
+     - serious
+     - With ``scan_en`` taken straight from the west pin, half the period
+       (3.756 ns) is left at the pins of the top, and the signal must then
+       cross about 4 mm to ``u_part3`` and that partition's enable tree of
+       about 3,100 sinks. The two levels needed about 7.54 ns against
+       7.287 ns, and the top missed its placement target on this path
+       alone (-0.632 ns in run top-place-4).
+     - ``scan_en`` is registered once in each clock domain beside the west
+       pins (``u_scan_core``, ``u_scan_reg``), and only these stages drive
+       scan flops and partitions, so the run and the tree get a whole
+       period. Every chain sees ``scan_en`` one clock after the pin. The
+       partition port has 3.6 ns outside and 3.0 ns inside (specification
+       2.1 and 8.2).
+     - Runs part-place-6 and part-route-2 cover the partition side, with
+       no scan-enable pin among the 20 worst setup endpoints at placement
+       or after the clock tree. The top side has none yet, because no top
+       placement has run with the stages. Shift through the stages has
+       none yet, because the scan shift simulation through every chain
+       does not exist yet. *open*
+   * - DR-28
+     - serious
+     - With the clock gates' test enable on ``scan_en``, a gate whose
+       functional enable is low closes during capture, and ``scan_en``
+       must meet the gates' SCE pins, which the tree clocks about 1.3 ns
+       before the mean arrival. They missed by up to 0.59 ns after the
+       partition's tree (run part-cts-1) and by 0.48 ns at the top (run
+       top-place-4).
+     - The test enable of every clock gate is ``test_mode``, held at 1 for
+       a whole test session and constant at 0 in functional timing, so
+       every gate is open in shift and in capture, and ``scan_en`` reaches
+       only scan flops and SRAM wrappers. The enable logic of the gates is
+       then not observed by capture (specification 2.1).
+     - Run part-route-2 covers the timing, with no timed path to an SCE
+       pin and the functional enable of a gate as the worst setup endpoint
+       after the tree (-0.073 ns). Capture with every gate open has none
+       yet. Both testbenches hold ``test_mode`` at 0, so no simulation runs
+       a capture with ``test_mode`` at 1. *open*
+   * - DR-29
+     - serious
+     - Every net between zone 1 and zone 2 crosses the B and R columns in
+       the south or north strip, where rows, rails and rail vias took
+       Metal3 tracks and the control, queue and decision units were
+       placed. Global routing of run part-place-4 overflowed by 12,630,
+       10,970 of it over B and R, with 325 nets crossing.
+     - No rows in the strips above and below B and R (a wall channel
+       259.64 um wide), Metal3 at full capacity there, zone 1 for the
+       front end and control and zone 2 for the classifier, queue and
+       decision, each sized by cell area, and a global placement density
+       of 0.72, which keeps the front end in zone 1 (specification 9.3).
+     - Run part-place-5 (overflow 3,124 with a placement blockage in the
+       strips, 0 with no rows there and Metal3 at full capacity), run
+       part-place-6 (1315.68 x 937.44 um, 52.1%, zones of 344.16 and
+       455.12 um, placed WNS -0.044 ns) and the global route of run
+       part-route-2 (no overflow, 40.95% of capacity used).
+   * - DR-30
+     - serious
+     - Global placement saw every pin of an R90 or R270 SRAM (W - H) / 2 =
+       332.85 um from its placed position, so the tie cells and registers
+       at each SRAM's pins were placed across the neighbouring macro column
+       and their nets crossed the columns.
+     - During global placement each rotated SRAM stands in as an upright
+       master of its placed size with a pin at the placed centre of each
+       of its pins, and the real master and orientation are put back
+       before anything else reads the database. The stage stops with an
+       error if a stand-in is left or a macro has moved. Paths through the
+       SRAMs are not timed during global placement.
+     - Run part-place-5: tie cells within 11 um of their pins (332 um
+       before), placed HPWL from 1.86 m to 1.33 m, placed WNS from -0.089
+       to 0.000 ns, global router usage from 94% to 50%. Run part-place-6
+       places with the four stand-ins as well. No test checks the pin
+       positions of the stand-ins (none yet).

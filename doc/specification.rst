@@ -510,3 +510,567 @@ period after the request synchronizer's first stage can see the request,
 so the bound keeps the bus settled before the copy. The read data is held
 while the acknowledge is high and obeys the same bound. No hold check
 applies to these paths, because no common clock edge defines one.
+
+9. Floorplan
+============
+
+9.1 Partition outline
+---------------------
+
+Each partition holds its four SRAMs, so the block has 16. The macros
+stand as columns, each rotated to 118.78 um wide and 784.48 um tall. The
+partition height is one column with a strip of at least 76.0 um at each
+end, rounded up to the 15.12 um grid on which the top places partitions
+(section 9.5). This gives 62 x 15.12 = 937.44 um, or 248 rows of 3.78 um,
+with strips of 75.60 um in the south and 77.36 um in the north.
+
+Starting utilization is the standard-cell area after scan insertion over
+the row area, which is the core less the macros, their halos and the wall
+channel (section 9.3). The width is the smallest multiple of the 0.48 um
+site that gives 52% for the cell area of the netlist. The derivation
+below uses the netlist of run part-place-6 and reproduces its outline.
+
+=============================== ================================ ==============
+Item                            Derivation                       Value
+=============================== ================================ ==============
+cell area                       netlist after scan insertion     408,864 um2
+row area at 52%                 408,864 / 0.52                   786,277 um2
+macro columns with halos        792.04 x 516.40                  409,009 um2
+wall channel                    259.64 x 145.40                  37,752 um2
+core area                       sum of the three above           1,233,038 um2
+width                           1,233,038 / 937.44 = 1315.32,    1315.68 um
+                                rounded up to the site
+row area laid out               rows cut by the keep-outs        785,258 um2
+starting utilization            408,864 / 785,258                52.1%
+=============================== ================================ ==============
+
+The macro block is 784.48 + 2 x 3.78 = 792.04 um tall with its end halos
+and 4 x (118.78 + 9.60) + 2.88 = 516.40 um wide with its pin halos and
+the gap between B and R. After placement, fanout trees and timing repair,
+the cells cover 434,030 um2, or 55.3% of the rows (run part-place-6).
+Padding (section 12.3) adds about 1.8 points more. The project's
+floorplan check accepts a partition within 3 points of 52%.
+
+9.2 Macro columns and zones
+---------------------------
+
+The columns stand at y = 75.60 um with their pins facing a logic zone.
+From west to east they are placed as listed below (run part-place-6).
+
+====== ========================================== ============ ========== ==============
+Column Instance                                   Orientation  x (um)     Pins face
+====== ========================================== ============ ========== ==============
+A      ``u_front_end/u_state/u_sram_a/u_macro``   R90          0.00       east, zone 1
+B      ``u_front_end/u_state/u_sram_b/u_macro``   R270         482.14     west, zone 1
+R      ``u_classifier/u_sram_r/u_macro``          R90          603.80     east, zone 2
+W      ``u_classifier/u_sram_w/u_macro``          R270         1196.90    west, zone 2
+====== ========================================== ============ ========== ==============
+
+A and W stand at the die edges with their backs outward, and B and R
+stand back to back. The halos listed below carry no rows.
+
+=========================== ==========
+Halo                        Width (um)
+=========================== ==========
+pin side                    9.60
+back                        1.92
+both ends                   3.78
+gap between B and R         2.88
+=========================== ==========
+
+The zones between the pin halos are 1315.68 - 4 x 118.78 - 4 x 9.60 -
+2.88 = 799.28 um wide in all. Zone 1 holds the front end and control
+(``u_front_end``, ``u_control``), and zone 2 the classifier, feature queue
+and decision (``u_classifier``, ``u_queue``, ``u_decision``). The width is
+split by the cell area of these units, 43.1% to zone 1, which gives
+344.16 um for zone 1 (x = 128.38 to 472.54 um) and 455.12 um for zone 2
+(x = 732.18 to 1187.30 um). The zones are not placement regions, and
+global placement runs at a target density of 0.72. At 0.62 the placer
+spread the front end, which fills zone 1 to about 60%, over B and R into
+zone 2, and about a hundred more nets crossed the columns.
+
+9.3 Wall channel
+----------------
+
+The columns block Metal1 to Metal4 over their whole height, so every net
+between the zones crosses B and R in the south or north strip. The strips
+above and below B and R carry no rows, from the east edge of zone 1 to the
+west edge of zone 2 (x = 472.54 to 732.18 um, 259.64 um wide). No cell,
+rail or rail via takes a track there, and Metal3 keeps its full capacity
+for the crossings (section 12.1). The channel costs 37,752 um2 of core,
+which is 40.3 um of partition width.
+
+Run part-place-4, without the channel and before the SRAM stand-ins of
+global placement, overflowed by 12,630 in global routing, 10,970 of it
+over B and R, with 325 nets crossing them. Run part-place-5 compared ways
+of keeping cells out of the strips, all with the stand-ins, as listed
+below.
+
+==================================== ========== ============
+Keep-out of the strips               Overflow   Placed WNS
+                                                (ns)
+==================================== ========== ============
+placement blockage, density 0.62     5,838      not judged
+placement blockage, density 0.72     3,124      not judged
+no rows, Metal3 held back by 15%     544        not judged
+no rows, Metal3 at full capacity     0          -0.038
+==================================== ========== ============
+
+A blockage still let the legalizer fill the edges of the strips. The
+flow keeps the last row of the table. The global route of run
+part-route-2, on the placement of run part-place-6, also left no
+overflow, with 40.95% of the capacity used.
+
+9.4 Partition pins
+------------------
+
+Partition pins are Metal4 rectangles 0.84 um long at a pitch of 1.92 um,
+one row on each of two edges. The south row is centred on zone 1 and the
+north row on zone 2, as listed below.
+
+====== ========================================================= ===== ==========
+Edge   Ports                                                     Pins  Span (um)
+====== ========================================================= ===== ==========
+south  ``smp_``, ``cfg_``, ``clk_core``, ``rst_core_n``,         67    126.72
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+north  ``rej_``, ``rec_``                                        29    53.76
+====== ========================================================= ===== ==========
+
+9.5 Top outline
+---------------
+
+The top is one row of four partitions between a south band and a north
+band, with a west margin for the west pins and a channel between
+neighbouring partitions. Partition origins lie on multiples of 15.12 um in
+y, the least common multiple of the row height (3.78 um) and the reserved
+Metal5 pitch (1.68 um), so that the rows and reserved tracks of a
+partition continue those of the top. In x they lie on the 0.48 um site.
+The sizes follow from the floorplan settings of the top and the
+partition of run part-place-6 as derived below. No top run has used this
+partition yet, so these sizes are planned.
+
+====================== ===================================== ===============================
+Item                   Derivation                            Value (um)
+====================== ===================================== ===============================
+band                   through-net tracks, below             30.24
+partition origin y     band on the 15.12 grid                30.24
+die height             30.24 + 937.44 + 30.24                997.92
+west margin            at most 28.8                          28.80
+channel                on the site grid                      9.60
+partition origins x    28.80, then 1315.68 + 9.60 apart      28.80, 1354.08, 2679.36, 4004.64
+die width              4004.64 + 1315.68                     5320.32
+aspect ratio           5320.32 / 997.92                      5.33:1
+====================== ===================================== ===============================
+
+The outline is wider than the 5:1 strip because the partition grew from
+1274.40 um (run part-place-4) to 1315.68 um. Run top-place-4, on the views
+of run part-place-4, measured 5155.20 x 997.92 um (5.17:1) with the
+partitions at the same y.
+
+A band of 30.24 um has 72 horizontal tracks of 0.42 um on Metal3 and 54
+on Metal5 once every fourth Metal5 track is reserved, 126 in all. Nets
+that run through a band are held to half of them, 63 tracks. The channels
+carry no rows, and the west margin carries rows only at the height of the
+bands. Rows stop 0.96 um from a partition in x and 0.42 um in y, so no
+rail or cell meets the obstructions of a partition.
+
+9.6 Top's own region
+--------------------
+
+The top's own region is the bands, the west margin and the channels. The
+rows of a band lie next to the partitions, at most 6 in the south band
+and 7 in the north band. The floorplan takes the row counts that bring
+utilization nearest to 52% while the cell density stays at or below 45%
+in the south band and 55% in the north band, padding not counted. The
+south band is held lower because the control unit, the register port and
+the loader cluster at its west end, where repair can raise the local
+density beyond what legalization in a few rows can place. The units are
+placed as listed below.
+
+=============== =============================================================
+Region          Units
+=============== =============================================================
+south band      ``u_dist``, ``u_control`` with ``u_cfg_bus``, ``u_loader``,
+                ``u_regport`` at the west end, reset synchronizers, scan
+                enable stages
+north band      ``u_merge``
+west margin     two buffers of every net between the bands
+channels        none
+=============== =============================================================
+
+No signal crosses a partition (section 12.2), so a net with pins in both
+bands runs through the west margin, and each such net gets a pair of
+``sg13g2_buf_8`` held there. The three merge stages of each partition
+are held in small regions at one third, two thirds and all of the way
+from its output pins to the arbiter under the north pins. The core scan
+enable runs from ``u_scan_core`` along the south band through
+``sg13g2_buf_16`` repeaters 480 um apart, each in a region 40 um wide,
+with a tap buffer beside the ``scan_en`` pin of each partition.
+
+Run top-place-4 measured 45.5% for the top's own region, against 52%
+with a tolerance of 5 points in the floorplan check, so the region is
+open. That figure rests on the views of run part-place-4.
+
+9.7 Top pins
+------------
+
+Top pins are 0.84 um long and are placed by edge as listed below.
+
+====== ============================================ ===== ======== ========== ====================================
+Edge   Ports                                        Pins  Layer    Pitch (um) Position
+====== ============================================ ===== ======== ========== ====================================
+south  ``smp_``                                     23    Metal4   1.92       centred under the sample pins of
+                                                                              ``u_part0``
+north  ``rej_``, ``rec_``                           79    Metal4   1.92       centred midway between the output
+                                                                              pins of ``u_part0`` and ``u_part3``
+west   clocks, resets, ``reg_``, ``scan_``,         105   Metal3   0.84       ``clk_core`` first at y = 15.12 um,
+       ``test_``                                                              the rest 87.36 um upward
+====== ============================================ ===== ======== ========== ====================================
+
+10. Clocking
+============
+
+10.1 Partition clock tree
+-------------------------
+
+``clk_core`` enters in the south pin row of zone 1. The tree is built on
+Metal3 and Metal4 with the settings listed below. The macro columns block
+Metal1 to Metal4, so the tree reaches zone 2 through the south and north
+strips.
+
+=============== ===================================
+Setting         Value
+=============== ===================================
+layers          Metal3, Metal4
+root buffer     ``sg13g2_buf_16``
+tree buffers    ``sg13g2_buf_8``, ``sg13g2_buf_16``
+sink clusters   8 sinks within 60 um
+buffer distance 100 um
+fanout          at most 8 on every clock net
+=============== ===================================
+
+The tree builder can leave a branch point unbuffered, so a net above
+fanout 8 is split by position behind copies of its driver. The four SRAM
+clock pins (``A_CLK``) are taken off the clock net while the tree is built.
+Each is then joined to the nearest ungated leaf net with room for one more
+sink. Left on the net, they would get a tree of their own, clocked well
+ahead of the registers that feed and capture them.
+
+The partition has 78 clock gates (``sg13g2_slgcp_1`` behind
+``ase_clock_gate``, synthesis of run part-place-6), and each gated net gets
+a subtree of its own. The test enable of every gate is ``test_mode``
+(section 2.1), which is constant in functional timing. A gate drives its
+own subtree, so its clock pin is reached about 1.35 ns before the
+registers that drive its enable (0.945 ns against 2.296 ns in run
+part-route-2). The enable paths of the gates therefore carry the worst
+setup slack after the tree.
+
+The tree is built and then repaired at the slow and fast corners together,
+with the SDC read again so that port delays count from the mean clock
+arrival at the port registers. The figures below use placement parasitics.
+
+============== ======== ================ ========== =========== =========== ==========
+Run            Corner   Latency (ns)     Skew (ns)  Setup WNS   Setup TNS   Hold WNS
+                                                    (ns)        (ns)        (ns)
+============== ======== ================ ========== =========== =========== ==========
+part-cts-1     slow     1.89 to 2.50     0.61       -0.480      -323        +0.033
+part-cts-1     fast     0.85 to 1.18     0.33       +0.757      0           +0.030
+part-route-2   slow     1.886 to 2.436   0.550      -0.073      -0.075      +0.058
+part-route-2   fast     0.838 to 1.135   0.297      +0.788      0           +0.029
+============== ======== ================ ========== =========== =========== ==========
+
+Run part-route-2 has 389 trunk nets and 589 leaf nets. Its worst setup
+endpoint is the enable of ``u_decision/u_next_gate``. In run part-cts-1
+most of the worst endpoints were scan-enable pins, among them the SCE pins
+of the gates, where ``test_mode`` has since replaced ``scan_en``.
+
+10.2 Top clock trees
+--------------------
+
+The clock trees of the top are planned in its settings and have not been
+built. ``clk_core`` has a root ``sg13g2_buf_16`` in the west margin beside
+the pin. The trunk runs along the south band to the middle of the strip
+and then splits twice, so every partition tap lies the same wire length
+and the same number of repeaters from the root. Trunk repeaters are
+``sg13g2_buf_16`` at most 800 um apart, and clock nets use Metal3 to
+Metal5. Each tap drives three ``sg13g2_buf_16`` branches: the partition's
+``clk_core`` pin, the south band registers of its stretch, and the north
+band registers of its stretch, which the branch reaches up the channel or
+margin west of the partition. A stretch ends midway between two partition
+clock pins. Register trees under the branches use ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, clusters of 8 sinks within 60 um and a fanout of at most
+8. ``clk_reg`` has its own root in the west margin, with repeaters along
+the south band to the middle of the register port.
+
+The top's tree is balanced against the partitions' insertion delay at the
+slow corner. A partition counts as the arrival at its clock pin plus the
+mean of the least and greatest latency in its timing view. Each earlier
+root gets ``sg13g2_buf_2`` delay cells (0.10 ns each at the slow corner) in
+front of its first cell until it lies within 0.040 ns of the latest, in at
+most 60 rounds. With the tree of run part-route-2 that mean is
+(1.886 + 2.436) / 2 = 2.161 ns. Views written from the placed partition,
+before its tree, have an ideal clock and a clock latency of zero, and a
+balance on them leaves out these 2.161 ns. The top's tree must therefore
+be balanced on views written from the routed partition. Flat timing
+across the hierarchy, which checks the balance, has not been run.
+
+10.3 Clock trunk layers
+-----------------------
+
+Clock trunks, which are the clock nets that drive a clock buffer,
+inverter or gate, must run on Metal3 and above for at least 95% of their
+length. Both levels give clock nets only those layers, and the project's
+compliance report measures the share on the routed database of each
+level. No routed database exists yet. In the global route of run
+part-route-2 the route guides put 76.5% of the trunk length on Metal3 and
+Metal4, 10.5% on Metal1 and 13.1% on Metal2, close to the 77% of run
+part-route-1. Guides include the boxes at each pin, so these are
+estimates, but the rule is at risk until the detailed route is measured.
+
+11. Power grid and IR drop
+==========================
+
+11.1 Partition grid
+-------------------
+
+The partition grid uses Metal1 rails, Metal5 straps and TopMetal1 straps,
+with Metal2 to Metal4 only in via stacks and jogs. Its shapes are listed
+below.
+
+=========== ================================================ ========== =============================
+Layer       Shape                                            Width (um) Pitch (um)
+=========== ================================================ ========== =============================
+Metal1      rail on every row boundary                       0.44       3.78
+Metal4      jog from the via stack of a rail to a strap      0.29       20.16 along each rail
+Metal5      strap in every gap between reserved tracks,      0.80       1.68
+            outside the macros
+Metal5      strap over a macro's Metal4 supply stripe        0.80       1.68
+TopMetal1   vertical strap, VDD and VSS in turn, first at    2.20       18.90, 37.80 per net
+            x = 9.45 um
+=========== ================================================ ========== =============================
+
+Rails lie every 3.78 um and reserved tracks every 1.68 um, both from the
+die origin, so one rail in four lies directly under a reserved track and
+cannot take a via to Metal5 there. No rail lies more than 0.84 um from the
+middle of a gap between reserved tracks (section 12.2). Every rail
+therefore reaches a strap of its own net through a via stack to Metal4
+and a Metal4 jog of at most 0.84 um to a Via4. Each gap takes the net of
+the rails that reach it, and the other gaps alternate between VDD and VSS.
+Straps keep 0.96 um from a macro. Over a macro, Metal5 straps lie only
+above its own Metal4 supply stripes and on the same net, so its supply
+pins connect through Via4. Straps that reach neither a rail nor a
+TopMetal1 strap, between macros standing close, are left out. The
+TopMetal1 straps are the supply pins of the partition. The grid of run
+part-place-6 gave the results below.
+
+========================= ===============================
+Item                      Result
+========================= ===============================
+rails                     498, all connected
+rail jogs                 10,222, longest 0.84 um
+Metal5 straps             1,683, and 469 unfed left out
+TopMetal1 straps          70, with 15,482 vias to Metal5
+macro supply pins         12, all connected
+``check_power_grid``      clean on VDD and VSS
+========================= ===============================
+
+11.2 Top grid
+-------------
+
+The top grid feeds its own rails and the partitions' TopMetal1 pins from
+TopMetal2 straps, which are the block's supply pins. Its shapes are listed
+below.
+
+=========== ================================================ ========== =============================
+Layer       Shape                                            Width (um) Pitch (um)
+=========== ================================================ ========== =============================
+Metal1      rail in the rows of the bands and west margin    0.44       3.78
+Metal5      stub under a TopMetal1 strap, in a rail gap      0.80
+TopMetal1   VDD and VSS pair in the west margin and in       2.00       4.00 between the pair
+            every channel, die edge to die edge
+TopMetal1   VDD and VSS pair across each band, over the      2.00       30.24
+            partitions
+TopMetal2   full-length strap, VDD and VSS in turn, first    6.00       15.12
+            at y = 7.56 um
+=========== ================================================ ========== =============================
+
+A rail reaches a stub through a via stack and a Metal4 jog as in the
+partition. Stubs stand only under TopMetal1, so the other gaps stay free
+for the top's Metal5 signals. A 9.60 um channel holds its TopMetal1 pair,
+6.00 um across, with 1.80 um to each partition. TopMetal2 crosses the
+partitions' TopMetal1 pins with TopVia2 cuts every 1.96 um along the
+crossing. The planned height of 997.92 um takes 66 TopMetal2 straps, 33
+for each net. Run top-place-1 connected 15 of 15 rails and 260 of 260
+partition supply pin shapes, on the views of run part-place-3.
+
+11.3 IR-drop budget
+-------------------
+
+A cell in a partition sees the top's drop to the partition pins plus the
+partition's own drop, so the static IR-drop limit of 3% per rail is
+shared between the levels as listed below. Each level is judged at the
+typical corner, whose supply is 1.20 V.
+
+============ ======= =========== ================================================
+Level        Share   At 1.20 V   Measured from
+============ ======= =========== ================================================
+``ase_part`` 2.0%    24 mV       its TopMetal1 supply pins
+``ase_top``  1.0%    12 mV       its TopMetal2 supply pins, to its own rails and
+                                 the partitions' TopMetal1 pins
+total        3.0%    36 mV
+============ ======= =========== ================================================
+
+The partition takes the larger share because its current passes through
+0.44 um rails, short jogs and 0.80 um straps, while the top carries it on
+TopMetal1 and 6.00 um TopMetal2 straps. No static IR analysis has been run
+at either level.
+
+12. Routing and manufacturability rules
+=======================================
+
+12.1 Layers and tracks
+----------------------
+
+The layers of each level are listed below.
+
+============ ==================== ================== ===================================
+Level        Signals              Clock nets         Grid
+============ ==================== ================== ===================================
+``ase_part`` Metal1 to Metal4     Metal3, Metal4     Metal5, TopMetal1
+``ase_top``  Metal1 to Metal5     Metal3 to Metal5   TopMetal1, TopMetal2, Metal5 stubs
+============ ==================== ================== ===================================
+
+Global routing uses Metal2 and above, and Metal1 holds the rails and the
+pins of the cells. Tracks start at the die origin of each level. Vertical
+layers (Metal2, Metal4) have tracks at the 0.48 um site width and
+horizontal layers (Metal1, Metal3, Metal5) at 0.42 um, so every cell pin
+falls on a track. The global router holds back the share of capacity
+listed below.
+
+=========== ============ ===========
+Layer       ``ase_part`` ``ase_top``
+=========== ============ ===========
+Metal2      50%          65%
+Metal3      0%           50%
+Metal4      15%          15%
+Metal5      not used     15%
+=========== ============ ===========
+
+Metal2 is held back most because the detailed router is slowest where
+Metal2 is crowded. In the partition Metal3 keeps its full capacity,
+because it is the only horizontal signal layer across the macro columns
+and the wall channel leaves every track there free. At the top the
+horizontal tracks lie only in the bands, on Metal3 and on the free Metal5
+tracks. Detailed routing starts only when global routing leaves no
+overflow and the worst slacks on global-route parasitics are at least
+-0.25 ns for setup and -0.02 ns for hold in the partition, and -0.30 ns
+and -0.02 ns at the top.
+
+The global route of run part-route-2 left no overflow, with 55.35% of
+Metal2, 42.13% of Metal3 and 30.50% of Metal4 used. Before repair its
+worst setup slack on global-route parasitics was -3.577 ns at the slow
+corner. The run has no detailed route.
+
+12.2 Reserved Metal5 tracks
+---------------------------
+
+Every fourth Metal5 track, counted from the die origin, is reserved across
+the whole outline for the chip's nets passing along the strip. No block
+shape may lie on such a track, power grid included. A track counts as free
+when no block shape on Metal5 lies within the minimum spacing of a
+minimum-width wire centred on it. The geometry is derived below.
+
+==================================== ==============================
+Item                                 Value (um)
+==================================== ==============================
+Metal5 track pitch                   0.42
+reserved pitch, one track in four    4 x 0.42 = 1.68
+minimum wire width on the track      0.20
+minimum spacing on each side         0.21
+keep-out of each track               0.20 + 2 x 0.21 = 0.62
+free width between keep-outs         1.68 - 0.62 = 1.06
+partition strap in each gap          0.80, 0.13 clear of each keep-out
+==================================== ==============================
+
+Each level puts a Metal5 obstruction of the keep-out width on each of its
+reserved tracks, 559 in the partition and 595 at the top, so the router
+cannot use them, and the grid scripts place Metal5 only in the gaps. Because partition origins lie on
+the 15.12 um grid, the reserved tracks of a partition are those of the
+top. The partition abstract blocks Metal5 between the keep-outs, where the
+partition straps lie, and the top blocks the reserved tracks. No top
+Metal5 shape therefore crosses a partition, and the top's Metal5 signals
+use the three free tracks in four in the bands, the margin and the
+channels. The compliance report must find no block shape on a reserved
+track at either level. Run top-place-1 blocked 595 of 595 reserved tracks,
+and no routed database has been measured yet.
+
+12.3 Padding
+------------
+
+Scan flip-flops, clock gates and every master with four or more signal or
+clock inputs get one site (0.48 um) of padding on each side. The masters
+are found in the loaded libraries, so a new cell in the netlist is
+covered without a list. Padding is set before every placement and
+legalization step, which are global and detailed placement, legalization
+after the clock tree, and repair at global route. The cost is derived below
+from the synthesis of run part-place-6.
+
+=============================== ====================================
+Item                            Value
+=============================== ====================================
+flip-flops, all scan            2,976
+clock gates                     78
+other cells of 4 or more inputs 875
+padded cells                    3,929
+area added per cell             2 x 0.48 x 3.78 = 3.63 um2
+area added                      14,258 um2, 1.8% of the row area
+=============================== ====================================
+
+With padding the cells take about 53.9% of the rows at the start.
+
+12.4 Metal5 density and fill
+----------------------------
+
+The kit's Metal5 fill squares are 1.00 um wide and keep 0.42 um from
+Metal5. Beside a wire on a reserved track only 1.68 - 2 x (0.10 + 0.42) =
+0.64 um is left, so no fill fits between reserved tracks, and Metal5
+density comes from the grid and the signals alone. In the partition a
+strap covers 0.80 / 1.68 = 47.6% of the area wherever it runs, and less
+over the macros. The compliance report gives Metal5 density in windows of
+200 um stepped by 100 um at both levels. It is reported for integration
+and is not a sign-off bar of this block. Filler cells
+(``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``) fill the rows after routing.
+The flow inserts no metal fill on any layer, and whether the kit's density
+rules pass without it is open until DRC has run.
+
+12.5 Antennas
+-------------
+
+Antenna violations are repaired with ``sg13g2_antennanp`` diodes, in up to
+5 iterations with a 10% margin on the ratio after global routing, and in
+up to 3 rounds of repair and detailed routing after it. The partition
+abstract carries no antenna values, so at the top every net that crosses
+a partition edge gets a diode beside its top-level driver or gate. In run
+part-route-2 the repair at global route found 70 violations and inserted
+2 jumpers and 89 diodes until none was left. The placement check after
+the repair rejected one diode (``ANTENNA_89``) on the blocked-layers test
+(DPL-0010).
+
+12.6 Rule compliance
+--------------------
+
+The manufacturability rules are measured by the compliance report at
+both levels. Their state is listed below.
+
+=============================== =============== ================================== ===============================
+Rule                            Limit           ``ase_part``                       ``ase_top``
+=============================== =============== ================================== ===============================
+clock trunk on Metal3 and above 95% of length   76.5% from route guides            no tree built
+                                                (part-route-2), routed figure open
+padding                         one site each   set at every placement step,       set at every placement step,
+                                side            not measured on part-place-6       not measured
+reserved-track occupancy        0               559 tracks obstructed              595 tracks obstructed
+                                                (part-place-6), routed figure open (top-place-1), routed figure
+                                                                                   open
+Metal5 density                  reported        open                               open
+=============================== =============== ================================== ===============================

@@ -469,75 +469,186 @@ def check_scan(block, rtl, report):
     return scan
 
 
-def follow(net, visited):
-    """Scan flops and the next net along a chain from this net."""
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        master = inst.getMaster()
-        pin = iterm.getMTerm().getName()
-        if inst.getName() in visited:
+def follow(net, end, visited):
+    """Next scan cell along a chain and its output net, found through buffers
+    and delay cells. The chain's output port gives ("end", None), and a chain
+    that stops or forks gives (None, None)."""
+    found = []
+    nets = [net]
+    seen = set()
+    while nets:
+        current = nets.pop()
+        if current is None or current.getName() in seen:
             continue
-        if rules.SCAN_FLOP.match(master.getName()) and pin == "SCD":
-            visited.add(inst.getName())
-            output = inst.findITerm("Q")
-            return inst, output.getNet() if output else None
-        if master.getName() == PARTITION_MASTER and pin.startswith("scan_in"):
-            visited.add(inst.getName() + pin)
-            output = inst.findITerm(pin.replace("scan_in", "scan_out"))
-            return inst, output.getNet() if output else None
-        if iterm.isInputSignal() and rules.signal_inputs(master) == 1 and not master.isBlock() \
-                and not rules.FLOP.match(master.getName()):
-            output = inst.getFirstOutput()
-            if output is not None and output.getNet() is not None and inst.getName() not in visited:
-                visited.add(inst.getName())
-                return None, output.getNet()
-    return None, None
+        seen.add(current.getName())
+        if any(bterm.getName() == end for bterm in current.getBTerms()):
+            found.append(("end", None))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if rules.SCAN_FLOP.match(master.getName()) and pin == "SCD":
+                if inst.getName() not in visited:
+                    found.append((inst, "Q"))
+            elif master.getName() == PARTITION_MASTER and pin.startswith("scan_in"):
+                if inst.getName() + pin not in visited:
+                    found.append((inst, pin.replace("scan_in", "scan_out")))
+            elif rules.signal_inputs(master) == 1 and not master.isBlock() and not rules.FLOP.match(master.getName()):
+                output = inst.getFirstOutput()
+                if output is not None:
+                    nets.append(output.getNet())
+    if len(found) != 1:
+        return None, None
+    inst, pin = found[0]
+    if inst == "end":
+        return "end", None
+    visited.add(inst.getName() if pin == "Q" else inst.getName() + pin.replace("scan_out", "scan_in"))
+    output = inst.findITerm(pin)
+    return inst, output.getNet() if output else None
+
+
+# A chain's flops share one clock port, reached through clock gates and
+# clock buffers. Their scan enable comes through buffers from the scan_en
+# port in a partition, and at the top from a plain flop of the chain's own
+# domain (the scan enable stage).
+SCAN_ENABLE_SOURCE = {"ase_part": "port", "ase_top": "stage"}
+SCAN_ENABLE_PORT = "scan_en"
+
+
+def through_buffers(net):
+    """Source net and driving pin of a net, looked up through buffers and delay cells."""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        driver = net.getFirstOutput()
+        if driver is None:
+            return net, None
+        master = driver.getInst().getMaster()
+        inputs = [iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()]
+        if master.isBlock() or rules.FLOP.match(master.getName()) or "_inv" in master.getName() \
+                or len(inputs) != 1:
+            return net, driver
+        net = inputs[0].getNet()
+    return net, None
+
+
+def clock_port(inst):
+    """Clock port that reaches a flop, or None."""
+    net = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") else None
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        master = driver.getInst().getMaster().getName()
+        if rules.CLOCK_GATE.match(master):
+            net = driver.getInst().findITerm("CLK").getNet()
+        elif rules.CLOCK_BUFFER.match(master):
+            inputs = [iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()]
+            net = inputs[0].getNet() if len(inputs) == 1 else None
+        else:
+            return None
+    return None
+
+
+def enable_fault(inst, level, domain):
+    """Why a flop's scan enable is wrong, or None."""
+    iterm = inst.findITerm("SCE")
+    if iterm is None or iterm.getNet() is None:
+        return "open"
+    net, driver = through_buffers(iterm.getNet())
+    if SCAN_ENABLE_SOURCE[level] == "port":
+        if driver is None and any(bterm.getName() == SCAN_ENABLE_PORT for bterm in net.getBTerms()):
+            return None
+        return f"not from {SCAN_ENABLE_PORT}"
+    if driver is None:
+        return "from a port, not a stage"
+    source = driver.getInst()
+    if not rules.FLOP.match(source.getMaster().getName()) or rules.SCAN_FLOP.match(source.getMaster().getName()):
+        return f"from {rules.plain_name(source.getName())}, not a plain flop"
+    if clock_port(source) != domain:
+        return f"from a stage clocked by {clock_port(source)}"
+    return None
 
 
 def check_chains(block, level, require, report):
     expected = rules.LEVELS[level]["chains"]
     chains = 0
-    flops_on_chains = 0
+    stitched = set()
     partitions_on_chains = 0
     broken = []
-    for bterm in block.getBTerms():
+    mixed = []
+    enables = []
+    lengths = []
+    for bterm in sorted(block.getBTerms(), key=lambda bterm: bterm.getName()):
         name = bterm.getName()
         if not name.startswith("scan_in"):
             continue
         end = name.replace("scan_in", "scan_out")
         net = bterm.getNet()
         visited = set()
-        flops = 0
+        flops = []
         partitions = 0
         reached = False
         while net is not None:
-            if any(output.getName() == end for output in net.getBTerms()):
+            inst, net = follow(net, end, visited)
+            if inst == "end":
                 reached = True
                 break
-            inst, net = follow(net, visited)
             if inst is not None:
                 if inst.getMaster().getName() == PARTITION_MASTER:
                     partitions += 1
                 else:
-                    flops += 1
-        if reached and flops + partitions > 0:
+                    flops.append(inst)
+        if reached and (flops or partitions):
             chains += 1
-        elif flops + partitions > 0:
-            broken.append(f"{name} ({flops + partitions} cells, no {end})")
-        flops_on_chains += flops
+        elif flops or partitions:
+            broken.append(f"{name} ({len(flops) + partitions} cells, no {end})")
+        stitched.update(inst.getName() for inst in flops)
         partitions_on_chains += partitions
+        lengths.append(f"{len(flops)}" + (f"+{partitions}p" if partitions else ""))
+
+        domains = {clock_port(inst) for inst in flops}
+        if len(domains) > 1:
+            mixed.append(f"{name} ({', '.join(sorted(str(domain) for domain in domains))})")
+        for inst in flops:
+            fault = enable_fault(inst, level, clock_port(inst))
+            if fault is not None:
+                enables.append(f"{rules.plain_name(inst.getName())} on {name}: {fault}")
 
     # Partitions wired in series by the RTL form chains before any register
     # of this level is stitched, so stitching is judged by the flops alone.
     through = f", {partitions_on_chains} partition passes" if partitions_on_chains else ""
-    if flops_on_chains == 0:
+    if not stitched:
         report.add("scan chains", f"not stitched{through}", f"{expected} chains",
                    int(require), "FAIL" if require else "open")
         return
+
+    scan_flops = [inst for inst in block.getInsts() if rules.SCAN_FLOP.match(inst.getMaster().getName())]
+    off_chain = [rules.plain_name(inst.getName()) for inst in scan_flops if inst.getName() not in stitched]
+    partition_inputs = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == PARTITION_MASTER
+                           for iterm in inst.getITerms() if iterm.getMTerm().getName().startswith("scan_in"))
+    unused_inputs = partition_inputs - partitions_on_chains
     if broken:
         report.detail("scan chains", "broken " + rules.first_names(broken))
-    report.add("scan chains", f"{chains} chains, {flops_on_chains} flops on them{through}",
-               f"{expected} chains", abs(chains - expected) + len(broken))
+    if off_chain:
+        report.detail("scan chains", "scan flops on no chain: " + rules.first_names(off_chain))
+    if unused_inputs:
+        report.detail("scan chains", f"{unused_inputs} partition scan inputs on no chain")
+    if mixed:
+        report.detail("scan chains", "clock domains mixed on " + rules.first_names(mixed))
+    if enables:
+        report.detail("scan chains", "scan enable " + rules.first_names(enables))
+    report.detail("scan chains", "flops on each chain (p: partition passes) " + ", ".join(lengths))
+    report.add("scan chains", f"{chains} chains, {len(stitched)} of {len(scan_flops)} flops on them{through}",
+               f"{expected} chains, every scan flop",
+               abs(chains - expected) + len(broken) + len(off_chain) + abs(unused_inputs) + len(mixed) + len(enables))
 
 
 # ----------------------------------------------------------------------------

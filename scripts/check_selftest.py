@@ -15,6 +15,7 @@ OPENROAD_PYTHON = [OPENROAD, "-python", "-exit", "-no_splash", "-threads", "1"]
 OPENROAD_TCL = [OPENROAD, "-no_init", "-no_splash", "-exit", "-threads", "1"]
 LAYOUT_DAMAGE = os.path.join(REPOSITORY, "tests", "cases", "check_damage.py")
 STAGE_DAMAGE = os.path.join(REPOSITORY, "tests", "cases", "check_stage_damage.tcl")
+CHAIN_DAMAGE = os.path.join(REPOSITORY, "tests", "scan", "chain_damage.py")
 PADDING_SCRIPT = os.path.join(REPOSITORY, "flow", "scripts", "padding.tcl")
 CHECKS = {
     "floorplan": os.path.join(REPOSITORY, "scripts", "check_floorplan.py"),
@@ -36,6 +37,9 @@ LAYOUT_CASES = [
     ("padding", "compliance", "padding"),
     ("density", "compliance", {"ase_part": "Metal5 density"}),
 ]
+
+# chain damage kinds, each seen by the floorplan check's chain item
+CHAIN_CASES = ["chain_skip", "chain_domain", "chain_enable"]
 
 # damage kind, stage gate item that must fail
 STAGE_CASES = [
@@ -124,7 +128,7 @@ def layout_cases(level, database, output, results):
         run(OPENROAD_PYTHON + [script, level, database], log)
         before[check] = misses(log)
 
-    for kind, check, item in LAYOUT_CASES:
+    for kind, check, item in LAYOUT_CASES + [(kind, "floorplan", "scan chains") for kind in CHAIN_CASES]:
         if isinstance(item, dict):
             if level not in item:
                 continue
@@ -140,7 +144,8 @@ def layout_cases(level, database, output, results):
         else:
             damaged = os.path.join(output, f"{level}_{kind}.odb")
             damage_log = os.path.join(output, f"{level}_{kind}_damage.log")
-            if run(OPENROAD_PYTHON + [LAYOUT_DAMAGE, kind, level, database, damaged], damage_log) != 0:
+            damage = CHAIN_DAMAGE if kind in CHAIN_CASES else LAYOUT_DAMAGE
+            if run(OPENROAD_PYTHON + [damage, kind, level, database, damaged], damage_log) != 0:
                 results.append((level, kind, check, "-", "-", "FAIL", f"damage did not apply, see {damage_log}"))
                 continue
             arguments[1] = damaged

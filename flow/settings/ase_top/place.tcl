@@ -17,14 +17,25 @@ set place(density)        0.55
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The top's flip-flops are scan flops from the netlist stage on. Its eight
-# chains pass through the partitions' own chains and are stitched once the
-# partition views carry their scan paths, so none is stitched here.
-set scan(chains) 0
+set scan(chains) 8
 set scan(column) 30.0
-set scan(enable) scan_en
 set scan(input)  scan_in
 set scan(output) scan_out
+
+# Two tiers, so that the order runs east along the south band and back west
+# along the north band instead of crossing the die in every column
+set scan(tiers)  2
+
+# Clock port, scan enable stage and chains of each domain. The clk_reg chain
+# holds the register port alone.
+set scan(domains) {
+    {clk_core  u_scan_core/stage  {0 1 2 3 4 5 6}}
+    {clk_reg   u_scan_reg/stage   {7}}
+}
+
+# Flip-flops on each chain of a partition, as its global placement prints
+# them. The top's own segments are sized against these.
+set scan(partition_lengths) {744 744 744 744}
 
 # ----------------------------------------------------------------------------
 # Fanout trees

@@ -340,8 +340,8 @@ def floorplan():
         near = driver if driver != "margin" else "south"
         far = "north" if near == "south" else "south"
         buffers = {band: band_buffer(band, f"band_{band}_{index}") for band in (near, far)}
-        near_net = odb.dbNet_create(block, f"band_{near}_{index}")
-        far_net = odb.dbNet_create(block, f"band_{far}_{index}")
+        near_net = odb.dbNet_create(block, f"band_{near}_{index}_out")
+        far_net = odb.dbNet_create(block, f"band_{far}_{index}_out")
         buffers[near].findITerm(buffer_input).connect(net)
         buffers[near].findITerm(buffer_output).connect(near_net)
         buffers[far].findITerm(buffer_input).connect(near_net)
@@ -422,7 +422,9 @@ def floorplan():
         repeater_master = stage.db.findMaster(repeater_name)
         repeater_pitch = round_down(um(stage.number("floorplan(scan_repeater_pitch)")), site_width)
         repeater_half = round_down(um(stage.number("floorplan(scan_repeater_box)")), site_width) // 2
-        scan_net = block.findNet(stage.setting("floorplan(scan_repeater_net)"))
+        # The database keeps the hierarchy divider of a flattened name escaped
+        scan_name = stage.setting("floorplan(scan_repeater_net)")
+        scan_net = block.findNet(scan_name) or block.findNet(scan_name.replace("/", "\\/"))
         if scan_net is None:
             fail("no scan enable net for the repeaters")
         scan_pins = sorted(((iterm.getBBox().xMin(), iterm) for iterm in scan_net.getITerms()
@@ -453,7 +455,7 @@ def floorplan():
         segment_nets = []
         for index, (x, inst) in enumerate(repeaters):
             inst.findITerm(repeater_input).connect(driver_net)
-            driver_net = odb.dbNet_create(block, f"scan_repeater_{index}")
+            driver_net = odb.dbNet_create(block, f"scan_repeater_{index}_out")
             inst.findITerm(repeater_output).connect(driver_net)
             segment_nets.append(driver_net)
 
@@ -461,7 +463,7 @@ def floorplan():
         for index, (pin_x, iterm) in enumerate(scan_pins):
             segment = max([number for number, (x, inst) in enumerate(repeaters) if x <= pin_x] or [0])
             tap = held_buffer(f"scan_tap_{index}", min(pin_x, south_box[2] - repeater_master.getWidth()))
-            tap_net = odb.dbNet_create(block, f"scan_tap_{index}")
+            tap_net = odb.dbNet_create(block, f"scan_tap_{index}_out")
             tap.findITerm(repeater_input).connect(segment_nets[segment])
             tap.findITerm(repeater_output).connect(tap_net)
             iterm.disconnect()

@@ -38,12 +38,19 @@ set scan_masters {}
 foreach {plain twin} [array get scan_twin] {
     lappend scan_masters $twin
 }
+
+# At the top a chain can also end in a partition's scan output
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set driver [[[$block findBTerm "$scan(output)\[$chain\]"] getNet] getFirstOutput]
     while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
         set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $scan_masters} {
+    if {$driver eq "NULL"} {
+        error "$scan(output)\[$chain\] has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    set partition_output [expr {[$master isBlock] && [string match "$scan(output)\\\[*" [[$driver getMTerm] getName]]}]
+    if {[$master getName] ni $scan_masters && !$partition_output} {
         error "$scan(output)\[$chain\] is not driven by a scan flop"
     }
 }
@@ -69,6 +76,8 @@ foreach inst [$block getInsts] {
 # corners are loaded, so the tree is balanced without dummy loads.
 clock_tree_synthesis \
     -root_buf $cts(root_buffer) \
+    -tree_buf $cts(tree_buffer) \
+    -sink_clustering_buffer $cts(leaf_buffer) \
     -buf_list $cts(buffers) \
     -sink_clustering_enable \
     -sink_clustering_size $cts(cluster_size) \
@@ -150,7 +159,7 @@ foreach entry [clock_tree_nets clk_core] {
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
         set buffer [odb::dbInst_create $block $master "clkfan_${split}_[$net getName]"]
-        set branch [odb::dbNet_create $block "clkfan_${split}_[$net getName]"]
+        set branch [odb::dbNet_create $block "clkfan_${split}_[$net getName]_out"]
         $branch setSigType CLOCK
         [$buffer findITerm $master_pin(INPUT)] connect $net
         [$buffer findITerm $master_pin(OUTPUT)] connect $branch

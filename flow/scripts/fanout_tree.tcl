@@ -45,7 +45,8 @@ proc tree_buffer {loads name master_name} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "tree_${name}_$tree_count"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "tree_${name}_$tree_count"]
+    # A net never shares its driver's name, which a Verilog reader rejects
+    set net [odb::dbNet_create $block "tree_${name}_${tree_count}_out"]
     [$buffer findITerm [lindex $tree(buffer_pins) 1]] connect $net
     foreach item $loads {
         [lindex $item 0] connect $net

@@ -110,10 +110,15 @@ proc macro_proxies_off {} {
             error "macro_proxies: [$inst getName] moved while restored"
         }
     }
-    
+
     # The stand-in library stays loaded but unused, so it is not written out
     # with the database.
+    # A level without rotated macros loads no stand-in library
     set lib [[ord::get_db] findLib macro_proxies]
+    if {$lib eq "NULL"} {
+        set macro_proxies {}
+        return
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getLib] eq $lib} {
             error "macro_proxies: [$inst getName] still uses a stand-in"

@@ -9,8 +9,14 @@
 # Clock nets run on Metal3 and Metal4 only. The macro columns block Metal1
 # to Metal4, so the tree reaches zone 2 through the south and north strips.
 set cts(clock_layers)     Metal3-Metal4
+# Left to choose from a list, the builder took sg13g2_buf_16 for all 899
+# tree cells of run part-route-2, 40,779 um2 or a tenth of the cell area,
+# and packed the zones past what detailed routing could finish. Leaves
+# drive at most 8 sinks within 60 um and take sg13g2_buf_4.
 set cts(root_buffer)      sg13g2_buf_16
-set cts(buffers)          {sg13g2_buf_8 sg13g2_buf_16}
+set cts(tree_buffer)      sg13g2_buf_8
+set cts(leaf_buffer)      sg13g2_buf_4
+set cts(buffers)          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(cluster_size)     8
 set cts(cluster_diameter) 60
 set cts(buffer_distance)  100

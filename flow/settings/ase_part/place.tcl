@@ -13,6 +13,11 @@ set place(clock_layers)   Metal3-Metal4
 # more nets had to cross the columns.
 set place(density)        0.72
 
+# Detailed routing of run part-route-2 left 12,000 shorts and spacing
+# errors in tiles that repair and the clock tree had filled to 100%, so
+# cells are spread where the placer's congestion estimate is high.
+set place(routability_driven) 1
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

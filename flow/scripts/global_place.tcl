@@ -17,11 +17,7 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 source $flow_dir/scripts/padding.tcl
 source $flow_dir/scripts/macro_proxies.tcl
 macro_proxies_on
-set place_options {}
-if {[info exists place(routability_driven)] && $place(routability_driven)} {
-    lappend place_options -routability_driven
-}
-global_placement -density $place(density) -timing_driven -skip_io {*}$place_options
+global_placement -density $place(density) -timing_driven -skip_io
 macro_proxies_off
 
 # Regions guide global placement only. The legalizer keeps cells of no group,

@@ -11,12 +11,14 @@
 set cts(clock_layers)     Metal3-Metal4
 # Left to choose from a list, the builder took sg13g2_buf_16 for all 899
 # tree cells of run part-route-2, 40,779 um2 or a tenth of the cell area,
-# and packed the zones past what detailed routing could finish. Leaves
-# drive at most 8 sinks within 60 um and take sg13g2_buf_4.
-set cts(root_buffer)      sg13g2_buf_16
+# and packed the zones past what detailed routing could finish. With only
+# the tree and leaf buffers set it still used 471, as the root of each of
+# the 78 gated trees and as delay buffers. Leaves drive at most 8 sinks
+# within 60 um and take sg13g2_buf_4.
+set cts(root_buffer)      sg13g2_buf_8
 set cts(tree_buffer)      sg13g2_buf_8
 set cts(leaf_buffer)      sg13g2_buf_4
-set cts(buffers)          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(buffers)          {sg13g2_buf_4 sg13g2_buf_8}
 set cts(cluster_size)     8
 set cts(cluster_diameter) 60
 set cts(buffer_distance)  100

@@ -8,15 +8,13 @@
 
 set place(signal_layers)  Metal2-Metal4
 set place(clock_layers)   Metal3-Metal4
-# The front end fills zone 1 to about 60%. At a target of 0.62 global
-# placement spread it over the macro columns into zone 2, and a hundred
-# more nets had to cross the columns.
-set place(density)        0.72
-
-# Detailed routing of run part-route-2 left 12,000 shorts and spacing
-# errors in tiles that repair and the clock tree had filled to 100%, so
-# cells are spread where the placer's congestion estimate is high.
-set place(routability_driven) 1
+# The front end and the classifier fill their zones to about 64% at global
+# placement. Repair, the fanout trees and the clock tree then add about
+# 15% more cell area next to the cells they serve, which packed tiles of
+# run part-route-2 to 100% and left 12,000 detailed routing errors. A
+# target of 0.66 caps the peaks that those additions start from. At 0.62,
+# before the wall channel, the front end spread over the macro columns.
+set place(density)        0.66
 
 # ----------------------------------------------------------------------------
 # Scan chains

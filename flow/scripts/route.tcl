@@ -13,9 +13,48 @@ set_layer_parasitics
 set_wire_rc -clock -layers [split [string map {- " "} $cts(clock_layers)]]
 set_dont_use $dont_use_cells
 set_max_fanout $cts(max_fanout) [current_design]
-set_routing_layers -signal $place(signal_layers) -clock $cts(clock_layers)
+set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
 foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The zones lie west and east of the wall channel, which is the gap in the
+# south strip's rows around the middle of the die.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set macro_bottom [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_west [$die xMin]
+set channel_east [$die xMax]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $macro_bottom} {
+        continue
+    }
+    if {[$box xMax] <= $middle} {
+        set channel_west [expr {max($channel_west, [$box xMax])}]
+    } elseif {[$box xMin] >= $middle} {
+        set channel_east [expr {min($channel_east, [$box xMin])}]
+    }
+}
+if {$channel_west <= [$die xMin] || $channel_east >= [$die xMax]} {
+    error "no wall channel found in the south strip's rows"
+}
+set top [expr {double([$die yMax]) / $dbu}]
+set zones [list \
+    [list 0.0 0.0 [expr {double($channel_west) / $dbu}] $top] \
+    [list [expr {double($channel_east) / $dbu}] 0.0 [expr {double([$die xMax]) / $dbu}] $top]]
+puts "Wall channel from [expr {double($channel_west) / $dbu}] to [expr {double($channel_east) / $dbu}] um"
+foreach zone $zones {
+    foreach {layer adjustment} $route(zone_adjustment) {
+        set_global_routing_region_adjustment $zone -layer $layer -adjustment $adjustment
+    }
 }
 source $flow_dir/scripts/padding.tcl
 

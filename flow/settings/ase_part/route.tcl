@@ -7,13 +7,23 @@
 # ----------------------------------------------------------------------------
 
 # Metal2 is derated hardest because the detailed router is slowest where
-# Metal2 is crowded. Metal3 is the only horizontal layer across the macro
-# columns, where the strips hold no cells and every track can be used, so
-# it keeps its full capacity. Metal5 carries no signal in the partition.
+# Metal2 is crowded. Metal3 is the only horizontal layer over the zones.
+# Every net between the zones crosses the wall channel above or below B
+# and R, whose strips carry no rows, so no rail or cell takes a Metal1 or
+# Metal3 track there, and both layers keep their full capacity in it.
+# Metal1 carries routes only in the channel, and Metal3 is derated over
+# the zones, where pin access takes its tracks. Metal5 carries no signal
+# in the partition.
+set route(signal_layers) Metal1-Metal4
 set route(adjustment) {
+    Metal1 0.00
     Metal2 0.50
     Metal3 0.00
     Metal4 0.15
+}
+set route(zone_adjustment) {
+    Metal1 1.00
+    Metal3 0.15
 }
 set route(congestion_iterations) 100
 

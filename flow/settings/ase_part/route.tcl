@@ -11,9 +11,10 @@
 # Every net between the zones crosses the wall channel above or below B
 # and R, whose strips carry no rows, so no rail or cell takes a Metal1 or
 # Metal3 track there, and both layers keep their full capacity in it.
-# Metal1 carries routes only in the channel, and Metal3 is derated over
-# the zones, where pin access takes its tracks. Metal5 carries no signal
-# in the partition.
+# Metal1 carries routes only in the channel. Metal5 carries no signal in
+# the partition. A region adjustment of Metal3 over the zones gave the
+# layer a capacity 27 times its own in this build of the router, so Metal3
+# is not derated there.
 set route(signal_layers) Metal1-Metal4
 set route(adjustment) {
     Metal1 0.00
@@ -23,7 +24,6 @@ set route(adjustment) {
 }
 set route(zone_adjustment) {
     Metal1 1.00
-    Metal3 0.15
 }
 set route(congestion_iterations) 100
 

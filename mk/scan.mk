@@ -7,16 +7,18 @@
 SCAN_DIR        ?= build/scan
 SCAN_PART_DIR   ?= build/ase_part
 SCAN_TOP_DIR    ?= build/ase_top
+SCAN_STAGE      ?= 6_final
 SCAN_SELFTEST   ?= ase_part ase_top
 SCAN_NETLISTS   := $(SCAN_DIR)/netlists
 SCAN_OPENROAD   := openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: scan-sim-part scan-sim-top scan-sim-selftest scan-netlist-part scan-netlist-top
 
-# The placed databases are read, never rebuilt here, so they are checked
-# for rather than made prerequisites.
+# The databases are read, never rebuilt here, so they are checked for
+# rather than made prerequisites. The final databases hold the hold
+# buffers that repair put into the chains.
 define scan_netlist
-	@test -f $(1) || { echo "SCAN SIM ERROR: no $(1), the level is not placed"; exit 1; }
+	@test -f $(1) || { echo "SCAN SIM ERROR: no $(1), the level has not reached $(SCAN_STAGE)"; exit 1; }
 	@mkdir -p $(SCAN_NETLISTS)
 	SCAN_ODB=$(1) SCAN_NETLIST=$(2) $(SCAN_OPENROAD) -log $(2:.v=.log) tb/scan_netlist.tcl > /dev/null
 endef
@@ -26,10 +28,10 @@ endef
 # ----------------------------------------------------------------------------
 
 scan-netlist-part:
-	$(call scan_netlist,$(SCAN_PART_DIR)/3_place.odb,$(SCAN_NETLISTS)/ase_part.v)
+	$(call scan_netlist,$(SCAN_PART_DIR)/$(SCAN_STAGE).odb,$(SCAN_NETLISTS)/ase_part.v)
 
 scan-netlist-top: scan-netlist-part
-	$(call scan_netlist,$(SCAN_TOP_DIR)/3_place.odb,$(SCAN_NETLISTS)/ase_top.v)
+	$(call scan_netlist,$(SCAN_TOP_DIR)/$(SCAN_STAGE).odb,$(SCAN_NETLISTS)/ase_top.v)
 
 # ----------------------------------------------------------------------------
 # Simulations

@@ -8,13 +8,10 @@
 
 set place(signal_layers)  Metal2-Metal4
 set place(clock_layers)   Metal3-Metal4
-# The front end and the classifier fill their zones to about 64% at global
-# placement. Repair, the fanout trees and the clock tree then add about
-# 15% more cell area next to the cells they serve, which packed tiles of
-# run part-route-2 to 100% and left 12,000 detailed routing errors. A
-# target of 0.66 caps the peaks that those additions start from. At 0.62,
-# before the wall channel, the front end spread over the macro columns.
-set place(density)        0.66
+# The front end fills zone 1 to about 64%. At a target of 0.66 global
+# placement spread it over the macro columns into zone 2, and global
+# routing overflowed by 3,311 in the strips (run part-place-7).
+set place(density)        0.72
 
 # ----------------------------------------------------------------------------
 # Scan chains

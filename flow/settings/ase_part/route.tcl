@@ -7,19 +7,18 @@
 # ----------------------------------------------------------------------------
 
 # Metal2 is derated hardest because the detailed router is slowest where
-# Metal2 is crowded. Metal3 is the only horizontal layer over the zones.
-# Every net between the zones crosses the wall channel above or below B
-# and R, whose strips carry no rows, so no rail or cell takes a Metal1 or
-# Metal3 track there, and both layers keep their full capacity in it.
-# Metal1 carries routes only in the channel. Metal5 carries no signal in
-# the partition. A region adjustment of Metal3 over the zones gave the
-# layer a capacity 27 times its own in this build of the router, so Metal3
-# is not derated there.
+# Metal2 is crowded. Metal3 is the only horizontal layer over the zones,
+# and taken at full capacity there it left tiles that detailed routing
+# could not finish (run part-route-2), so it is derated by 15%. Every net
+# between the zones crosses the wall channel above or below B and R,
+# whose strips carry no rows, so no rail or cell takes a Metal1 track
+# there, and Metal1 carries routes only in the channel as a second
+# horizontal layer. Metal5 carries no signal in the partition.
 set route(signal_layers) Metal1-Metal4
 set route(adjustment) {
     Metal1 0.00
     Metal2 0.50
-    Metal3 0.00
+    Metal3 0.15
     Metal4 0.15
 }
 set route(zone_adjustment) {

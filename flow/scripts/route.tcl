@@ -102,9 +102,12 @@ detailed_placement
 global_route -end_incremental
 
 # Hold buffers and the diodes' legalization cost up to 0.24 ns of setup in
-# run part-route-2, so setup is repaired once more without touching hold.
+# run part-route-2, so setup is repaired once more. That repair and the
+# legalization took hold from +0.030 to -0.079 ns in run part-route-3, so
+# hold is repaired once more after it.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

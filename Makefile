@@ -116,9 +116,11 @@ endef
 
 SHELL := /bin/bash
 
-# The top reads the partition views from PART_VIEWS_DIR, which can point
-# at a stand-in abstract while the partition is not placed.
-PART_VIEWS_DIR ?= $(BUILD)/ase_part/views
+# The top reads the partition views from PART_VIEWS_DIR. The routed
+# partition's views carry its clock insertion delay, which the top's tree
+# is balanced to. The placed partition's views (views) or a stand-in
+# abstract serve for trials.
+PART_VIEWS_DIR ?= $(BUILD)/ase_part/views_final
 export PART_VIEWS_DIR
 PART_VIEWS := $(PART_VIEWS_DIR)/ase_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS_DIR)/ase_part_$(corner).lib)
 

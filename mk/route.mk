@@ -14,9 +14,10 @@ ROUTE_COMMON := $(ROUTE_FLOW)/settings/platform.tcl $(ROUTE_FLOW)/scripts/common
                 $(ROUTE_FLOW)/scripts/route_common.tcl $(ROUTE_FLOW)/scripts/padding.tcl \
                 $(wildcard $(ROUTE_FLOW)/settings/ase_part/*.tcl) constraints/ase_part_func.sdc
 
-.PHONY: cts-part route-part final-part
+.PHONY: cts-part grt-part route-part final-part
 
 cts-part:   $(ROUTE_DIR)/4_cts.odb
+grt-part:   $(ROUTE_DIR)/5_1_grt.odb
 route-part: $(ROUTE_DIR)/5_route.odb
 final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
 
@@ -30,6 +31,9 @@ $(ROUTE_DIR)/stamps/cts: FORCE
 
 $(ROUTE_DIR)/stamps/route: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/route.tcl)
+
+$(ROUTE_DIR)/stamps/droute: FORCE
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl)
 
 $(ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/finish.tcl)
@@ -45,10 +49,15 @@ $(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/3_place.odb $(ROUTE_DIR)/stamps/cts
 	@mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/4_cts.log $(ROUTE_FLOW)/scripts/cts.tcl
 
-# Global route writes 5_1_grt.odb and its reports even when the judgement
-# before detailed routing stops the stage.
-$(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
-	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/route.tcl
+# Global route stops on overflow or on slack short of the route settings'
+# limits, and then keeps its database as 5_1_grt_unjudged.odb.
+$(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_1_grt.log $(ROUTE_FLOW)/scripts/route.tcl
+
+# Detailed route stops on any router violation, and then keeps its
+# database as 5_route_violations.odb.
+$(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_1_grt.odb $(ROUTE_DIR)/stamps/droute
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/detail_route.tcl
 
 $(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/stamps/final
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_final.log $(ROUTE_FLOW)/scripts/finish.tcl

@@ -7,13 +7,18 @@ Run records
 
 Each run of the flow that decided something is listed below with the
 stage it reached. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and 0.225 ns setup uncertainty, from placement-estimated
-parasitics and an ideal clock. Hold before the clock tree is shown for
-completeness and is repaired after it. Overflow is the global router's
-total from a global route of that placement where a run measured it, and
-no run has reached detailed routing. The commit column names the commit that holds each
-run's inputs. Runs part-place-1 and part-place-2 ran on working trees
-between commits, with the RTL of the commit named.
+derates and 0.225 ns setup uncertainty. Placement runs use
+placement-estimated parasitics and an ideal clock, and their hold figure
+is the pre-tree one, repaired after the tree. Runs that reached global
+or detailed routing give the figures after repair at global route, with
+the clock tree and global-route parasitics, and hold at the worse of the
+slow and fast corners. Overflow is the global router's total where a run
+measured it. For a run stopped in detailed routing, the DRC column gives
+the router's own violation count when it was stopped. The commit column
+names the commit that holds each run's inputs. Runs part-place-1 and
+part-place-2 ran on working trees between commits, with the RTL of the
+commit named, and run part-place-5 on the working tree of dfafd23 with
+the floorplan that cb193e5 commits.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -27,6 +32,11 @@ top-place-3  ase_top  placement  -0.497   -6.88    +0.221    not run  not run   
 part-place-4 ase_part placement  -0.089   -0.116   -0.405    12,630   not run   1274.40 x 937.44 bfeabf1
 part-cts-1   ase_part clock tree -0.480   -323     +0.033    not run  not run   1274.40 x 937.44 bfeabf1
 top-place-4  ase_top  placement  -0.632   -9.88    +0.231    not run  not run   5155.20 x 997.92 bfeabf1
+part-place-5 ase_part placement  -0.038   -0.041   -0.689    0        not run   1315.68 x 937.44 cb193e5
+part-route-1 ase_part global rt. -1.058   -1,726   +0.011    0        not run   1315.68 x 937.44 cb193e5
+part-place-6 ase_part placement  -0.044   -0.045   -0.689    not run  not run   1315.68 x 937.44 a8f67b8
+part-route-2 ase_part det. route -0.012   -0.024   -0.010    0        11,907    1315.68 x 937.44 b4e92af
+part-place-7 ase_part global rt. -0.006   -0.015   -0.686    3,311    not run   1315.68 x 937.44 7e2546e
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -40,3 +50,7 @@ top-place-4  ase_top  placement  -0.632   -9.88    +0.231    not run  not run   
 * ``top-place-3.rst``: registered record grant, scan-enable repeaters
 * ``part-place-4.rst``: cell names that keep their unit, and the clock tree
 * ``top-place-4.rst``: the top on the views of part-place-4
+* ``part-place-5.rst``: upright stand-ins for the SRAMs, and the wall channel
+* ``part-route-1.rst``: the scan-enable tree's budget
+* ``part-route-2.rst``: detailed routing on a packed placement
+* ``part-place-7.rst``: a lower density and a lighter tree

@@ -2,8 +2,9 @@
 # gds.py : GDS stream-out merged with the kit's cell layouts
 # ============================================================================
 #
-# $PYTHON_EXE gds.py DESIGN DEF GDS
+# $PYTHON_EXE gds.py DESIGN DEF GDS [--block LEF GDS]...
 
+import argparse
 import os
 import sys
 
@@ -25,8 +26,32 @@ GDS_FILES = [
 ]
 
 
-def main(design, def_path, gds_path):
-    for path in [TECH_FILE, LAYER_MAP, def_path] + LEF_FILES + GDS_FILES:
+def cell_content(cell):
+    """Polygons by GDS layer and the placed child cells of one cell."""
+    layout = cell.layout()
+    shapes = {}
+    for index in layout.layer_indexes():
+        if not cell.shapes(index).is_empty():
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = kdb.Region(cell.shapes(index))
+    children = sorted((inst.cell.name, str(inst.dcplx_trans), inst.na, inst.nb, str(inst.a), str(inst.b))
+                      for inst in cell.each_inst())
+    return shapes, children
+
+
+def same_layout(first, second):
+    """Whether two cells hold the same polygons and child cells."""
+    first_shapes, first_children = cell_content(first)
+    second_shapes, second_children = cell_content(second)
+    if first_children != second_children or first_shapes.keys() != second_shapes.keys():
+        return False
+    return all((first_shapes[layer] ^ second_shapes[layer]).is_empty() for layer in first_shapes)
+
+
+def main(design, def_path, gds_path, blocks):
+    block_lefs = [os.path.abspath(lef) for lef, _ in blocks]
+    block_gds = [gds for _, gds in blocks]
+    for path in [TECH_FILE, LAYER_MAP, def_path] + LEF_FILES + GDS_FILES + block_lefs + block_gds:
         if not os.path.isfile(path):
             print(f"GDS ERROR: {path} not found")
             return 1
@@ -37,7 +62,7 @@ def main(design, def_path, gds_path):
     technology.load(TECH_FILE)
     options = technology.load_layout_options
     options.lefdef_config.map_file = LAYER_MAP
-    options.lefdef_config.lef_files = LEF_FILES
+    options.lefdef_config.lef_files = LEF_FILES + block_lefs
     options.lefdef_config.read_lef_with_def = False
 
     layout = kdb.Layout()
@@ -57,6 +82,35 @@ def main(design, def_path, gds_path):
             abstracts.add(cell.name)
     for path in GDS_FILES:
         layout.read(path)
+
+    # A hardened block's GDS holds the kit's cells and via cells of its own
+    # again. Only its top cell, an emptied abstract here, is taken from it,
+    # and any other cell of the same name must be the same layout, or the
+    # block would be drawn with the top's version of it.
+    for path in block_gds:
+        block = kdb.Layout()
+        block.read(path)
+        block_tops = [cell for cell in block.top_cells()]
+        if len(block_tops) != 1 or block_tops[0].name not in abstracts:
+            names = ", ".join(cell.name for cell in block_tops)
+            print(f"GDS ERROR: {path} has top cells {names}, none of them an abstract placed in {design}")
+            return 1
+        block_top = block_tops[0].name
+        if not layout.cell(block_top).is_empty():
+            print(f"GDS ERROR: {block_top} is filled twice")
+            return 1
+        differing = [cell.name for cell in block.each_cell()
+                     if cell.name != block_top and layout.cell(cell.name) is not None
+                     and not layout.cell(cell.name).is_empty()
+                     and not same_layout(layout.cell(cell.name), cell)]
+        if differing:
+            print(f"GDS ERROR: {path} draws {len(differing)} cells unlike the top, first {differing[0]}")
+            return 1
+        layout.cell(block_top).ghost_cell = True
+        block_options = kdb.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
+        layout.read(path, block_options)
+        print(f"GDS block {block_top} from {path}")
 
     merged = kdb.Layout()
     merged.dbu = layout.dbu
@@ -83,7 +137,11 @@ def main(design, def_path, gds_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        print("usage: gds.py DESIGN DEF GDS")
-        sys.exit(2)
-    sys.exit(main(*sys.argv[1:]))
+    parser = argparse.ArgumentParser(prog="gds.py")
+    parser.add_argument("design")
+    parser.add_argument("def_path")
+    parser.add_argument("gds_path")
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("LEF", "GDS"),
+                        help="a hardened block's abstract and its GDS")
+    arguments = parser.parse_args()
+    sys.exit(main(arguments.design, arguments.def_path, arguments.gds_path, arguments.block))

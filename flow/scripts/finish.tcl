@@ -33,8 +33,8 @@ write_verilog -include_pwr_gnd $build_dir/6_final_power.v
 # Reports on extracted parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 $route(rcx_rules)
-extract_parasitics
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $route(rcx_rules)
 write_spef $build_dir/6_final.spef
 foreach corner $cts(corners) {
     read_spef -corner $corner $build_dir/6_final.spef

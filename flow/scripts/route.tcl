@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, repair, antennas and detailed route
+# route.tcl : global route, repair and antennas
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/common.tcl
@@ -119,7 +119,7 @@ report_stage 5_1_grt $cts(corners) $start [list \
     [list report_checks -path_delay min -group_path_count $cts(report_paths) -format end] \
     {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
     {report_design_area}]
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_grt_unjudged.odb
 
 # ----------------------------------------------------------------------------
 # Judgement before detailed routing
@@ -130,47 +130,8 @@ write_db $build_dir/5_1_grt.odb
 set setup_wns [tcl::mathfunc::min {*}[lmap corner $cts(corners) {sta::worst_slack -scene $corner -max}]]
 set hold_wns  [tcl::mathfunc::min {*}[lmap corner $cts(corners) {sta::worst_slack -scene $corner -min}]]
 if {$setup_wns < $route(start_setup_wns) || $hold_wns < $route(start_hold_wns)} {
+    file delete -force $build_dir/5_1_grt.odb
     error [format "global route leaves setup %.3f ns and hold %.3f ns, against %.3f and %.3f: no detailed route" \
         $setup_wns $hold_wns $route(start_setup_wns) $route(start_hold_wns)]
 }
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-detailed_route \
-    -output_drc $reports/5_route_drc.rpt \
-    -verbose 1
-
-# Each antenna repair adds diodes, which only a new detailed route connects
-for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
-    if {![repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations)]} {
-        break
-    }
-    detailed_route \
-        -output_drc $reports/5_route_drc.rpt \
-        -verbose 1
-}
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/5_route_antennas.txt
-
-# The database is written before extraction, which drops the router's
-# patches.
-write_db $build_dir/5_route.odb
-
-# ----------------------------------------------------------------------------
-# Reports on extracted parasitics
-# ----------------------------------------------------------------------------
-
-# The kit's extraction rules have one RC corner, which serves both
-define_process_corner -ext_model_index 0 $route(rcx_rules)
-extract_parasitics
-write_spef $build_dir/5_route.spef
-foreach corner $cts(corners) {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
-report_stage 5_route $cts(corners) $start [list \
-    [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end] \
-    [list report_checks -path_delay min -group_path_count $cts(report_paths) -format end] \
-    {report_check_types -max_slew -max_capacitance -max_fanout -violators}] \
-    [list "Router violations $violations" "Antenna repair rounds after detailed route $round"]
+file rename -force $build_dir/5_1_grt_unjudged.odb $build_dir/5_1_grt.odb

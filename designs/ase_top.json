@@ -19,6 +19,7 @@
     "rtl/ase_part.sv",
     "rtl/ase_sync.sv",
     "rtl/ase_reset_sync.sv",
+    "rtl/ase_scan_stage.sv",
     "rtl/ase_reg_port.sv",
     "rtl/ase_cfg_bus.sv",
     "rtl/ase_top_control.sv",

@@ -72,7 +72,8 @@
       "+test=images +seed=5",
       "+test=resets_core +seed=6",
       "+test=resets_reg +seed=7",
-      "+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=test_mode +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,11 +14,12 @@ ROUTE_COMMON := $(ROUTE_FLOW)/settings/platform.tcl $(ROUTE_FLOW)/scripts/common
                 $(ROUTE_FLOW)/scripts/route_common.tcl $(ROUTE_FLOW)/scripts/padding.tcl \
                 $(wildcard $(ROUTE_FLOW)/settings/ase_part/*.tcl) constraints/ase_part_func.sdc
 
-.PHONY: cts-part grt-part route-part final-part
+.PHONY: cts-part grt-part route-part eco-part final-part
 
 cts-part:   $(ROUTE_DIR)/4_cts.odb
 grt-part:   $(ROUTE_DIR)/5_1_grt.odb
 route-part: $(ROUTE_DIR)/5_route.odb
+eco-part:   $(ROUTE_DIR)/5_2_eco.odb
 final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -34,6 +35,9 @@ $(ROUTE_DIR)/stamps/route: FORCE
 
 $(ROUTE_DIR)/stamps/droute: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl)
+
+$(ROUTE_DIR)/stamps/eco: FORCE
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/eco.tcl)
 
 $(ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/finish.tcl)
@@ -59,7 +63,11 @@ $(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
 $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_1_grt.odb $(ROUTE_DIR)/stamps/droute
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/detail_route.tcl
 
-$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/stamps/final
+# Late fixes on the routed database
+$(ROUTE_DIR)/5_2_eco.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/stamps/eco
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_2_eco.log $(ROUTE_FLOW)/scripts/eco.tcl
+
+$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/stamps/final
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_final.log $(ROUTE_FLOW)/scripts/finish.tcl
 
 $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/stamps/gds

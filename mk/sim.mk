@@ -10,7 +10,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 SIM_RTL_DIR ?= rtl
 SIM_RTL     := $(sort $(wildcard $(SIM_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
-SIM_BENCH   := tb/ase_tb.sv
+SIM_BENCH   := tb/ase_gate_check.sv tb/ase_tb.sv
 SIM_MODELS  := tb/sg13g2_slgcp_1_model.v $(SRAM_MODELS)
 SIM_CASES   := $(wildcard tests/cases/*.hex)
 
@@ -23,7 +23,8 @@ SIM_RUNS := \
 	"+test=images +seed=5" \
 	"+test=resets_core +seed=6" \
 	"+test=resets_reg +seed=7" \
-	"+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+	"+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8" \
+	"+test=test_mode +seed=9"
 
 SIM_PERIOD_NS ?= 7.512
 

@@ -58,6 +58,7 @@ module ase_tb;
   // register map
   localparam logic [15:0] REG_ID              = 16'h0000;
   localparam logic [15:0] REG_STATUS          = 16'h0002;
+  localparam logic [15:0] REG_CONTROL         = 16'h0001;
   localparam logic [15:0] REG_WEIGHT          = 16'h1000;
   localparam logic [15:0] REG_PART            = 16'h4000;
   localparam logic [11:0] PREG_STATUS          = 12'h000;
@@ -82,6 +83,10 @@ module ase_tb;
   localparam int RESET_OUTPUT_CYCLES = 4;
   localparam int STEP_WAIT_MARGIN    = 10;
   localparam int STEP_ATTEMPTS       = 8;
+  localparam int TEST_IDLE_CYCLES    = 400;
+  localparam int TEST_TRAFFIC_CYCLES = 600;
+  localparam int TEST_RESETS         = 4;
+  localparam logic [31:0] ID_VALUE   = 32'h41534531;
 
   // ===========================================================================
   // Device under test
@@ -397,13 +402,14 @@ module ase_tb;
   initial trace = $test$plusargs("trace");
 
   // Output data holds while valid is low. The check waits a few cycles
-  // after each core reset, whose synchronizer delays the clearing edge.
+  // after each core reset, whose synchronizer delays the clearing edge, and
+  // is off in test mode, where the clock gates are open.
   logic [10:0] last_rej_data;
   logic [63:0] last_rec_data;
   int          hold_guard = 1000;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n || test_mode) begin
       hold_guard <= 8;
     end else if (hold_guard > 0) begin
       hold_guard <= hold_guard - 1;
@@ -1185,6 +1191,124 @@ module ase_tb;
     endcase
   endtask
 
+  // ===========================================================================
+  // Test mode
+  // ===========================================================================
+  // Only the reset bypass is checked at the pins. Registers behind the open
+  // clock gates load in every cycle, so outputs in test mode are not compared.
+
+  int test_offered;
+
+  task automatic test_traffic(input int cycles);
+    repeat (cycles) begin
+      core_tick();
+      smp_valid = ($urandom_range(3) == 0);
+      smp_slot = 10'($urandom_range(523));
+      smp_data = 12'($urandom);
+      rej_ready = 1'($urandom);
+      rec_ready = 1'($urandom);
+    end
+    core_tick();
+    smp_valid = 1'b0;
+  endtask
+
+  // The bypass hands the pin straight to the core, so the output registers,
+  // which reset synchronously, are low from the first edge in reset.
+  task automatic test_core_reset();
+    int offered;
+    offered = 0;
+    rej_ready = 1'b0;
+    rec_ready = 1'b0;
+    core_tick();
+    if (rej_valid || rec_valid)
+      offered = 1;
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET_MIN) begin
+      core_tick();
+      if (rej_valid)
+        fail("rej_valid after a clock edge with rst_core_n low in test mode");
+      if (rec_valid)
+        fail("rec_valid after a clock edge with rst_core_n low in test mode");
+    end
+    rst_core_n = 1'b1;
+    rej_ready = 1'b1;
+    rec_ready = 1'b1;
+    test_offered += offered;
+  endtask
+
+  // The same for reg_ack, held high by a request that the host keeps up
+  int test_acks;
+
+  task automatic test_register_reset();
+    int waited;
+    reg_tick();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    waited = 0;
+    while (!reg_ack && waited < 200) begin
+      reg_tick();
+      waited++;
+    end
+    if (reg_ack)
+      test_acks++;
+    rst_reg_n = 1'b0;
+    repeat (4) begin
+      reg_tick();
+      if (reg_ack)
+        fail("reg_ack after a clock edge with rst_reg_n low in test mode");
+    end
+    reg_req = 1'b0;
+    #(20.0 * REG_RESET_MIN);
+    rst_reg_n = 1'b1;
+    core_tick();
+  endtask
+
+  task automatic test_session();
+    test_offered = 0;
+
+    // decisions on, so that the outputs can be offered
+    reg_read_expect(REG_ID, ID_VALUE, '1);
+    reg_write_checked(REG_CONTROL, 32'd1);
+    output_mode = OUT_IGNORE;
+    reg_checks_on = 1'b0;
+
+    // idle, then traffic
+    core_tick();
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    core_wait(TEST_IDLE_CYCLES);
+    test_traffic(TEST_TRAFFIC_CYCLES);
+
+    // core resets through the bypass
+    repeat (TEST_RESETS) begin
+      test_traffic(TEST_TRAFFIC_CYCLES / TEST_RESETS);
+      test_core_reset();
+    end
+    test_traffic(TEST_TRAFFIC_CYCLES / TEST_RESETS);
+    test_acks = 0;
+    repeat (2) test_register_reset();
+    $display("NOTE test mode: %0d of %0d core resets met an offered output, %0d of 2 register resets met reg_ack",
+             test_offered, TEST_RESETS, test_acks);
+
+    // back to functional mode through both resets
+    test_mode = 1'b0;
+    core_tick();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_wait(RESET_OUTPUT_CYCLES);
+    output_mode = OUT_FORBID;
+    core_wait(16);
+    rst_core_n = 1'b1;
+    reg_tick();
+    #(20.0 * REG_RESET_MIN);
+    rst_reg_n = 1'b1;
+    reg_checks_on = 1'b1;
+    reg_read_expect(REG_ID, ID_VALUE, '1);
+    reg_read_expect(REG_CONTROL, 32'd0, 32'd1);
+    core_wait(200);
+  endtask
+
   task automatic finish_run();
     $display("NOTE %s: %0d records and %0d requests checked, %0d optional outputs absent, %0d cycles",
              test_name, records_seen, rejects_seen, skipped_other, cycle);
@@ -1261,12 +1385,13 @@ module ase_tb;
     steady_first = 1 << 30;
     steady_end = 1 << 30;
     #0.002;
-    load_case();
+    if (test_name != "test_mode")
+      load_case();
 
     // Power-up resets, unless the case starts from a random state. The pins
     // are high for a few cycles of each clock first, because the reset
     // synchronizers need clock edges to pass the assertion on.
-    if (ops[0][95:88] != OP_RANDOM_START) begin
+    if (test_name == "test_mode" || ops[0][95:88] != OP_RANDOM_START) begin
       repeat (4) reg_tick();
       rst_core_n = 1'b0;
       rst_reg_n = 1'b0;
@@ -1281,6 +1406,11 @@ module ase_tb;
       rst_reg_n = 1'b1;
     end
     core_tick();
+
+    if (test_name == "test_mode") begin
+      test_session();
+      finish_run();
+    end
 
     index = 0;
     forever begin

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/route_common.tcl
 
 set start [clock seconds]
-load_corners $build_dir/5_route.odb $cts(corners)
+load_corners $build_dir/5_2_eco.odb $cts(corners)
 set ::clock_tree_built 1
 read_constraints $level(sdc)
 

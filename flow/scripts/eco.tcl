@@ -51,8 +51,8 @@ foreach inst $moved {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
         }
+        incr rerouted
     }
 }
 puts "ECO: [llength $moved] cells legalized, $rerouted nets to route again"
@@ -62,10 +62,11 @@ check_placement -verbose
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
+set violations 0
 if {$rerouted > 0} {
     detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
 }
-set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/5_2_eco_antennas.txt
 
 set channel [open $reports/5_2_eco.txt w]

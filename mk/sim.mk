@@ -28,7 +28,7 @@ SIM_RUNS := \
 
 SIM_PERIOD_NS ?= 7.512
 
-.PHONY: sim sim-build sim-x sim-x-selftest model-test cases cases-check
+.PHONY: sim sim-build sim-gate-selftest sim-x sim-x-selftest model-test cases cases-check
 
 # ----------------------------------------------------------------------------
 # Bench
@@ -49,6 +49,8 @@ $(SIM_DIR)/Vase_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS)
 
 # Every run is made, and the target fails afterwards if any run failed. The
 # simulator's own report lines, which start with "- ", follow the verdict.
+# The test mode run also fails when the bound clock gate check never
+# reported, since sign-off builds the bench without it.
 sim: $(SIM_DIR)/Vase_tb $(SIM_CASES)
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(SIM_RUNS); do \
@@ -60,12 +62,39 @@ sim: $(SIM_DIR)/Vase_tb $(SIM_CASES)
 	    result=$$(grep -v '^- ' $$log | tail -n 1); \
 	    if [ "$$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
 	        result="BENCH FAIL"; failed=$$((failed + 1)); \
+	    elif echo "$$run" | grep -q 'test=test_mode' && ! grep -q '^NOTE clock gates: ' $$log; then \
+	        result="NO GATES"; failed=$$((failed + 1)); \
 	    fi; \
 	    printf "%-60s %-10s %6.2f s\n" "$$run" "$$result" $$(echo "$$end - $$start" | bc); \
 	done; \
 	total_end=$$(date +%s.%N); \
 	printf "all runs %.2f s\n" $$(echo "$$total_end - $$total_start" | bc); \
 	test $$failed -eq 0
+
+# The test mode run must fail on three copies of the RTL: every gate cell
+# with its test enable tied low, one gate wired to 0 at its instance, and
+# the core reset synchronizer without its bypass.
+GATE_SELFTEST_DIR ?= $(SIM_DIR)/gate_selftest
+GATE_SELFTEST_EDITS := \
+	"ase_clock_gate.sv|s/\.SCE  (test_enable)/.SCE  (1'b0)/" \
+	"ase_decision.sv|/u_next_gate/,/gclk/ s/(test_mode)/(1'b0)/" \
+	"ase_reset_sync.sv|s/test_mode ? rst_n : synchronized_n/synchronized_n/"
+
+sim-gate-selftest:
+	@for edit in $(GATE_SELFTEST_EDITS); do \
+	    file=$${edit%%|*}; \
+	    dir=$(GATE_SELFTEST_DIR)/$${file%.sv}; \
+	    rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/; \
+	    sed -i "$${edit#*|}" $$dir/rtl/$$file; \
+	    if cmp -s rtl/$$file $$dir/rtl/$$file; then echo "$$file: edit not applied"; exit 1; fi; \
+	    $(MAKE) --no-print-directory sim-build SIM_RTL_DIR=$$dir/rtl SIM_DIR=$$dir > /dev/null || exit 1; \
+	    $$dir/Vase_tb +test=test_mode +seed=9 +period_ns=$(SIM_PERIOD_NS) > $$dir/run.log 2>&1; \
+	    if grep -q 'BENCH FAIL' $$dir/run.log; then \
+	        echo "$$file edited: test_mode run fails"; grep -m 2 '^ERROR' $$dir/run.log; \
+	    else \
+	        echo "$$file edited: test_mode run passes"; exit 1; \
+	    fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Four-state check after reset (Icarus)

@@ -21,42 +21,69 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Diodes that antenna repair adds after detailed routing can stand where
-# the placement check reports a blocked layer (DPL-0010). They are
-# legalized, and every net of a cell that moved loses its wires and is
-# routed again.
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+# Detailed routing lengthened some nets well beyond their global routes,
+# so slew and setup are repaired on the extracted routes (run
+# part-route-4: a21oi_1 driving 0.216 pF took 2.18 ns). Resized and new
+# cells are legalized, and every net whose pins, cells or places changed
+# loses its wires and is routed again.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    return [lsort $pins]
 }
+
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $route(rcx_rules)
+write_spef $build_dir/5_route.spef
+foreach corner $cts(corners) {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+    }
+}
+report_stage 5_2_eco_before $cts(corners) $start
+
+repair_design
+repair_timing -setup -setup_margin $route(eco_setup_margin)
+repair_timing -hold -hold_margin $route(eco_hold_margin) -max_buffer_percent $cts(max_buffer_pct)
+
+# Diodes that antenna repair adds after detailed routing can stand where
+# the placement check reports a blocked layer (DPL-0010), and legalization
+# moves them as well.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-set moved {}
-foreach inst [$block getInsts] {
-    if {[dict exists $locations [$inst getName]] && [dict get $locations [$inst getName]] ne [$inst getLocation]} {
-        lappend moved $inst
-    }
-}
-set rerouted 0
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
-puts "ECO: [llength $moved] cells legalized, $rerouted nets to route again"
 check_placement -verbose
+
+set rerouted 0
+set touched_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+        dict set touched_cells [[$iterm getInst] getName] 1
+    }
+    incr rerouted
+}
+puts "ECO: $rerouted nets to route again, [dict size $touched_cells] cells on them"
 
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets
@@ -70,11 +97,8 @@ if {$rerouted > 0} {
 check_antennas -report_file $reports/5_2_eco_antennas.txt
 
 set channel [open $reports/5_2_eco.txt w]
-puts $channel "Cells legalized [llength $moved]"
-foreach inst $moved {
-    puts $channel "  [$inst getName] [[$inst getMaster] getName]"
-}
 puts $channel "Nets routed again $rerouted"
+puts $channel "Cells on them [dict size $touched_cells]"
 puts $channel "Router violations $violations"
 puts $channel "Run time [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
 close $channel

@@ -18,6 +18,8 @@ source $flow_dir/scripts/padding.tcl
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
+set setup_margin 0.05
+set hold_margin  0.03
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
@@ -53,8 +55,8 @@ foreach net [$block getNets] {
 report_stage 5_2_eco_before $cts(corners) $start
 
 repair_design
-repair_timing -setup -setup_margin $route(eco_setup_margin)
-repair_timing -hold -hold_margin $route(eco_hold_margin) -max_buffer_percent $cts(max_buffer_pct)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(max_buffer_pct)
 
 # Diodes that antenna repair adds after detailed routing can stand where
 # the placement check reports a blocked layer (DPL-0010), and legalization

@@ -52,11 +52,3 @@ set route(antenna_rounds)     3
 # ----------------------------------------------------------------------------
 
 set route(rcx_rules) $platform_dir/rcx_patterns.rules
-
-# ----------------------------------------------------------------------------
-# ECO on the routed database
-# ----------------------------------------------------------------------------
-
-set route(eco_setup_margin) 0.05
-set route(eco_hold_margin)  0.03
-

@@ -9,7 +9,10 @@ set start [clock seconds]
 load_corners $build_dir/5_route.odb $cts(corners)
 set ::clock_tree_built 1
 read_constraints $level(sdc)
+set_layer_parasitics
+set_wire_rc -clock -layers [split [string map {- " "} $cts(clock_layers)]]
 set_dont_use $dont_use_cells
+set_max_fanout $cts(max_fanout) [current_design]
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
 if {![grt::have_routes]} {
     error "$build_dir/5_route.odb holds no global routes"

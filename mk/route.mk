@@ -63,8 +63,11 @@ $(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
 $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_1_grt.odb $(ROUTE_DIR)/stamps/droute
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/detail_route.tcl
 
+$(ROUTE_DIR)/5_route.spef: $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW)/scripts/extract.tcl
+	STAGE=5_route $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route_extract.log $(ROUTE_FLOW)/scripts/extract.tcl
+
 # Late fixes on the routed database
-$(ROUTE_DIR)/5_2_eco.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/stamps/eco
+$(ROUTE_DIR)/5_2_eco.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.spef $(ROUTE_DIR)/stamps/eco
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_2_eco.log $(ROUTE_FLOW)/scripts/eco.tcl
 
 $(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/stamps/final

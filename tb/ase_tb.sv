@@ -1194,8 +1194,9 @@ module ase_tb;
   // ===========================================================================
   // Test mode
   // ===========================================================================
-  // Only the reset bypass is checked at the pins. Registers behind the open
+  // At the pins only the reset bypass is checked. Registers behind the open
   // clock gates load in every cycle, so outputs in test mode are not compared.
+  // The gates themselves are checked by ase_gate_check where it is bound.
 
   int test_offered;
 
@@ -1290,6 +1291,8 @@ module ase_tb;
     repeat (2) test_register_reset();
     $display("NOTE test mode: %0d of %0d core resets met an offered output, %0d of 2 register resets met reg_ack",
              test_offered, TEST_RESETS, test_acks);
+    if (test_acks == 0)
+      fail("no register reset in test mode met reg_ack high, so the bypass was not seen");
 
     // back to functional mode through both resets
     test_mode = 1'b0;

@@ -43,9 +43,6 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $route(rcx_rules)
-write_spef $build_dir/5_route.spef
 foreach corner $cts(corners) {
     read_spef -corner $corner $build_dir/5_route.spef
 }

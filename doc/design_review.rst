@@ -231,9 +231,13 @@ says *open* has no test or run yet.
        then not observed by capture (specification 2.1).
      - Run part-route-2 covers the timing, with no timed path to an SCE
        pin and the functional enable of a gate as the worst setup endpoint
-       after the tree (-0.073 ns). Capture with every gate open has none
-       yet. Both testbenches hold ``test_mode`` at 0, so no simulation runs
-       a capture with ``test_mode`` at 1. *open*
+       after the tree (-0.073 ns). The bench run ``+test=test_mode`` holds
+       ``test_mode`` at 1 through idle cycles, traffic and resets, and a
+       checker bound to every clock gate under ``make sim`` fails the run
+       on any clock edge that does not reach the gated clock. The sign-off
+       bench rejects the binding, so its mutant check does not see this
+       (survivor 17 stands in ``signoff/pending``). Function in test mode
+       is not compared, because the specification does not state it.
    * - DR-29
      - serious
      - Every net between zone 1 and zone 2 crosses the B and R columns in

@@ -1,0 +1,52 @@
+# ============================================================================
+# route.tcl : top routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Horizontal tracks exist only in the bands, on Metal3 and on the Metal5
+# tracks between the reserved ones. Metal2 is derated hardest because the
+# detailed router is slowest where Metal2 is crowded. The placement report
+# routes with the same adjustments.
+set route(signal_layers) Metal2-Metal5
+set route(adjustment) {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set route(congestion_iterations) 50
+
+# Detailed routing starts only when global routing leaves no overflow and
+# the worst slacks at global route are at least these.
+set route(start_setup_wns) -0.30
+set route(start_hold_wns)  -0.02
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+
+set route(setup_margin) 0.05
+set route(hold_margin)  0.05
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diode cell and pin for the partition edges and for antenna repair
+set route(antenna_cell)       sg13g2_antennanp
+set route(antenna_pin)        A
+set route(antenna_iterations) 5
+set route(antenna_margin)     10
+set route(antenna_rounds)     3
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit has one set of OpenRCX rules. The slow corner takes them about
+# 11% high and the fast corner about 11% low, as sign-off reads them.
+set route(rcx_rules) $platform_dir/rcx_patterns.rules
+set route(rc_scale)  {slow 1.11 fast 0.89}

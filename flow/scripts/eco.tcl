@@ -21,7 +21,11 @@ source $flow_dir/scripts/padding.tcl
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
-set setup_margin 0.05
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance
+# of these nominal rules, so slew, load and setup keep that much in hand.
+set slew_margin  15
+set cap_margin   15
+set setup_margin 0.30
 set hold_margin  0.03
 file mkdir $reports
 
@@ -54,14 +58,17 @@ foreach net [$block getNets] {
 }
 report_stage 5_2_eco_before $cts(corners) $start
 
-repair_design
+# The global router follows the changes from here on, so that every new
+# net gets guides. Started after the repairs, it left 35 new nets without
+# guides, and the detailed router skipped them (run part-route-4).
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(max_buffer_pct)
 
 # Diodes that antenna repair adds after detailed routing can stand where
 # the placement check reports a blocked layer (DPL-0010), and legalization
 # moves them as well.
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

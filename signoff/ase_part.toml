@@ -85,3 +85,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the functional flops after synthesis and are stitched into four chains after placement"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rej_action[1]"]
+reason = "action codes 2 and 3 are reserved and never sent, so the high bit of rej_action is always 0"

@@ -1,0 +1,40 @@
+==================================================
+top-route-1: the top's clock tree and global route
+==================================================
+
+The top of run top-place-5 was given its clock tree and a global route
+(``make cts-top grt-top``). The routed partition's views did not exist
+yet, so the tree was balanced against views written from the
+partition's clock-tree database with placement parasitics, whose
+insertion delay is 1.80 to 2.40 ns at the slow corner and 0.87 to 1.12 ns
+at the fast corner. The figures are estimates on those views.
+
+================================ ============== ============== ==============
+Stage                            Setup slow     Hold slow      Hold fast
+================================ ============== ============== ==============
+tree built, before repair        -2.004         -0.181         -0.086
+after repair (``4_cts``)         -1.749         +0.155         +0.051
+global route, first pass         -4.866         -0.016         -0.264
+================================ ============== ============== ==============
+
+The top's own ``clk_core`` registers arrive at 3.658 to 3.867 ns, and the
+partitions' clock pins at 1.570 to 1.609 ns, or 3.374 to 4.013 ns with
+their insertion delay. The tree has 32 trunk and branch buffers and 194
+``sg13g2_buf_2`` delay cells. By route guides, 90.7% of the trunk length
+lies on Metal3 and above, which is not a measurement of routed wire.
+
+The one setup miss after the tree was ``scan_en`` into ``u_scan_reg``,
+whose input delay counts from the core tree's arrival of about 3.9 ns
+while the crossing bound ignores clock latency. The top's SDC now leaves
+that one path untimed, with its reason.
+
+Global routing overflowed by 170,571 (Metal2 43,361, Metal3 111,652,
+Metal4 12,920, Metal5 2,638) and stopped the stage. In the south band the
+nets' horizontal spans add up to 666,428 um against 435,734 um of track
+length after the layer derates, and the router detoured over the
+partitions, where no capacity is left. The placer had spread
+``u_regport`` from x = 1,425 to 4,355 um although its ``reg_rdata`` pins
+are on the west edge, and ``u_control`` from 1,459 to 4,022 um. Detailed
+routing, extraction, filler cells and the GDS of a routed top were not
+run. The finishing stage and the GDS merge of the four partitions were
+run on an unrouted copy only.

@@ -154,6 +154,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The tester holds scan_en through whole shift and capture sequences, and
 # u_scan_reg only passes it on to chain 7 one clk_reg cycle later. Its
 # input delay counts from the core clock's arrival, which the tree puts
-# at about 3.9 ns, so the crossing bound above cannot hold for it and is
-# left out for this one path.
-set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
+# at about 3.9 ns, so this one path is bounded by a clk_reg period instead
+# of a core period.
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]

@@ -14,7 +14,9 @@ or detailed routing give the figures after repair at global route, with
 the clock tree and global-route parasitics, and hold at the worse of the
 slow and fast corners. Overflow is the global router's total where a run
 measured it. For a run stopped in detailed routing, the DRC column gives
-the router's own violation count when it was stopped. The commit column
+the router's own violation count when it was stopped. Runs that reached
+GDS give the figures of ``signoff run``, with its extraction, at the slow
+corner, and the DRC count of its deck. The commit column
 names the commit that holds each run's inputs. Runs part-place-1 and
 part-place-2 ran on working trees between commits, with the RTL of the
 commit named, and run part-place-5 on the working tree of dfafd23 with
@@ -37,6 +39,11 @@ part-route-1 ase_part global rt. -1.058   -1,726   +0.011    0        not run   
 part-place-6 ase_part placement  -0.044   -0.045   -0.689    not run  not run   1315.68 x 937.44 a8f67b8
 part-route-2 ase_part det. route -0.012   -0.024   -0.010    0        11,907    1315.68 x 937.44 b4e92af
 part-place-7 ase_part global rt. -0.006   -0.015   -0.686    3,311    not run   1315.68 x 937.44 7e2546e
+part-place-8 ase_part placement  -0.044   -0.045   -0.689    not run  not run   1315.68 x 937.44 d649723
+part-route-3 ase_part global rt. -0.135   -0.206   -0.079    0        not run   1315.68 x 937.44 d649723
+part-route-4 ase_part GDS        -1.101   -23.93   +0.023    0        0         1315.68 x 937.44 ba5c154
+top-place-5  ase_top  placement  -0.243   -8.247   +0.231    not run  not run   5320.32 x 997.92 03004c4
+top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   5320.32 x 997.92 6ccb857
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -54,3 +61,8 @@ part-place-7 ase_part global rt. -0.006   -0.015   -0.686    3,311    not run   
 * ``part-route-1.rst``: the scan-enable tree's budget
 * ``part-route-2.rst``: detailed routing on a packed placement
 * ``part-place-7.rst``: a lower density and a lighter tree
+* ``part-place-8.rst``: Metal1 in the wall channel, and a clean detailed route
+  (runs part-route-3 and part-route-4)
+* ``part-route-4.rst``: the ECO stage and the first sign-off of the partition
+* ``top-place-5.rst``: the scan enable stages and the top's chains
+* ``top-route-1.rst``: the top's clock tree and global route

@@ -91,7 +91,7 @@ set_output_delay {*}$reg_outside -min 0.0  $register_outputs
 # Chain 7 belongs to the clk_reg domain and chains 0 to 6 to clk_core.
 # scan_en and test_mode reach both domains and are timed against clk_core.
 # scan_en meets a register stage in each domain beside the pins (u_scan_core,
-# u_scan_reg). The clk_reg stage is not timed (see the crossings below).
+# u_scan_reg), and the clk_reg stage is bounded like every other crossing.
 set core_test_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set core_half         [expr {0.5 * $core_period}]
@@ -150,10 +150,3 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold relation exists between them.
 # The bound above stays.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# The tester holds scan_en through whole shift and capture sequences, and
-# u_scan_reg only passes it on to chain 7 one clk_reg cycle later. Its
-# input delay counts from the core clock's arrival, which the tree puts
-# at about 3.9 ns, so this one path is bounded by a clk_reg period instead
-# of a core period.
-set_max_delay $reg_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]

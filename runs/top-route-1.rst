@@ -25,8 +25,10 @@ lies on Metal3 and above, which is not a measurement of routed wire.
 
 The one setup miss after the tree was ``scan_en`` into ``u_scan_reg``,
 whose input delay counts from the core tree's arrival of about 3.9 ns
-while the crossing bound ignores clock latency. The top's SDC now leaves
-that one path untimed, with its reason.
+while the crossing bound of 7.512 ns ignores clock latency. A false path
+and a bound of one ``clk_reg`` period were both tried in the SDC, and the
+sign-off command refused both (a crossing needs a bound, of at most
+7.512 ns), so the path stays bounded like every crossing and is open.
 
 Global routing overflowed by 170,571 (Metal2 43,361, Metal3 111,652,
 Metal4 12,920, Metal5 2,638) and stopped the stage. In the south band the

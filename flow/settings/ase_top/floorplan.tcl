@@ -37,7 +37,7 @@ set floorplan(halo_y)      0.42
 # margin. A margin row of at most 28.8 um holds one padded scan flop (17.76
 # um), and the tie cell of a flop without reset, placed beside it, then splits
 # the row so that no flop fits. The legalizer failed on 48 of its flops so.
-set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg u_scan_core u_scan_reg}
+set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg}
 set floorplan(north_units) {u_merge}
 
 # Highest cell density of the south band and north band regions, padding
@@ -53,39 +53,10 @@ set floorplan(band_buffer) {sg13g2_buf_8 A X}
 set floorplan(clock_pins)  {CLK GCLK clk_core}
 
 # ----------------------------------------------------------------------------
-# South band west end and partition stages
-# ----------------------------------------------------------------------------
-
-# Units with pins or neighbours on the west edge share one region at the
-# west end of the south band. Their 29,150 um2 of cells at 0.50 over the
-# band's six rows (22.68 um) make it 2,570 um long. The density lies above
-# the band's own 0.45, so that the region ends west of the middle, and below
-# the 0.55 of global placement, to leave room for the repair buffers.
-set floorplan(west_units)   {u_regport u_rst_reg u_scan_reg u_rst_core u_scan_core u_control u_loader}
-set floorplan(west_density) 0.50
-
-# Registers of the distributor and configuration bus stage that serves each
-# partition: name pattern, whose last group is a bit or stage index, the
-# divisor from that index to the partition, and the partition pins that the
-# stage is centred on. The configuration bus words are packed 16 bits a
-# partition and the pass fields 2 bits a partition.
-set floorplan(partition_stages) {
-    {{u_control/u_cfg_bus/(cfg_data|return_data)\[(\d+)\]}                16 cfg_*}
-    {{u_control/u_cfg_bus/(cfg_valid|return_valid|pass_valid)\[(\d+)\]}    1 cfg_*}
-    {{u_control/u_cfg_bus/pass_partition\[(\d+)\]}                         2 cfg_*}
-    {{u_dist/g_stage\[(\d+)\]\.}                                           1 smp_*}
-    {{u_dist/(part_smp_valid|pass_valid)\[(\d+)\]}                         1 smp_*}
-    {{u_dist/pass_partition\[(\d+)\]}                                      2 smp_*}
-}
-
-# Least width of the region that holds one partition stage
-set floorplan(partition_stage_box) 120.0
-
-# ----------------------------------------------------------------------------
 # Merge stages
 # ----------------------------------------------------------------------------
 
-# Least width of the region that holds one merge stage
+# Least width of the region that holds one merge stage's control cells
 set floorplan(merge_stage_box)      120.0
 
 # ----------------------------------------------------------------------------

@@ -40,3 +40,34 @@ are on the west edge, and ``u_control`` from 1,459 to 4,022 um. Detailed
 routing, extraction, filler cells and the GDS of a routed top were not
 run. The finishing stage and the GDS merge of the four partitions were
 run on an unrouted copy only.
+
+A trial then held the register port, control, loader, reset
+synchronizers and scan enable stages in the west part of the south band,
+and each partition's distributor and configuration stages near its pins,
+on the routed partition's views (run part-route-4). Measured as nets
+crossing a point of the band, the south band carries 92 to 96 on average
+and up to 247, against 126 horizontal tracks (72 on Metal3, 54 on
+Metal5) or about 82 after the route derates, and the distributor and
+configuration bus chains alone span about 235,000 um whatever the
+placement:
+
+=============================== ============== ==============
+Figure                          top-place-5    west region
+                                settings       trial
+=============================== ============== ==============
+global route overflow, 10 iter. 118,425        103,195
+placed WNS (ns)                 -1.201         -1.201
+nets crossing the south band    96 / 158       92 / 247
+(mean / max)
+delay cells after the tree      195            422
+setup WNS after the tree (ns)   -1.917         -8.472
+=============================== ============== ==============
+
+The trial's full global route overflowed by 200,457, and its clock tree
+was much worse, so the settings were put back. On the routed partition's
+views the top's placed WNS is -1.201 ns, on ``scan_out[5]``, an
+unbuffered 4.4 mm net from ``u_part3`` to the west pins. The bands are
+too thin for the demand on average, so placement alone cannot make the
+top route. Taller bands, a west column, or fewer wires along the strip
+(the stage chains, or records assembled before the arbiter) are the
+choices left, and none was tried.

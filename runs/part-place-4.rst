@@ -53,6 +53,3 @@ that the port budget counts from, so their SCE pins miss by up to
 0.59 ns, and the four SRAM ``A_MEN`` pins by 0.26 to 0.33 ns. Detailed
 routing, antenna repair, fill and GDS were not run, because global
 routing overflows.
-
-.. image:: pictures/ase_part_place.png
-   :width: 600

@@ -49,3 +49,9 @@ two, global route (``5_1_grt.odb``) and detailed route
 (``5_route.odb``), extraction moved to the finishing stage with the
 rules given by ``-ext_model_file``, and detailed routing was run again
 from the same global route.
+
+The placement is the same as that of run part-place-6, since both ran
+the same inputs at 8 threads.
+
+.. image:: pictures/ase_part_place.png
+   :width: 600

@@ -742,8 +742,9 @@ strips.
 Setting         Value
 =============== ===================================
 layers          Metal3, Metal4
-root buffer     ``sg13g2_buf_16``
-tree buffers    ``sg13g2_buf_8``, ``sg13g2_buf_16``
+root buffer     ``sg13g2_buf_8``
+tree buffers    ``sg13g2_buf_8``
+leaf buffers    ``sg13g2_buf_4``
 sink clusters   8 sinks within 60 um
 buffer distance 100 um
 fanout          at most 8 on every clock net
@@ -777,7 +778,17 @@ part-cts-1     slow     1.89 to 2.50     0.61       -0.480      -323        +0.0
 part-cts-1     fast     0.85 to 1.18     0.33       +0.757      0           +0.030
 part-route-2   slow     1.886 to 2.436   0.550      -0.073      -0.075      +0.058
 part-route-2   fast     0.838 to 1.135   0.297      +0.788      0           +0.029
+part-route-4   slow     1.903 to 2.688   0.785      -0.174      -0.351      +0.062
+part-route-4   fast     not reported     not rep.   +0.790      0           +0.030
 ============== ======== ================ ========== =========== =========== ==========
+
+Run part-route-2 built the tree of ``sg13g2_buf_16`` at every level
+(40,779 um2, a tenth of the cell area). Run part-route-4 uses the
+buffers of the table above, about 20,000 um2. With extracted parasitics
+after routing, run part-route-4 gives latencies of 1.983 to 3.135 ns and
+a skew of 1.152 ns at the slow corner. Sign-off measures a skew of
+0.535 ns over the port registers against its bar of 0.5 ns, and a clock
+slew of 274 ps against 150 ps at the typical corner.
 
 Run part-route-2 has 389 trunk nets and 589 leaf nets. Its worst setup
 endpoint is the enable of ``u_decision/u_next_gate``. In run part-cts-1
@@ -787,8 +798,8 @@ of the gates, where ``test_mode`` has since replaced ``scan_en``.
 10.2 Top clock trees
 --------------------
 
-The clock trees of the top are planned in its settings and have not been
-built. ``clk_core`` has a root ``sg13g2_buf_16`` in the west margin beside
+The clock trees of the top are built by the settings described here
+(run top-route-1) and have not been routed. ``clk_core`` has a root ``sg13g2_buf_16`` in the west margin beside
 the pin. The trunk runs along the south band to the middle of the strip
 and then splits twice, so every partition tap lies the same wire length
 and the same number of repeaters from the root. Trunk repeaters are
@@ -811,8 +822,9 @@ most 60 rounds. With the tree of run part-route-2 that mean is
 (1.886 + 2.436) / 2 = 2.161 ns. Views written from the placed partition,
 before its tree, have an ideal clock and a clock latency of zero, and a
 balance on them leaves out these 2.161 ns. The top's tree must therefore
-be balanced on views written from the routed partition. Flat timing
-across the hierarchy, which checks the balance, has not been run.
+be balanced on views written from the routed partition
+(``make views-final-part``). Flat timing across the hierarchy, which
+checks the balance, has not been run on routed databases.
 
 10.3 Clock trunk layers
 -----------------------
@@ -821,11 +833,12 @@ Clock trunks, which are the clock nets that drive a clock buffer,
 inverter or gate, must run on Metal3 and above for at least 95% of their
 length. Both levels give clock nets only those layers, and the project's
 compliance report measures the share on the routed database of each
-level. No routed database exists yet. In the global route of run
-part-route-2 the route guides put 76.5% of the trunk length on Metal3 and
-Metal4, 10.5% on Metal1 and 13.1% on Metal2, close to the 77% of run
-part-route-1. Guides include the boxes at each pin, so these are
-estimates, but the rule is at risk until the detailed route is measured.
+level. In the global route of run part-route-2 the route guides put
+76.5% of the trunk length on Metal3 and Metal4, but guides include the
+boxes at each pin. The routed wires of run part-route-4 put 93.3% of the
+trunk length on Metal3 and Metal4 and 6.6% on Metal2, below the 95% that
+the rule asks, with 199 of 398 trunk nets under the share, mostly in the
+Metal2 stubs at the tree buffers. The top's tree has not been routed.
 
 11. Power grid and IR drop
 ==========================
@@ -922,8 +935,10 @@ total        3.0%    36 mV
 
 The partition takes the larger share because its current passes through
 0.44 um rails, short jogs and 0.80 um straps, while the top carries it on
-TopMetal1 and 6.00 um TopMetal2 straps. No static IR analysis has been run
-at either level.
+TopMetal1 and 6.00 um TopMetal2 straps. The sign-off's static analysis of
+the routed partition (run part-route-4) found a drop of 1.33 mV, 0.11%,
+with ideal supplies at its TopMetal1 pins. The top has not been
+analysed.
 
 12. Routing and manufacturability rules
 =======================================
@@ -951,15 +966,19 @@ listed below.
 Layer       ``ase_part`` ``ase_top``
 =========== ============ ===========
 Metal2      50%          65%
-Metal3      0%           50%
+Metal1      channel only not used
+Metal3      15%          50%
 Metal4      15%          15%
 Metal5      not used     15%
 =========== ============ ===========
 
 Metal2 is held back most because the detailed router is slowest where
-Metal2 is crowded. In the partition Metal3 keeps its full capacity,
-because it is the only horizontal signal layer across the macro columns
-and the wall channel leaves every track there free. At the top the
+Metal2 is crowded. In the partition Metal3 is the only horizontal signal
+layer over the zones, and taken at full capacity it left tiles that the
+detailed router could not finish (run part-route-2). Metal1 routes only
+in the wall channel, where no rows, rails or cells take its tracks, as a
+second horizontal layer for the nets between the zones (run
+part-place-8). At the top the
 horizontal tracks lie only in the bands, on Metal3 and on the free Metal5
 tracks. Detailed routing starts only when global routing leaves no
 overflow and the worst slacks on global-route parasitics are at least
@@ -1040,8 +1059,9 @@ over the macros. The compliance report gives Metal5 density in windows of
 200 um stepped by 100 um at both levels. It is reported for integration
 and is not a sign-off bar of this block. Filler cells
 (``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``) fill the rows after routing.
-The flow inserts no metal fill on any layer, and whether the kit's density
-rules pass without it is open until DRC has run.
+The flow inserts no metal fill on any layer. The kit's DRC deck passed on
+the routed partition of run part-route-4, where the sign-off reports that
+density was not checked.
 
 12.5 Antennas
 -------------
@@ -1065,12 +1085,13 @@ both levels. Their state is listed below.
 =============================== =============== ================================== ===============================
 Rule                            Limit           ``ase_part``                       ``ase_top``
 =============================== =============== ================================== ===============================
-clock trunk on Metal3 and above 95% of length   76.5% from route guides            no tree built
-                                                (part-route-2), routed figure open
-padding                         one site each   set at every placement step,       set at every placement step,
-                                side            not measured on part-place-6       not measured
-reserved-track occupancy        0               559 tracks obstructed              595 tracks obstructed
-                                                (part-place-6), routed figure open (top-place-1), routed figure
+clock trunk on Metal3 and above 95% of length   93.3% routed (part-route-4),       tree built, not routed
+                                                199 trunk nets under the share     (top-route-1)
+padding                         one site each   3,929 of 3,929 padded cells clear  set at every placement step,
+                                side            (part-route-4)                     not measured
+reserved-track occupancy        0               0 shapes on a track in 73,707      595 tracks obstructed
+                                                (part-route-4)                     (top-place-1), routed figure
                                                                                    open
-Metal5 density                  reported        open                               open
+Metal5 density                  reported        38.0%, windows 16.4 to 47.6%       open
+                                                (part-route-4)
 =============================== =============== ================================== ===============================

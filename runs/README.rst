@@ -42,6 +42,7 @@ part-place-7 ase_part global rt. -0.006   -0.015   -0.686    3,311    not run   
 part-place-8 ase_part placement  -0.044   -0.045   -0.689    not run  not run   1315.68 x 937.44 d649723
 part-route-3 ase_part global rt. -0.135   -0.206   -0.079    0        not run   1315.68 x 937.44 d649723
 part-route-4 ase_part GDS        -1.101   -23.93   +0.023    0        0         1315.68 x 937.44 ba5c154
+part-route-5 ase_part GDS        -1.453   -59.93   +0.024    0        0         1315.68 x 937.44 52360ac
 top-place-5  ase_top  placement  -0.243   -8.247   +0.231    not run  not run   5320.32 x 997.92 03004c4
 top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   5320.32 x 997.92 6ccb857
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
@@ -64,5 +65,6 @@ top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   
 * ``part-place-8.rst``: Metal1 in the wall channel, and a clean detailed route
   (runs part-route-3 and part-route-4)
 * ``part-route-4.rst``: the ECO stage and the first sign-off of the partition
+* ``part-route-5.rst``: the ECO with every new net routed
 * ``top-place-5.rst``: the scan enable stages and the top's chains
 * ``top-route-1.rst``: the top's clock tree and global route

@@ -90,8 +90,8 @@ set_output_delay {*}$reg_outside -min 0.0  $register_outputs
 
 # Chain 7 belongs to the clk_reg domain and chains 0 to 6 to clk_core.
 # scan_en and test_mode reach both domains and are timed against clk_core.
-# scan_en meets a register stage in each domain beside the pins (u_scan_core,
-# u_scan_reg), and the clk_reg stage is bounded like every other crossing.
+# scan_en meets the core stage beside the pins (u_scan_core), which feeds
+# the clk_reg stage (u_scan_reg) through a crossing bounded like every other.
 set core_test_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set core_half         [expr {0.5 * $core_period}]

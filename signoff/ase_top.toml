@@ -15,9 +15,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "ase_part"
-lef  = "build/ase_part/views/ase_part.lef"
+lef  = "build/ase_part/views_final/ase_part.lef"
 gds  = "build/ase_part/6_final.gds"
-lib  = { slow = "build/ase_part/views/ase_part_slow.lib", typical = "build/ase_part/views/ase_part_typ.lib", fast = "build/ase_part/views/ase_part_fast.lib" }
+lib  = { slow = "build/ase_part/views_final/ase_part_slow.lib", typical = "build/ase_part/views_final/ase_part_typ.lib", fast = "build/ase_part/views_final/ase_part_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -40,9 +40,9 @@ reason = "both reset pins are asynchronous to their clocks and enter two-stage s
 
 [[crossing]]
 scheme = "static"
-from   = ["scan_en"]
+from   = ["u_scan_core*"]
 to     = ["u_scan_reg*"]
-reason = "scan_en is held by the tester for whole shift and capture sequences and is registered once in the clk_reg domain, so the stage sees no change near its clock edge"
+reason = "scan_en is held by the tester for whole shift and capture sequences, registered in the clk_core domain and once more in the clk_reg domain, so the clk_reg stage sees no change near its clock edge"
 
 # ----------------------------------------------------------------------------
 # Scan, added by the flow

@@ -145,15 +145,15 @@ def floorplan():
     # Outline
     # ------------------------------------------------------------------------
 
-    utilization = stage.number("floorplan(utilization)")
     origin_grid = um(stage.number("floorplan(origin_grid)"))
     channel = round_down(um(stage.number("floorplan(channel)")), site_width)
-    band = um(stage.number("floorplan(band)"))
+    south_band = um(stage.number("floorplan(south_band)"))
+    north_band = um(stage.number("floorplan(north_band)"))
     halo_x = um(stage.number("floorplan(halo_x)"))
     halo_y = um(stage.number("floorplan(halo_y)"))
 
-    part_y = round_up(band, origin_grid)
-    die_height = part_y + part_height + band
+    part_y = round_up(south_band, origin_grid)
+    die_height = part_y + part_height + north_band
     core = (0, row_height, 0, round_down(die_height, row_height))
     west_margin = round_down(um(stage.number("floorplan(west_margin)")), site_width)
 
@@ -179,14 +179,14 @@ def floorplan():
     # ------------------------------------------------------------------------
 
     # The channels have no rows, and the west margin has rows only at the
-    # height of the bands. In each band the rows lie next to the partitions
-    # and take the band's units. Of the row counts that keep both bands
-    # within their region density, the one nearest the target utilization is
-    # taken, and then the one with the lower density.
+    # height of the bands. Each band is filled with rows, since its height is
+    # set by the through-nets and not by its cells. Rows of a band only as
+    # many as its cells needed (6 of 14) spread the units along the strip and
+    # their nets ran the band's length.
     south_top = round_down(part_y - halo_y, row_height)
     north_bottom = round_up(part_y + part_height + halo_y, row_height)
-    south_capacity = (south_top - core[1]) // row_height
-    north_capacity = (core[3] - north_bottom) // row_height
+    south_rows = (south_top - core[1]) // row_height
+    north_rows = (core[3] - north_bottom) // row_height
     lane_x = part_x[0] - halo_x
     partition_keepout = (0, part_y - halo_y, die_width, part_y + part_height + halo_y)
     band_row_area = to_um(die_width - lane_x) * to_um(row_height)
@@ -202,21 +202,7 @@ def floorplan():
             keepouts.append((lane_x, north_top, die_width, core[3]))
         return build_rows(stage, core, keepouts)
 
-    west_row_area = lay_rows(0, 0)
-    best = None
-    for south_rows in range(1, south_capacity + 1):
-        for north_rows in range(1, north_capacity + 1):
-            densities = (south_area / (south_rows * band_row_area),
-                         north_area / (north_rows * band_row_area))
-            if any(density > limit for density, limit in zip(densities, region_density)):
-                continue
-            row_area = west_row_area + (south_rows + north_rows) * band_row_area
-            key = (round(abs(cell_area / row_area - utilization), 4), max(densities))
-            if best is None or key < best[0]:
-                best = (key, south_rows, north_rows, densities)
-    if best is None:
-        fail(f"the bands cannot hold their units within the region densities {' '.join(map(str, region_density))}")
-    _, south_rows, north_rows, densities = best
+    densities = (south_area / (south_rows * band_row_area), north_area / (north_rows * band_row_area))
     row_area = lay_rows(south_rows, north_rows)
 
     # Global placement takes a region as the box around its boundaries, so
@@ -340,8 +326,12 @@ def floorplan():
         near = driver if driver != "margin" else "south"
         far = "north" if near == "south" else "south"
         buffers = {band: band_buffer(band, f"band_{band}_{index}") for band in (near, far)}
+        # The far net keeps the name of the net it continues, so that the
+        # place settings can give it a fanout tree
         near_net = odb.dbNet_create(block, f"band_{near}_{index}_out")
-        far_net = odb.dbNet_create(block, f"band_{far}_{index}_out")
+        far_net = odb.dbNet_create(block, re.sub(r"\W+", "_", net.getName().replace("\\", "")) + f"_{far}")
+        if far_net is None:
+            fail(f"a net named like the {far} part of {net.getName()} exists")
         buffers[near].findITerm(buffer_input).connect(net)
         buffers[near].findITerm(buffer_output).connect(near_net)
         buffers[far].findITerm(buffer_input).connect(near_net)
@@ -354,13 +344,26 @@ def floorplan():
     # Merge stages along the north band
     # ------------------------------------------------------------------------
 
+    def band_region(name, box, insts, parent):
+        region = odb.dbRegion_create(block, name)
+        region.setRegionType("INCLUSIVE")
+        odb.dbBox_create(region, *box)
+        group = odb.dbGroup_create(region, name)
+        for inst in insts:
+            groups[parent].removeInst(inst)
+            group.addInst(inst)
+        regions[name] = box
+        return box
+
     # Each partition's three merge stages relay its requests and records from
     # its own pins to the arbiter under the north pins. Left to itself, global
-    # placement kept whole stage chains at one end, so a stage's control
-    # registers and clock gates get a small region at 1/3, 2/3 and 3/3 of the
-    # way. Data registers follow their clock gates. Held in regions as well,
-    # they made the band too dense where the regions overlap it, and the
-    # legalizer failed on 255 cells.
+    # placement kept the stages' data registers near the partition pins and
+    # ran every stage's gated clock and load enable along the band, so each
+    # stage is held, data and control together, in a region a quarter of the
+    # way further to the arbiter. The last stage also holds its path's low
+    # record beats. The regions are sized from their cells at the north
+    # band's density and packed along the band so that none overlaps, since
+    # overlapping regions left the legalizer 255 cells it could not place.
     band_box = regions["north_band"]
     stage_area = um(stage.number("floorplan(merge_stage_box)"))
     stage_cells = {}
@@ -373,36 +376,117 @@ def floorplan():
                                    r"|g_(?:rej|rec)_stage\[(\d)\]\.(u_gate|u_main_gate|u_skid_gate|stage_data|main_data|skid_data)", local)
             if stage_match:
                 index = int(stage_match.group(2) or stage_match.group(3))
-                data = stage_match.group(4) in ("stage_data", "main_data", "skid_data")
-                if not data:
-                    stage_cells.setdefault((path, index) if index < 2 else "arbiter", []).append(inst)
-            elif re.match(r"beat_count\[|g_beat\[\d\]\.u_gate/", local):
-                stage_cells.setdefault("arbiter", []).append(inst)
-        elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_selected|rec_select|merge_enable)\b|u_merge/u_rec_gate/", name):
+                stage_cells.setdefault((path, index), []).append(inst)
+            elif re.match(r"beat_count\[|g_beat\[\d\]\.(u_gate/|beat_data)", local):
+                stage_cells.setdefault((path, 2), []).append(inst)
+        elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_selected|rec_select|merge_enable|rec_data|rej_channel|rej_action)\b"
+                      r"|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
 
     arbiter_x = north_centre
     path_x = [pin_centre([inst], ["rej_*", "rec_*"], "x") for inst in partitions]
     targets = {"arbiter": arbiter_x}
     for path, x in enumerate(path_x):
-        for index in range(2):
-            targets[(path, index)] = x + (index + 1) * (arbiter_x - x) // 3
+        for index in range(3):
+            targets[(path, index)] = x + (index + 1) * (arbiter_x - x) // 4
 
     band_height = to_um(band_box[3] - band_box[1])
-    for key, insts in stage_cells.items():
-        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / stage.dbu / stage.dbu
-        half = max(stage_area, um(area / band_height / region_density[1])) // 2
-        x1 = max(band_box[0], targets[key] - half)
-        x2 = min(band_box[2], targets[key] + half)
+    placed_boxes = []
+    for key in sorted(stage_cells, key=lambda item: targets[item]):
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in stage_cells[key]) / stage.dbu / stage.dbu
+        width = round_up(max(stage_area, um(area / band_height / region_density[1])), site_width)
+        placed_boxes.append([key, round_down(targets[key] - width // 2, site_width), width])
+
+    # Regions that overlap are merged into one cluster, which then stands
+    # where its regions are on average nearest their targets.
+    clusters = []
+    for entry in placed_boxes:
+        clusters.append([[entry], entry[1], entry[2]])
+        while True:
+            members, start, width = clusters[-1]
+            offset = 0
+            total = 0
+            for member in members:
+                total += member[1] - offset
+                offset += member[2]
+            start = round_down(min(max(total // len(members), band_box[0]), band_box[2] - width), site_width)
+            clusters[-1][1] = start
+            if len(clusters) > 1 and clusters[-2][1] + clusters[-2][2] > start:
+                previous = clusters.pop(-2)
+                clusters[-1] = [previous[0] + members, previous[1], previous[2] + width]
+                continue
+            break
+    for members, start, width in clusters:
+        if start < band_box[0]:
+            fail("the merge stage regions do not fit the north band")
+        for member in members:
+            member[1] = start
+            start += member[2]
+
+    for key, x1, width in placed_boxes:
         name = "merge_arbiter" if key == "arbiter" else f"merge_path{key[0]}_stage{key[1]}"
-        region = odb.dbRegion_create(block, name)
-        region.setRegionType("INCLUSIVE")
-        odb.dbBox_create(region, x1, band_box[1], x2, band_box[3])
-        group = odb.dbGroup_create(region, name)
-        for inst in insts:
-            groups["north_band"].removeInst(inst)
-            group.addInst(inst)
-        regions[name] = (x1, band_box[1], x2, band_box[3])
+        band_region(name, (x1, band_box[1], x1 + width, band_box[3]), stage_cells[key], "north_band")
+
+    # ------------------------------------------------------------------------
+    # Units at the west end of the south band
+    # ------------------------------------------------------------------------
+
+    # Left to the whole band, global placement spread the register port,
+    # control and loader over some 3 mm of it, so their nets and the reg_
+    # pins' nets ran the band's length. They are held in regions at the
+    # band's west end, one for each group of units in turn from the west
+    # edge, each as long as its cell area needs at the set density.
+    south_box = regions["south_band"]
+    south_height = to_um(south_box[3] - south_box[1])
+
+    west_groups = [stage.tcl(f"lindex $floorplan(west_units) {index}").split()
+                   for index in range(int(stage.tcl("llength $floorplan(west_units)")))]
+    west_density = stage.number("floorplan(west_density)")
+    west_regions = []
+    west_start = south_box[0]
+    for index, units in enumerate(west_groups):
+        cells = [inst for inst in groups["south_band"].getInsts() if labels.get(inst.getId()) in units]
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / stage.dbu / stage.dbu
+        if not cells:
+            fail(f"no cells of {' '.join(units)} for a west region")
+        west_end = min(south_box[2], round_up(west_start + um(area / south_height / west_density), site_width))
+        band_region(f"south_west{index}", (west_start, south_box[1], west_end, south_box[3]), cells, "south_band")
+        west_regions.append((f"south_west{index}", len(cells), area))
+        west_start = west_end
+
+    # ------------------------------------------------------------------------
+    # Stages at each partition
+    # ------------------------------------------------------------------------
+
+    # The distributor and the configuration bus are chains with one register
+    # stage at each partition. A stage's registers get a small region in the
+    # south band centred on the pins that it feeds. The pattern's last group
+    # is a bit or stage index, which the divisor turns into the partition.
+    stage_box = um(stage.number("floorplan(partition_stage_box)"))
+    stage_rules = []
+    for index in range(int(stage.tcl("llength $floorplan(partition_stages)"))):
+        fields = [stage.tcl(f"lindex $floorplan(partition_stages) {index} {field}") for field in range(3)]
+        stage_rules.append((re.compile(fields[0]), int(fields[1]), fields[2].split()))
+    part_stage_cells = {}
+    for inst in list(groups["south_band"].getInsts()):
+        name = flat_name(inst)
+        for pattern, divisor, pins in stage_rules:
+            match = pattern.match(name)
+            if match:
+                part = int(match.groups()[-1]) // divisor
+                if part >= len(partitions):
+                    fail(f"{name} matches stage {part}, beyond the last partition")
+                part_stage_cells.setdefault(part, []).append((inst, tuple(pins)))
+                break
+    if sorted(part_stage_cells) != list(range(len(partitions))):
+        fail(f"partition stages found for {sorted(part_stage_cells)} only")
+    for part, entries in sorted(part_stage_cells.items()):
+        insts = [inst for inst, _ in entries]
+        centre = pin_centre([partitions[part]], sorted({pin for _, pins in entries for pin in pins}), "x")
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / stage.dbu / stage.dbu
+        half = max(stage_box, um(area / south_height / region_density[0])) // 2
+        box = (max(south_box[0], centre - half), south_box[1], min(south_box[2], centre + half), south_box[3])
+        band_region(f"part_stage{part}", box, insts, "south_band")
 
     # ------------------------------------------------------------------------
     # Scan enable repeaters
@@ -507,6 +591,12 @@ def floorplan():
         if name.startswith("merge_"):
             box = regions[name]
             stage.report(f"  {name:18s} x {to_um(box[0]):8.2f} to {to_um(box[2]):8.2f}, {len(stage_cells['arbiter' if name == 'merge_arbiter' else (int(name[10]), int(name[-1]))])} cells")
+    for name, count, area in west_regions:
+        box = regions[name]
+        stage.report(f"  {name:18s} x {to_um(box[0]):8.2f} to {to_um(box[2]):8.2f}, {count} cells, {area:.0f} um2")
+    for part in sorted(part_stage_cells):
+        box = regions[f"part_stage{part}"]
+        stage.report(f"  {'part_stage' + str(part):18s} x {to_um(box[0]):8.2f} to {to_um(box[2]):8.2f}, {len(part_stage_cells[part])} cells")
     if repeaters:
         stage.report(f"Scan enable          {len(repeaters)} {repeater_name} repeaters at {to_um(repeater_pitch):.0f} um")
     else:

@@ -19,6 +19,10 @@ set_max_fanout $place(max_fanout) [current_design]
 source $flow_dir/scripts/macro_drivers.tcl
 source $flow_dir/scripts/fanout_tree.tcl
 
+if {[info exists place(port_buffer)]} {
+    buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -123,6 +123,12 @@ foreach entry $tree(nets) {
             set left [expr {$left || [string match $pattern [string map {\\ ""} [$inst getName]]]}]
         }
         if {$wanted && $named && !$left} {
+            # A partition's pin lies on its edge, far from its centre
+            if {[[$inst getMaster] isBlock]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+                continue
+            }
             set box [$inst getBBox]
             lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }

@@ -272,15 +272,61 @@ for {set domain 0} {$domain < $domain_count} {incr domain} {
     set bases [lmap chain $laid {set base($chain)}]
     set sizes [scan_segment_sizes [llength $flops] $bases]
 
+    # Segments are runs of the location order, or with scan(interleave) the
+    # flip-flops are dealt in that order, each to the chain furthest behind
+    # its share, so that every chain runs the whole order.
     set first 0
     foreach chain $laid size $sizes {
-        set last [expr {$first + $size - 1}]
+        set dealt($chain) [lrange $flops $first [expr {$first + $size - 1}]]
+        incr first $size
+    }
+    if {[info exists scan(interleave)] && $scan(interleave)} {
+        foreach chain $laid {
+            set dealt($chain) {}
+        }
+        set total [llength $flops]
+        set count 0
+        foreach inst $flops {
+            incr count
+            set best ""
+            foreach chain $laid size $sizes {
+                set lag [expr {double($size) * $count / $total - [llength $dealt($chain)]}]
+                if {[llength $dealt($chain)] < $size && ($best eq "" || $lag > $best_lag)} {
+                    set best     $chain
+                    set best_lag $lag
+                }
+            }
+            lappend dealt($best) $inst
+        }
+    }
+
+    foreach chain $laid size $sizes {
         set segment($chain) $size
         if {$size == 0} {
             if {$end($chain) eq ""} {
                 error "no scan flip-flop for chain $chain"
             }
             continue
+        }
+
+        # A chain through partitions is cut in two when interleaved. The
+        # head takes its south-tier flip-flops west of the partition pin it
+        # enters, and the tail the rest, from the last partition's output to
+        # the output port. Both ends of the chain then lie near the west
+        # pins, which functional timing gives half a period.
+        set head $dealt($chain)
+        set tail {}
+        if {$end($chain) ne "" && [info exists scan(interleave)] && $scan(interleave)} {
+            lassign [$end($chain) getAvgXY] found entry_x entry_y
+            set head {}
+            foreach inst $dealt($chain) {
+                lassign [$inst getLocation] x y
+                if {$y < $tier_height && $x < $entry_x} {
+                    lappend head $inst
+                } else {
+                    lappend tail $inst
+                }
+            }
         }
 
         # Chain input from its port
@@ -290,17 +336,29 @@ for {set domain 0} {$domain < $domain_count} {incr domain} {
             $end($chain) disconnect
         }
 
-        for {set index $first} {$index <= $last} {incr index} {
-            set inst [lindex $flops $index]
+        foreach inst $head {
             [$inst findITerm SCE] connect $enable($domain)
             [$inst findITerm SCD] connect $previous
             set previous [scan_pin_net $inst Q]
         }
-        set first [expr {$last + 1}]
 
-        # The segment feeds its partition pin
+        # The head feeds its partition pin, and the tail follows the last
+        # partition's output
         if {$end($chain) ne ""} {
             $end($chain) connect $previous
+            if {[llength $tail] == 0} {
+                continue
+            }
+            set output [$block findBTerm "$scan(output)\[$chain\]"]
+            set previous [$output getNet]
+            $output disconnect
+            foreach inst $tail {
+                [$inst findITerm SCE] connect $enable($domain)
+                [$inst findITerm SCD] connect $previous
+                set previous [scan_pin_net $inst Q]
+            }
+            $output connect $previous
+            puts [format "Scan chain %d: %d flip-flops ahead of the partitions, %d behind" $chain [llength $head] [llength $tail]]
             continue
         }
 

@@ -6,7 +6,6 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-set floorplan(utilization) 0.52
 set floorplan(origin_grid) 15.12
 set floorplan(channel)     9.60
 
@@ -15,9 +14,14 @@ set floorplan(channel)     9.60
 set floorplan(west_margin) 28.80
 
 # Each band is as high as its through-nets need at half the horizontal
-# tracks. Only part of it gets rows, sized from the cell area, and the rest
-# is left to routing.
-set floorplan(band)        30.24
+# tracks. Bands of 30.24 um overflowed at global route with 96 nets across
+# the south band on average and 158 at the peak. Bands of 60.48 um still
+# overflowed where the west units and the first partition's pins meet, with
+# about 220 nets across, and in the north band at the merge arbiter. The
+# south band of 90.72 um has 378 tracks, the north band of 75.60 um 315,
+# and the block is 4.82:1.
+set floorplan(south_band)  90.72
+set floorplan(north_band)  75.60
 
 # Rows stop this far from a partition, so that no rail or cell shape meets
 # the partition's obstructions.
@@ -37,15 +41,14 @@ set floorplan(halo_y)      0.42
 # margin. A margin row of at most 28.8 um holds one padded scan flop (17.76
 # um), and the tie cell of a flop without reset, placed beside it, then splits
 # the row so that no flop fits. The legalizer failed on 48 of its flops so.
-set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg}
+set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg u_scan_core u_scan_reg}
 set floorplan(north_units) {u_merge}
 
-# Highest cell density of the south band and north band regions, padding
-# not counted. The south band is held lower because the control unit, the
-# register port and the loader cluster at its west end, and repair there
-# raised the local density from 55 to 77 %, beyond what legalization in four
-# rows could place.
-set floorplan(region_density) {0.45 0.55}
+# Highest cell density of the partition stage regions in the south band and
+# of the merge stage regions in the north band, padding not counted. The
+# merge regions are held low because the four paths' assembled records meet
+# at the arbiter, which overflowed the north band at 0.55.
+set floorplan(region_density) {0.45 0.35}
 
 # Buffer and its pins for the nets between the bands, and the clock pins
 # whose nets are left to the clock tree
@@ -53,10 +56,43 @@ set floorplan(band_buffer) {sg13g2_buf_8 A X}
 set floorplan(clock_pins)  {CLK GCLK clk_core}
 
 # ----------------------------------------------------------------------------
+# South band west end and partition stages
+# ----------------------------------------------------------------------------
+
+# Units with pins or neighbours on the west edge are held at the west end
+# of the south band, in one region for each group below, from the edge
+# eastwards. The register port and its resets come first, beside the reg_
+# pins, since in one shared region its registers were placed 800 um east of
+# their pins and the band overflowed at its west end. 29,150 um2 at 0.40
+# over the band's 18 rows take about 1,070 um.
+set floorplan(west_units) {
+    {u_regport u_rst_reg u_scan_reg}
+    {u_rst_core u_scan_core u_control u_loader}
+}
+set floorplan(west_density) 0.40
+
+# Registers of the distributor and configuration bus stage that serves each
+# partition: name pattern, whose last group is a bit or stage index, the
+# divisor from that index to the partition, and the partition pins that the
+# stage is centred on. The configuration bus words are packed 16 bits a
+# partition and the pass fields 2 bits a partition.
+set floorplan(partition_stages) {
+    {{u_control/u_cfg_bus/(cfg_data|return_data)\[(\d+)\]}                16 cfg_*}
+    {{u_control/u_cfg_bus/(cfg_valid|return_valid|pass_valid)\[(\d+)\]}    1 cfg_*}
+    {{u_control/u_cfg_bus/pass_partition\[(\d+)\]}                         2 cfg_*}
+    {{u_dist/g_stage\[(\d+)\]\.}                                           1 smp_*}
+    {{u_dist/(part_smp_valid|pass_valid)\[(\d+)\]}                         1 smp_*}
+    {{u_dist/pass_partition\[(\d+)\]}                                      2 smp_*}
+}
+
+# Least width of the region that holds one partition stage
+set floorplan(partition_stage_box) 120.0
+
+# ----------------------------------------------------------------------------
 # Merge stages
 # ----------------------------------------------------------------------------
 
-# Least width of the region that holds one merge stage's control cells
+# Least width of the region that holds one merge stage
 set floorplan(merge_stage_box)      120.0
 
 # ----------------------------------------------------------------------------

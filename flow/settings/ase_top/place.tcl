@@ -26,6 +26,11 @@ set scan(output) scan_out
 # along the north band instead of crossing the die in every column
 set scan(tiers)  2
 
+# Chains dealt along the whole order, each starting and ending near the west
+# pins. As runs of the order, chains began or ended up to 4.4 mm from their
+# ports, and scan_in and scan_out missed their functional budgets by 1 ns.
+set scan(interleave) 1
+
 # Clock port, scan enable stage and chains of each domain. The clk_reg chain
 # holds the register port alone.
 set scan(domains) {
@@ -41,13 +46,20 @@ set scan(partition_lengths) {744 744 744 744}
 # Fanout trees
 # ----------------------------------------------------------------------------
 
-# Trees by location would split the sinks of both bands by x alone and put
-# buffers over the partitions, so the top's nets are left to the resizer.
-set tree(nets)        {}
-set tree(fanout)      8
+# test_mode is held by case analysis in every mode, so the resizer never
+# buffers it, and unbuffered it reached the clock gates with 5 to 30 ns of
+# slew. Its south part and the north part behind the band buffers each get
+# a tree by location. The top's other nets are left to the resizer.
+set tree(nets) {
+    {test_mode       {*} {*} {}}
+    {test_mode_north {*} {*} {}}
+}
+# Groups of four keep each leaf near its sinks, which lie millimetres apart,
+# and a partition's test_mode pin alone loads its leaf with about 0.5 pF.
+set tree(fanouts)     {4 4 4}
 set tree(root_buffer) sg13g2_buf_16
 set tree(buffer)      sg13g2_buf_8
-set tree(leaf_buffer) sg13g2_buf_4
+set tree(leaf_buffer) sg13g2_buf_8
 set tree(buffer_pins) {A X}
 
 # ----------------------------------------------------------------------------
@@ -58,13 +70,18 @@ set place(max_fanout)     8
 set place(setup_margin)   0.0
 set place(report_paths)   20
 
+# Buffer at every switching port. The resizer leaves a net that a partition
+# pin drives alone, and scan_out[5] stayed an unbuffered 4.4 mm wire until
+# its port had a buffer to repair from.
+set place(port_buffer)    sg13g2_buf_4
+
 # ----------------------------------------------------------------------------
 # Global route for the placement report
 # ----------------------------------------------------------------------------
 
 # Layer adjustments as the routing stages will use them, so that overflow
 # here is judged against the same resources
-set place(route_adjustments) {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set place(route_adjustments) {Metal2 0.65 Metal3 0.10 Metal4 0.15 Metal5 0.10}
 set place(route_iterations)  10
 
 # ----------------------------------------------------------------------------

@@ -8,14 +8,15 @@
 
 # Horizontal tracks exist only in the bands, on Metal3 and on the Metal5
 # tracks between the reserved ones. Metal2 is derated hardest because the
-# detailed router is slowest where Metal2 is crowded. The placement report
+# detailed router is slowest where Metal2 is crowded. Metal3 and Metal5
+# carry the bands' through-nets and are derated least. The placement report
 # routes with the same adjustments.
 set route(signal_layers) Metal2-Metal5
 set route(adjustment) {
     Metal2 0.65
-    Metal3 0.50
+    Metal3 0.10
     Metal4 0.15
-    Metal5 0.15
+    Metal5 0.10
 }
 set route(congestion_iterations) 50
 

@@ -322,6 +322,15 @@ def floorplan():
             continue
         crossing.append((net, driver, sides))
 
+    # Nets that gain loads in the far band only later, such as the scan
+    # enable once the chains are stitched, get their pair of buffers now.
+    for name in stage.setting("floorplan(band_copies)").split():
+        net = block.findNet(name) or block.findNet(name.replace("/", "\\/"))
+        if net is None:
+            fail(f"no net {name} for a copy in the north band")
+        if all(entry[0].getId() != net.getId() for entry in crossing):
+            crossing.append((net, "south", {}))
+
     for index, (net, driver, sides) in enumerate(crossing):
         near = driver if driver != "margin" else "south"
         far = "north" if near == "south" else "south"
@@ -428,33 +437,6 @@ def floorplan():
         band_region(name, (x1, band_box[1], x1 + width, band_box[3]), stage_cells[key], "north_band")
 
     # ------------------------------------------------------------------------
-    # Units at the west end of the south band
-    # ------------------------------------------------------------------------
-
-    # Left to the whole band, global placement spread the register port,
-    # control and loader over some 3 mm of it, so their nets and the reg_
-    # pins' nets ran the band's length. They are held in regions at the
-    # band's west end, one for each group of units in turn from the west
-    # edge, each as long as its cell area needs at the set density.
-    south_box = regions["south_band"]
-    south_height = to_um(south_box[3] - south_box[1])
-
-    west_groups = [stage.tcl(f"lindex $floorplan(west_units) {index}").split()
-                   for index in range(int(stage.tcl("llength $floorplan(west_units)")))]
-    west_density = stage.number("floorplan(west_density)")
-    west_regions = []
-    west_start = south_box[0]
-    for index, units in enumerate(west_groups):
-        cells = [inst for inst in groups["south_band"].getInsts() if labels.get(inst.getId()) in units]
-        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / stage.dbu / stage.dbu
-        if not cells:
-            fail(f"no cells of {' '.join(units)} for a west region")
-        west_end = min(south_box[2], round_up(west_start + um(area / south_height / west_density), site_width))
-        band_region(f"south_west{index}", (west_start, south_box[1], west_end, south_box[3]), cells, "south_band")
-        west_regions.append((f"south_west{index}", len(cells), area))
-        west_start = west_end
-
-    # ------------------------------------------------------------------------
     # Stages at each partition
     # ------------------------------------------------------------------------
 
@@ -462,6 +444,9 @@ def floorplan():
     # stage at each partition. A stage's registers get a small region in the
     # south band centred on the pins that it feeds. The pattern's last group
     # is a bit or stage index, which the divisor turns into the partition.
+    south_box = regions["south_band"]
+    south_height = to_um(south_box[3] - south_box[1])
+
     stage_box = um(stage.number("floorplan(partition_stage_box)"))
     stage_rules = []
     for index in range(int(stage.tcl("llength $floorplan(partition_stages)"))):
@@ -487,6 +472,39 @@ def floorplan():
         half = max(stage_box, um(area / south_height / region_density[0])) // 2
         box = (max(south_box[0], centre - half), south_box[1], min(south_box[2], centre + half), south_box[3])
         band_region(f"part_stage{part}", box, insts, "south_band")
+
+    # ------------------------------------------------------------------------
+    # Units at the west end of the south band
+    # ------------------------------------------------------------------------
+
+    # Left to the whole band, global placement spread the register port,
+    # control and loader over some 3 mm of it, so their nets and the reg_
+    # pins' nets ran the band's length. They are held in regions at the
+    # band's west end, one for each group of units in turn from the west
+    # edge, each as long as its cell area needs at the set density.
+    west_groups = [stage.tcl(f"lindex $floorplan(west_units) {index}").split()
+                   for index in range(int(stage.tcl("llength $floorplan(west_units)")))]
+    west_densities = [float(value) for value in stage.setting("floorplan(west_density)").split()]
+    if len(west_densities) != len(west_groups):
+        fail("floorplan(west_density) needs one density for each group of floorplan(west_units)")
+    west_regions = []
+    west_start = south_box[0]
+    for index, (units, west_density) in enumerate(zip(west_groups, west_densities)):
+        cells = [inst for inst in groups["south_band"].getInsts() if labels.get(inst.getId()) in units]
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / stage.dbu / stage.dbu
+        if not cells:
+            fail(f"no cells of {' '.join(units)} for a west region")
+        width = round_up(um(area / south_height / west_density), site_width)
+        # Later groups start east of any partition stage that they would
+        # cover, so that the first partition's pins and stage are not
+        # crossed by the control unit's own nets as well
+        for name, box in regions.items():
+            if index > 0 and name.startswith("part_stage") and west_start < box[2] and west_start + width > box[0]:
+                west_start = box[2]
+        west_end = min(south_box[2], west_start + width)
+        band_region(f"south_west{index}", (west_start, south_box[1], west_end, south_box[3]), cells, "south_band")
+        west_regions.append((f"south_west{index}", len(cells), area))
+        west_start = west_end
 
     # ------------------------------------------------------------------------
     # Scan enable repeaters

@@ -79,6 +79,15 @@ for {set domain 0} {$domain < $domain_count} {incr domain} {
     if {$enable($domain) eq "NULL"} {
         error "no net $enable_name for the scan enable"
     }
+    # A copy of the enable that the floorplan carried to the upper tier
+    # serves the flip-flops there
+    set upper_enable($domain) $enable($domain)
+    if {[info exists scan(upper_enables)] && [dict exists $scan(upper_enables) $enable_name]} {
+        set upper_enable($domain) [$block findNet [dict get $scan(upper_enables) $enable_name]]
+        if {$upper_enable($domain) eq "NULL"} {
+            error "no net [dict get $scan(upper_enables) $enable_name] for the upper tier's scan enable"
+        }
+    }
     incr chain_count [llength $chains]
 }
 if {$chain_count != $scan(chains)} {
@@ -114,6 +123,12 @@ foreach inst $ordered {
         error "[$inst getName] is clocked by $root, which has no scan domain"
     }
     lappend domain_flops($domain_of_port($root)) $inst
+}
+
+proc connect_enable {inst domain} {
+    global enable upper_enable tier_height
+    lassign [$inst getLocation] x y
+    [$inst findITerm SCE] connect [expr {$y < $tier_height ? $enable($domain) : $upper_enable($domain)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -337,7 +352,7 @@ for {set domain 0} {$domain < $domain_count} {incr domain} {
         }
 
         foreach inst $head {
-            [$inst findITerm SCE] connect $enable($domain)
+            connect_enable $inst $domain
             [$inst findITerm SCD] connect $previous
             set previous [scan_pin_net $inst Q]
         }
@@ -353,7 +368,7 @@ for {set domain 0} {$domain < $domain_count} {incr domain} {
             set previous [$output getNet]
             $output disconnect
             foreach inst $tail {
-                [$inst findITerm SCE] connect $enable($domain)
+                connect_enable $inst $domain
                 [$inst findITerm SCD] connect $previous
                 set previous [scan_pin_net $inst Q]
             }

@@ -13,15 +13,16 @@ set floorplan(channel)     9.60
 # its vertical tracks, so the margin is as wide as the limit allows.
 set floorplan(west_margin) 28.80
 
-# Each band is as high as its through-nets need at half the horizontal
-# tracks. Bands of 30.24 um overflowed at global route with 96 nets across
-# the south band on average and 158 at the peak. Bands of 60.48 um still
-# overflowed where the west units and the first partition's pins meet, with
-# about 220 nets across, and in the north band at the merge arbiter. The
-# south band of 90.72 um has 378 tracks, the north band of 75.60 um 315,
-# and the block is 4.82:1.
-set floorplan(south_band)  90.72
-set floorplan(north_band)  75.60
+# Each band is as high as its through-nets need. Bands of 30.24 um
+# overflowed at global route with 96 nets across the south band on average
+# and 158 at the peak. Bands of 60.48 um still overflowed in the north band
+# at the merge arbiter, where the four paths' records meet under the north
+# pins, and in the south band where the register port, the control unit
+# and the first partition's pins meet, with 322 nets across after the clock
+# tree. The south band of 105.84 um has 441 horizontal tracks, the north
+# band of 90.72 um 378, and the block is 4.69:1.
+set floorplan(south_band)  105.84
+set floorplan(north_band)  90.72
 
 # Rows stop this far from a partition, so that no rail or cell shape meets
 # the partition's obstructions.
@@ -55,21 +56,29 @@ set floorplan(region_density) {0.45 0.35}
 set floorplan(band_buffer) {sg13g2_buf_8 A X}
 set floorplan(clock_pins)  {CLK GCLK clk_core}
 
+# Nets carried to the north band although they have no load there yet. The
+# core scan enable reaches the merge's scan flops only when the chains are
+# stitched after global placement, and its repair buffers then stood over
+# the partitions.
+set floorplan(band_copies) {u_scan_core/stage}
+
 # ----------------------------------------------------------------------------
 # South band west end and partition stages
 # ----------------------------------------------------------------------------
 
 # Units with pins or neighbours on the west edge are held at the west end
 # of the south band, in one region for each group below, from the edge
-# eastwards. The register port and its resets come first, beside the reg_
-# pins, since in one shared region its registers were placed 800 um east of
-# their pins and the band overflowed at its west end. 29,150 um2 at 0.40
-# over the band's 18 rows take about 1,070 um.
+# eastwards, each at its own cell density. The register port and its resets
+# come first, beside the reg_ pins, since in one shared region its registers
+# were placed 800 um east of their pins. Its region is dense so that its
+# hundred nets to the control unit cross into the next region west of the
+# first partition's pins, where at 0.40 they overflowed the band. The
+# control unit and loader are spread for the same reason.
 set floorplan(west_units) {
     {u_regport u_rst_reg u_scan_reg}
     {u_rst_core u_scan_core u_control u_loader}
 }
-set floorplan(west_density) 0.40
+set floorplan(west_density) {0.55 0.30}
 
 # Registers of the distributor and configuration bus stage that serves each
 # partition: name pattern, whose last group is a bit or stage index, the

@@ -38,6 +38,10 @@ set scan(domains) {
     {clk_reg   u_scan_reg/stage   {7}}
 }
 
+# The north band's flip-flops take the core enable's copy that the floorplan
+# carried there through the west margin
+set scan(upper_enables) {u_scan_core/stage u_scan_core_stage_north}
+
 # Flip-flops on each chain of a partition, as its global placement prints
 # them. The top's own segments are sized against these.
 set scan(partition_lengths) {744 744 744 744}

@@ -18,7 +18,8 @@ set route(adjustment) {
     Metal4 0.15
     Metal5 0.10
 }
-set route(congestion_iterations) 50
+# More rounds than this made the top's overflow grow, up to fourfold at 50
+set route(congestion_iterations) 10
 
 # Detailed routing starts only when global routing leaves no overflow and
 # the worst slacks at global route are at least these.

@@ -36,7 +36,7 @@ says *open* has no test or run yet.
      - One broadcast 16-bit ``cfg_`` bus with ORed answers, records in four
        16-bit beats, 0.42 um horizontal tracks, through-nets held to half a
        band.
-     - Runs top-place-1 to top-place-4 (pins by edge, 30.24 um bands). Global routing of the top overflows (99,186 in top-place-1), so the band capacity is open.
+     - Runs top-place-1 to top-place-4 (pins by edge, 30.24 um bands) overflowed global routing (99,186 in top-place-1). The band heights are now set by the crossing nets (DR-31), and run top-route-2 routes with no overflow.
    * - DR-3
      - serious
      - With rows on 15.12 um one Metal1 rail in four lies under a reserved
@@ -272,3 +272,59 @@ says *open* has no test or run yet.
        to 0.000 ns, global router usage from 94% to 50%. Run part-place-6
        places with the four stand-ins as well. No test checks the pin
        positions of the stand-ins (none yet).
+   * - DR-31
+     - serious
+     - Bands of 30.24 um with rows only as many as their cells needed.
+       Global placement spread the west units along 3 mm of the south
+       band, which then carried 96 nets across on average and 158 at the
+       peak against 126 horizontal tracks. Global routing of run
+       top-route-1 overflowed by 170,571.
+     - Bands of 105.84 um (south) and 90.72 um (north) filled with rows,
+       the west units in regions from the west edge with the register port
+       first and the control unit east of the first partition's stage, a
+       region for each partition's distributor and configuration stage,
+       merge regions at 0.35, Metal3 and Metal5 derated 10%. The block is
+       4.69:1 and the top's own region 11.7% utilized (specification 9.5,
+       9.6).
+     - Run top-route-2: global route after the clock tree with no
+       overflow (the trials and their overflow are listed there).
+   * - DR-32
+     - serious
+     - The clk_reg scan enable stage took ``scan_en`` from the pin. The
+       pin's input delay counts from the core tree's arrival of about 3.9
+       ns and is half a core period, so the crossing into clk_reg started
+       at 7.66 ns against its bound of 7.512 ns (-1.749 ns in run
+       top-route-1).
+     - ``u_scan_reg`` takes the output of ``u_scan_core``, so chain 7 sees
+       ``scan_en`` two clocks late and the crossing starts at a register.
+     - Run top-route-2 (no setup miss on the crossing after global
+       route); the scan shift simulation of the top (two enable cycles
+       before the shift).
+   * - DR-33
+     - moderate
+     - Top chains were runs of the location order, so a chain could begin
+       or end 4.4 mm from its port. ``scan_in[2]`` and ``scan_out[6]``
+       missed their functional budgets by up to 1.05 ns after the tree.
+     - Top chains are dealt along the whole order, and a chain through
+       partitions is cut into a head west of its first partition pin and
+       a tail after its last one, so both ends lie near the west pins.
+     - Run top-route-2 (placed WNS +0.099 ns); the scan shift simulation
+       of the top measures all eight chain lengths.
+   * - DR-34
+     - serious
+     - ``test_mode`` is constant under case analysis in both modes, so the
+       resizer never buffers it. At the top it reached the clock gates
+       with 5 to 38 ns of slew, and in the partition with up to 3.68 ns at
+       78 clock gates.
+     - A ``test_mode`` tree by location in each band of the top.
+     - Run top-route-2 (no slew miss at global route). The partition's
+       tree is open with its electrical row in ``signoff/pending``.
+   * - DR-35
+     - moderate
+     - No level buffered its ports, which sign-off requires of every port
+       that switches, and ``scan_out[5]`` stayed an unbuffered 4.4 mm wire
+       from a partition pin.
+     - ``buffer_ports`` at the top, after which the resizer repairs such
+       nets.
+     - Run top-route-2 (``scan_out[5]`` buffered, +0.164 ns at placement).
+       The partition's port buffers are open.

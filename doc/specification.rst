@@ -645,71 +645,83 @@ neighbouring partitions. Partition origins lie on multiples of 15.12 um in
 y, the least common multiple of the row height (3.78 um) and the reserved
 Metal5 pitch (1.68 um), so that the rows and reserved tracks of a
 partition continue those of the top. In x they lie on the 0.48 um site.
-The sizes follow from the floorplan settings of the top and the
-partition of run part-place-6 as derived below. No top run has used this
-partition yet, so these sizes are planned.
+The sizes follow from the floorplan settings of the top and the routed
+partition of run part-route-5, as used by run top-route-2.
 
 ====================== ===================================== ===============================
 Item                   Derivation                            Value (um)
 ====================== ===================================== ===============================
-band                   through-net tracks, below             30.24
-partition origin y     band on the 15.12 grid                30.24
-die height             30.24 + 937.44 + 30.24                997.92
+south band             crossing nets, below                  105.84
+north band             crossing nets, below                  90.72
+partition origin y     south band on the 15.12 grid          105.84
+die height             105.84 + 937.44 + 90.72               1134.00
 west margin            at most 28.8                          28.80
 channel                on the site grid                      9.60
 partition origins x    28.80, then 1315.68 + 9.60 apart      28.80, 1354.08, 2679.36, 4004.64
 die width              4004.64 + 1315.68                     5320.32
-aspect ratio           5320.32 / 997.92                      5.33:1
+aspect ratio           5320.32 / 1134.00                     4.69:1
 ====================== ===================================== ===============================
 
-The outline is wider than the 5:1 strip because the partition grew from
-1274.40 um (run part-place-4) to 1315.68 um. Run top-place-4, on the views
-of run part-place-4, measured 5155.20 x 997.92 um (5.17:1) with the
-partitions at the same y.
+The band heights are set by routing, not by cell area. Bands of 30.24 um
+(run top-route-1) carried 96 nets across the south band on average and
+158 at the peak, against 126 horizontal tracks, and global routing
+overflowed by 170,571. After the clock tree, 322 nets cross the south
+band where the register port, the control unit and the first partition's
+pins meet, and the merge paths' records meet at the arbiter under the
+north pins. A band has 4.17 horizontal tracks per um of height on Metal3
+and Metal5, every fourth Metal5 track reserved, so the south band has 441
+and the north band 378. The trials that led to these heights are listed
+in run top-route-2. The block is 4.69:1, against the 5:1 strip, which
+is the price of a routable top.
 
-A band of 30.24 um has 72 horizontal tracks of 0.42 um on Metal3 and 54
-on Metal5 once every fourth Metal5 track is reserved, 126 in all. Nets
-that run through a band are held to half of them, 63 tracks. The channels
-carry no rows, and the west margin carries rows only at the height of the
-bands. Rows stop 0.96 um from a partition in x and 0.42 um in y, so no
-rail or cell meets the obstructions of a partition.
+The channels carry no rows, and the west margin carries rows only at the
+height of the bands. Rows stop 0.96 um from a partition in x and 0.42 um
+in y, so no rail or cell meets the obstructions of a partition.
 
 9.6 Top's own region
 --------------------
 
-The top's own region is the bands, the west margin and the channels. The
-rows of a band lie next to the partitions, at most 6 in the south band
-and 7 in the north band. The floorplan takes the row counts that bring
-utilization nearest to 52% while the cell density stays at or below 45%
-in the south band and 55% in the north band, padding not counted. The
-south band is held lower because the control unit, the register port and
-the loader cluster at its west end, where repair can raise the local
-density beyond what legalization in a few rows can place. The units are
-placed as listed below.
+The top's own region is the bands, the west margin and the channels.
+Every band is filled with rows (26 in the south band, 23 in the north
+band), and the units are held in regions as listed below. The region
+densities are cell area over region area, padding not counted.
 
-=============== =============================================================
-Region          Units
-=============== =============================================================
-south band      ``u_dist``, ``u_control`` with ``u_cfg_bus``, ``u_loader``,
-                ``u_regport`` at the west end, reset synchronizers, scan
-                enable stages
-north band      ``u_merge``
-west margin     two buffers of every net between the bands
-channels        none
-=============== =============================================================
+=================== ============================================ ===========================
+Region              Units                                        Place and density
+=================== ============================================ ===========================
+``south_west0``     ``u_regport``, ``u_rst_reg``, ``u_scan_reg`` west end, 0.55
+``part_stage0..3``  each partition's distributor and             centred on its pins, 0.45
+                    configuration stage
+``south_west1``     ``u_rst_core``, ``u_scan_core``,             east of ``part_stage0``,
+                    ``u_control``, ``u_loader``                  0.30
+``merge_*``         the merge stages and the arbiter             north band, 0.35
+south band          other cells of the south band                whole band
+north band          other cells of ``u_merge``                   whole band
+west margin         two buffers of every net between the bands   whole margin
+=================== ============================================ ===========================
+
+The register port comes first because its registers, when they shared a
+region with the control unit, were placed 800 um from their pins. The
+control unit starts east of the first partition's stage so that its own
+nets do not add to those at the first partition's pins.
 
 No signal crosses a partition (section 12.2), so a net with pins in both
 bands runs through the west margin, and each such net gets a pair of
-``sg13g2_buf_8`` held there. The three merge stages of each partition
-are held in small regions at one third, two thirds and all of the way
-from its output pins to the arbiter under the north pins. The core scan
-enable runs from ``u_scan_core`` along the south band through
-``sg13g2_buf_16`` repeaters 480 um apart, each in a region 40 um wide,
-with a tap buffer beside the ``scan_en`` pin of each partition.
+``sg13g2_buf_8`` held there. The core scan enable gets such a pair before
+the chains are stitched, and the merge's scan flops take its north copy.
+Each merge path has three stages, in regions a quarter, a half and three
+quarters of the way from its partition's output pins to the arbiter under
+the north pins. The core scan enable runs from ``u_scan_core`` along the
+south band through ``sg13g2_buf_16`` repeaters 480 um apart, each in a
+region 40 um wide, with a tap buffer beside the ``scan_en`` pin of each
+partition. ``test_mode`` has a tree of ``sg13g2_buf_8`` by location in
+each band, because case analysis holds it constant in both modes and the
+resizer therefore never buffers it.
 
-Run top-place-4 measured 45.5% for the top's own region, against 52%
-with a tolerance of 5 points in the floorplan check, so the region is
-open. That figure rests on the views of run part-place-4.
+Run top-route-2 measured 11.7% for the top's own region (115,254 um2 of
+cells over 985,430 um2 of rows), against 52%. The start utilization is
+therefore not met at the top: the bands are as high as their crossing
+nets need, and rows fill them.
 
 9.7 Top pins
 ------------
@@ -723,8 +735,9 @@ south  ``smp_``                                     23    Metal4   1.92       ce
                                                                               ``u_part0``
 north  ``rej_``, ``rec_``                           79    Metal4   1.92       centred midway between the output
                                                                               pins of ``u_part0`` and ``u_part3``
-west   clocks, resets, ``reg_``, ``scan_``,         105   Metal3   0.84       ``clk_core`` first at y = 15.12 um,
-       ``test_``                                                              the rest 87.36 um upward
+west   clocks, resets, ``reg_``, ``scan_``,         105   Metal3   0.84       ``clk_core`` first at y = 52.92 um,
+       ``test_``                                                              half the south band, the rest
+                                                                              87.36 um upward
 ====== ============================================ ===== ======== ========== ====================================
 
 10. Clocking

@@ -5,7 +5,7 @@
 CI_DIR      := build/ci
 CI_PART_ODB := build/ase_part/3_1_gpl.odb
 CI_TOP_DATA := build/ase_top/1_synth.v
-CI_CHECKS   := lock,design,bench,mutants
+CI_CHECKS   := lock,design,bench,coverage,mutants
 CI_JOBS     ?= 5
 
 CI_STEPS := bench-part bench-top flow early-part synth-top early-top floorplan-part

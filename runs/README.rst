@@ -68,3 +68,24 @@ top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   
 * ``part-route-5.rst``: the ECO with every new net routed
 * ``top-place-5.rst``: the scan enable stages and the top's chains
 * ``top-route-1.rst``: the top's clock tree and global route
+* ``top-route-2.rst``: bands for the through-nets, top routed
+
+3. RTL freeze
+=============
+
+The RTL is frozen at the RTL of commit 93da9ae, whose last change fed
+the clk_reg scan enable stage from the core stage (run top-route-1 showed
+the crossing from the pin unmeetable). From here on an RTL change needs a
+reason from a report, a review finding or a failing test, and coverage
+runs in continuous integration.
+
+The die outlines at freeze are listed below. The partition's outline is
+the one that 52% starting utilization gives. The top's is set by the
+crossing nets of its bands, and its own region starts far below 52%.
+
+========== ============================ ============ =============== ==============
+Level      Outline (um)                 Area (um2)   Utilization     Run
+========== ============================ ============ =============== ==============
+ase_part   1315.68 x 937.44             1,233,371    52.1%           part-place-6
+ase_top    5320.32 x 1134.00 (4.69:1)   6,033,243    11.7% own region top-route-2
+========== ============================ ============ =============== ==============

@@ -7,7 +7,7 @@
 # SDC path for the mode.
 FLAT_DIR          ?= build/flat
 FLAT_TOP_NETLIST  ?= build/ase_top/6_final.v
-FLAT_TOP_SPEF     ?= build/ase_top/6_final.spef
+FLAT_TOP_SPEF     ?= build/ase_top/6_final_%.spef
 FLAT_PART_NETLIST ?= build/ase_part/6_final.v
 FLAT_PART_SPEF    ?= build/ase_part/6_final.spef
 FLAT_SDC          ?= constraints/ase_top_%.sdc

@@ -426,9 +426,13 @@ def check_routing_layers(block, level, report):
 # ----------------------------------------------------------------------------
 
 def synchronizer_instances(rtl):
-    """Instance names of ase_sync and ase_reset_sync in the RTL."""
+    """Instance names of ase_sync, ase_reset_sync and ase_scan_stage in the RTL.
+
+    A scan enable stage stays out of the chains like a synchronizer stage,
+    because a shift must not change it.
+    """
     names = set()
-    pattern = re.compile(r"^\s*(ase_sync|ase_reset_sync)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(",
+    pattern = re.compile(r"^\s*(ase_sync|ase_reset_sync|ase_scan_stage)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(",
                          re.MULTILINE | re.DOTALL)
     for path in glob.glob(os.path.join(rtl, "*.sv")):
         with open(path) as source:
@@ -463,9 +467,9 @@ def check_scan(block, rtl, report):
     if plain:
         report.detail("scan flops", "not scan flops: " + rules.first_names(plain))
     if scanned_stages:
-        report.detail("scan flops", "synchronizer stages made scan flops: " + rules.first_names(scanned_stages))
-    report.add("scan flops", f"{scan} of {flops} flops, {stages} synchronizer stages",
-               "all but synchronizer stages", len(plain) + len(scanned_stages))
+        report.detail("scan flops", "synchronizer or scan enable stages made scan flops: " + rules.first_names(scanned_stages))
+    report.add("scan flops", f"{scan} of {flops} flops, {stages} synchronizer and scan enable stages",
+               "all but those stages", len(plain) + len(scanned_stages))
     return scan
 
 

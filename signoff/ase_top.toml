@@ -34,9 +34,33 @@ sdc  = ["constraints/ase_top_shift.sdc"]
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it inactive through shift"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
 reason = "both reset pins are asynchronous to their clocks and enter two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.core_acknowledge", "u_control.core_not_ready", "u_regport.request"]
+reason = "the register port's request and the core's acknowledge and not-ready flags are levels of a four-phase handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.held_write", "u_regport.held_address", "u_regport.held_write_data"]
+to     = ["u_control.access_write", "u_control.access_address", "u_control.access_data"]
+reason = "the held access is stable while the request is high and is captured in clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.core_read_data"]
+to     = ["u_regport.reg_rdata"]
+reason = "the read data is held in the core while the acknowledge is high and is captured in clk_reg only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
@@ -48,7 +72,7 @@ reason = "scan_en is held by the tester for whole shift and capture sequences, r
 # Scan, added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
+hold   = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "ase_part/scan_in[0]" = 0, "ase_part/scan_in[1]" = 0, "ase_part/scan_in[2]" = 0, "ase_part/scan_in[3]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the functional flops after synthesis and are stitched into eight chains after placement; their enables come from the scan enable stages, which are held at 0 with the port"
+reason = "scan flops replace the functional flops after synthesis and are stitched into eight chains after placement; their enables come from the scan enable stages, which are held at 0 with the port, and the partitions' scan inputs, which the stitching feeds from the top's flops instead of the pins, are held at 0 as well"

@@ -19,6 +19,9 @@ set_max_fanout $place(max_fanout) [current_design]
 source $flow_dir/scripts/macro_drivers.tcl
 source $flow_dir/scripts/fanout_tree.tcl
 
+if {[info exists place(block_output_reach)]} {
+    source $flow_dir/scripts/block_outputs.tcl
+}
 if {[info exists place(port_buffer)]} {
     buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
 }

@@ -364,9 +364,12 @@ for {set domain 0} {$domain < $domain_count} {incr domain} {
             if {[llength $tail] == 0} {
                 continue
             }
+            # The port's old net keeps its name, which the netlist would
+            # then give both the partition's output and the port
             set output [$block findBTerm "$scan(output)\[$chain\]"]
             set previous [$output getNet]
             $output disconnect
+            $previous rename "scan_tail_$chain"
             foreach inst $tail {
                 connect_enable $inst $domain
                 [$inst findITerm SCD] connect $previous

@@ -117,7 +117,7 @@ grt::set_allow_congestion false
 # Repair at global route
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt

@@ -79,6 +79,11 @@ set place(report_paths)   20
 # its port had a buffer to repair from.
 set place(port_buffer)    sg13g2_buf_4
 
+# Buffer, with its pins, at each partition output whose loads lie farther
+# than the reach in um
+set place(block_output_buffer) {sg13g2_buf_8 A X}
+set place(block_output_reach)  100.0
+
 # ----------------------------------------------------------------------------
 # Global route for the placement report
 # ----------------------------------------------------------------------------

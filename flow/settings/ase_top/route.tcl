@@ -30,8 +30,13 @@ set route(start_hold_wns)  -0.02
 # Repair at global route
 # ----------------------------------------------------------------------------
 
-set route(setup_margin) 0.05
+# Sign-off extracts 12% more capacitance than the flow at the slow corner.
+# With 0.05 ns of setup margin and none on slew and load, the first signed
+# top missed setup by 0.129 ns and loads of 300 fF by up to 108 fF.
+set route(setup_margin) 0.20
 set route(hold_margin)  0.05
+set route(slew_margin)  20
+set route(cap_margin)   25
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -1,0 +1,55 @@
+# ============================================================================
+# block_outputs.tcl : buffers at hardened block outputs with far loads
+# ============================================================================
+
+# The resizer leaves a net alone when a hardened block drives it, and such
+# nets kept up to 3.2 ns of slew (a partition's scan output to the next
+# partition, 1.3 mm). Each output with a load or port beyond the reach gets
+# a buffer at its pin, and the buffer's net is then the resizer's.
+set block  [ord::get_db_block]
+set reach  [expr {round($place(block_output_reach) * [$block getDbUnitsPerMicron])}]
+set master [[ord::get_db] findMaster [lindex $place(block_output_buffer) 0]]
+lassign [lrange $place(block_output_buffer) 1 2] input_pin output_pin
+set count 0
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set far [expr {[llength [$net getBTerms]] > 0}]
+        foreach other [$net getITerms] {
+            lassign [$other getAvgXY] found x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+
+        set buffer [odb::dbInst_create $block $master "block_output_$count"]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "block_output_${count}_out"]
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+                $other disconnect
+                $other connect $output
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $output
+        }
+        [$buffer findITerm $input_pin] connect $net
+        [$buffer findITerm $output_pin] connect $output
+        incr count
+    }
+}
+puts "Buffers at block outputs: $count"

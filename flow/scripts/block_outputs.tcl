@@ -33,22 +33,16 @@ foreach inst [$block getInsts] {
             continue
         }
 
+        # The block's pin moves to a new net, so that the loads and any port
+        # keep the net and its name
         set buffer [odb::dbInst_create $block $master "block_output_$count"]
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block "block_output_${count}_out"]
-        foreach other [$net getITerms] {
-            if {$other ne $iterm} {
-                $other disconnect
-                $other connect $output
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            $bterm disconnect
-            $bterm connect $output
-        }
-        [$buffer findITerm $input_pin] connect $net
-        [$buffer findITerm $output_pin] connect $output
+        set input [odb::dbNet_create $block "block_output_${count}_in"]
+        $iterm disconnect
+        $iterm connect $input
+        [$buffer findITerm $input_pin] connect $input
+        [$buffer findITerm $output_pin] connect $net
         incr count
     }
 }

@@ -16,7 +16,8 @@ slow and fast corners. Overflow is the global router's total where a run
 measured it. For a run stopped in detailed routing, the DRC column gives
 the router's own violation count when it was stopped. Runs that reached
 GDS give the figures of ``signoff run``, with its extraction, at the slow
-corner, and the DRC count of its deck. The commit column
+corner, and the DRC count of its deck, except runs top-route-2 and
+top-route-3, which give the flow's figures on its own extraction. The commit column
 names the commit that holds each run's inputs. Runs part-place-1 and
 part-place-2 ran on working trees between commits, with the RTL of the
 commit named, and run part-place-5 on the working tree of dfafd23 with
@@ -45,6 +46,8 @@ part-route-4 ase_part GDS        -1.101   -23.93   +0.023    0        0         
 part-route-5 ase_part GDS        -1.453   -59.93   +0.024    0        0         1315.68 x 937.44 52360ac
 top-place-5  ase_top  placement  -0.243   -8.247   +0.231    not run  not run   5320.32 x 997.92 03004c4
 top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   5320.32 x 997.92 6ccb857
+top-route-2  ase_top  GDS        -0.001   -0.001   +0.057    0        0         5320.32 x 1134.0 7694502
+top-route-3  ase_top  GDS        +0.112   0        +0.056    0        0         5320.32 x 1134.0 eb4826a
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -69,6 +72,7 @@ top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   
 * ``top-place-5.rst``: the scan enable stages and the top's chains
 * ``top-route-1.rst``: the top's clock tree and global route
 * ``top-route-2.rst``: bands for the through-nets, top routed
+* ``top-route-3.rst``: the top after its first sign-off run, signed
 
 3. RTL freeze
 =============

@@ -10,9 +10,12 @@ ROUTE_FLOW    := flow
 ROUTE_RUN      = DESIGN=ase_part BUILD_DIR=$(ROUTE_DIR) FLOW_DIR=$(ROUTE_FLOW) THREADS=$(ROUTE_THREADS) \
                  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
+# The settings of extraction and ECO (ROUTE_ECO) are read by the stages
+# from extraction on only.
+ROUTE_ECO    := $(ROUTE_FLOW)/settings/ase_part/eco.tcl $(ROUTE_FLOW)/scripts/parasitics.tcl
 ROUTE_COMMON := $(ROUTE_FLOW)/settings/platform.tcl $(ROUTE_FLOW)/scripts/common.tcl \
                 $(ROUTE_FLOW)/scripts/route_common.tcl $(ROUTE_FLOW)/scripts/padding.tcl \
-                $(wildcard $(ROUTE_FLOW)/settings/ase_part/*.tcl) constraints/ase_part_func.sdc
+                $(filter-out $(ROUTE_ECO),$(wildcard $(ROUTE_FLOW)/settings/ase_part/*.tcl)) constraints/ase_part_func.sdc
 
 .PHONY: cts-part grt-part route-part eco-part final-part
 
@@ -37,10 +40,10 @@ $(ROUTE_DIR)/stamps/droute: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl)
 
 $(ROUTE_DIR)/stamps/eco: FORCE
-	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/eco.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/eco.tcl $(ROUTE_FLOW)/scripts/eco_sizing.tcl)
 
 $(ROUTE_DIR)/stamps/final: FORCE
-	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/finish.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/finish.tcl)
 
 $(ROUTE_DIR)/stamps/gds: FORCE
 	$(call stamp,$(ROUTE_FLOW)/python/gds.py)
@@ -63,7 +66,7 @@ $(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
 $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_1_grt.odb $(ROUTE_DIR)/stamps/droute
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/detail_route.tcl
 
-$(ROUTE_DIR)/5_route.spef: $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW)/scripts/extract.tcl
+$(ROUTE_DIR)/5_route.spef: $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW)/scripts/extract.tcl $(ROUTE_ECO)
 	STAGE=5_route $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route_extract.log $(ROUTE_FLOW)/scripts/extract.tcl
 
 # Late fixes on the routed database

@@ -46,7 +46,7 @@ $(TOP_ROUTE_DIR)/stamps/droute: FORCE
 	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/detail_route.tcl)
 
 $(TOP_ROUTE_DIR)/stamps/final: FORCE
-	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/top_finish.tcl $(TOP_ROUTE_VIEW_FILES))
+	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/top_finish.tcl $(TOP_ROUTE_FLOW)/scripts/parasitics.tcl $(TOP_ROUTE_VIEW_FILES))
 
 # The partition's GDS comes from its own final stage, which this file does
 # not run, so a missing one stops here with the target that writes it.

@@ -90,6 +90,42 @@ for layer in signal_layers:
         if edge and x < die.xMax():
             lines.append(rect(x, y1, die.xMax(), y2))
 
+# The supply grid's via stacks on the partition's outer rails stand up to
+# 0.25 um beyond its edge (the rail is centred on the edge). The parts
+# outside the edge are obstructions too, above Metal1, so that the top's
+# wires keep their spacing from them (run top-route-3: one M3.b error at a
+# stack over u_part2's north edge). Metal1 stays open: the top's rails
+# there carry the same supply.
+overhang = {}
+for net in block.getNets():
+    if not net.isSpecial():
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                x, y = sbox.getViaXY()
+                boxes = [(box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                         for box in via.getBoxes()]
+            else:
+                boxes = [(sbox.getTechLayer(), sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())]
+            for layer, x1, y1, x2, y2 in boxes:
+                name = layer.getName()
+                if layer.getType() != "ROUTING" or name not in signal_layers[1:]:
+                    continue
+                if x1 < die.xMin() or x2 > die.xMax():
+                    fail(f"{net.getName()} on {name} leaves the partition's east or west edge")
+                for low, high in ((y1, min(y2, die.yMin())), (max(y1, die.yMax()), y2)):
+                    if high > low:
+                        overhang.setdefault(name, set()).add((x1, low, x2, high))
+for name in signal_layers[1:]:
+    if overhang.get(name):
+        lines.append(f"    LAYER {name} ;")
+        lines.extend(rect(*box) for box in sorted(overhang[name]))
+print("Supply shapes beyond the edge: " + ", ".join(f"{name} {len(overhang.get(name, ()))}" for name in signal_layers[1:]))
+if not overhang:
+    fail("no supply shape found beyond the partition's edge: the outer rails' via stacks are missing")
+
 # Metal5 is blocked between the keep-outs of the reserved tracks and left
 # free on them, so the top routes its own nets across on those tracks.
 reserved = stage.setting("reserved(layer)")

@@ -21,25 +21,16 @@ source $flow_dir/scripts/padding.tcl
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance
-# of these nominal rules. Margins for that (15% of slew and load, 0.30 ns
-# of setup) touched 2,705 nets, and their detailed route stalled at about
-# 1,400 violations, so the ECO keeps small margins.
-set slew_margin  0
-set cap_margin   0
-set setup_margin 0.05
-set hold_margin  0.03
+set hold_margin 0.03
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Detailed routing lengthened some nets well beyond their global routes,
-# so slew and setup are repaired on the extracted routes (run
-# part-route-4: a21oi_1 driving 0.216 pF took 2.18 ns). Resized and new
-# cells are legalized, and every net whose pins, cells or places changed
-# loses its wires and is routed again.
+# Each corner reads the routed extraction scaled as sign-off reads it
+# (route(rc_scale)). Resized and new cells are legalized, and every net
+# whose pins, cells or places changed loses its wires and is routed again.
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -50,7 +41,11 @@ proc net_signature {net} {
 }
 
 foreach corner $cts(corners) {
-    read_spef -corner $corner $build_dir/5_route.spef
+    set spef $build_dir/5_route_$corner.spef
+    if {![file exists $spef]} {
+        error "no scaled parasitics $spef for corner $corner"
+    }
+    read_spef -corner $corner $spef
 }
 set signatures [dict create]
 foreach net [$block getNets] {
@@ -64,10 +59,30 @@ report_stage 5_2_eco_before $cts(corners) $start
 # net gets guides. Started after the repairs, it left 35 new nets without
 # guides, and the detailed router skipped them (run part-route-4).
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+
+# The resizer's repair_design and repair_timing are not run here. A net
+# that they touch loses its extracted parasitics and is then timed by the
+# wire-load model (EST-0027), so in run part-route-5 they put buf_1
+# fan-out buffers on nets of 300 fF spread over 450 um, and the ECO took
+# the slow corner from -0.649 to -1.135 ns. Cells are resized in place
+# instead, which keeps every net's extraction, and a driver of a long net
+# that has no stronger size gets a buffer at its output.
+source $flow_dir/scripts/eco_sizing.tcl
+eco_size_clock_drivers $route(eco_clock_slew)
+eco_size_electrical slow
+eco_size_setup slow $route(eco_setup_rounds)
+report_stage 5_2_eco_sized $cts(corners) $start [list \
+    [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end -scenes slow] \
+    {report_check_types -max_slew -max_capacitance -violators}]
+eco_buffer_weak_drivers slow
+
+# Hold buffers sit beside their endpoints, on short new nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(max_buffer_pct)
 
+# Legalization moves neighbours as well. With every unchanged cell locked,
+# resized cells went up to 322 um away and a diode over a rail's via
+# stack stayed where the placement check refused it; unlocked, moves stayed
+# within 30 um (run part-route-5).
 # Diodes that antenna repair adds after detailed routing can stand where
 # the placement check reports a blocked layer (DPL-0010), and legalization
 # moves them as well.
@@ -108,6 +123,8 @@ if {$rerouted > 0} {
 check_antennas -report_file $reports/5_2_eco_antennas.txt
 
 set channel [open $reports/5_2_eco.txt w]
+puts $channel "Cells resized $::eco_resized"
+puts $channel "Buffers at weak drivers $::eco_buffered"
 puts $channel "Nets routed again $rerouted"
 puts $channel "Cells on them [dict size $touched_cells]"
 puts $channel "Router violations $violations"

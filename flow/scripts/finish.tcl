@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/route_common.tcl
+source $flow_dir/scripts/parasitics.tcl
 
 set start [clock seconds]
 load_corners $build_dir/5_2_eco.odb $cts(corners)
@@ -33,12 +34,7 @@ write_verilog -include_pwr_gnd $build_dir/6_final_power.v
 # Reports on extracted parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $route(rcx_rules)
-write_spef $build_dir/6_final.spef
-foreach corner $cts(corners) {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+write_corner_spef $route(rcx_rules) $route(rc_scale) $build_dir/6_final
 check_antennas -report_file $build_dir/reports/6_final_antennas.txt
 report_stage 6_final $cts(corners) $start [list \
     [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end] \

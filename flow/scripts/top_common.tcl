@@ -72,24 +72,3 @@ proc mean_clock_arrival_of {pins corner} {
     }
     return [expr {$sum / max(1, [llength $pins])}]
 }
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The kit has one set of extraction rules. Each corner's SPEF is that
-# extraction scaled by the corner's factor, then read back for the corner.
-proc write_corner_spef {rules scales prefix} {
-    define_process_corner -ext_model_index 0 rcx
-    extract_parasitics -ext_model_file $rules
-    set applied 1.0
-    foreach {corner scale} $scales {
-        set step [expr {$scale / $applied}]
-        adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-        set applied $scale
-        write_spef $prefix\_$corner.spef
-    }
-    foreach {corner scale} $scales {
-        read_spef -corner $corner $prefix\_$corner.spef
-    }
-}

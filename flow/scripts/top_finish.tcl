@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/route_common.tcl
+source $flow_dir/scripts/parasitics.tcl
 source $flow_dir/scripts/top_common.tcl
 
 set start [clock seconds]

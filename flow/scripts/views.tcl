@@ -23,10 +23,16 @@ if {$stage eq "3_place"} {
 } else {
     set ::clock_tree_built 1
     read_constraints $level(sdc)
-    if {![file exists $build_dir/$stage.spef]} {
-        error "no parasitics $build_dir/$stage.spef for the view of $stage"
+    # The corner's scaled extraction where the stage writes one (slow and
+    # fast), the extraction as it stands otherwise (typical).
+    set spef $build_dir/${stage}_$corner.spef
+    if {![file exists $spef]} {
+        set spef $build_dir/$stage.spef
     }
-    read_spef $build_dir/$stage.spef
+    if {![file exists $spef]} {
+        error "no parasitics $spef for the view of $stage"
+    }
+    read_spef $spef
 }
 
 file mkdir $views_dir

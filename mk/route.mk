@@ -40,7 +40,7 @@ $(ROUTE_DIR)/stamps/droute: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl)
 
 $(ROUTE_DIR)/stamps/eco: FORCE
-	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/eco.tcl $(ROUTE_FLOW)/scripts/eco_sizing.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/eco.tcl $(ROUTE_FLOW)/scripts/eco_sizing.tcl $(ROUTE_FLOW)/scripts/output_buffer.tcl)
 
 $(ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/finish.tcl)

@@ -6,6 +6,8 @@
 # nets kept up to 3.2 ns of slew (a partition's scan output to the next
 # partition, 1.3 mm). Each output with a load or port beyond the reach gets
 # a buffer at its pin, and the buffer's net is then the resizer's.
+source $::env(FLOW_DIR)/scripts/output_buffer.tcl
+
 set block  [ord::get_db_block]
 set reach  [expr {round($place(block_output_reach) * [$block getDbUnitsPerMicron])}]
 set master [[ord::get_db] findMaster [lindex $place(block_output_buffer) 0]]
@@ -35,14 +37,7 @@ foreach inst [$block getInsts] {
 
         # The block's pin moves to a new net, so that the loads and any port
         # keep the net and its name
-        set buffer [odb::dbInst_create $block $master "block_output_$count"]
-        $buffer setLocation $pin_x $pin_y
-        $buffer setPlacementStatus PLACED
-        set input [odb::dbNet_create $block "block_output_${count}_in"]
-        $iterm disconnect
-        $iterm connect $input
-        [$buffer findITerm $input_pin] connect $input
-        [$buffer findITerm $output_pin] connect $net
+        buffer_output $iterm $master $input_pin $output_pin "block_output_$count"
         incr count
     }
 }

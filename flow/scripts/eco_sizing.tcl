@@ -5,6 +5,8 @@
 # Cells change in place with replace_cell, which keeps each net's extracted
 # parasitics, so every step is timed on the routed wires.
 
+source $::env(FLOW_DIR)/scripts/output_buffer.tcl
+
 set ::eco_resized  0
 set ::eco_buffered 0
 
@@ -174,10 +176,8 @@ proc eco_size_setup {scene rounds {least_delay 0.15}} {
 
 # A buffer at the output of a driver that has no stronger size and either
 # breaks a slew or load limit or takes at least least_delay on a failing
-# path. The driver's pin moves to a new net, so that the loads keep their
-# net, its name and its routes.
+# path (buffer_output: the loads keep their net, its name and its routes).
 proc eco_buffer_weak_drivers {scene {least_delay 0.5}} {
-    global block
     set candidates [dict create]
     foreach entry [eco_violating_drivers $scene] {
         lassign $entry inst pin
@@ -203,16 +203,7 @@ proc eco_buffer_weak_drivers {scene {least_delay 0.5}} {
         if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
             continue
         }
-        set count $::eco_buffered
-        lassign [$iterm getAvgXY] found x y
-        set buffer [odb::dbInst_create $block $master "eco_buffer_$count"]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set input [odb::dbNet_create $block "eco_buffer_${count}_in"]
-        $iterm disconnect
-        $iterm connect $input
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm X] connect $net
+        buffer_output $iterm $master A X "eco_buffer_$::eco_buffered"
         incr ::eco_buffered
     }
     puts "ECO: $::eco_resized cells resized, $::eco_buffered buffers at weak drivers"

@@ -58,12 +58,15 @@ set tree(nets) {
     {test_mode       {*} {*} {}}
     {test_mode_north {*} {*} {}}
 }
-# Groups of four keep each leaf near its sinks, which lie millimetres apart,
-# and a partition's test_mode pin alone loads its leaf with about 0.5 pF.
+# Groups of four keep each leaf near its sinks, which lie millimetres apart.
+# A partition's test_mode pin loads its leaf with 1.17 pF in the views of
+# run part-route-6 (the partition leaves its own fan-out unbuffered), and a
+# buf_8 leaf reaching two partitions left 3.2 ns of slew at sign-off (run
+# top-route-4), so the leaves are buf_16.
 set tree(fanouts)     {4 4 4}
 set tree(root_buffer) sg13g2_buf_16
 set tree(buffer)      sg13g2_buf_8
-set tree(leaf_buffer) sg13g2_buf_8
+set tree(leaf_buffer) sg13g2_buf_16
 set tree(buffer_pins) {A X}
 
 # ----------------------------------------------------------------------------

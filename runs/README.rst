@@ -21,7 +21,9 @@ top-route-3, which give the flow's figures on its own extraction. The commit col
 names the commit that holds each run's inputs. Runs part-place-1 and
 part-place-2 ran on working trees between commits, with the RTL of the
 commit named, and run part-place-5 on the working tree of dfafd23 with
-the floorplan that cb193e5 commits.
+the floorplan that cb193e5 commits. Run part-route-6 is the ECO,
+final and view stages of commit c82a57e on part-route-5's routed
+database (commit 52360ac).
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -48,6 +50,8 @@ top-place-5  ase_top  placement  -0.243   -8.247   +0.231    not run  not run   
 top-route-1  ase_top  global rt. -4.866   -538.2   -0.264    170,571  not run   5320.32 x 997.92 6ccb857
 top-route-2  ase_top  GDS        -0.001   -0.001   +0.057    0        0         5320.32 x 1134.0 7694502
 top-route-3  ase_top  GDS        +0.112   0        +0.056    0        0         5320.32 x 1134.0 eb4826a
+part-route-6 ase_part GDS        -0.083   -0.333   +0.012    0        0         1315.68 x 937.44 c82a57e
+top-route-4  ase_top  GDS        +0.124   0        +0.059    0        0         5320.32 x 1134.0 d4c6e05
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -73,6 +77,8 @@ top-route-3  ase_top  GDS        +0.112   0        +0.056    0        0         
 * ``top-route-1.rst``: the top's clock tree and global route
 * ``top-route-2.rst``: bands for the through-nets, top routed
 * ``top-route-3.rst``: the top after its first sign-off run, signed
+* ``part-route-6.rst``: an ECO that resizes on routed wires
+* ``top-route-4.rst``: the partition's edge, and its new views
 
 3. RTL freeze
 =============
@@ -87,9 +93,9 @@ The die outlines at freeze are listed below. The partition's outline is
 the one that 52% starting utilization gives. The top's is set by the
 crossing nets of its bands, and its own region starts far below 52%.
 
-========== ============================ ============ =============== ==============
-Level      Outline (um)                 Area (um2)   Utilization     Run
-========== ============================ ============ =============== ==============
-ase_part   1315.68 x 937.44             1,233,371    52.1%           part-place-6
-ase_top    5320.32 x 1134.00 (4.69:1)   6,033,243    11.7% own region top-route-2
-========== ============================ ============ =============== ==============
+========== ============================ ============ ================= ==============
+Level      Outline (um)                 Area (um2)   Utilization       Run
+========== ============================ ============ ================= ==============
+ase_part   1315.68 x 937.44             1,233,371    52.1%             part-place-6
+ase_top    5320.32 x 1134.00 (4.69:1)   6,033,243    11.7% own region  top-route-2
+========== ============================ ============ ================= ==============

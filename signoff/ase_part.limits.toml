@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.225]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1250000                      # 52% starting utilization of the frozen netlist

@@ -89,3 +89,7 @@ min = 0
 [[goal]]
 figure = "bench_sample_overruns"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5750000                      # 5:1 strip on four partitions at 52% starting utilization

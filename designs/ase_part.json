@@ -16,6 +16,7 @@
     "rtl/ase_classifier.sv",
     "rtl/ase_decision.sv",
     "rtl/ase_part_control.sv",
+    "rtl/ase_reset_stage.sv",
     "rtl/ase_part.sv"
   ],
   "inc": [],

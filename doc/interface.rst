@@ -65,7 +65,8 @@ south edge except ``rej_`` and ``rec_``, which use the north edge.
 Port                        Dir    Width Function
 =========================== ====== ===== ============================================================
 ``clk_core``                in     1     core clock
-``rst_core_n``              in     1     synchronized core reset from the top, active low
+``rst_core_n``              in     1     synchronized core reset from the top, active low,
+                                         registered once more for each unit
 ``smp_valid``               in     1     a sample for this partition
 ``smp_index``               in     8     local channel 0 to 127, or calibration index 128 or 129
 ``smp_data``                in     12    sample code
@@ -136,9 +137,89 @@ Code     Action
 2, 3     reserved, never sent
 ======== =========================================
 
-Each partition queues up to 4 requests. When a request arrives at a full
-queue, the oldest request is dropped and counted in ``REJECTS_DROPPED``, so a
-long stall of ``rej_ready`` leaves the newest requests.
+Each partition queues up to 4 requests and hands the oldest on to its
+path in the merge. When a request arrives at a full queue, the oldest
+queued request is dropped and counted in ``REJECTS_DROPPED``.
+
+A path holds at most one request. It takes the next request from its
+partition only after the previous one has entered the pin register, and
+only if the cycle two cycles earlier was not stalled. A cycle is stalled
+when ``rej_valid`` is 1 and ``rej_ready`` is 0 in it. If the first stalled
+cycle is cycle ``s``, a partition can therefore hand on a request in cycle
+``s + 1`` at the latest, and from then on its requests wait in its own
+queue until the stall ends. When ``rej_ready`` rises, the waiting requests
+leave in this order: the one offered at the pins, then at most one of each
+partition that had been handed on by cycle ``s + 1`` (in the order of
+section 3.3), then the queued ones. A request that is first offered after a
+stall was thus either in the merge by cycle ``s + 1`` or one of its
+partition's four newest, and every older one has been dropped and counted.
+
+3.3 Arbitration
+---------------
+
+Each output has its own arbiter over the four partitions, and the order
+rotates. After a grant to partition ``g`` the partitions rank ``g + 1``,
+``g + 2``, ``g + 3`` and ``g`` (modulo 4), so ``g`` ranks last. After
+``rst_core_n`` both arbiters stand as after a grant to partition 0, so the
+first ranking is 1, 2, 3, 0. While decision-enable is clear the merge takes
+and discards whatever the partitions send, and neither arbiter changes its
+last grant, so the ranking after the bit is set again follows the last
+grant made before it was cleared.
+
+The reject arbiter grants in every cycle in which the pin register is
+free (``rej_valid`` is 0 or ``rej_ready`` is 1). It loads the request of the
+highest-ranked partition whose path offers one in that cycle, and the
+request is on the pins in the next cycle.
+
+The record arbiter chooses one cycle ahead. Its choice is held in a
+selection register, which is loaded in every cycle in which it is empty
+or its record enters the pin register. It is loaded with the
+highest-ranked partition whose assembled record waits in that cycle, the
+record entering the pin register not counted, and that partition becomes
+the last grant. A selected record enters the pin register in the first
+cycle in which the pin register is free, and is on the pins in the next
+cycle. A record that arrives while another is selected therefore waits
+for the choice after it. When every partition keeps a record waiting,
+consecutive records on the pins come from partitions ``p``, ``p + 1``,
+``p + 2``, ``p + 3`` in turn.
+
+A ranking can only be seen when two partitions offer in the same cycle.
+The partitions are identical and their merge paths have equal latency,
+and a sample on ``smp_`` in cycle ``t`` reaches partition ``p`` in cycle
+``t + 2 + p``. Samples sent to partitions ``a`` and ``b`` in cycles ``t_a`` and
+``t_b`` with ``t_a + a = t_b + b``, to channels with the same history, give
+their requests and records in the same cycle.
+
+3.4 Decision enable
+-------------------
+
+A write of ``CONTROL`` (top address 0x0001) reaches the merge first and then
+each partition in turn. Let ``F`` be the first ``clk_core`` cycle in which the
+merge obeys the new value. After a clear, ``rej_valid`` and ``rec_valid`` are
+0 from ``F`` on, even when an offer was not taken in ``F - 1``, so ``F`` is
+seen at the pins as the withdrawal of a stalled offer. After a set, no
+request or record is on the pins before ``F``. Partition ``p``'s own
+``CONTROL`` bit holds the new value from cycle ``F + K(p)``, as listed below.
+``reg_ack`` rises only after the fourth partition has answered.
+
+========= =========
+Partition ``K(p)``
+========= =========
+0         5
+1         18
+2         33
+3         50
+========= =========
+
+A step finishes in the cycle ``R`` in which it hands its result to the
+decision. With decisions on and the reject path empty, its eject request
+is on the pins in cycle ``R + 5``. A result with ``R >= F + K(p)`` is discarded
+by the partition after a clear: it makes no request, record or score
+write, and ``EJECTS`` does not count it. A result with ``R < F + K(p)`` is
+counted in ``EJECTS`` and passed to the merge, which discards its request
+and record because it stopped in ``F``. No step starts while the bit is
+clear, and an event closed in that time is discarded without a count
+(specification section 5.6).
 
 3.2 Records
 -----------
@@ -283,14 +364,48 @@ unblock or open-pore event against a    cannot meet: an older event of the chann
 queued event of the same channel        queue (specification section 5.5)
 decision-enable cleared against a       the step finishes and its request, record and score write
 running step or queued events           are discarded; the queue is emptied
-``rst_core_n`` against a transfer on    the synchronized reset takes every register on one edge, so
-``rej_`` or ``rec_``                      valid falls with the data whole; the request is lost
+``rst_core_n`` against a transfer on    the top's registers take the reset on one edge and the
+``rej_`` or ``rec_``                    partitions' on the next, so valid at the pins falls with the
+                                        data whole; the request or record is lost, and so is
+                                        anything a partition hands on in the cycle between
 ``rst_core_n`` against a W write        the SRAM controls reset synchronously, so the word is written
                                         whole or not at all; the host repeats the access
-back-pressure on ``rej_``               each partition's queue keeps its 4 newest requests; up to 3
-                                        older ones of each partition wait in the merge stages and one
-                                        at the pins, and these leave first
+back-pressure on ``rej_``               each partition's queue keeps its 4 newest requests; at most
+                                        one older one of each partition, handed on by the cycle after
+                                        the first stalled cycle, waits in the merge and one at the
+                                        pins, and these leave first (section 3.1)
+requests or records of several          rotating order after the last grant, partition 0 as the last
+partitions in one cycle                 grant after ``rst_core_n`` (section 3.3)
 back-pressure on ``rec_``               records wait in the merge, then in the partition (2), then
                                         new ones are dropped
 out-of-range slots                      dropped and counted, never decoded
 ======================================= ==============================================================
+
+7. Test mode
+============
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block runs on ``clk_core`` and
+``clk_reg`` with every clock gate open, and with the reset synchronizers and
+the partitions' unit reset stages bypassed, so ``rst_core_n`` and
+``rst_reg_n`` act on the registers at once. Every register behind a clock
+gate then loads its input on every edge of its clock, and functional
+results are not kept. In particular the partition settings (``DETECT`` to
+``CONTROL``) reload on every edge from the partition's access data
+register and do not keep written values, and output data ports change
+while valid is 0. What the pins show in test mode is listed below.
+
+=============================== ====================================================================
+Item                            Behaviour in test mode
+=============================== ====================================================================
+register port                   reads complete and return ``ID`` and the counters as below
+event counters (top 0x0004 to   every counter advances by one on every ``clk_core`` edge and wraps
+0x0006, partition 0x010 to      from 0xFFFF to 0 instead of saturating, whether its event occurs
+0x018)                          or not; two reads of one counter differ by the number of
+                                ``clk_core`` cycles between their executions in the core
+                                (modulo 65,536), so two reads in a row never return the same value
+``rst_core_n`` low              ``rej_valid`` and ``rec_valid`` are 0 from the first ``clk_core`` edge
+                                with the pin low, and every counter restarts from 0 when it ends
+=============================== ====================================================================
+
+Leaving test mode needs ``rst_core_n`` and ``rst_reg_n``, because settings,
+queues and data registers hold arbitrary values.

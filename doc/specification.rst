@@ -61,10 +61,14 @@ top, assertion and release alike, by two plain flip-flop stages
 (``u_rst_core`` for ``clk_core``, ``u_rst_reg`` for ``clk_reg``). Every register
 of a domain therefore enters and leaves reset on a clock edge, on paths
 that are timed, and no register can capture a partly cleared value. The
-synchronized ``rst_core_n`` is sent to the partitions. The internal reset
-follows the pin by two or three clock cycles in both directions. In
-``test_mode`` the synchronizers are bypassed so that the tester controls
-reset directly. Registers that drive SRAM controls and output ports also
+synchronized ``rst_core_n`` is sent to the partitions. There it enters one
+register stage for each unit (``u_reset_front_end``, ``u_reset_queue``,
+``u_reset_classifier``, ``u_reset_decision`` and ``u_reset_control``), so the
+port drives only these five registers and every unit's reset tree starts
+from a register. The top's own logic follows the pin by two or three
+clock cycles in both directions, and the partitions by three or four. In
+``test_mode`` the synchronizers and the unit stages are bypassed so that
+the tester controls reset directly. Registers that drive SRAM controls and output ports also
 reset synchronously, and the SRAM wrapper holds ``A_MEN`` low while
 ``scan_en`` is 1.
 
@@ -91,6 +95,12 @@ Reset            Effect
                  acknowledge is discarded.
 ================ ================================================================
 
+The partitions leave reset one cycle after the top. Nothing in the top
+depends on the two leaving together, because the top becomes ready only
+after it has read every partition's ``STATUS`` over the ``cfg_`` bus, and
+the address beat of the first read reaches partition 0's control unit
+three cycles after the top's release, two cycles after the partition's.
+
 The minimum reset lengths follow from the synchronizers, the clear and
 the longest core access.
 
@@ -100,7 +110,9 @@ Reset          Minimum assertion              Derivation
 ``rst_core_n`` 4 ``clk_core`` cycles          a low level that the first synchronizer
                                               stage may miss once, then at least two
                                               edges of internal reset for the
-                                              synchronous-reset registers
+                                              synchronous-reset registers; the unit
+                                              stages delay the partitions' reset by
+                                              one cycle without shortening it
 ``rst_reg_n``  1,000 ``clk_reg`` cycles       longest core access (2,400 ``clk_core``
                (20 us)                        cycles, 18.0 us, interface section 4) plus the
                                               reset and acknowledge synchronizers
@@ -413,7 +425,11 @@ band through three register stages, assembles the record beats, and
 arbitrates each output round-robin over the four partitions. Both outputs
 are registered at the north pins. While decision-enable is clear, the
 merge accepts and discards everything the partitions send, so no request
-or record leaves.
+or record leaves. A path holds at most one reject request and takes the
+next only after it has left and while the pins are not stalled, so a
+long stall of ``rej_ready`` leaves the waiting requests in the partition
+queues, which keep the newest. The order and the stall rule are given
+in the interface document (sections 3.1 and 3.3).
 
 7. Latency and throughput
 =========================

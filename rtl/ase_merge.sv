@@ -55,6 +55,7 @@ module ase_merge (
   logic [3:0]       record_valid;
   logic [3:0][63:0] record_data;
   logic [3:0]       record_pop;
+  logic             rej_pins_free;
 
   for (genvar p = 0; p < 4; p++) begin : g_path
     ase_merge_path u_path (
@@ -68,6 +69,7 @@ module ase_merge (
         .rec_valid       (part_rec_valid[p]),
         .rec_data        (part_rec_data[p]),
         .rec_ready       (part_rec_ready[p]),
+        .rej_pins_free   (rej_pins_free),
         .request_valid   (request_valid[p]),
         .request_channel (request_channel[p]),
         .request_action  (request_action[p]),
@@ -112,6 +114,15 @@ module ase_merge (
       request_pop = 4'b0001 << rej_grant;
     end else begin
       request_pop = 4'b0000;
+    end
+  end
+
+  // A stalled request at the pins stops the partitions from handing on more
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rej_pins_free <= 1'b1;
+    end else begin
+      rej_pins_free <= rej_free;
     end
   end
 

@@ -16,6 +16,7 @@ module ase_merge_path (
     output logic        rec_ready,
 
     // arbiter side
+    input  logic        rej_pins_free,
     output logic        request_valid,
     output logic [6:0]  request_channel,
     output logic [1:0]  request_action,
@@ -30,13 +31,26 @@ module ase_merge_path (
   // ==========================================================================
   // Reject request stages
   // ==========================================================================
-  // A partition makes at most one request per event step, so each stage holds
-  // one entry and loads only when empty, at half rate. The ready seen by the
-  // partition is a register output, and a stall of rej_ready traps at most one
-  // old request per stage ahead of the partition's own queue.
+  // The partition hands on a request only while none of its own is in the
+  // stages and the pins were free two cycles before, so a stall of rej_ready
+  // traps at most one request of this partition here. Every later one waits
+  // in the partition's queue, which keeps the newest. The ready seen by the
+  // partition is a register, and it falls in the cycle after a request is
+  // taken.
   logic [STAGES-1:0]      rej_stage_valid;
   logic [STAGES-1:0]      rej_stage_load;
   logic [STAGES-1:0][8:0] rej_stage;
+  logic                   rej_take;
+
+  assign rej_take = rej_valid & rej_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rej_ready <= 1'b0;
+    end else begin
+      rej_ready <= rej_pins_free & ~|rej_stage_valid & ~rej_take;
+    end
+  end
 
   for (genvar k = 0; k < STAGES; k++) begin : g_rej_stage
     logic       in_valid;
@@ -46,7 +60,7 @@ module ase_merge_path (
     logic [8:0] stage_data;
 
     if (k == 0) begin : g_first
-      assign in_valid = rej_valid;
+      assign in_valid = rej_take;
       assign in_data  = {rej_channel, rej_action};
     end else begin : g_next
       assign in_valid = rej_stage_valid[k-1];
@@ -85,7 +99,6 @@ module ase_merge_path (
     assign rej_stage[k] = stage_data;
   end
 
-  assign rej_ready       = ~rej_stage_valid[0];
   assign request_valid   = rej_stage_valid[STAGES-1];
   assign request_channel = rej_stage[STAGES-1][8:2];
   assign request_action  = rej_stage[STAGES-1][1:0];

@@ -130,12 +130,59 @@ module ase_part #(
   assign scan_out = 4'b0000;
 
   // ==========================================================================
+  // Unit resets
+  // ==========================================================================
+  // The port drives only these registers, so the reset paths into the units
+  // start from a register and get a whole cycle. The units leave reset one
+  // cycle after the top's own logic.
+  logic rst_front_end_n;
+  logic rst_queue_n;
+  logic rst_classifier_n;
+  logic rst_decision_n;
+  logic rst_control_n;
+
+  ase_reset_stage u_reset_front_end (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .test_mode   (test_mode),
+      .rst_local_n (rst_front_end_n)
+  );
+
+  ase_reset_stage u_reset_queue (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .test_mode   (test_mode),
+      .rst_local_n (rst_queue_n)
+  );
+
+  ase_reset_stage u_reset_classifier (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .test_mode   (test_mode),
+      .rst_local_n (rst_classifier_n)
+  );
+
+  ase_reset_stage u_reset_decision (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .test_mode   (test_mode),
+      .rst_local_n (rst_decision_n)
+  );
+
+  ase_reset_stage u_reset_control (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .test_mode   (test_mode),
+      .rst_local_n (rst_control_n)
+  );
+
+  // ==========================================================================
   // Units
   // ==========================================================================
   // No partition register reports the busy flag of the front end, so it stays open
   ase_front_end u_front_end (
       .clk                  (clk_core),
-      .rst_n                (rst_core_n),
+      .rst_n                (rst_front_end_n),
       .scan_en              (scan_en),
       .test_mode            (test_mode),
       .smp_valid            (smp_valid),
@@ -188,7 +235,7 @@ module ase_part #(
 
   ase_feature_queue u_queue (
       .clk             (clk_core),
-      .rst_n           (rst_core_n),
+      .rst_n           (rst_queue_n),
       .test_mode       (test_mode),
       .decision_enable (decision_enable),
       .evt_valid       (evt_valid),
@@ -213,7 +260,7 @@ module ase_part #(
       .MAC_LANES (MAC_LANES)
   ) u_classifier (
       .clk             (clk_core),
-      .rst_n           (rst_core_n),
+      .rst_n           (rst_classifier_n),
       .scan_en         (scan_en),
       .test_mode       (test_mode),
       .q_valid         (q_valid),
@@ -260,7 +307,7 @@ module ase_part #(
 
   ase_decision u_decision (
       .clk                  (clk_core),
-      .rst_n                (rst_core_n),
+      .rst_n                (rst_decision_n),
       .test_mode            (test_mode),
       .res_valid            (res_valid),
       .res_discard          (res_discard),
@@ -297,7 +344,7 @@ module ase_part #(
       .MAC_LANES (MAC_LANES)
   ) u_control (
       .clk                (clk_core),
-      .rst_n              (rst_core_n),
+      .rst_n              (rst_control_n),
       .test_mode          (test_mode),
       .cfg_valid          (cfg_valid),
       .cfg_data           (cfg_data),

@@ -31,7 +31,7 @@ final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
 
 # The clock tree does not read the route settings
 $(ROUTE_DIR)/stamps/cts: FORCE
-	$(call stamp,$(filter-out $(ROUTE_FLOW)/settings/ase_part/route.tcl,$(ROUTE_COMMON)) $(ROUTE_FLOW)/scripts/cts.tcl)
+	$(call stamp,$(filter-out $(ROUTE_FLOW)/settings/ase_part/route.tcl,$(ROUTE_COMMON)) $(ROUTE_FLOW)/scripts/cts.tcl $(ROUTE_FLOW)/scripts/gate_clones.tcl)
 
 $(ROUTE_DIR)/stamps/route: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/route.tcl)

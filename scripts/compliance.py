@@ -16,8 +16,8 @@ odb = rules.odb
 
 TRUNK_MIN_SHARE = 95.0
 TRUNK_LOW_LAYERS = {"Metal1", "Metal2"}
-DENSITY_WINDOW_UM = 200.0
-DENSITY_STEP_UM = 100.0
+DENSITY_WINDOW_UM = 800.0
+DENSITY_STEP_UM = 400.0
 CLOCK_PORTS = {"ase_part": ["clk_core"], "ase_top": ["clk_core", "clk_reg"]}
 
 # Hardened partitions are checked at their own level. Their abstract view
@@ -223,7 +223,8 @@ def check_density(block, level, shapes, report):
             densities.append(100.0 * union_area(clipped) / ((x_high - x_low) * (y_high - y_low)))
     report.add("Metal5 density",
                f"{total:.1f}% overall, windows {min(densities):.1f}% to {max(densities):.1f}%",
-               f"reported only ({DENSITY_WINDOW_UM:.0f} um windows)", 0, "info")
+               f"reported for the chip's fill, kit minimum 35% overall and 25% in a "
+               f"{DENSITY_WINDOW_UM:.0f} um window", 0, "info")
 
 
 # ----------------------------------------------------------------------------

@@ -126,17 +126,52 @@ print("Supply shapes beyond the edge: " + ", ".join(f"{name} {len(overhang.get(n
 if not overhang:
     fail("no supply shape found beyond the partition's edge: the outer rails' via stacks are missing")
 
-# Metal5 is blocked between the keep-outs of the reserved tracks and left
-# free on them, so the top routes its own nets across on those tracks.
+# Metal5 is blocked between the keep-outs of the reserved tracks where the
+# partition has a shape in the gap, and left free elsewhere, so the top
+# routes its own nets across on the reserved tracks and the free gaps.
 reserved = stage.setting("reserved(layer)")
+reserved_layer = stage.layer(reserved)
+spans = {}
+for net in block.getNets():
+    if not net.isSpecial():
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                x, y = sbox.getViaXY()
+                boxes = [(box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                         for box in via.getBoxes()]
+            else:
+                boxes = [(sbox.getTechLayer(), sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())]
+            for layer, x1, y1, x2, y2 in boxes:
+                if layer != reserved_layer:
+                    continue
+                track = (((y1 + y2) // 2 - die.yMin()) // pitch) * pitch + die.yMin()
+                if y1 < track + half_keepout or y2 > track + pitch - half_keepout:
+                    fail(f"{net.getName()} {reserved} shape at y = {y1}..{y2} crosses a reserved track")
+                spans.setdefault(track, []).append((max(x1, die.xMin()), min(x2, die.xMax())))
 lines.append(f"    LAYER {reserved} ;")
 gaps = 0
+free = 0
 for track in range(die.yMin(), die.yMax(), pitch):
     low = track + half_keepout
     high = min(track + pitch - half_keepout, die.yMax())
-    if high > low:
-        lines.append(rect(die.xMin(), low, die.xMax(), high))
-        gaps += 1
+    if high <= low:
+        continue
+    merged = []
+    for x1, x2 in sorted(spans.get(track, [])):
+        if merged and x1 <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], x2)
+        else:
+            merged.append([x1, x2])
+    for x1, x2 in merged:
+        lines.append(rect(x1, low, x2, high))
+    gaps += 1
+    if not merged:
+        free += 1
+if not spans:
+    fail(f"no {reserved} supply shape found in the partition")
 lines.append("  END")
 lines.append(f"END {block.getName()}")
 lines.append("")
@@ -146,4 +181,4 @@ path = os.path.join(stage.build_dir, "views", f"{block.getName()}.lef")
 os.makedirs(os.path.dirname(path), exist_ok=True)
 with open(path, "w") as channel:
     channel.write("\n".join(lines) + "\n")
-print(f"Abstract {path}: {width:.2f} x {height:.2f} um, {pins} pins, {gaps} {reserved} obstructions between reserved tracks")
+print(f"Abstract {path}: {width:.2f} x {height:.2f} um, {pins} pins, {reserved} gaps {gaps}, {free} of them free across the partition")

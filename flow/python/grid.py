@@ -121,10 +121,25 @@ for net, y, start, end in rails:
     gap_net[chosen] = net
     rail_gap[y] = chosen
 
-# Remaining gaps alternate, to balance the two nets.
-spare = "VDD"
+# Of the gaps that no rail reaches, some in each period of the origin grid
+# are left free of straps, so that the top can cross the partition on
+# their tracks. The rest alternate, to balance the two nets.
+period = um(stage.number("grid(free_gap_period)"))
+free_positions = [int(position) for position in stage.setting("grid(free_gap_positions)").split()]
+spares = {}
 for centre in gap_centres:
     if centre not in gap_net:
+        spares.setdefault(centre // period, []).append(centre)
+free_gaps = set()
+for group in spares.values():
+    for position in free_positions:
+        if position < len(group):
+            free_gaps.add(group[position])
+if not free_gaps:
+    fail("no Metal5 gap is left free for the top")
+spare = "VDD"
+for centre in gap_centres:
+    if centre not in gap_net and centre not in free_gaps:
         gap_net[centre] = spare
         spare = "VSS" if spare == "VDD" else "VDD"
 
@@ -139,7 +154,7 @@ macro_boxes = [inst.getBBox() for inst in macros]
 
 straps = []
 for centre in gap_centres:
-    if centre + strap_half > die.yMax():
+    if centre + strap_half > die.yMax() or centre in free_gaps:
         continue
     spans = [(die.xMin(), die.xMax())]
     for macro in macro_boxes:
@@ -267,6 +282,8 @@ for inst in macros:
                     continue
                 stripe = placed_rect(inst, geometry)
                 for centre in gap_centres:
+                    if centre in free_gaps:
+                        continue
                     if stripe.yMin() <= centre - strap_half and centre + strap_half <= stripe.yMax():
                         over.setdefault((centre, net), []).append((stripe.xMin(), stripe.xMax(), pin_key))
     for (centre, net), stripes in sorted(over.items()):
@@ -337,6 +354,7 @@ open_pins = [key for _, key in macro_pins if find(key) not in fed]
 stage.report(f"Rails                       {len(rails):6d}, connected {len(rails) - len(open_rails)}")
 stage.report(f"Rail jogs                   {jogs:6d}, longest {stage.to_um(longest_jog):.2f} um")
 stage.report(f"Metal5 straps               {len(straps) - dropped:6d}, dropped unfed {dropped}")
+stage.report(f"Metal5 gaps left free       {len(free_gaps):6d} of {len(gap_centres)}")
 stage.report(f"{top_layer} straps            {top_straps:6d}, vias to Metal5 {top_vias}")
 stage.report(f"Macro supply pins           {len(macro_pins):6d}, connected {len(macro_pins) - len(open_pins)}")
 for net, y, start, end in open_rails[:20]:

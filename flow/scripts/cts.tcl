@@ -72,6 +72,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+if {[info exists cts(gate_reach)]} {
+    source $flow_dir/scripts/gate_clones.tcl
+}
+
 # The builder stops with CTS-0118 on its dummy load (sg13g2_inv_8) when two
 # corners are loaded, so the tree is balanced without dummy loads.
 clock_tree_synthesis \

@@ -120,6 +120,22 @@ if {$rerouted > 0} {
     detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }
+
+# The nets routed again get the same antenna repair as in detailed
+# routing. Without it, sign-off's antenna check found 5 of them over the
+# ratio (up to 341) in run part-route-6.
+for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
+    set known {}
+    foreach inst [$block getInsts] {
+        dict set known [$inst getId] 1
+    }
+    if {![repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations)]} {
+        break
+    }
+    legalize_new_cells $known
+    detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+}
 check_antennas -report_file $reports/5_2_eco_antennas.txt
 
 set channel [open $reports/5_2_eco.txt w]
@@ -128,6 +144,7 @@ puts $channel "Buffers at weak drivers $::eco_buffered"
 puts $channel "Nets routed again $rerouted"
 puts $channel "Cells on them [dict size $touched_cells]"
 puts $channel "Router violations $violations"
+puts $channel "Antenna repair rounds after the route $round"
 puts $channel "Run time [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
 close $channel
 if {$violations > 0} {

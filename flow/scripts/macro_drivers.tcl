@@ -51,3 +51,33 @@ foreach macro [$block getInsts] {
     }
 }
 puts "Macro pin drivers moved: $moved"
+
+# A register that captures an SRAM output is moved onto the output pin as
+# well, so that the SRAM drives only a short wire (its Liberty allows
+# 64 fF) and the register's own output takes the long run to the logic.
+# Global placement left these registers up to 300 um from their pins.
+set captured 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$macro getITerms] {
+        if {[$pin getIoType] ne "OUTPUT" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set register [$iterm getInst]
+            if {$iterm eq $pin || ![[$register getMaster] isSequential] || [$register getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set box [$pin getBBox]
+            $register setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr captured
+        }
+    }
+}
+puts "SRAM output registers moved: $captured"

@@ -184,3 +184,22 @@ proc report_stage {name corners start {extra {}} {notes {}}} {
     puts [read $channel]
     close $channel
 }
+
+# Each antenna repair adds diodes, which only a new detailed route connects.
+# The repair can put a diode over a rail's via stack, which the placement
+# check rejects, so the new diodes are legalized before they are routed.
+# Every other cell is locked meanwhile, because legalizing routed cells
+# broke their wires (DRT-0206).
+proc legalize_new_cells {known} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $known [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -24,6 +24,12 @@ set cts(cluster_diameter) 60
 set cts(buffer_distance)  100
 set cts(max_fanout)       8
 
+# A clock gate whose registers spread wider than the reach is copied beside
+# each group of them. The setting registers' gates reached 460 um across
+# the partition and their branches missed the clock slew limit.
+set cts(gate_reach)       150
+set cts(gate_output)      GCLK
+
 # SRAM clock pins are taken off the clock net while the tree is built and
 # joined to the nearest leaf net of the register tree afterwards. The tree
 # builder would otherwise give them a macro tree of their own, clocked well

@@ -29,10 +29,12 @@ set scan(output) scan_out
 
 # Net, masters and pins of the sinks that join the tree, and instances kept
 # apart. The SRAM enables have the largest setup time on scan_en (0.52 ns),
-# so their gates stay on the port net and get a direct buffered path.
+# so their gates stay on the port net and get a direct buffered path. The
+# unit resets start from registers of their own beside the reset port, and
+# the resizer buffers them within a whole cycle.
 set tree(nets) {
     {scan_en    {*}           {*}       {*/u_sram_?/_*}}
-    {rst_core_n {sg13g2_sdf*} {RESET_B} {}}
+    {test_mode  {*}           {*}       {}}
 }
 set tree(fanouts)     {8 8 4}
 set tree(root_buffer) sg13g2_buf_16
@@ -45,5 +47,13 @@ set tree(buffer_pins) {A X}
 # ----------------------------------------------------------------------------
 
 set place(max_fanout)     8
+
+# Every port meets a buffer of its own beside its pin. An SRAM output that
+# still has a load beyond the reach once its capture register stands on
+# the pin gets a buffer there, because the kit's Liberty allows an SRAM
+# output 64 fF.
+set place(port_buffer)         sg13g2_buf_4
+set place(block_output_buffer) {sg13g2_buf_4 A X}
+set place(block_output_reach)  25.0
 set place(setup_margin)   0.0
 set place(report_paths)   20

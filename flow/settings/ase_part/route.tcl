@@ -27,9 +27,11 @@ set route(zone_adjustment) {
 set route(congestion_iterations) 100
 
 # Detailed routing starts only when global routing leaves no overflow and
-# the worst slacks at global route are at least these.
+# the worst slacks at global route are at least these. Hold misses of a
+# few tens of ps at the fast corner are left to the ECO on the routed
+# extraction, which sign-off's figure follows.
 set route(start_setup_wns) -0.25
-set route(start_hold_wns)  -0.02
+set route(start_hold_wns)  -0.05
 
 # ----------------------------------------------------------------------------
 # Repair at global route

@@ -17,6 +17,29 @@ set_max_fanout $place(max_fanout) [current_design]
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scripts/macro_drivers.tcl
+
+# The unit reset registers and their bypass gates drive thousands of
+# registers, which global placement does not weigh, and it left the front
+# end's at mid-height in zone 2, so its reset nets crossed the B and R
+# columns. They are moved onto the port that feeds them.
+if {[info exists place(port_cells)]} {
+    set block [ord::get_db_block]
+    foreach {port pattern} $place(port_cells) {
+        set box [lindex [[$block findBTerm $port] getBPins] 0]
+        set box [$box getBBox]
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+                $inst setLocation [$box xMin] [$box yMin]
+                incr moved
+            }
+        }
+        if {$moved == 0} {
+            error "no cell matches $pattern for port $port"
+        }
+        puts "Cells moved onto $port: $moved"
+    }
+}
 source $flow_dir/scripts/fanout_tree.tcl
 
 if {[info exists place(block_output_reach)]} {

@@ -29,9 +29,7 @@ set scan(output) scan_out
 
 # Net, masters and pins of the sinks that join the tree, and instances kept
 # apart. The SRAM enables have the largest setup time on scan_en (0.52 ns),
-# so their gates stay on the port net and get a direct buffered path. The
-# unit resets start from registers of their own beside the reset port, and
-# the resizer buffers them within a whole cycle.
+# so their gates stay on the port net and get a direct buffered path.
 set tree(nets) {
     {scan_en    {*}           {*}       {*/u_sram_?/_*}}
     {test_mode  {*}           {*}       {}}
@@ -41,6 +39,10 @@ set tree(root_buffer) sg13g2_buf_16
 set tree(buffer)      sg13g2_buf_8
 set tree(leaf_buffer) sg13g2_buf_4
 set tree(buffer_pins) {A X}
+
+# The unit resets start from registers of their own, placed on the reset
+# port, and the resizer buffers them within a whole cycle.
+set place(port_cells) {rst_core_n u_reset_*}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -18,11 +18,17 @@ START_UTILIZATION = 52.0
 
 # The outline moves in whole rows and sites, and placement adds repair
 # buffers and ties, so a partition within 3 points of the start figure is
-# on target. The top's own region moves in band rows of 4,725 um, about 4.7
-# points a row pair, so it gets 5 points.
+# on target. The top's rows are laid region by region, but its long nets
+# take repeaters, port buffers and fanout trees of about a tenth of its cell
+# area, so it gets 5 points.
 UTILIZATION_TOLERANCE = {"ase_part": 3.0, "ase_top": 5.0}
 
 MAX_CHANNEL_UM = 28.8
+
+# The top is a 5:1 strip. Its length is set by the row of partitions and
+# its height by the die area goal, which leaves it within 2% of 5:1.
+TOP_ASPECT = 5.0
+TOP_ASPECT_TOLERANCE = 0.02
 PARTITION_MASTER = "ase_part"
 
 # Macro roles of a partition, west to east, and the edge their pins face
@@ -148,6 +154,22 @@ def check_keepouts(block, report):
     misses += len(open_tracks)
     report.add("keep-outs", f"{len(tracks) - len(open_tracks)} of {len(tracks)} reserved tracks blocked",
                f"every {rules.RESERVED_PITCH_UM} um from the origin", misses)
+
+
+# ----------------------------------------------------------------------------
+# Aspect ratio
+# ----------------------------------------------------------------------------
+
+def check_aspect(block, report):
+    die = block.getDieArea()
+    if die.dy() <= 0:
+        report.error("aspect ratio", "die has no height")
+        return
+    aspect = die.dx() / die.dy()
+    miss = abs(aspect / TOP_ASPECT - 1) > TOP_ASPECT_TOLERANCE
+    report.add("aspect ratio",
+               f"{aspect:.3f}:1 ({rules.microns(block, die.dx()):.2f} x {rules.microns(block, die.dy()):.2f} um)",
+               f"{TOP_ASPECT:.0f}:1 within {100 * TOP_ASPECT_TOLERANCE:.0f}%", int(miss))
 
 
 # ----------------------------------------------------------------------------
@@ -681,6 +703,7 @@ def main():
     steps = [
         ("utilization", lambda: check_utilization(block, level, report)),
         ("keep-outs", lambda: check_keepouts(block, report)),
+        ("aspect ratio", lambda: check_aspect(block, report)) if level == "ase_top" else None,
         ("pin sides", lambda: check_pin_sides(block, level, report)),
         ("macro orientation", lambda: check_macros(block, report)) if level == "ase_part"
         else ("partition origins", lambda: check_partitions(block, report)),
@@ -689,7 +712,7 @@ def main():
         ("scan flops", lambda: check_scan(block, arguments.rtl, report)),
         ("scan chains", lambda: check_chains(block, level, arguments.require_chains, report)),
     ]
-    for item, step in steps:
+    for item, step in filter(None, steps):
         try:
             step()
         except rules.CheckError as error:

@@ -31,6 +31,7 @@ LAYOUT_CASES = [
     ("scan", "floorplan", "scan flops"),
     ("layers", "floorplan", "routing layers"),
     ("utilization", "floorplan", "utilization"),
+    ("aspect", "floorplan", {"ase_top": "aspect ratio"}),
     ("chain", "floorplan", "scan chains"),
     ("padding_script", "floorplan", "padding settings"),
     ("track", "compliance", "reserved tracks"),

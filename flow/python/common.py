@@ -134,15 +134,17 @@ def build_rows(stage, core, keepouts):
 # Reserved Metal5 tracks
 # ----------------------------------------------------------------------------
 
-def block_reserved_tracks(stage):
+def block_reserved_tracks(stage, wire_only=False):
     """A Metal5 obstruction of the keep-out width on every reserved track.
 
     The keep-out is a minimum-width wire on the track plus the minimum
-    spacing on both sides. Tracks start at the die origin.
+    spacing on both sides. With wire_only the obstruction is the wire
+    alone, and the router's spacing rule keeps the rest clear. Tracks start
+    at the die origin.
     """
     layer = stage.layer(stage.setting("reserved(layer)"))
     pitch = stage.to_dbu(stage.number("reserved(pitch)"))
-    half_keepout = stage.to_dbu(stage.number("reserved(width)") / 2 + stage.number("reserved(spacing)"))
+    half_keepout = stage.to_dbu(stage.number("reserved(width)") / 2 + (0 if wire_only else stage.number("reserved(spacing)")))
     die = stage.block.getDieArea()
     count = 0
     for y in range(die.yMin(), die.yMax() + 1, pitch):

@@ -9,7 +9,7 @@ import sys
 
 import odb
 
-from common import Stage, block_reserved_tracks, build_rows, cell_area_um2, fail, place_pin_row, select_pins
+from common import Stage, block_reserved_tracks, cell_area_um2, fail, place_pin_row, select_pins
 
 
 def flat_name(inst):
@@ -78,6 +78,66 @@ def unit_labels(stage, units):
         if seen:
             labels[inst.getId()] = max(sorted(set(seen)), key=seen.count)
     return labels
+
+
+def join_by_neighbours(assigned, candidates):
+    """Give each candidate cell the key that most of its neighbours hold.
+
+    assigned maps instance ids to keys and is extended in place. Cells that
+    meet no assigned cell keep no key.
+    """
+    pending = list(candidates)
+    while pending:
+        found = {}
+        for inst in pending:
+            seen = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.isSpecial() or net.getSigType() != "SIGNAL" or len(net.getITerms()) > 24:
+                    continue
+                seen.extend(assigned[other.getInst().getId()] for other in net.getITerms()
+                            if other.getInst().getId() in assigned)
+            if seen:
+                found[inst.getId()] = max(sorted(set(seen), key=str), key=seen.count)
+        if not found:
+            break
+        assigned.update(found)
+        pending = [inst for inst in pending if inst.getId() not in found]
+    return pending
+
+
+def lay_row_blocks(stage, core, blocks):
+    """Rows over the union of some boxes, in the core's alternating orientation.
+
+    Returns the row area in um2.
+    """
+    for row in list(stage.block.getRows()):
+        odb.dbRow_destroy(row)
+    site = None
+    for library in stage.db.getLibs():
+        site = site or library.findSite(stage.setting("site_name"))
+    site_width = site.getWidth()
+    row_height = site.getHeight()
+    area = 0
+    for index in range((core[3] - core[1]) // row_height):
+        bottom = core[1] + index * row_height
+        top = bottom + row_height
+        spans = []
+        for x1, y1, x2, y2 in sorted(blocks):
+            if y1 > bottom or y2 < top:
+                continue
+            first = core[0] + round_up(max(x1, core[0]) - core[0], site_width)
+            last = core[0] + round_down(min(x2, core[2]) - core[0], site_width)
+            if spans and first <= spans[-1][1]:
+                spans[-1][1] = max(spans[-1][1], last)
+            elif last > first:
+                spans.append([first, last])
+        orient = "R0" if index % 2 == 0 else "MX"
+        for part, (start, end) in enumerate(spans):
+            sites = (end - start) // site_width
+            odb.dbRow_create(stage.block, f"ROW_{index}_{part}", site, start, bottom, orient, "HORIZONTAL", sites, site_width)
+            area += sites * site_width * row_height
+    return area / stage.dbu / stage.dbu
 
 
 def pin_centre(insts, patterns, axis):
@@ -178,43 +238,34 @@ def floorplan():
     # Rows
     # ------------------------------------------------------------------------
 
-    # The channels have no rows, and the west margin has rows only at the
-    # height of the bands. Each band is filled with rows, since its height is
-    # set by the through-nets and not by its cells. Rows of a band only as
-    # many as its cells needed (6 of 14) spread the units along the strip and
-    # their nets ran the band's length.
+    # The channels have no rows. Each band has rows only where its cells
+    # stand, on a fixed number of rows beside the partitions, and the rest of
+    # the band is a routing strip without rows under a placement blockage.
+    # Filling the bands with rows put the top's own region at 11.7% (run
+    # top-route-2), and rows along the whole band, as many as the cells
+    # needed, spread the units along the strip. One row along the whole band
+    # takes the repeaters of the long nets, which the legalizer otherwise
+    # carries to the nearest unit's rows.
     south_top = round_down(part_y - halo_y, row_height)
     north_bottom = round_up(part_y + part_height + halo_y, row_height)
-    south_rows = (south_top - core[1]) // row_height
-    north_rows = (core[3] - north_bottom) // row_height
+    south_depth, north_depth = (int(value) for value in stage.setting("floorplan(band_rows)").split())
+    if south_top - south_depth * row_height < core[1] or north_bottom + north_depth * row_height > core[3]:
+        fail("the band rows do not fit the bands")
     lane_x = part_x[0] - halo_x
-    partition_keepout = (0, part_y - halo_y, die_width, part_y + part_height + halo_y)
-    band_row_area = to_um(die_width - lane_x) * to_um(row_height)
     region_density = [float(value) for value in stage.setting("floorplan(region_density)").split()]
-
-    def lay_rows(south_rows, north_rows):
-        keepouts = [partition_keepout]
-        south_bottom = south_top - south_rows * row_height
-        north_top = north_bottom + north_rows * row_height
-        if south_bottom > core[1]:
-            keepouts.append((lane_x, core[1], die_width, south_bottom))
-        if north_top < core[3]:
-            keepouts.append((lane_x, north_top, die_width, core[3]))
-        return build_rows(stage, core, keepouts)
-
-    densities = (south_area / (south_rows * band_row_area), north_area / (north_rows * band_row_area))
-    row_area = lay_rows(south_rows, north_rows)
 
     # Global placement takes a region as the box around its boundaries, so
     # each region is one rectangle. The west margin's region takes only the
     # buffers of the nets between the bands, made below.
     regions = {
-        "south_band": (lane_x, south_top - south_rows * row_height, die_width, south_top),
-        "north_band": (lane_x, north_bottom, die_width, north_bottom + north_rows * row_height),
+        "south_band": (lane_x, south_top - south_depth * row_height, die_width, south_top),
+        "north_band": (lane_x, north_bottom, die_width, north_bottom + north_depth * row_height),
         "west_margin": (0, core[1], lane_x, core[3]),
     }
+    repeater_rows = [(lane_x, south_top - row_height, die_width, south_top),
+                     (lane_x, north_bottom, die_width, north_bottom + row_height)]
 
-    obstructions = block_reserved_tracks(stage)
+    obstructions = block_reserved_tracks(stage, wire_only=stage.setting("reserved(obstruction)") == "wire")
 
     # ------------------------------------------------------------------------
     # Regions
@@ -392,12 +443,29 @@ def floorplan():
                       r"|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
 
+    # The merge's other cells join the stage that most of their neighbours
+    # belong to, since the band has rows only in the stage regions.
+    owner = {inst.getId(): key for key, insts in stage_cells.items() for inst in insts}
+    loose = [inst for inst in groups["north_band"].getInsts() if inst.getId() not in owner]
+    join_by_neighbours(owner, loose)
+    for inst in loose:
+        if inst.getId() in owner:
+            stage_cells[owner[inst.getId()]].append(inst)
+
     arbiter_x = north_centre
     path_x = [pin_centre([inst], ["rej_*", "rec_*"], "x") for inst in partitions]
+    # The last stage, which assembles the records, stands beside the arbiter,
+    # nearer for a nearer partition, so that an assembled record crosses at
+    # most one other path's last stage. With the last stages three quarters
+    # of the way, the far paths' records crossed every stage of the near
+    # paths, and the north band overflowed there (global route, 67.70 um band).
     targets = {"arbiter": arbiter_x}
     for path, x in enumerate(path_x):
-        for index in range(3):
-            targets[(path, index)] = x + (index + 1) * (arbiter_x - x) // 4
+        for index in range(2):
+            targets[(path, index)] = x + (index + 1) * (arbiter_x - x) // 3
+        side = -1 if x < arbiter_x else 1
+        targets[(path, 2)] = arbiter_x + side * (1 + sum(1 for other in path_x if (other - arbiter_x) * side > 0
+                                                            and abs(other - arbiter_x) < abs(x - arbiter_x)))
 
     band_height = to_um(band_box[3] - band_box[1])
     placed_boxes = []
@@ -465,12 +533,45 @@ def floorplan():
                 break
     if sorted(part_stage_cells) != list(range(len(partitions))):
         fail(f"partition stages found for {sorted(part_stage_cells)} only")
+
+    # The band's other cells, such as the distributor's input register, join
+    # the stage or west group that most of their neighbours belong to.
+    west_groups = [stage.tcl(f"lindex $floorplan(west_units) {index}").split()
+                   for index in range(int(stage.tcl("llength $floorplan(west_units)")))]
+    owner = {inst.getId(): ("part", part) for part, entries in part_stage_cells.items() for inst, _ in entries}
+    for inst in groups["south_band"].getInsts():
+        for index, group_units in enumerate(west_groups):
+            if labels.get(inst.getId()) in group_units:
+                owner[inst.getId()] = ("west", index)
+    loose = [inst for inst in groups["south_band"].getInsts() if inst.getId() not in owner]
+    join_by_neighbours(owner, loose)
+    west_extra = {}
+    for inst in loose:
+        key = owner.get(inst.getId())
+        if key is None:
+            continue
+        if key[0] == "part":
+            part_stage_cells[key[1]].append((inst, ()))
+        else:
+            west_extra.setdefault(key[1], []).append(inst)
+
+    # The first west group stands at the band's west end, so a stage that it
+    # would cover moves east of it.
+    west_densities = [float(value) for value in stage.setting("floorplan(west_density)").split()]
+    if len(west_densities) != len(west_groups):
+        fail("floorplan(west_density) needs one density for each group of floorplan(west_units)")
+    first_west = [inst for inst in groups["south_band"].getInsts() if labels.get(inst.getId()) in west_groups[0]]
+    first_west += west_extra.get(0, [])
+    first_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in first_west) / stage.dbu / stage.dbu
+    first_end = south_box[0] + round_up(um(first_area / south_height / west_densities[0]), site_width)
+
     for part, entries in sorted(part_stage_cells.items()):
         insts = [inst for inst, _ in entries]
         centre = pin_centre([partitions[part]], sorted({pin for _, pins in entries for pin in pins}), "x")
         area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / stage.dbu / stage.dbu
-        half = max(stage_box, um(area / south_height / region_density[0])) // 2
-        box = (max(south_box[0], centre - half), south_box[1], min(south_box[2], centre + half), south_box[3])
+        half = round_up(max(stage_box, um(area / south_height / region_density[0])) // 2, site_width)
+        start = max(first_end, centre - half)
+        box = (start, south_box[1], min(south_box[2], start + 2 * half), south_box[3])
         band_region(f"part_stage{part}", box, insts, "south_band")
 
     # ------------------------------------------------------------------------
@@ -482,15 +583,11 @@ def floorplan():
     # pins' nets ran the band's length. They are held in regions at the
     # band's west end, one for each group of units in turn from the west
     # edge, each as long as its cell area needs at the set density.
-    west_groups = [stage.tcl(f"lindex $floorplan(west_units) {index}").split()
-                   for index in range(int(stage.tcl("llength $floorplan(west_units)")))]
-    west_densities = [float(value) for value in stage.setting("floorplan(west_density)").split()]
-    if len(west_densities) != len(west_groups):
-        fail("floorplan(west_density) needs one density for each group of floorplan(west_units)")
     west_regions = []
     west_start = south_box[0]
     for index, (units, west_density) in enumerate(zip(west_groups, west_densities)):
         cells = [inst for inst in groups["south_band"].getInsts() if labels.get(inst.getId()) in units]
+        cells += west_extra.get(index, [])
         area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / stage.dbu / stage.dbu
         if not cells:
             fail(f"no cells of {' '.join(units)} for a west region")
@@ -577,6 +674,59 @@ def floorplan():
             net.setDoNotTouch(True)
 
     # ------------------------------------------------------------------------
+    # Rows and routing strips
+    # ------------------------------------------------------------------------
+
+    # Cells that met no region's cells, such as ties on large nets, join the
+    # distributor's first stage or the arbiter, and the band regions, which
+    # have no rows of their own, are removed.
+    strays = {}
+    for band, target in (("south_band", "part_stage0"), ("north_band", "merge_arbiter")):
+        for inst in list(groups[band].getInsts()):
+            groups[band].removeInst(inst)
+            block.findGroup(target).addInst(inst)
+            strays[band] = strays.get(band, 0) + 1
+        region = groups[band].getRegion()
+        odb.dbGroup_destroy(groups[band])
+        odb.dbRegion_destroy(region)
+
+    # Rows stand in the unit regions, in the west margin at the band rows and
+    # along each band's repeater row. Everything else in a band is a routing
+    # strip, kept free of cells by a placement blockage as well.
+    blocks = list(repeater_rows)
+    for name, box in regions.items():
+        if name.startswith(("merge_", "part_stage", "south_west")):
+            blocks.append(box)
+    for band in ("south_band", "north_band"):
+        blocks.append((0, regions[band][1], lane_x, regions[band][3]))
+    row_area = lay_row_blocks(stage, core, blocks)
+
+    blockages = []
+    bands = {"south_band": (0, part_y - halo_y), "north_band": (part_y + part_height + halo_y, die_height)}
+    for band, (low, high) in bands.items():
+        box = regions[band]
+        repeater = repeater_rows[0] if band == "south_band" else repeater_rows[1]
+        if box[1] > low:
+            blockages.append((0, low, die_width, box[1]))
+        if box[3] < high:
+            blockages.append((0, box[3], die_width, high))
+        gap_low, gap_high = (box[1], repeater[1]) if band == "south_band" else (repeater[3], box[3])
+        covered = sorted((x1, x2) for x1, y1, x2, y2 in blocks if y1 <= gap_low and y2 >= gap_high)
+        x = 0
+        for x1, x2 in covered:
+            if x1 > x:
+                blockages.append((x, gap_low, x1, gap_high))
+            x = max(x, x2)
+        if x < die_width:
+            blockages.append((x, gap_low, die_width, gap_high))
+    for x1, y1, x2, y2 in blockages:
+        odb.dbBlockage_create(block, x1, y1, x2, y2)
+    region_area = {band: sum((box[2] - box[0]) * (box[3] - box[1]) for box in blocks
+                             if box[1] >= regions[band][1] and box[3] <= regions[band][3]) / stage.dbu / stage.dbu
+                   for band in ("south_band", "north_band")}
+    densities = (south_area / region_area["south_band"], north_area / region_area["north_band"])
+
+    # ------------------------------------------------------------------------
     # Checks and report
     # ------------------------------------------------------------------------
 
@@ -597,9 +747,11 @@ def floorplan():
         stage.report(f"  {flat_name(inst):18s} at {to_um(inst.getBBox().xMin()):8.2f} {to_um(inst.getBBox().yMin()):8.2f}")
     stage.report(f"West margin          {to_um(west_margin):9.2f} um, rows only at the bands")
     stage.report(f"Channels             {to_um(channel):9.2f} um, no rows")
-    stage.report(f"South band           {to_um(part_y):9.2f} um, {south_rows} rows of band units")
-    stage.report(f"North band           {to_um(die_height - part_y - part_height):9.2f} um, {north_rows} rows of band units")
-    stage.report(f"Region density       south {100 * densities[0]:.1f} %, north {100 * densities[1]:.1f} %")
+    stage.report(f"South band           {to_um(part_y):9.2f} um, {south_depth} rows in the unit regions")
+    stage.report(f"North band           {to_um(die_height - part_y - part_height):9.2f} um, {north_depth} rows in the unit regions")
+    stage.report(f"Region density       south {100 * densities[0]:.1f} %, north {100 * densities[1]:.1f} % (overlaps counted twice)")
+    stage.report(f"Routing strips       {len(blockages)} placement blockages")
+    stage.report(f"Cells of no region   south {strays.get('south_band', 0)}, north {strays.get('north_band', 0)}")
     stage.report(f"Cell area            {cell_area:12.0f} um2")
     stage.report(f"Row area             {row_area:12.0f} um2")
     stage.report(f"Utilization          {100 * cell_area / row_area:11.1f} %")

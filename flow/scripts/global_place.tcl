@@ -14,6 +14,17 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 # Placement
 # ----------------------------------------------------------------------------
 
+# The placer counts every placement blockage against the free area of each
+# region, so a region's utilization came out negative and the placement
+# diverged. The blockages cover only areas without rows, and they are lifted
+# while the regions guide the placement and put back after.
+set blockages {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
 source $flow_dir/scripts/padding.tcl
 source $flow_dir/scripts/macro_proxies.tcl
 macro_proxies_on
@@ -31,6 +42,9 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
+}
+foreach box $blockages {
+    odb::dbBlockage_create [ord::get_db_block] {*}$box
 }
 
 # ----------------------------------------------------------------------------

@@ -116,6 +116,13 @@ def remove_rows(block, level):
     return f"{len(rows[::2])} of {len(rows)} rows removed"
 
 
+def stretch_die(block, level):
+    """Make the die a fifth taller, which takes the strip off 5:1."""
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + die.dy() * 6 // 5))
+    return "die height raised by a fifth"
+
+
 def break_chain(block, level):
     """Open the scan input of one flop in the middle of a chain."""
     flops = [inst for inst in block.getInsts()
@@ -186,6 +193,7 @@ DAMAGE = {
     "scan": plain_flop,
     "layers": raise_layers,
     "utilization": remove_rows,
+    "aspect": stretch_die,
     "chain": break_chain,
     "track": track_shape,
     "padding": remove_padding,

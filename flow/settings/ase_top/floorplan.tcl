@@ -13,16 +13,21 @@ set floorplan(channel)     9.60
 # its vertical tracks, so the margin is as wide as the limit allows.
 set floorplan(west_margin) 28.80
 
-# Each band is as high as its through-nets need. Bands of 30.24 um
-# overflowed at global route with 96 nets across the south band on average
-# and 158 at the peak. Bands of 60.48 um still overflowed in the north band
-# at the merge arbiter, where the four paths' records meet under the north
-# pins, and in the south band where the register port, the control unit
-# and the first partition's pins meet, with 322 nets across after the clock
-# tree. The south band of 105.84 um has 441 horizontal tracks, the north
-# band of 90.72 um 378, and the block is 4.69:1.
+# Each band has rows only for its cells, at the region densities below,
+# and the rest of the band is a routing strip with no rows. Nets that pass
+# a partition without a stage in it may cross over the partitions on their
+# free Metal5 tracks. Bands of 75.60 and 67.70 um give a die of 5320.32 x
+# 1080.74 um (4.92:1, 5,749,883 um2), but global routing still overflowed
+# in the north band beside the merge arbiter, where the paths' last stages
+# meet (55 at best, run top-place-6). The bands therefore keep the heights
+# that their through-nets needed with rows filling them (run top-route-2),
+# and the block stays 4.69:1.
 set floorplan(south_band)  105.84
 set floorplan(north_band)  90.72
+
+# Rows of the unit regions in each band, counted from the partitions. The
+# rows left over are a routing strip along the die edge.
+set floorplan(band_rows)   {14 14}
 
 # Rows stop this far from a partition, so that no rail or cell shape meets
 # the partition's obstructions.
@@ -45,11 +50,10 @@ set floorplan(halo_y)      0.42
 set floorplan(units)       {u_dist u_control/u_cfg_bus u_control u_loader u_merge u_regport u_rst_core u_rst_reg u_scan_core u_scan_reg}
 set floorplan(north_units) {u_merge}
 
-# Highest cell density of the partition stage regions in the south band and
-# of the merge stage regions in the north band, padding not counted. The
-# merge regions are held low because the four paths' assembled records meet
-# at the arbiter, which overflowed the north band at 0.55.
-set floorplan(region_density) {0.45 0.35}
+# Cell density of the partition stage regions in the south band and of the
+# merge stage regions in the north band, padding not counted. Each region
+# has rows of its own only, so the densities set the top's utilization.
+set floorplan(region_density) {0.59 0.59}
 
 # Buffer and its pins for the nets between the bands, and the clock pins
 # whose nets are left to the clock tree
@@ -70,15 +74,13 @@ set floorplan(band_copies) {u_scan_core/stage}
 # of the south band, in one region for each group below, from the edge
 # eastwards, each at its own cell density. The register port and its resets
 # come first, beside the reg_ pins, since in one shared region its registers
-# were placed 800 um east of their pins. Its region is dense so that its
-# hundred nets to the control unit cross into the next region west of the
-# first partition's pins, where at 0.40 they overflowed the band. The
-# control unit and loader are spread for the same reason.
+# were placed 800 um east of their pins. The control unit and loader start
+# east of the first partition's stage.
 set floorplan(west_units) {
     {u_regport u_rst_reg u_scan_reg}
     {u_rst_core u_scan_core u_control u_loader}
 }
-set floorplan(west_density) {0.55 0.30}
+set floorplan(west_density) {0.59 0.59}
 
 # Registers of the distributor and configuration bus stage that serves each
 # partition: name pattern, whose last group is a bit or stage index, the
@@ -95,14 +97,14 @@ set floorplan(partition_stages) {
 }
 
 # Least width of the region that holds one partition stage
-set floorplan(partition_stage_box) 120.0
+set floorplan(partition_stage_box) 40.0
 
 # ----------------------------------------------------------------------------
 # Merge stages
 # ----------------------------------------------------------------------------
 
 # Least width of the region that holds one merge stage
-set floorplan(merge_stage_box)      120.0
+set floorplan(merge_stage_box)      40.0
 
 # ----------------------------------------------------------------------------
 # Scan enable repeaters
@@ -137,3 +139,10 @@ set reserved(layer)   Metal5
 set reserved(pitch)   1.68
 set reserved(width)   0.20
 set reserved(spacing) 0.21
+
+# The obstruction on a reserved track is the wire alone. The router keeps
+# the spacing from it, so each gap between reserved tracks has three free
+# tracks. Obstructions of the keep-out width left one, since the spacing
+# counted twice, and over a partition the global router found no Metal5
+# capacity in most of its cells.
+set reserved(obstruction) wire

@@ -9,9 +9,9 @@
 set place(signal_layers)  Metal2-Metal5
 set place(clock_layers)   Metal3-Metal5
 
-# The legalizer searches only the few rows of a band, and at 0.60 and above
-# it failed on cells beside the partitions' pin groups after repair.
-set place(density)        0.55
+# Each unit region has rows for its own cells only, at about 0.6 before
+# padding, so the target density lies above that.
+set place(density)        0.70
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -328,3 +328,111 @@ says *open* has no test or run yet.
        nets.
      - Run top-route-2 (``scan_out[5]`` buffered, +0.164 ns at placement).
        The partition's port buffers are open.
+
+2. Floorplan revision
+=====================
+
+The revised outline (a 5:1 strip with the partition at its 52% outline,
+bands with rows only for their cells, Metal5 straps in 7 of the 9 gaps of
+each 15.12 um of partition height, and through-nets over the partitions
+on the free Metal5 tracks) was read against the requirements in the same
+way. Rows FP-1 to FP-4 came with the revision and rows FP-5 to FP-11 from
+its reading. Their cases and fixes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - FP-1
+     - serious
+     - A taller partition (982.80 um) with about 42 um of bands gives a
+       row of partitions longer than the 5:1 die allows, and the north
+       band left cannot hold the merge (68,316 um2 of cells needs about
+       131,000 um2 of rows at 52%).
+     - The partition stays at 1315.68 x 937.44 um. The row sets the length
+       (5320.32 um) and 5:1 the height. Each band holds rows for its
+       cells at 52% and a routing strip with no rows.
+     - ``die_area_um2`` goal at ``ase_top``; run top-place-6 (5:1 trials,
+       overflow 55 at best, open); the floorplan check's aspect ratio.
+   * - FP-2
+     - serious
+     - Metal5 over the partitions does not relieve the stage-to-stage
+       buses, which reach Metal5 over a partition only in a channel.
+     - Stage-to-stage buses stay in the south band. Metal5 over the
+       partitions carries only nets that pass a partition without a
+       stage in it.
+     - Run top-place-6: overflow by band and the nets across each channel
+       and the west margin (at most 6 and 42 in trial F).
+   * - FP-3
+     - serious
+     - With Metal5 only in pads under the TopMetal1 straps, a partition
+       has about 1% Metal5, and no fill fits between reserved tracks.
+     - Straps in 7 of the 9 gaps, 2 gaps (6 tracks) left to the top.
+     - ``make compliance-part`` (Metal5 density in 800 um windows) and
+       sign-off's IR drop on run part-route-7.
+   * - FP-4
+     - minor
+     - The zone widths did not add up to the partition width.
+     - The zones as laid out (344 and 455 um) are quoted.
+     - Specification, floorplan derivation.
+   * - FP-5
+     - serious
+     - With 0.80 um straps in 7 of 9 gaps a partition has 30.7% Metal5
+       (37% away from the macros only), the whole block 26.8% and its
+       worst 800 um window 24.5%, under the kit's 35% and 25%.
+     - Straps widened to 1.00 um, 0.24 um from a reserved track's wire,
+       which the wide-line spacing allows. About 37% per partition.
+     - ``make compliance-part`` and ``make compliance-top`` (Metal5
+       density, reported for the chip's fill) on runs part-route-7 and
+       top-route-5.
+   * - FP-6
+     - serious
+     - Bands of 60.48 and 66.14 um return to heights whose trials
+       overflowed where the register port, control unit and first
+       partition meet, and at the merge arbiter.
+     - Global route judged before any detailed route. The trials of run
+       top-place-6 confirm it (trial A: 8,138). The bands keep 105.84
+       and 90.72 um with rows only for their cells, and 5:1 stays open.
+     - Run top-place-6 (trials A to K).
+   * - FP-7
+     - serious
+     - A 9.60 um channel has 22 vertical tracks after the top's derates,
+       fewer than a merge path that climbs it (29 to 77 nets).
+     - Not taken. In the trials no merge path climbed a channel, and at
+       most 6 nets crossed a row of a channel (trial F). Channels of
+       19.20 um remain the next step if paths are moved over the
+       partitions.
+     - Run top-place-6 (nets across each channel).
+   * - FP-8
+     - serious
+     - 68 west pins stand above a 60.48 um south band, and the west
+       margin then carries at least 72 nets on 70 tracks.
+     - Not taken with the bands of 105.84 um. At 5:1 the west margin
+       carried at most 42 nets across a row (trial F).
+     - Run top-place-6.
+   * - FP-9
+     - minor
+     - Straps over a macro's supply stripes fill the free gaps too, so a
+       top track is free across a partition only where it is clear of
+       all four macro columns.
+     - The macro straps keep out of the free gaps as well. Every macro
+       supply pin still connects (12 of 12).
+     - The grid report of run part-route-7 (124 free gaps, macro pins
+       connected); the partition's abstract.
+   * - FP-10
+     - minor
+     - 5320.32 / 5 = 1064.064 um is off the manufacturing grid.
+     - The trials used 1064.02 and 1080.74 um, on the grid.
+     - Run top-place-6.
+   * - FP-11
+     - minor
+     - The specification and the settings still described the first
+       pass (bands, every gap strapped, no signal over a partition).
+     - Settings and grid revised with the floorplan. The specification's
+       floorplan sections are brought to the revision with the release.
+     - Specification, sections 9 and 11.

@@ -146,7 +146,12 @@ says *open* has no test or run yet.
      - A long ``rej_ready`` stall keeps the oldest requests, which then eject
        whatever molecule is in the pore.
      - The oldest request is dropped and counted.
-     - ``+test=backpressure`` (``rej_ready`` low for four frames, newest four kept). The merge stages still hold up to 3 older requests of each partition ahead of them, listed as open in the README.
+     - ``+test=stall`` (``rej_ready`` low for four frames while every
+       partition ejects at every sample: the request at the pins, one of
+       each partition from the merge in ranked order, then each
+       partition's four newest in order, and ``REJECTS_DROPPED`` exact);
+       ``+test=backpressure`` (stalls and random back-pressure against the
+       model).
    * - DR-20
      - minor
      - A gain change leaves median and MAD in old units.
@@ -235,9 +240,11 @@ says *open* has no test or run yet.
        ``test_mode`` at 1 through idle cycles, traffic and resets, and a
        checker bound to every clock gate under ``make sim`` fails the run
        on any clock edge that does not reach the gated clock. The sign-off
-       bench rejects the binding, so its mutant check does not see this
-       (survivor 17 stands in ``signoff/pending``). Function in test mode
-       is not compared, because the specification does not state it.
+       bench rejects the binding, so the same run also reads every event
+       counter twice in test mode, and the two values must differ by the
+       cycles between the two reads (interface section 7), which a closed
+       counter gate fails. Other function in test mode is not compared,
+       because the interface does not state it.
    * - DR-29
      - serious
      - Every net between zone 1 and zone 2 crosses the B and R columns in

@@ -24,7 +24,10 @@ SIM_RUNS := \
 	"+test=resets_core +seed=6" \
 	"+test=resets_reg +seed=7" \
 	"+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8" \
-	"+test=test_mode +seed=9"
+	"+test=test_mode +seed=9" \
+	"+test=arbitration +seed=10" \
+	"+test=stall +seed=11" \
+	"+test=decision_edge +seed=12"
 
 SIM_PERIOD_NS ?= 7.512
 

@@ -38,6 +38,11 @@ module ase_tb;
   localparam logic [7:0] OP_CORE_RESET_AT = 8'h13;
   localparam logic [7:0] OP_WEIGHT_STEPPING = 8'h14;
   localparam logic [7:0] OP_CHECK_EVENT_DROPS = 8'h15;
+  localparam logic [7:0] OP_CHECK_ORDER   = 8'h16;
+  localparam logic [7:0] OP_STALL_BEGIN   = 8'h17;
+  localparam logic [7:0] OP_STALL_EXPECT  = 8'h18;
+  localparam logic [7:0] OP_STALL_RELEASE = 8'h19;
+  localparam logic [7:0] OP_DECISION_EDGE = 8'h1A;
 
   localparam int MARK_STEADY_START = 1;
   localparam int MARK_STEADY_END   = 2;
@@ -59,14 +64,18 @@ module ase_tb;
   localparam logic [15:0] REG_ID              = 16'h0000;
   localparam logic [15:0] REG_STATUS          = 16'h0002;
   localparam logic [15:0] REG_CONTROL         = 16'h0001;
+  localparam logic [15:0] REG_COUNTERS        = 16'h0004;
   localparam logic [15:0] REG_WEIGHT          = 16'h1000;
   localparam logic [15:0] REG_PART            = 16'h4000;
   localparam logic [11:0] PREG_STATUS          = 12'h000;
+  localparam logic [11:0] PREG_SAMPLES         = 12'h010;
   localparam logic [11:0] PREG_SAMPLES_DROPPED = 12'h011;
   localparam logic [11:0] PREG_EVENTS          = 12'h012;
   localparam logic [11:0] PREG_EVENTS_DROPPED  = 12'h013;
+  localparam logic [11:0] PREG_EJECTS          = 12'h014;
   localparam logic [11:0] PREG_REJECTS_DROPPED = 12'h016;
   localparam logic [11:0] PREG_RECORDS_DROPPED = 12'h017;
+  localparam logic [11:0] PREG_OPEN_EVENTS     = 12'h018;
   localparam logic [11:0] PREG_WEIGHT          = 12'h800;
 
   // output checking modes
@@ -424,17 +433,43 @@ module ase_tb;
     last_rec_data <= rec_data;
   end
 
+  // Reject offers as the pins show them, for the tests that time a clear
+  // of decision-enable: the first cycle of each offer, and the first cycle
+  // with rej_valid low after a stalled cycle.
+  longint     rej_offer_cycle = -1;
+  logic [8:0] rej_offer_channel;
+  longint     rej_withdraw_cycle = -1;
+  bit         rej_was_valid;
+  bit         rej_was_stalled;
+
+  // requests held by a stall, checked when it ends
+  bit         stall_capture;
+  logic [8:0] stall_channel [$];
+  logic [1:0] stall_action [$];
+
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     if (!rej_ready)
       last_rej_ready_low = cycle;
+    if (rej_valid && (!rej_was_valid || !rej_was_stalled)) begin
+      rej_offer_cycle = cycle;
+      rej_offer_channel = rej_channel;
+    end
+    if (!rej_valid && rej_was_stalled)
+      rej_withdraw_cycle = cycle;
+    rej_was_valid = rej_valid;
+    rej_was_stalled = rej_valid && !rej_ready;
     if (trace && rej_valid && rej_ready)
       $display("TRACE cycle %0d: request channel %0d action %0d", cycle, rej_channel, rej_action);
     if (trace && rec_valid && rec_ready)
       $display("TRACE cycle %0d: record %s", cycle, describe_record(rec_data));
     case (output_mode)
       OUT_CHECK: begin
-        if (rej_valid && rej_ready) begin
+        if (rej_valid && rej_ready && stall_capture) begin
+          stall_channel.push_back(rej_channel);
+          stall_action.push_back(rej_action);
+          last_rej_transfer = cycle;
+        end else if (rej_valid && rej_ready) begin
           take_reject(rej_channel, rej_action);
           last_rej_transfer = cycle;
         end
@@ -1192,11 +1227,284 @@ module ase_tb;
   endtask
 
   // ===========================================================================
+  // Arbitration order
+  // ===========================================================================
+  // Outputs offered to the arbiter in one cycle leave back to back, in the
+  // rotating order after the last grant.
+
+  task automatic check_order(input int output_kind, input int first, input int second);
+    string  kind;
+    longint first_cycle;
+    longint second_cycle;
+    kind = (output_kind == 0) ? "request" : "record";
+    if (output_kind == 0 && reject_cycle.exists(first) && reject_cycle.exists(second)) begin
+      first_cycle = reject_cycle[first];
+      second_cycle = reject_cycle[second];
+    end else if (output_kind == 1 && record_cycle.exists(first) && record_cycle.exists(second)) begin
+      first_cycle = record_cycle[first];
+      second_cycle = record_cycle[second];
+    end else begin
+      fail($sformatf("order of samples %0d and %0d: a %s was not seen", first, second, kind));
+      return;
+    end
+    if (second_cycle - first_cycle != 1)
+      fail($sformatf("%s of sample %0d in cycle %0d and of sample %0d in cycle %0d, expected one cycle after it",
+                     kind, second, second_cycle, first, first_cycle));
+  endtask
+
+  // ===========================================================================
+  // Long reject stall
+  // ===========================================================================
+  // Expected requests come in three groups: the one at the pins, one of each
+  // partition in the merge in ranked order, and each partition's four
+  // newest, which keep their own order but may interleave.
+
+  localparam int STALL_PINS   = 0;
+  localparam int STALL_MERGE  = 1;
+  localparam int STALL_QUEUED = 2;
+
+  int         stall_group [$];
+  int         stall_partition [$];
+  logic [8:0] stall_expected_channel [$];
+  logic [1:0] stall_expected_action [$];
+
+  task automatic stall_begin();
+    host_sync(0);
+    stall_group = {};
+    stall_partition = {};
+    stall_expected_channel = {};
+    stall_expected_action = {};
+    stall_channel = {};
+    stall_action = {};
+    stall_capture = 1'b1;
+    rej_ready = 1'b0;
+  endtask
+
+  task automatic stall_release(input int count);
+    int waited;
+    int queued [4][$];
+    host_sync(0);
+    if (count != stall_group.size())
+      fail($sformatf("stall: %0d requests expected, %0d listed", count, stall_group.size()));
+    if (!rej_valid)
+      fail("stall: no request offered at the pins at the end of the stall");
+    rej_ready = 1'b1;
+    waited = 0;
+    while (stall_channel.size() < count && waited < DRAIN_TIMEOUT) begin
+      core_wait(16);
+      waited += 16;
+    end
+    core_wait(400);
+    stall_capture = 1'b0;
+
+    if (stall_channel.size() != count)
+      fail($sformatf("stall: %0d requests left after it, expected %0d", stall_channel.size(), count));
+
+    // pins and merge groups in order, then each partition's own order
+    foreach (stall_group[i]) begin
+      if (stall_group[i] == STALL_QUEUED)
+        queued[stall_partition[i]].push_back(i);
+    end
+    foreach (stall_channel[k]) begin
+      int index;
+      int partition;
+      string place;
+      partition = int'(stall_channel[k][1:0]);
+      if (k < stall_group.size() && stall_group[k] != STALL_QUEUED) begin
+        index = k;
+      end else if (queued[partition].size() > 0) begin
+        index = queued[partition].pop_front();
+      end else begin
+        fail($sformatf("stall: request %0d after it is channel %0d action %0d, which was dropped or sent already",
+                       k, stall_channel[k], stall_action[k]));
+        continue;
+      end
+      case (stall_group[index])
+        STALL_PINS:  place = "at the pins";
+        STALL_MERGE: place = "in the merge";
+        default:     place = "queued";
+      endcase
+      if (stall_channel[k] != stall_expected_channel[index] || stall_action[k] != stall_expected_action[index])
+        fail($sformatf("stall: request %0d after it is channel %0d action %0d, expected channel %0d action %0d (%s)",
+                       k, stall_channel[k], stall_action[k], stall_expected_channel[index],
+                       stall_expected_action[index], place));
+    end
+    $display("NOTE stall: %0d requests left after the stall, %0d expected", stall_channel.size(), count);
+    stall_channel = {};
+    stall_action = {};
+  endtask
+
+  // ===========================================================================
+  // Decision enable cleared against the end of a step
+  // ===========================================================================
+  // A clear of CONTROL is seen at the pins in cycle F, when a stalled request
+  // of partition stall is withdrawn. The target partition's own bit clears in
+  // F + K(target), and a step that finishes in R >= F + K(target) is
+  // discarded without an EJECTS count. R is the cycle of the step's request
+  // at the pins less 5, measured with decisions on. The bench moves the
+  // target's sample until R - F - K has been both 0 and -1.
+
+  localparam int K_PARTITION [4] = '{5, 18, 33, 50};
+  localparam int EDGE_REG_TICKS  = 200;
+  localparam int EDGE_STALL_LEAD = 128;
+  localparam int EDGE_LOCALS     = 8;
+
+  // clk_core edges up to a time, which is the value of cycle then
+  function automatic longint core_edges_until(input realtime when);
+    return longint'($floor((when - 0.001 - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  // from a core drive point, a sample on the pins in cycle at
+  task automatic sample_in_cycle(input longint at, input logic [9:0] slot);
+    if (at <= cycle) begin
+      fail($sformatf("sample for cycle %0d is already past", at));
+      return;
+    end
+    core_wait(at - 1 - cycle);
+    drive_sample(slot, 12'($urandom));
+  endtask
+
+  task automatic read_ejects(input int partition, output int value);
+    logic [31:0] data;
+    reg_read_value(partition_address(partition, PREG_EJECTS), data);
+    value = int'(data[15:0]);
+  endtask
+
+  task automatic decision_edge(input int target, input int stall, input int attempts);
+    longint latency;
+    longint sample_cycle_at;
+    longint raise_cycle;
+    longint target_at;
+    longint stall_at;
+    longint edge_cycle;
+    longint finish;
+    int     settle;
+    int     want;
+    int     margin;
+    int     local_channel;
+    int     target_ejects;
+    int     stall_ejects;
+    int     value;
+    bit     counted;
+    bit     hit_zero;
+    bit     hit_before;
+    bit     completed;
+    logic [31:0] unused;
+    realtime raise_time;
+    logic [9:0] target_slot;
+    logic [9:0] stall_slot;
+
+    host_sync(0);
+    output_mode = OUT_IGNORE;
+    rej_ready = 1'b1;
+
+    // latency of an uncontended eject of the target partition
+    target_slot = 10'(target);
+    core_wait(1);
+    sample_cycle_at = cycle + 1;
+    drive_sample(target_slot, 12'($urandom));
+    while (!(rej_offer_cycle > sample_cycle_at && rej_offer_channel == 9'(target_slot))
+           && cycle < sample_cycle_at + 1000)
+      core_tick();
+    if (rej_offer_cycle <= sample_cycle_at) begin
+      fail($sformatf("decision edge: no request from partition %0d", target));
+      return;
+    end
+    latency = rej_offer_cycle - sample_cycle_at;
+    $display("NOTE decision edge: partition %0d request %0d cycles after its sample", target, latency);
+    core_wait(400);
+    read_ejects(target, target_ejects);
+    read_ejects(stall, stall_ejects);
+
+    settle = 30;
+    hit_zero = 1'b0;
+    hit_before = 1'b0;
+    for (int attempt = 0; attempt < attempts && !(hit_zero && hit_before); attempt++) begin
+      local_channel = 1 + attempt % (EDGE_LOCALS - 1);
+      target_slot = 10'(4 * local_channel + target);
+      stall_slot = 10'(4 * local_channel + stall);
+      want = hit_zero ? -1 : 0;
+
+      // the clear is raised on a clk_reg drive point chosen now, and the
+      // samples are placed so that R - F - K comes out as wanted
+      host_sync(0);
+      output_mode = OUT_IGNORE;
+      rej_ready = 1'b0;
+      reg_tick();
+      raise_time = $realtime + 20.0 * EDGE_REG_TICKS;
+      raise_cycle = core_edges_until(raise_time);
+      target_at = raise_cycle + settle + K_PARTITION[target] + want - (latency - 5);
+      stall_at = target_at - EDGE_STALL_LEAD;
+      edge_cycle = rej_withdraw_cycle;
+      fork
+        begin
+          core_tick();
+          sample_in_cycle(stall_at, stall_slot);
+          sample_in_cycle(target_at, target_slot);
+        end
+        begin
+          repeat (EDGE_REG_TICKS - 1) reg_tick();
+          reg_access(1'b1, REG_CONTROL, 32'd0, 1'b0, unused, completed);
+        end
+        begin
+          core_tick();
+          while (rej_withdraw_cycle == edge_cycle && cycle < raise_cycle + 2000)
+            core_tick();
+          output_mode = OUT_FORBID;
+          rej_ready = 1'b1;
+        end
+      join
+      if (access_start != raise_cycle)
+        fail($sformatf("decision edge: clear raised in cycle %0d, planned for %0d", access_start, raise_cycle));
+      if (rej_withdraw_cycle == edge_cycle) begin
+        fail("decision edge: no stalled request was withdrawn by the clear");
+        reg_write_checked(REG_CONTROL, 32'd1);
+        break;
+      end
+      if (rej_offer_channel != 9'(stall_slot) || rej_offer_cycle >= rej_withdraw_cycle)
+        fail($sformatf("decision edge: the stalled request was channel %0d from cycle %0d, expected channel %0d",
+                       rej_offer_channel, rej_offer_cycle, stall_slot));
+
+      finish = target_at + latency - 5;
+      margin = int'(finish - rej_withdraw_cycle - K_PARTITION[target]);
+      settle = int'(rej_withdraw_cycle - raise_cycle);
+      counted = (margin < 0);
+      if (margin == 0)
+        hit_zero = 1'b1;
+      if (margin == -1)
+        hit_before = 1'b1;
+
+      // EJECTS counts the result only when it finished before the bit cleared
+      read_ejects(target, value);
+      if (value != target_ejects + int'(counted))
+        fail($sformatf("decision edge: partition %0d step finishing in F + %0d: EJECTS %0d, expected %0d",
+                       target, margin + K_PARTITION[target], value, target_ejects + int'(counted)));
+      target_ejects = value;
+      read_ejects(stall, value);
+      if (value != stall_ejects + 1)
+        fail($sformatf("decision edge: partition %0d EJECTS %0d, expected %0d", stall, value, stall_ejects + 1));
+      stall_ejects = value;
+      $display("NOTE decision edge: partition %0d, step finishing in F + %0d, %0s",
+               target, margin + K_PARTITION[target], counted ? "counted" : "discarded");
+
+      // nothing of either step may leave once decisions are on again
+      reg_write_checked(REG_CONTROL, 32'd1);
+      core_wait(300);
+    end
+    if (!hit_zero)
+      fail($sformatf("decision edge: partition %0d never finished a step in F + K", target));
+    if (!hit_before)
+      fail($sformatf("decision edge: partition %0d never finished a step in F + K - 1", target));
+    output_mode = OUT_IGNORE;
+  endtask
+
+  // ===========================================================================
   // Test mode
   // ===========================================================================
-  // At the pins only the reset bypass is checked. Registers behind the open
-  // clock gates load in every cycle, so outputs in test mode are not compared.
-  // The gates themselves are checked by ase_gate_check where it is bound.
+  // At the pins the reset bypass and the event counters are checked.
+  // Registers behind the open clock gates load in every cycle, so the other
+  // outputs in test mode are not compared. The gates themselves are checked
+  // by ase_gate_check where it is bound.
 
   int test_offered;
 
@@ -1265,6 +1573,68 @@ module ase_tb;
     core_tick();
   endtask
 
+  // Every event counter advances on every clk_core edge in test mode, so two
+  // reads differ by the cycles between their executions. Each execution lies
+  // between its request's rise and its acknowledge, which bounds the
+  // difference from both sides.
+  task automatic test_counter_pair(input logic [15:0] address);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint first_raise;
+    longint first_ack;
+    longint lowest;
+    longint highest;
+    longint difference;
+    reg_read_value(address, first);
+    first_raise = access_start;
+    first_ack = access_start + access_cycles;
+    reg_read_value(address, second);
+    lowest = access_start - first_ack - 1;
+    highest = access_start + access_cycles - first_raise + 1;
+    difference = longint'(16'(second[15:0] - first[15:0]));
+    if (difference < lowest || difference > highest || first[31:16] != 0 || second[31:16] != 0)
+      fail($sformatf("test mode: counter 0x%04h read 0x%08h then 0x%08h, expected %0d to %0d counts apart",
+                     address, first, second, lowest, highest));
+  endtask
+
+  // After rst_core_n a counter restarts from 0, so it holds about the cycles
+  // since the reset ended.
+  task automatic test_counter_restart(input logic [15:0] address);
+    logic [31:0] data;
+    longint released;
+    longint lowest;
+    longint highest;
+    core_tick();
+    rst_core_n = 1'b0;
+    core_wait(CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    released = cycle + 1;
+    reg_read_value(address, data);
+    lowest = access_start - released - 2;
+    highest = access_start + access_cycles - released + 2;
+    if (longint'(data) < lowest || longint'(data) > highest)
+      fail($sformatf("test mode: counter 0x%04h read %0d after a core reset, expected %0d to %0d",
+                     address, data, lowest, highest));
+  endtask
+
+  task automatic test_counters();
+    int pairs;
+    pairs = 0;
+    for (int index = 0; index < 3; index++) begin
+      test_counter_pair(REG_COUNTERS + 16'(index));
+      pairs++;
+    end
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int index = 0; index <= int'(PREG_OPEN_EVENTS - PREG_SAMPLES); index++) begin
+        test_counter_pair(partition_address(partition, PREG_SAMPLES + 12'(index)));
+        pairs++;
+      end
+    end
+    test_counter_restart(REG_COUNTERS);
+    test_counter_restart(partition_address(3, PREG_OPEN_EVENTS));
+    $display("NOTE test mode: %0d counters read twice, 2 read after a core reset", pairs);
+  endtask
+
   task automatic test_session();
     test_offered = 0;
 
@@ -1287,6 +1657,7 @@ module ase_tb;
       test_core_reset();
     end
     test_traffic(TEST_TRAFFIC_CYCLES / TEST_RESETS);
+    test_counters();
     test_acks = 0;
     repeat (2) test_register_reset();
     $display("NOTE test mode: %0d of %0d core resets met an offered output, %0d of 2 register resets met reg_ack",
@@ -1498,6 +1869,16 @@ module ase_tb;
           core_tick();
         end
         OP_RANDOM_START: random_start(int'(a));
+        OP_CHECK_ORDER: check_order(int'(a), int'(b), int'(c));
+        OP_STALL_BEGIN: stall_begin();
+        OP_STALL_EXPECT: begin
+          stall_group.push_back(int'(a[15:8]));
+          stall_partition.push_back(int'(a[7:0]));
+          stall_expected_channel.push_back(b[8:0]);
+          stall_expected_action.push_back(c[1:0]);
+        end
+        OP_STALL_RELEASE: stall_release(int'(a));
+        OP_DECISION_EDGE: decision_edge(int'(a), int'(b), int'(c));
         default: begin
           fail($sformatf("operation %0d: code 0x%02h unknown", index, code));
           break;

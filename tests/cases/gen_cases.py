@@ -939,6 +939,135 @@ def case_resets_min():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Arbitration order, the long reject stall and the decision-enable edge
+# -----------------------------------------------------------------------------
+# These cases send one local channel of every partition with the same data
+# and calibration, timed by the alignment rule (t + p equal), so the
+# partitions stay identical and give their outputs in the same cycle.
+
+ALIGNED_LOCALS = 8
+
+
+def aligned_setup(case, rng):
+    """Every classified event ejects, and every sample closes an event once the window is full."""
+    settings = {p: {M.PREG_DETECT: detect(threshold=0),
+                    M.PREG_DECISION: decision(min_events=1, eject_threshold=2047)} for p in range(4)}
+    calibrations = {}
+    for local in range(ALIGNED_LOCALS):
+        value = calibration(rng.randint(0, 120), rng.randint(200, 330))
+        for p in range(4):
+            calibrations[4 * local + p] = value
+    configure(case, settings, {0: molecule_image()}, calibrations)
+    return [Signal(rng, level=rng.randint(1500, 2600), noise=rng.randint(5, 60)) for _ in range(ALIGNED_LOCALS)]
+
+
+def aligned(case, local, data, partitions=(0, 1, 2, 3), gap=253):
+    """One local channel in several partitions, reaching them in the same cycle."""
+    order = sorted(partitions, reverse=True)
+    sequences = {}
+    for k, p in enumerate(order):
+        sequences[p] = case.sample(4 * local + p, data, gap if k == 0 else order[k - 1] - p)
+    return sequences
+
+
+def aligned_frame(case, signals):
+    for local in range(ALIGNED_LOCALS):
+        aligned(case, local, signals[local].next())
+
+
+def aligned_warm_up(case, signals):
+    """Windows filled with decisions off, so no arbiter has granted yet."""
+    for number in range(12):
+        aligned_frame(case, signals)
+    case.idle(256)
+
+
+def case_arbitration():
+    rng = random.Random(1010)
+    case = Case("arbitration", "rotating order after reset and after decisions are off and on again")
+    signals = aligned_setup(case, rng)
+    aligned_warm_up(case, signals)
+    case.write(M.REG_CONTROL, 1)
+
+    # After reset both arbiters rank 1, 2, 3, 0.
+    samples = aligned(case, 0, signals[0].next())
+    case.idle(1200)
+    case.drain()
+    for output in (0, 1):
+        for first, second in ((1, 2), (2, 3), (3, 0)):
+            case.check_order(output, samples[first], samples[second])
+
+    # One event in partition g makes g the last grant of both arbiters.
+    # Decisions are then off for a varied time, which changes no grant, and
+    # the first choice after they are on again is between g and g ^ 1, of
+    # which g ranks last. Each pair uses a channel of its own pair of
+    # partitions, so the two channels keep the same history.
+    pair_locals = {0: [4, 6], 1: [5, 7]}
+    rounds = [(0, 40), (1, 41), (2, 42), (3, 43), (1, 97), (0, 98), (3, 99), (2, 100)]
+    for number, (last, idle) in enumerate(rounds):
+        single = 1 + number % 3
+        case.sample(4 * single + last, signals[single].next(), 256)
+        case.idle(1200)
+        case.write(M.REG_CONTROL, 0)
+        case.idle(idle)
+        case.write(M.REG_CONTROL, 1)
+        local = pair_locals[last >> 1][(number >> 1) & 1]
+        samples = aligned(case, local, signals[local].next(), (last, last ^ 1), 64)
+        case.idle(1200)
+        case.drain()
+        for output in (0, 1):
+            case.check_order(output, samples[last ^ 1], samples[last])
+    return case
+
+
+def case_stall():
+    rng = random.Random(1111)
+    case = Case("stall", "rej_ready low for four frames while every partition ejects at every sample")
+    signals = aligned_setup(case, rng)
+    aligned_warm_up(case, signals)
+    case.write(M.REG_CONTROL, 1)
+
+    # The first requests reach the merge together, ranked 1, 2, 3, 0 after
+    # reset. Every partition then makes 31 more, of which its 4 newest wait
+    # in its queue and the others are dropped.
+    def traffic():
+        for number in range(4):
+            aligned_frame(case, signals)
+
+    dropped = case.long_stall(traffic, [1, 2, 3, 0])
+    for p in range(4):
+        case.partition_read(p, M.PREG_REJECTS_DROPPED, dropped[p])
+        case.partition_read(p, M.PREG_RECORDS_DROPPED)
+    case.drain()
+
+    # normal traffic afterwards
+    for number in range(2):
+        aligned_frame(case, signals)
+    case.idle(1200)
+    case.drain()
+    return case
+
+
+def case_decision_edge():
+    rng = random.Random(1212)
+    case = Case("decision_edge", "decisions cleared in the cycles around the end of a step")
+    signals = aligned_setup(case, rng)
+    aligned_warm_up(case, signals)
+    case.write(M.REG_CONTROL, 1)
+    aligned_frame(case, signals)
+    case.idle(1200)
+    case.drain()
+    read_counters(case, addresses=(M.PREG_EVENTS, M.PREG_EJECTS))
+
+    # Each partition in turn finishes a step around the cycle in which its
+    # own bit clears, with partition p ^ 2 holding a stalled request at the
+    # pins so that the clear is seen there.
+    for target in range(4):
+        case.decision_edge(target, target ^ 2, 12)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "long": case_long,
@@ -948,6 +1077,9 @@ CASES = {
     "resets_core": case_resets_core,
     "resets_reg": case_resets_reg,
     "resets_min": case_resets_min,
+    "arbitration": case_arbitration,
+    "stall": case_stall,
+    "decision_edge": case_decision_edge,
 }
 
 

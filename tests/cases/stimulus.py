@@ -37,6 +37,11 @@ OP_WRITE_AT = 0x12        # a cycles after the last sample, b address, c data
 OP_CORE_RESET_AT = 0x13   # a cycles after the reference request's latency, b reference sample, c target sample
 OP_WEIGHT_STEPPING = 0x14 # a words, b {image, first word}, c {table, partition}
 OP_CHECK_EVENT_DROPS = 0x15
+OP_CHECK_ORDER = 0x16     # a output (0 rej, 1 rec), b first sample, c second sample
+OP_STALL_BEGIN = 0x17     # rej_ready low, requests at the pins held for OP_STALL_RELEASE
+OP_STALL_EXPECT = 0x18    # a {group, partition}, b channel, c action
+OP_STALL_RELEASE = 0x19   # rej_ready high, the held requests checked against the expected ones
+OP_DECISION_EDGE = 0x1A   # a target partition, b stall partition, c attempts
 
 MARK_STEADY_START = 1
 MARK_STEADY_END = 2
@@ -58,6 +63,11 @@ FLAG_OPTIONAL = 1
 FLAG_ALTERNATIVE = 2
 FLAG_STALL = 4
 FLAG_BURST = 8            # the event may be dropped at a full feature queue
+
+# Groups of the requests that wait out a reject stall, in the order they leave
+STALL_PINS = 0
+STALL_MERGE = 1
+STALL_QUEUED = 2
 
 # Longest time from a sample to its outputs at the pins, with margin for 4 lanes
 FLIGHT_CYCLES = 1200
@@ -293,6 +303,44 @@ class Case:
         self.mark(MARK_QUIET_OFF)
         self.last_output_time = -10 ** 9
 
+    def check_order(self, output, first, second):
+        """The outputs of two samples leave in this order, in consecutive cycles."""
+        self.op(OP_CHECK_ORDER, output, first, second)
+
+    def long_stall(self, send, ranking):
+        """rej_ready low while send() makes traffic, then the waiting requests checked.
+
+        The first request of every partition must be in the merge when the stall
+        starts, and no partition may make a second one before the stall is
+        well under way. Of each partition's later requests the four newest
+        leave, in the order they were made, and the rest are dropped."""
+        if self.time - self.last_output_time < FLIGHT_CYCLES:
+            raise CaseError(f"{self.name}: stall begins with outputs in flight")
+        first = len(self.rejects)
+        self.op(OP_STALL_BEGIN)
+        send()
+        self.idle(FLIGHT_CYCLES)
+        held = self.rejects[first:]
+        del self.rejects[first:]
+        made = {p: [entry for entry in held if entry[2] & 3 == p] for p in range(4)}
+        if any(len(entries) < 6 for entries in made.values()):
+            raise CaseError(f"{self.name}: every partition needs six requests in the stall")
+        expected = [(STALL_PINS, ranking[0], made[ranking[0]][0])]
+        expected += [(STALL_MERGE, p, made[p][0]) for p in ranking[1:]]
+        for p in range(4):
+            expected += [(STALL_QUEUED, p, entry) for entry in made[p][-4:]]
+        for group, partition, entry in expected:
+            self.op(OP_STALL_EXPECT, group << 8 | partition, entry[2], entry[3])
+        self.op(OP_STALL_RELEASE, len(expected))
+        return {p: len(entries) - 5 for p, entries in made.items()}
+
+    def decision_edge(self, target, stall, attempts):
+        """Decisions cleared in the cycles around the end of a step, timed by the bench.
+
+        The bench drives its own samples, so nothing after this is checked
+        against the model."""
+        self.op(OP_DECISION_EDGE, target, stall, attempts)
+
     def register_sweep(self, address, base):
         self.op(OP_REG_SWEEP, 0, address, base)
 
@@ -417,6 +465,8 @@ def replay(path):
             engine.core_reset()
         elif code in (OP_WEIGHT_SWEEP, OP_WEIGHT_STEPPING):
             raise CaseError(f"{path}: weight words written by the bench itself cannot be replayed")
+        elif code == OP_DECISION_EDGE:
+            raise CaseError(f"{path}: samples driven by the bench itself cannot be replayed")
         elif code == OP_END:
             break
     return outputs

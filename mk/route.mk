@@ -34,7 +34,7 @@ $(ROUTE_DIR)/stamps/cts: FORCE
 	$(call stamp,$(filter-out $(ROUTE_FLOW)/settings/ase_part/route.tcl,$(ROUTE_COMMON)) $(ROUTE_FLOW)/scripts/cts.tcl $(ROUTE_FLOW)/scripts/gate_clones.tcl)
 
 $(ROUTE_DIR)/stamps/route: FORCE
-	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/route.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/route.tcl $(ROUTE_FLOW)/scripts/crossing_buffers.tcl)
 
 $(ROUTE_DIR)/stamps/droute: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl)

@@ -23,7 +23,10 @@ part-place-2 ran on working trees between commits, with the RTL of the
 commit named, and run part-place-5 on the working tree of dfafd23 with
 the floorplan that cb193e5 commits. Run part-route-6 is the ECO,
 final and view stages of commit c82a57e on part-route-5's routed
-database (commit 52360ac).
+database (commit 52360ac). Run top-place-6 gives trial F of its record
+(the scripts of commit c4a364f with bands of 75.60 and 67.70 um, and the
+RTL of commit a1341c4), on stand-in partition views, with the slack
+before repair at global route.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -52,6 +55,7 @@ top-route-2  ase_top  GDS        -0.001   -0.001   +0.057    0        0         
 top-route-3  ase_top  GDS        +0.112   0        +0.056    0        0         5320.32 x 1134.0 eb4826a
 part-route-6 ase_part GDS        -0.083   -0.333   +0.012    0        0         1315.68 x 937.44 c82a57e
 top-route-4  ase_top  GDS        +0.124   0        +0.059    0        0         5320.32 x 1134.0 d4c6e05
+top-place-6  ase_top  global rt. -0.569   -2.81    -0.390    55       not run   5320.32 x 1080.7 c4a364f
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -79,6 +83,10 @@ top-route-4  ase_top  GDS        +0.124   0        +0.059    0        0         
 * ``top-route-3.rst``: the top after its first sign-off run, signed
 * ``part-route-6.rst``: an ECO that resizes on routed wires
 * ``top-route-4.rst``: the partition's edge, and its new views
+* ``top-place-6.rst``: the top on a 5:1 outline (trials A to K)
+* ``mutants-top-1.rst``: the top's mutants at the pins
+* ``part-route-7.rst``: the partition rebuilt from synthesis with the
+  electrical and clock fixes, and the nets across the macro columns
 
 3. RTL freeze
 =============
@@ -88,6 +96,17 @@ the clk_reg scan enable stage from the core stage (run top-route-1 showed
 the crossing from the pin unmeetable). From here on an RTL change needs a
 reason from a report, a review finding or a failing test, and coverage
 runs in continuous integration.
+
+Two changes were made after the freeze, each for the reason given:
+
+* Unit reset registers in the partition (``ase_reset_stage``, commit
+  6a2271f). Sign-off's worst setup path in run part-route-6 ran from the
+  ``rst_core_n`` port through the reset tree into
+  ``u_front_end/u_state/b_din[8]`` (-0.083 ns).
+* A merge path holds one reject request (commit 6a2271f). During a long
+  ``rej_ready`` stall up to three older requests of each partition
+  waited in the merge stages and left ahead of its four newest, which
+  review finding DR-19 rules out.
 
 The die outlines at freeze are listed below. The partition's outline is
 the one that 52% starting utilization gives. The top's is set by the

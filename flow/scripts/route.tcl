@@ -65,11 +65,83 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------------
 
-# The router takes the clock nets first, on their own layers, and stops
-# with an error if any overflow is left.
-tee -file $reports/5_1_grt_overflow.txt [list global_route \
-    -congestion_iterations $route(congestion_iterations) \
-    -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose]
+# The router takes the clock nets first, on their own layers. Nets left in
+# overflow across the macro columns get buffers in the strips and the
+# design is routed again, for a few rounds at most. A small overflow left
+# elsewhere goes to the detailed router, which stops the flow on any
+# violation. More stops the stage.
+# A net is taken when it is named at overflow in at least the given
+# number of routing cells: a net across the columns is named in about 30,
+# one that merely passes an overflowed cell in a few.
+proc congestion_nets {report least} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set channel [open $report r]
+    set counts [dict create]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources]] {
+                if {[regsub {^net:} $source {} name]} {
+                    dict incr counts $name
+                }
+            }
+        }
+    }
+    close $channel
+    set nets {}
+    dict for {name count} $counts {
+        if {$count >= $least} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+proc total_overflow {log} {
+    set channel [open $log r]
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $channel]]
+    close $channel
+    if {[llength $totals] == 0} {
+        error "no congestion table in $log"
+    }
+    return [lindex $totals end]
+}
+
+set round 0
+while {1} {
+    file delete -force $reports/5_1_grt_congestion.rpt
+    tee -file $reports/5_1_grt_overflow.txt [list global_route -allow_congestion \
+        -congestion_iterations $route(congestion_iterations) \
+        -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose]
+    set overflow [total_overflow $reports/5_1_grt_overflow.txt]
+    set crossing_nets [congestion_nets $reports/5_1_grt_congestion.rpt $route(crossing_cells)]
+    if {$overflow <= $route(start_overflow) && [llength $crossing_nets] == 0} {
+        break
+    }
+    if {![info exists route(crossing_buffer)] || $round >= $route(crossing_rounds)} {
+        error "global route leaves an overflow of $overflow after $round rounds of crossing buffers, see $reports/5_1_grt_congestion.rpt"
+    }
+    source $flow_dir/scripts/crossing_buffers.tcl
+    if {[llength $crossing_buffers] == 0} {
+        error "global route leaves an overflow of $overflow on no net across the macro columns, see $reports/5_1_grt_congestion.rpt"
+    }
+    detailed_placement
+    global_connect
+    foreach buffer $crossing_buffers {
+        $buffer setDoNotTouch 1
+    }
+    file rename -force $reports/5_1_grt_congestion.rpt $reports/5_1_grt_congestion_$round.rpt
+    incr round
+}
+puts "Global route overflow $overflow after $round rounds of crossing buffers"
+
+# From here on an incremental route that leaves overflow stops the stage,
+# unless a small overflow was accepted above and is left to the detailed
+# router
+if {$overflow == 0} {
+    grt::set_allow_congestion false
+}
 estimate_parasitics -global_routing
 report_stage 5_1_grt_initial $cts(corners) $start
 

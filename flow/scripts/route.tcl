@@ -143,7 +143,9 @@ if {$overflow == 0} {
     grt::set_allow_congestion false
 }
 estimate_parasitics -global_routing
-report_stage 5_1_grt_initial $cts(corners) $start
+report_stage 5_1_grt_initial $cts(corners) $start [list \
+    {report_checks -path_delay max -group_path_count 20 -format end} \
+    {report_checks -path_delay max -fields {slew cap fanout} -digits 3}]
 
 # ----------------------------------------------------------------------------
 # Repair at global route

@@ -18,7 +18,7 @@ set route(signal_layers) Metal1-Metal4
 set route(adjustment) {
     Metal1 0.00
     Metal2 0.50
-    Metal3 0.10
+    Metal3 0.05
     Metal4 0.15
 }
 set route(zone_adjustment) {
@@ -26,17 +26,17 @@ set route(zone_adjustment) {
 }
 set route(congestion_iterations) 100
 
-# Metal3 is derated by 10%. The horizontal nets between the zones meet in
+# Metal3 is derated by 5%. The horizontal nets between the zones meet in
 # the strips at the corners of B, which overflowed by 157 to 184 on Metal3
-# at 15% once the nets across the columns were buffered into the strips
-# (run part-route-7). A derating of the zones alone, as a region, made the
-# router read 14 times the resources and stop (GRT-0232).
+# at 15% once the nets across the columns were buffered into the strips,
+# and by 108 at 10% (run part-route-7). A derating of the zones alone, as a
+# region, made the router read 14 times the resources and stop (GRT-0232).
 
 # Buffer for the nets across B and R that have no pin in a strip, its
 # distance from the columns and the strip's edge, and the routing cells at
 # overflow that name a net as crossing (B and R are about 34 cells wide)
 set route(crossing_buffer) {sg13g2_buf_4 A X}
-set route(crossing_offset) 20.0
+set route(crossing_offset) 40.0
 set route(crossing_cells)  20
 set route(crossing_rounds) 3
 

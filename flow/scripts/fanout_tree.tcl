@@ -95,13 +95,8 @@ proc tree_level {items name} {
 # the instances listed apart. Other sinks, such as the logic behind a
 # synchronous reset, stay on the port net for the resizer, which times them
 # one by one.
-set block [ord::get_db_block]
-foreach entry $tree(nets) {
-    lassign $entry name masters pins apart
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "no net $name for a fanout tree"
-    }
+proc fanout_tree_net {net name masters pins apart} {
+    global tree tree_count
     set sinks {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -144,4 +139,40 @@ foreach entry $tree(nets) {
     set root [tree_buffer [tree_level $sinks $name] $name $tree(root_buffer)]
     [lindex $root 0] connect $net
     puts "Fanout tree on $name: [llength $sinks] sinks, $tree_count buffers"
+}
+
+set block [ord::get_db_block]
+foreach entry $tree(nets) {
+    lassign $entry name masters pins apart
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name for a fanout tree"
+    }
+    fanout_tree_net $net $name $masters $pins $apart
+}
+
+# Nets driven by the listed instances, such as the unit reset registers and
+# their bypass gates, each with more sinks than a leaf buffer takes
+if {[info exists tree(driver_nets)]} {
+    foreach entry $tree(driver_nets) {
+        lassign $entry pattern masters pins apart
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= [tree_fanout 0] + 1} {
+                    continue
+                }
+                set name [regsub -all {[^A-Za-z0-9_]+} [string map {\\ ""} [$net getName]] _]
+                fanout_tree_net $net $name $masters $pins $apart
+                incr found
+            }
+        }
+        if {$found == 0} {
+            error "no net with a fanout beyond a leaf is driven by $pattern"
+        }
+    }
 }

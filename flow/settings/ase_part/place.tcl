@@ -41,8 +41,12 @@ set tree(leaf_buffer) sg13g2_buf_4
 set tree(buffer_pins) {A X}
 
 # The unit resets start from registers of their own, placed on the reset
-# port, and the resizer buffers them within a whole cycle.
+# port, and each of their nets gets a tree by location. Left to the
+# resizer, a unit's reset ran through seven buf_1 stages (run part-route-7).
 set place(port_cells) {rst_core_n u_reset_*}
+set tree(driver_nets) {
+    {u_reset_* {*} {*} {}}
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -26,7 +26,9 @@ final and view stages of commit c82a57e on part-route-5's routed
 database (commit 52360ac). Run top-place-6 gives trial F of its record
 (the scripts of commit c4a364f with bands of 75.60 and 67.70 um, and the
 RTL of commit a1341c4), on stand-in partition views, with the slack
-before repair at global route.
+before repair at global route. Run part-route-7 gives its attempt 5,
+whose repair at global route did not end, so its slack is the first
+reading at global route.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -56,6 +58,7 @@ top-route-3  ase_top  GDS        +0.112   0        +0.056    0        0         
 part-route-6 ase_part GDS        -0.083   -0.333   +0.012    0        0         1315.68 x 937.44 c82a57e
 top-route-4  ase_top  GDS        +0.124   0        +0.059    0        0         5320.32 x 1134.0 d4c6e05
 top-place-6  ase_top  global rt. -0.569   -2.81    -0.390    55       not run   5320.32 x 1080.7 c4a364f
+part-route-7 ase_part global rt. -3.938   -534     -0.466    0        not run   1316.64 x 937.44 2cb1b25
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records

@@ -1,6 +1,6 @@
-===========================================
+============================================
 mutants-top-1: the top's mutants at the pins
-===========================================
+============================================
 
 ``signoff run signoff/ase_top.toml --only mutants -j 3`` on commit
 b348133 (the one-deep merge path and the unit reset registers) caught 22

@@ -1,6 +1,6 @@
-====================================================================
+=======================================================================
 part-route-7: the partition rebuilt with its electrical and clock fixes
-====================================================================
+=======================================================================
 
 Run part-route-7 rebuilt the partition from synthesis with ``make
 final-part`` (8 threads) on the unit reset registers of commit 6a2271f
@@ -66,6 +66,25 @@ on a unit's reset net, and a ``sg13g2_nand3_1`` driving 287 fF::
   u_front_end/u_state/b_addr[2]$_SDFF_PN0_/D    9.26   12.39   -3.13 (VIOLATED)
 
 Commit 2cb1b25 gives each unit reset net a tree by location (4 trees,
-697 sinks, 178 buffers; placed WNS +0.014 ns). The incremental route
-after ``repair_design`` in attempt 4 had not ended after 15 minutes,
-with the router in its maze search on the new buffers' nets.
+697 sinks, 178 buffers; placed WNS +0.014 ns). In attempt 4 the
+incremental route after ``repair_design`` had not ended after 15
+minutes, and the stage was stopped.
+
+Attempt 5 ran the placement, clock tree and route stages of commit
+2cb1b25 by hand (``openroad`` on ``detail_place.tcl``, ``cts.tcl`` and
+``route.tcl``, 6 and 8 threads) from attempt 4's global placement, with
+the route stage's first global route no longer allowed to end in
+overflow. The clock tree ended at the slow corner with hold repaired
+(330 buffers), and global routing ended with no overflow in the first
+round (41.08% of the resources used). Its first timing read -3.938 ns
+(TNS -534 ns), again on weak drivers of long nets in the control unit's
+read multiplexer (``u_control/_23193_``, a ``sg13g2_nand3_1`` with
+296 fF and 4.0 ns of slew). ``repair_design`` then ran for over 25
+minutes, each repaired net being routed again by the global router
+(``RepairDesign::repairNet`` to ``updateDirtyRoutes`` and the maze
+search in a stack sample), and the run was stopped there.
+
+Not reached in this run: detailed routing, the ECO, GDS, the views and
+``signoff run``. The nearly full Metal3 at 5% derating is the likely
+reason for the slow repair routes, and was not tested apart from the
+other changes.

@@ -68,3 +68,9 @@ at the far partitions' ``scan_in``, ``rst_core_n`` and ``scan_en`` pins
 on the stand-in views, whose input arcs still hold the old partition's
 reset and scan-enable trees. Routing those nets over the partitions on
 Metal5 with repeaters in the channels was not tried.
+
+The picture ``pictures/ase_top_place_9.png`` shows trial F placed: the
+west units and the first partition's stages in the south band's rows
+under ``u_part0``, the other partitions' stages under their pins, and
+the merge stages and arbiter in the north band's rows, with the routing
+strips empty.

@@ -67,9 +67,8 @@ file mkdir $reports
 
 # The router takes the clock nets first, on their own layers. Nets left in
 # overflow across the macro columns get buffers in the strips and the
-# design is routed again, for a few rounds at most. A small overflow left
-# elsewhere goes to the detailed router, which stops the flow on any
-# violation. More stops the stage.
+# design is routed again, for a few rounds at most, and the stage stops
+# with an error if any overflow is left.
 # A net is taken when it is named at overflow in at least the given
 # number of routing cells: a net across the columns is named in about 30,
 # one that merely passes an overflowed cell in a few.
@@ -110,15 +109,20 @@ proc total_overflow {log} {
 
 set round 0
 while {1} {
+    # An overflow stops the router with GRT-0116 after it has written the
+    # table and the congestion report, which the rounds read.
     file delete -force $reports/5_1_grt_congestion.rpt
-    tee -file $reports/5_1_grt_overflow.txt [list global_route -allow_congestion \
+    set congested [catch {tee -file $reports/5_1_grt_overflow.txt [list global_route \
         -congestion_iterations $route(congestion_iterations) \
-        -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose]
+        -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose]} message]
     set overflow [total_overflow $reports/5_1_grt_overflow.txt]
-    set crossing_nets [congestion_nets $reports/5_1_grt_congestion.rpt $route(crossing_cells)]
-    if {$overflow <= $route(start_overflow) && [llength $crossing_nets] == 0} {
+    if {!$congested && $overflow == 0} {
         break
     }
+    if {$overflow == 0} {
+        error $message
+    }
+    set crossing_nets [congestion_nets $reports/5_1_grt_congestion.rpt $route(crossing_cells)]
     if {![info exists route(crossing_buffer)] || $round >= $route(crossing_rounds)} {
         error "global route leaves an overflow of $overflow after $round rounds of crossing buffers, see $reports/5_1_grt_congestion.rpt"
     }
@@ -134,14 +138,7 @@ while {1} {
     file rename -force $reports/5_1_grt_congestion.rpt $reports/5_1_grt_congestion_$round.rpt
     incr round
 }
-puts "Global route overflow $overflow after $round rounds of crossing buffers"
-
-# From here on an incremental route that leaves overflow stops the stage,
-# unless a small overflow was accepted above and is left to the detailed
-# router
-if {$overflow == 0} {
-    grt::set_allow_congestion false
-}
+puts "Global route without overflow after $round rounds of crossing buffers"
 estimate_parasitics -global_routing
 report_stage 5_1_grt_initial $cts(corners) $start [list \
     {report_checks -path_delay max -group_path_count 20 -format end} \

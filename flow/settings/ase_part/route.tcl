@@ -40,11 +40,6 @@ set route(crossing_offset) 40.0
 set route(crossing_cells)  20
 set route(crossing_rounds) 3
 
-# Overflow left to the detailed router. After the crossing buffers, 99 to
-# 184 remained on Metal3 in about 20 routing cells at the corners of B and
-# the strips, at most 2 over in a cell (run part-route-7).
-set route(start_overflow) 150
-
 # Detailed routing starts only when global routing leaves no overflow and
 # the worst slacks at global route are at least these. Hold misses of a
 # few tens of ps at the fast corner are left to the ECO on the routed

@@ -82,7 +82,7 @@ $(BUILD)/$(1)/stamps/gpl: FORCE
 	$$(call stamp,$(COMMON_TCL) $(CHECK_TCL) $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/macro_proxies.tcl $(FLOW_DIR)/scripts/scan_chains.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl constraints/$(1)_func.sdc)
 
 $(BUILD)/$(1)/stamps/place: FORCE
-	$$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/detail_place.tcl $(FLOW_DIR)/scripts/fanout_tree.tcl $(FLOW_DIR)/scripts/macro_drivers.tcl $(FLOW_DIR)/scripts/block_outputs.tcl $(FLOW_DIR)/scripts/output_buffer.tcl $(FLOW_DIR)/scripts/buffer_chains.tcl $(FLOW_DIR)/scripts/path_units.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$(COMMON_TCL) $(FLOW_DIR)/scripts/detail_place.tcl $(FLOW_DIR)/scripts/fanout_tree.tcl $(FLOW_DIR)/scripts/macro_drivers.tcl $(FLOW_DIR)/scripts/block_outputs.tcl $(FLOW_DIR)/scripts/output_buffer.tcl $(FLOW_DIR)/scripts/buffer_chains.tcl $(FLOW_DIR)/scripts/path_units.tcl $(FLOW_DIR)/scripts/padding.tcl $(FLOW_DIR)/scripts/crossing_buffers.tcl $(FLOW_DIR)/settings/$(1)/level.tcl $(FLOW_DIR)/settings/$(1)/place.tcl $(FLOW_DIR)/settings/$(1)/route.tcl constraints/$(1)_func.sdc)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports

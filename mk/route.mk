@@ -29,18 +29,17 @@ final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
 # Stamps
 # ----------------------------------------------------------------------------
 
-# The clock tree does not read the route settings
 $(ROUTE_DIR)/stamps/cts: FORCE
-	$(call stamp,$(filter-out $(ROUTE_FLOW)/settings/ase_part/route.tcl,$(ROUTE_COMMON)) $(ROUTE_FLOW)/scripts/cts.tcl $(ROUTE_FLOW)/scripts/gate_clones.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/cts.tcl $(ROUTE_FLOW)/scripts/gate_clones.tcl $(ROUTE_FLOW)/scripts/crossing_buffers.tcl)
 
 $(ROUTE_DIR)/stamps/route: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/route.tcl $(ROUTE_FLOW)/scripts/crossing_buffers.tcl)
 
 $(ROUTE_DIR)/stamps/droute: FORCE
-	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_FLOW)/scripts/detail_route.tcl $(ROUTE_FLOW)/scripts/trunk_guides.tcl)
 
 $(ROUTE_DIR)/stamps/eco: FORCE
-	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/eco.tcl $(ROUTE_FLOW)/scripts/eco_sizing.tcl $(ROUTE_FLOW)/scripts/output_buffer.tcl)
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/eco.tcl $(ROUTE_FLOW)/scripts/trunk_guides.tcl $(ROUTE_FLOW)/scripts/eco_sizing.tcl $(ROUTE_FLOW)/scripts/output_buffer.tcl)
 
 $(ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/finish.tcl)

@@ -43,7 +43,7 @@ $(TOP_ROUTE_DIR)/stamps/route: FORCE
 	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/top_route.tcl $(TOP_ROUTE_VIEW_FILES))
 
 $(TOP_ROUTE_DIR)/stamps/droute: FORCE
-	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/detail_route.tcl)
+	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/detail_route.tcl $(TOP_ROUTE_FLOW)/scripts/trunk_guides.tcl)
 
 $(TOP_ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/top_finish.tcl $(TOP_ROUTE_FLOW)/scripts/parasitics.tcl $(TOP_ROUTE_VIEW_FILES))

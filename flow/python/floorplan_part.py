@@ -134,6 +134,34 @@ row_area = build_rows(stage, core, keepouts)
 obstructions = block_reserved_tracks(stage)
 
 # ----------------------------------------------------------------------------
+# Zone regions
+# ----------------------------------------------------------------------------
+
+# Global placement keeps each unit in its own zone. Left free, it put front
+# end and control logic at mid-height in zone 2, and those nets detoured
+# through a strip round B and R, up to 800 um, at global route (run
+# part-route-8). Every core cell joins a zone, the cells of no listed unit
+# zone 1, which holds the ports.
+zone_regions = {
+    "zone_1": (x_a + macro_width, 0, x_b, die_height),
+    "zone_2": (x_r + macro_width, 0, x_w, die_height),
+}
+zone_groups = {}
+for name, box in zone_regions.items():
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("INCLUSIVE")
+    odb.dbBox_create(region, *box)
+    zone_groups[name] = odb.dbGroup_create(region, name)
+zone_2_patterns = stage.setting("floorplan(zone_2_units)").split()
+zone_cells = {"zone_1": 0, "zone_2": 0}
+for inst in block.getInsts():
+    if not inst.getMaster().isCore():
+        continue
+    zone = "zone_2" if any(fnmatch.fnmatchcase(plain_name(inst), pattern) for pattern in zone_2_patterns) else "zone_1"
+    zone_groups[zone].addInst(inst)
+    zone_cells[zone] += 1
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -176,6 +204,7 @@ stage.report(f"Utilization          {100 * cell_area / row_area:11.1f} %")
 stage.report(f"Zone 1 width         {to_um(zone_1_box[1] - zone_1_box[0]):9.2f} um")
 stage.report(f"Zone 2 width         {to_um(zone_2_box[1] - zone_2_box[0]):9.2f} um")
 stage.report(f"Zone 1 cell share     {100 * zone_1_share:8.1f} %")
+stage.report(f"Zone cells           {zone_cells['zone_1']:9d}, {zone_cells['zone_2']}")
 stage.report(f"South, north strips  {to_um(macro_y):9.2f}, {to_um(die_height - macro_y - macro_height):.2f} um")
 if wall_channel:
     stage.report(f"Wall channel         {to_um(channel_width):9.2f} um wide, no rows")

@@ -2,17 +2,16 @@
 # crossing_buffers.tcl : buffers in the strips for nets across B and R
 # ============================================================================
 
-# The global router searches for a route within a box around a net's pins.
 # A net whose pins lie on both sides of the B and R columns, all between
-# the south and north strips, therefore can find no way round the columns
-# once the few tracks over them are taken, and it is routed across with
-# overflow (4 to 8 nets, 211 to 360 in all, in two runs of this stage).
-# Each such net named at overflow along the columns gets a buffer in the nearer
-# strip, on the driver's side of the columns, which drives the loads on the
-# far side. A clock net gets a copy of its driver, so the branch keeps its
-# drive strength, and the repairs after global routing take up the added
-# delay. The caller keeps the buffers out of later repair, which would
-# remove them.
+# the south and north strips, must run round the columns through a strip.
+# The global router either finds no way round once the few tracks over the
+# columns are taken and routes across with overflow (4 to 8 nets, 211 to
+# 360 in all, in two runs of part-route-7), or detours up to 800 um behind
+# a weak driver, which the placement estimate never saw (part-route-8).
+# Each listed net gets a buffer in the nearer strip, on the driver's side
+# of the columns, which drives the loads on the far side. A clock net gets
+# the tree buffer. The buffers are left free for repair, whose resizer
+# stops on a net that drives a dont_touch cell (RSZ-3006).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -54,32 +53,27 @@ foreach name $crossing_nets {
     if {$driver eq "NULL"} {
         continue
     }
-    set west_loads {}
-    set east_loads {}
-    set in_strip 0
-    set y_sum 0
-    set pins 0
+    # A driver in a strip reaches the far side along it. Far loads in a
+    # strip stay on the net, whose route passes the strip anyway.
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$driver_y <= $south || $driver_y >= $north || $driver_x > $west && $driver_x < $east} {
+        continue
+    }
+    set far {}
+    set y_sum $driver_y
     foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$y <= $south || $y >= $north} {
-            set in_strip 1
-        }
-        incr y_sum $y
-        incr pins
         if {$iterm eq $driver || ![$iterm isInputSignal]} {
             continue
         }
-        if {$x <= $west} {
-            lappend west_loads $iterm
-        } elseif {$x >= $east} {
-            lappend east_loads $iterm
+        lassign [$iterm getAvgXY] found x y
+        if {$y <= $south || $y >= $north} {
+            continue
+        }
+        if {$driver_x <= $west && $x >= $east || $driver_x >= $east && $x <= $west} {
+            lappend far $iterm
+            incr y_sum $y
         }
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {$in_strip || $driver_x > $west && $driver_x < $east} {
-        continue
-    }
-    set far [expr {$driver_x <= $west ? $east_loads : $west_loads}]
     if {[llength $far] == 0} {
         continue
     }
@@ -87,10 +81,10 @@ foreach name $crossing_nets {
     # Below or above the driver, so that the buffers of several nets do not
     # meet at the columns' corner
     set x [expr {$driver_x <= $west ? min($driver_x, $west - $offset) : max($driver_x, $east + $offset)}]
-    set y [expr {$y_sum / $pins < ([$die yMin] + [$die yMax]) / 2 ? $south - $offset : $north + $offset}]
+    set y [expr {$y_sum / ([llength $far] + 1) < ([$die yMin] + [$die yMax]) / 2 ? $south - $offset : $north + $offset}]
     set name "crossing_${round}_[llength $crossing_buffers]"
     if {[$net getSigType] eq "CLOCK"} {
-        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(tree_buffer)] $name]
     } else {
         set buffer [odb::dbInst_create $block $master $name]
     }

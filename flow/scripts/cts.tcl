@@ -76,6 +76,57 @@ if {[info exists cts(gate_reach)]} {
     source $flow_dir/scripts/gate_clones.tcl
 }
 
+# Each zone gets a root buffer of its own on the clock port, zone 2's in the
+# south strip beyond the columns, and its sinks move to that buffer's net.
+# The builder then grows a tree inside each zone and balances the two. Left
+# to one tree, it joined both zones at mid-height across B and R, which the
+# router detours through a strip, and its skew reached 1.2 ns (run
+# part-route-8).
+if {[info exists cts(zone_roots)] && $cts(zone_roots)} {
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set columns_west [$die xMax]
+    set columns_east [$die xMin]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && [$box xMin] > [$die xMin] && [$box xMax] < [$die xMax]} {
+            set columns_west [expr {min($columns_west, [$box xMin])}]
+            set columns_east [expr {max($columns_east, [$box xMax])}]
+        }
+    }
+    set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set offset [expr {round($route(crossing_offset) * $dbu)}]
+    set root_y [expr {[$port_box yMin] + $offset}]
+    set roots [list \
+        zone_1 [$port_box xMin] \
+        zone_2 [expr {$columns_east + $offset}]]
+    set root_master [[ord::get_db] findMaster $cts(root_buffer)]
+    foreach {zone x} $roots {
+        set buffer [odb::dbInst_create $block $root_master clkroot_$zone]
+        $buffer setLocation $x $root_y
+        $buffer setPlacementStatus PLACED
+        set zone_net($zone) [odb::dbNet_create $block clkroot_${zone}_out]
+        $zone_net($zone) setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm X] connect $zone_net($zone)
+    }
+    set middle [expr {($columns_west + $columns_east) / 2}]
+    set moved [dict create zone_1 0 zone_2 0]
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkroot_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set zone [expr {$x < $middle ? "zone_1" : "zone_2"}]
+        $iterm disconnect
+        $iterm connect $zone_net($zone)
+        dict incr moved $zone
+    }
+    puts "Clock sinks by zone root: [dict get $moved zone_1] in zone 1, [dict get $moved zone_2] in zone 2"
+    source $flow_dir/scripts/padding.tcl
+    detailed_placement
+}
+
 # The builder stops with CTS-0118 on its dummy load (sg13g2_inv_8) when two
 # corners are loaded, so the tree is balanced without dummy loads.
 clock_tree_synthesis \
@@ -186,6 +237,18 @@ foreach entry [clock_tree_nets clk_core] {
 source $flow_dir/scripts/padding.tcl
 detailed_placement
 
+# The builder places tree buffers over the macro columns, legalized to their
+# edges, and joins both zones at mid-height, which global routing then
+# detours through a strip. The tree came out 1.5 ns out of balance there
+# (run part-route-8). Such clock nets get a buffer in the strip, so that
+# the repair below sees the detour.
+if {[info exists place(crossing_buffers)] && $place(crossing_buffers)} {
+    set round cts
+    set crossing_nets [lmap entry [clock_tree_nets clk_core] {[lindex $entry 0] getName}]
+    source $flow_dir/scripts/crossing_buffers.tcl
+    detailed_placement
+}
+
 # ----------------------------------------------------------------------------
 # Constraints with the tree built
 # ----------------------------------------------------------------------------
@@ -206,6 +269,12 @@ repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(max_
 
 source $flow_dir/scripts/padding.tcl
 detailed_placement
+if {[info exists place(crossing_buffers)] && $place(crossing_buffers)} {
+    set round cts_repair
+    set crossing_nets [lmap net [$block getNets] {$net getName}]
+    source $flow_dir/scripts/crossing_buffers.tcl
+    detailed_placement
+}
 global_connect
 check_placement -verbose
 

@@ -40,6 +40,7 @@ if {[info exists place(port_cells)]} {
         puts "Cells moved onto $port: $moved"
     }
 }
+
 source $flow_dir/scripts/fanout_tree.tcl
 
 if {[info exists place(block_output_reach)]} {
@@ -47,6 +48,23 @@ if {[info exists place(block_output_reach)]} {
 }
 if {[info exists place(port_buffer)]} {
     buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+}
+
+# A net between the zones at mid-height, the fanout trees' included, can
+# only run round B and R through a strip, which the placement estimate does
+# not see, so each one gets a buffer in the strip on its driver's side
+# ahead of repair. Setup repair here must not remove them, as the estimate
+# would then see a shorter net.
+# The new tree buffers stand at their loads' centres, some over the
+# columns, so the cells are legalized first.
+set buffer_removal {}
+if {[info exists place(crossing_buffers)] && $place(crossing_buffers)} {
+    source $flow_dir/scripts/padding.tcl
+    detailed_placement
+    set round place
+    set crossing_nets [lmap net [[ord::get_db_block] getNets] {$net getName}]
+    source $flow_dir/scripts/crossing_buffers.tcl
+    set buffer_removal -skip_buffer_removal
 }
 
 estimate_parasitics -placement
@@ -60,14 +78,23 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -setup -setup_margin $place(setup_margin) {*}$buffer_removal
 
 # The removed chains can leave a net over its slew limit, so the electrical
 # repair runs again before the last setup pass.
 source $flow_dir/scripts/buffer_chains.tcl
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $place(setup_margin) -skip_buffering
+repair_timing -setup -setup_margin $place(setup_margin) -skip_buffering {*}$buffer_removal
+
+# Repair buffers its nets as if the columns were not there
+if {[info exists place(crossing_buffers)] && $place(crossing_buffers)} {
+    source $flow_dir/scripts/padding.tcl
+    detailed_placement
+    set round repair
+    set crossing_nets [lmap net [[ord::get_db_block] getNets] {$net getName}]
+    source $flow_dir/scripts/crossing_buffers.tcl
+}
 
 source $flow_dir/scripts/padding.tcl
 detailed_placement

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/route_common.tcl
+source $flow_dir/scripts/trunk_guides.tcl
 
 set start [clock seconds]
 load_corners $build_dir/5_1_grt.odb $cts(corners)
@@ -14,10 +15,14 @@ if {![grt::have_routes]} {
 set reports $build_dir/reports
 file mkdir $reports
 
+# Antenna diodes are legalized in this stage too
+source $flow_dir/scripts/padding.tcl
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+trunk_guides_up $level(clock_ports)
 detailed_route \
     -output_drc $reports/5_route_drc.rpt \
     -verbose 1

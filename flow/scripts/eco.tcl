@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/route_common.tcl
+source $flow_dir/scripts/trunk_guides.tcl
 
 set start [clock seconds]
 load_corners $build_dir/5_route.odb $cts(corners)
@@ -117,6 +118,7 @@ puts "ECO: $rerouted nets to route again, [dict size $touched_cells] cells on th
 
 set violations 0
 if {$rerouted > 0} {
+    trunk_guides_up $level(clock_ports)
     detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }

@@ -10,9 +10,41 @@
 # levels take fewer loads, because every net is held to 0.3 pF, about
 # 1.2 mm of wire, and their loads lie far apart.
 
+# Sinks on both sides of the macro columns are split by side first, so
+# that no tree net below the root crosses the columns. Halving by count
+# put B's and R's capture registers behind one buffer (run part-route-8).
+set tree_middle {}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set columns {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] > [$die xMin] && [$box xMax] < [$die xMax]} {
+        lappend columns [$box xMin] [$box xMax]
+    }
+}
+if {[info exists tree(column_sides)] && $tree(column_sides) && [llength $columns] > 0} {
+    set tree_middle [expr {([tcl::mathfunc::min {*}$columns] + [tcl::mathfunc::max {*}$columns]) / 2}]
+}
+
 proc tree_split {items parts} {
+    global tree_middle
     if {$parts == 1 || [llength $items] < 2} {
         return [list $items]
+    }
+    if {$tree_middle ne ""} {
+        set west {}
+        set east {}
+        foreach item $items {
+            if {[lindex $item 1] < $tree_middle} {
+                lappend west $item
+            } else {
+                lappend east $item
+            }
+        }
+        if {[llength $west] > 0 && [llength $east] > 0} {
+            return [concat [tree_split $west [expr {$parts / 2}]] [tree_split $east [expr {$parts / 2}]]]
+        }
     }
     set xs {}
     set ys {}
@@ -96,7 +128,7 @@ proc tree_level {items name} {
 # synchronous reset, stay on the port net for the resizer, which times them
 # one by one.
 proc fanout_tree_net {net name masters pins apart} {
-    global tree tree_count
+    global tree tree_count tree_middle
     set sinks {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -138,6 +170,21 @@ proc fanout_tree_net {net name masters pins apart} {
     set tree_count 0
     set root [tree_buffer [tree_level $sinks $name] $name $tree(root_buffer)]
     [lindex $root 0] connect $net
+
+    # The root stands at its driver, so that the net from a port or a
+    # reset register on the south edge does not climb to mid-height and
+    # cross the columns there.
+    set driver_box ""
+    foreach bterm [$net getBTerms] {
+        set driver_box [$bterm getBBox]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set driver_box [[$driver getInst] getBBox]
+    }
+    if {$tree_middle ne "" && $driver_box ne ""} {
+        [[lindex $root 0] getInst] setLocation [$driver_box xMin] [$driver_box yMin]
+    }
     puts "Fanout tree on $name: [llength $sinks] sinks, $tree_count buffers"
 }
 

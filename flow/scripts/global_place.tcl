@@ -28,7 +28,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 source $flow_dir/scripts/padding.tcl
 source $flow_dir/scripts/macro_proxies.tcl
 macro_proxies_on
-global_placement -density $place(density) -timing_driven -skip_io
+set routability {}
+if {[info exists place(routability)] && $place(routability)} {
+    set routability -routability_driven
+}
+global_placement -density $place(density) -timing_driven {*}$routability -skip_io
 macro_proxies_off
 
 # Regions guide global placement only. The legalizer keeps cells of no group,

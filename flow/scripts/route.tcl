@@ -132,9 +132,6 @@ while {1} {
     }
     detailed_placement
     global_connect
-    foreach buffer $crossing_buffers {
-        $buffer setDoNotTouch 1
-    }
     file rename -force $reports/5_1_grt_congestion.rpt $reports/5_1_grt_congestion_$round.rpt
     incr round
 }

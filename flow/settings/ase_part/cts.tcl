@@ -30,6 +30,9 @@ set cts(max_fanout)       8
 set cts(gate_reach)       150
 set cts(gate_output)      GCLK
 
+# Each zone's sinks hang on a root buffer of their own
+set cts(zone_roots)       1
+
 # SRAM clock pins are taken off the clock net while the tree is built and
 # joined to the nearest leaf net of the register tree afterwards. The tree
 # builder would otherwise give them a macro tree of their own, clocked well

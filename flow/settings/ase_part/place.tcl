@@ -8,10 +8,11 @@
 
 set place(signal_layers)  Metal2-Metal4
 set place(clock_layers)   Metal3-Metal4
-# The front end fills zone 1 to about 64%. At a target of 0.66 global
-# placement spread it over the macro columns into zone 2, and global
-# routing overflowed by 3,311 in the strips (run part-place-7).
-set place(density)        0.72
+# Each unit stays in its zone region, so the density target no longer
+# holds the front end out of zone 2. At 0.72 the classifier packed tight
+# enough that repair at global route met GRT-0232 (run part-route-8).
+set place(density)        0.62
+set place(routability)    1
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -22,6 +23,10 @@ set scan(column) 30.0
 set scan(enable) scan_en
 set scan(input)  scan_in
 set scan(output) scan_out
+
+# Nets between the zones at mid-height get a buffer in a strip before
+# repair, with the route stage's buffer and offset
+set place(crossing_buffers) 1
 
 # ----------------------------------------------------------------------------
 # Fanout trees
@@ -39,6 +44,9 @@ set tree(root_buffer) sg13g2_buf_16
 set tree(buffer)      sg13g2_buf_8
 set tree(leaf_buffer) sg13g2_buf_4
 set tree(buffer_pins) {A X}
+
+# Sinks split by side of the B and R columns first, roots at their drivers
+set tree(column_sides) 1
 
 # The unit resets start from registers of their own, placed on the reset
 # port, and each of their nets gets a tree by location. Left to the

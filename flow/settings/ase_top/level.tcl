@@ -19,3 +19,4 @@ set level(macro_libs) [list \
     typ  [list $part_views/ase_part_typ.lib] \
     fast [list $part_views/ase_part_fast.lib]]
 set level(sdc)        constraints/ase_top_func.sdc
+set level(clock_ports) {clk_core clk_reg}

@@ -16,15 +16,11 @@ set floorplan(west_margin) 28.80
 # Each band has rows only for its cells, at the region densities below,
 # and the rest of the band is a routing strip with no rows. Nets that pass
 # a partition without a stage in it may cross over the partitions on their
-# free Metal5 tracks. Bands of 75.60 and 67.70 um give a die of 5320.32 x
-# 1080.74 um (4.92:1, 5,749,883 um2), but global routing still overflowed
-# in the north band beside the merge arbiter, where the paths' last stages
-# meet (55 at best, run top-place-6). The bands therefore keep the heights
-# that their through-nets needed with rows filling them (run top-route-2),
-# and the block stays 4.69:1.
-set floorplan(south_band)  105.84
-set floorplan(north_band)  90.72
-
+# free Metal5 tracks. Bands of 75.60 and 66.78 um give a die of 5324.16 x
+# 1079.82 um (4.93:1, 5,749,135 um2), which routed globally once Metal1
+# carried signals in the bands (run top-route-5).
+set floorplan(south_band)  75.60
+set floorplan(north_band)  66.78
 # Rows of the unit regions in each band, counted from the partitions. The
 # rows left over are a routing strip along the die edge.
 set floorplan(band_rows)   {14 14}

@@ -6,20 +6,25 @@
 # Global route
 # ----------------------------------------------------------------------------
 
-# Horizontal tracks exist only in the bands, on Metal3 and on the Metal5
-# tracks between the reserved ones. Metal2 is derated hardest because the
-# detailed router is slowest where Metal2 is crowded. Metal3 and Metal5
-# carry the bands' through-nets and are derated least. The placement report
-# routes with the same adjustments.
-set route(signal_layers) Metal2-Metal5
+# Horizontal tracks exist only in the bands, on Metal1 and Metal3 and on
+# the Metal5 tracks between the reserved ones. On the 5:1 outline the
+# north band overflowed by 94 beside the merge arbiter with Metal1 left
+# out, and by 23 with Metal5 taken at full capacity, at the partitions'
+# north edge and the foot of the west margin (run top-route-5). Metal1 as
+# a signal layer, at half its capacity since the rows' pins and rails sit
+# on it, cleared it. Metal5's reserved tracks are obstructed as wires, so
+# it needs no derating. Metal2 is derated hardest because the detailed
+# router is slowest where Metal2 is crowded. The placement report routes
+# with the same adjustments.
+set route(signal_layers) Metal1-Metal5
 set route(adjustment) {
-    Metal2 0.65
-    Metal3 0.10
-    Metal4 0.15
-    Metal5 0.10
+    Metal1 0.50
+    Metal2 0.50
+    Metal3 0.00
+    Metal4 0.05
+    Metal5 0.00
 }
-# More rounds than this made the top's overflow grow, up to fourfold at 50
-set route(congestion_iterations) 10
+set route(congestion_iterations) 100
 
 # Detailed routing starts only when global routing leaves no overflow and
 # the worst slacks at global route are at least these.

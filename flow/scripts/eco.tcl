@@ -76,6 +76,7 @@ report_stage 5_2_eco_sized $cts(corners) $start [list \
     [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end -scenes slow] \
     {report_check_types -max_slew -max_capacitance -violators}]
 eco_buffer_weak_drivers slow
+eco_buffer_far_ports slow $route(eco_port_reach)
 
 # Hold buffers sit beside their endpoints, on short new nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(max_buffer_pct)

@@ -209,6 +209,55 @@ proc eco_buffer_weak_drivers {scene {least_delay 0.5}} {
     puts "ECO: $::eco_resized cells resized, $::eco_buffered buffers at weak drivers"
 }
 
+# An output port that misses its budget and whose port buffer stands far
+# from the cell that feeds it gets a buffer beside that cell, driving the
+# port buffer alone. A scan chain that ended in zone 2 drove the south
+# scan_out pin through 700 um from a scan flop's Q (scan_out[1], -0.094 ns
+# before the ECO in run part-route-8).
+proc eco_buffer_far_ports {scene reach} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set buffered 0
+    foreach port [get_ports -quiet * -filter "direction == output"] {
+        set slack [get_property $port slack_max]
+        if {$slack eq "INF" || $slack >= 0} {
+            continue
+        }
+        set bterm [$block findBTerm [get_full_name $port]]
+        set port_driver [[$bterm getNet] getFirstOutput]
+        if {$port_driver eq "NULL"} {
+            continue
+        }
+        set port_buffer [$port_driver getInst]
+        set input [$port_buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        lassign [$input getAvgXY] found port_x port_y
+        if {abs($x - $port_x) + abs($y - $port_y) < $limit} {
+            continue
+        }
+        set name "eco_port_buffer_$buffered"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_out"]
+        [$buffer findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm X] connect $net
+        incr buffered
+        incr ::eco_buffered
+    }
+    puts "ECO: $buffered buffers beside the drivers of far output ports"
+}
+
 # Clock nets whose sinks' slew passes the limit: the driving clock buffer
 # takes the next size. Sign-off reads the clock slew at the typical corner;
 # the slow corner's slew there was about 1.32 times the typical one on the

@@ -15,3 +15,7 @@ set route(eco_setup_rounds) 30
 # Clock sink slew at the slow corner above which the clock driver is
 # resized (sign-off's 150 ps at the typical corner, times 1.32)
 set route(eco_clock_slew) 0.19
+
+# Distance from an output port's buffer to the cell that feeds it beyond
+# which a failing port gets a buffer beside that cell
+set route(eco_port_reach) 200.0

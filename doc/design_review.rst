@@ -361,11 +361,14 @@ its reading. Their cases and fixes are given below.
        row of partitions longer than the 5:1 die allows, and the north
        band left cannot hold the merge (68,316 um2 of cells needs about
        131,000 um2 of rows at 52%).
-     - The partition stays at 1315.68 x 937.44 um. The row sets the length
-       (5320.32 um) and 5:1 the height. Each band holds rows for its
-       cells at 52% and a routing strip with no rows.
-     - ``die_area_um2`` goal at ``ase_top``; run top-place-6 (5:1 trials,
-       overflow 55 at best, open); the floorplan check's aspect ratio.
+     - The partition stays at its 52% outline (1316.64 x 937.44 um for the
+       frozen netlist). The row sets the length (5324.16 um) and the
+       die-area goal the height. Each band holds rows for its cells at
+       52% and a routing strip with no rows.
+     - ``die_area_um2`` goal at ``ase_top``; run top-place-6 (overflow 55
+       at best with signals on Metal2 to Metal5); run top-route-5 (5324.16
+       x 1079.82 um, 4.93:1, no overflow); the floorplan check's aspect
+       ratio.
    * - FP-2
      - serious
      - Metal5 over the partitions does not relieve the stage-to-stage
@@ -403,9 +406,10 @@ its reading. Their cases and fixes are given below.
        overflowed where the register port, control unit and first
        partition meet, and at the merge arbiter.
      - Global route judged before any detailed route. The trials of run
-       top-place-6 confirm it (trial A: 8,138). The bands keep 105.84
-       and 90.72 um with rows only for their cells, and 5:1 stays open.
-     - Run top-place-6 (trials A to K).
+       top-place-6 confirm it (trial A: 8,138). Bands of 75.60 and
+       66.78 um route once Metal1 carries signals in the bands and Metal5
+       is not held back.
+     - Run top-place-6 (trials A to K), run top-route-5 (trials 1 to 3).
    * - FP-7
      - serious
      - A 9.60 um channel has 22 vertical tracks after the top's derates,
@@ -441,5 +445,6 @@ its reading. Their cases and fixes are given below.
      - The specification and the settings still described the first
        pass (bands, every gap strapped, no signal over a partition).
      - Settings and grid revised with the floorplan. The specification's
-       floorplan sections are brought to the revision with the release.
-     - Specification, sections 9 and 11.
+       sections 9, 10.1 and 12.1 give the outline of runs part-route-8
+       and top-route-5.
+     - Specification, sections 9 to 12.

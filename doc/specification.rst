@@ -544,20 +544,22 @@ Starting utilization is the standard-cell area after scan insertion over
 the row area, which is the core less the macros, their halos and the wall
 channel (section 9.3). The width is the smallest multiple of the 0.48 um
 site that gives 52% for the cell area of the netlist. The derivation
-below uses the netlist of run part-place-6 and reproduces its outline.
+below uses the frozen netlist, with the unit reset registers, as the
+floorplan of run part-route-8 laid it out.
 
 =============================== ================================ ==============
 Item                            Derivation                       Value
 =============================== ================================ ==============
-cell area                       netlist after scan insertion     408,864 um2
-row area at 52%                 408,864 / 0.52                   786,277 um2
+cell area                       netlist after scan insertion     409,418 um2
+row area at 52%                 409,418 / 0.52                   787,342 um2
 macro columns with halos        792.04 x 516.40                  409,009 um2
 wall channel                    259.64 x 145.40                  37,752 um2
-core area                       sum of the three above           1,233,038 um2
-width                           1,233,038 / 937.44 = 1315.32,    1315.68 um
+core area                       sum of the three above           1,234,103 um2
+width                           1,234,103 / 937.44 = 1316.46,    1316.64 um
                                 rounded up to the site
-row area laid out               rows cut by the keep-outs        785,258 um2
-starting utilization            408,864 / 785,258                52.1%
+row area laid out               rows cut by the keep-outs        786,158 um2
+starting utilization            409,418 / 786,158                52.1%
+die area                        1316.64 x 937.44                 1,234,271 um2
 =============================== ================================ ==============
 
 The macro block is 784.48 + 2 x 3.78 = 792.04 um tall with its end halos
@@ -571,7 +573,7 @@ floorplan check accepts a partition within 3 points of 52%.
 ---------------------------
 
 The columns stand at y = 75.60 um with their pins facing a logic zone.
-From west to east they are placed as listed below (run part-place-6).
+From west to east they are placed as listed below (run part-route-8).
 
 ====== ========================================== ============ ========== ==============
 Column Instance                                   Orientation  x (um)     Pins face
@@ -579,7 +581,7 @@ Column Instance                                   Orientation  x (um)     Pins f
 A      ``u_front_end/u_state/u_sram_a/u_macro``   R90          0.00       east, zone 1
 B      ``u_front_end/u_state/u_sram_b/u_macro``   R270         482.14     west, zone 1
 R      ``u_classifier/u_sram_r/u_macro``          R90          603.80     east, zone 2
-W      ``u_classifier/u_sram_w/u_macro``          R270         1196.90    west, zone 2
+W      ``u_classifier/u_sram_w/u_macro``          R270         1197.86    west, zone 2
 ====== ========================================== ============ ========== ==============
 
 A and W stand at the die edges with their backs outward, and B and R
@@ -594,16 +596,28 @@ both ends                   3.78
 gap between B and R         2.88
 =========================== ==========
 
-The zones between the pin halos are 1315.68 - 4 x 118.78 - 4 x 9.60 -
-2.88 = 799.28 um wide in all. Zone 1 holds the front end and control
+The zones between the pin halos are 1316.64 - 4 x 118.78 - 4 x 9.60 -
+2.88 = 800.24 um wide in all. Zone 1 holds the front end and control
 (``u_front_end``, ``u_control``), and zone 2 the classifier, feature queue
 and decision (``u_classifier``, ``u_queue``, ``u_decision``). The width is
 split by the cell area of these units, 43.1% to zone 1, which gives
-344.16 um for zone 1 (x = 128.38 to 472.54 um) and 455.12 um for zone 2
-(x = 732.18 to 1187.30 um). The zones are not placement regions, and
-global placement runs at a target density of 0.72. At 0.62 the placer
-spread the front end, which fills zone 1 to about 60%, over B and R into
-zone 2, and about a hundred more nets crossed the columns.
+344.16 um for zone 1 and 456.08 um for zone 2. Each zone is a placement
+region for global placement, from the back of its west column to the
+back of its east column over the whole height, and every cell of a zone's
+units belongs to it (13,553 cells in zone 1, 15,105 in zone 2). Global
+placement is routability-driven at a target density of 0.62. Without the
+regions, front end and control logic landed in zone 2 at mid-height, and
+its nets detoured round B and R at global route (run part-route-8).
+
+A net between the zones at mid-height can only run round the columns
+through a strip. Such a net gets a ``sg13g2_buf_4`` in the nearer strip,
+40 um from the columns on its driver's side, which drives the loads on
+the far side, so that the placement estimate and every repair see the
+detour. The buffers are added after the fanout trees, again after
+placement repair, after the repairs of the clock-tree stage, and at
+global route for any net still named at overflow. Run part-route-8 added
+178 of them at placement and none later. The fanout trees split their
+sinks by side of the columns first and stand their root at the driver.
 
 9.3 Wall channel
 ----------------
@@ -661,34 +675,34 @@ neighbouring partitions. Partition origins lie on multiples of 15.12 um in
 y, the least common multiple of the row height (3.78 um) and the reserved
 Metal5 pitch (1.68 um), so that the rows and reserved tracks of a
 partition continue those of the top. In x they lie on the 0.48 um site.
-The sizes follow from the floorplan settings of the top and the routed
-partition of run part-route-5, as used by run top-route-2.
+The sizes follow from the floorplan settings of the top and the partition
+of run part-route-8, as laid out in run top-route-5.
 
 ====================== ===================================== ===============================
 Item                   Derivation                            Value (um)
 ====================== ===================================== ===============================
-south band             crossing nets, below                  105.84
-north band             crossing nets, below                  90.72
-partition origin y     south band on the 15.12 grid          105.84
-die height             105.84 + 937.44 + 90.72               1134.00
 west margin            at most 28.8                          28.80
 channel                on the site grid                      9.60
-partition origins x    28.80, then 1315.68 + 9.60 apart      28.80, 1354.08, 2679.36, 4004.64
-die width              4004.64 + 1315.68                     5320.32
-aspect ratio           5320.32 / 1134.00                     4.69:1
+partition origins x    28.80, then 1316.64 + 9.60 apart      28.80, 1355.04, 2681.28, 4007.52
+die width              4007.52 + 1316.64                     5324.16
+die height limit       5,750,000 / 5324.16                   1079.97
+south band             on the 15.12 grid                     75.60
+north band             at most 1079.97 - 937.44 - 75.60      66.78
+die height             75.60 + 937.44 + 66.78                1079.82
+die area               5324.16 x 1079.82                     5,749,135 um2
+aspect ratio           5324.16 / 1079.82                     4.93:1
 ====================== ===================================== ===============================
 
-The band heights are set by routing, not by cell area. Bands of 30.24 um
-(run top-route-1) carried 96 nets across the south band on average and
-158 at the peak, against 126 horizontal tracks, and global routing
-overflowed by 170,571. After the clock tree, 322 nets cross the south
-band where the register port, the control unit and the first partition's
-pins meet, and the merge paths' records meet at the arbiter under the
-north pins. A band has 4.17 horizontal tracks per um of height on Metal3
-and Metal5, every fourth Metal5 track reserved, so the south band has 441
-and the north band 378. The trials that led to these heights are listed
-in run top-route-2. The block is 4.69:1, against the 5:1 strip, which
-is the price of a routable top.
+Each band has rows only for its units' regions (14 rows, 52.92 um, next
+to the partitions), and the rest of the band is a routing strip along the
+die edge with a placement blockage and no rows. A band then holds its
+horizontal tracks on Metal1, Metal3 and the free Metal5 tracks, and
+Metal1 is a signal layer of the top at half its capacity (section 12.1).
+With Metal1 left out, the north band overflowed by 94 beside the merge
+arbiter at global route, and by 23 with Metal5 at full capacity (run
+top-route-5). The first full pass (run top-route-2) needed bands of
+105.84 and 90.72 um, a 4.69:1 block, while rows filled the bands and the
+placer spread the west units and the merge along them.
 
 The channels carry no rows, and the west margin carries rows only at the
 height of the bands. Rows stop 0.96 um from a partition in x and 0.42 um
@@ -697,33 +711,34 @@ in y, so no rail or cell meets the obstructions of a partition.
 9.6 Top's own region
 --------------------
 
-The top's own region is the bands, the west margin and the channels.
-Every band is filled with rows (26 in the south band, 23 in the north
-band), and the units are held in regions as listed below. The region
-densities are cell area over region area, padding not counted.
+The top's own region is the rows of the bands and of the west margin;
+the channels carry no rows. The units are held in regions as listed
+below, each at a cell density of 0.59 (padding not counted), and the
+rows cover the regions only.
 
 =================== ============================================ ===========================
-Region              Units                                        Place and density
+Region              Units                                        Place
 =================== ============================================ ===========================
-``south_west0``     ``u_regport``, ``u_rst_reg``, ``u_scan_reg`` west end, 0.55
-``part_stage0..3``  each partition's distributor and             centred on its pins, 0.45
+``south_west0``     ``u_regport``, ``u_rst_reg``, ``u_scan_reg`` west end of the south band
+``part_stage0..3``  each partition's distributor and             centred on its pins
                     configuration stage
-``south_west1``     ``u_rst_core``, ``u_scan_core``,             east of ``part_stage0``,
-                    ``u_control``, ``u_loader``                  0.30
-``merge_*``         the merge stages and the arbiter             north band, 0.35
-south band          other cells of the south band                whole band
-north band          other cells of ``u_merge``                   whole band
+``south_west1``     ``u_rst_core``, ``u_scan_core``,             east of ``part_stage0``
+                    ``u_control``, ``u_loader``
+``merge_*``         the merge stages and the arbiter             north band
 west margin         two buffers of every net between the bands   whole margin
 =================== ============================================ ===========================
+
+The floorplan of run top-route-5 gives 115,683 um2 of cells over
+225,387 um2 of rows (51.3%), and 56.4% once placed and repaired, within
+the floorplan check's 52% +- 5.
 
 The register port comes first because its registers, when they shared a
 region with the control unit, were placed 800 um from their pins. The
 control unit starts east of the first partition's stage so that its own
 nets do not add to those at the first partition's pins.
 
-No signal crosses a partition (section 12.2), so a net with pins in both
-bands runs through the west margin, and each such net gets a pair of
-``sg13g2_buf_8`` held there. The core scan enable gets such a pair before
+A net with pins in both bands runs through the west margin, and each
+such net gets a pair of ``sg13g2_buf_8`` held there. The core scan enable gets such a pair before
 the chains are stitched, and the merge's scan flops take its north copy.
 Each merge path has three stages, in regions a quarter, a half and three
 quarters of the way from its partition's output pins to the arbiter under
@@ -734,10 +749,6 @@ partition. ``test_mode`` has a tree of ``sg13g2_buf_8`` by location in
 each band, because case analysis holds it constant in both modes and the
 resizer therefore never buffers it.
 
-Run top-route-2 measured 11.7% for the top's own region (115,254 um2 of
-cells over 985,430 um2 of rows), against 52%. The start utilization is
-therefore not met at the top: the bands are as high as their crossing
-nets need, and rows fill them.
 
 9.7 Top pins
 ------------
@@ -762,10 +773,17 @@ west   clocks, resets, ``reg_``, ``scan_``,         105   Metal3   0.84       ``
 10.1 Partition clock tree
 -------------------------
 
-``clk_core`` enters in the south pin row of zone 1. The tree is built on
-Metal3 and Metal4 with the settings listed below. The macro columns block
-Metal1 to Metal4, so the tree reaches zone 2 through the south and north
-strips.
+``clk_core`` enters in the south pin row of zone 1. The macro columns
+block Metal1 to Metal4, so the port drives two root buffers
+(``sg13g2_buf_8``): one 40 um above the clock pin for zone 1, and one in
+the south strip 40 um east of R for zone 2, which the clock reaches along
+the strip. Every sink moves to the root of its zone, and the tree builder
+grows a tree inside each zone and balances the two. Left with one root,
+it placed buffers over the columns and joined the zones at mid-height,
+which the router detoured through a strip, and the skew at global route
+reached 2.25 ns (run part-route-8; 0.82 ns with the zone roots, most of it
+between the SRAM clock pins and the registers). The trees are built on
+Metal3 and Metal4 with the settings listed below.
 
 =============== ===================================
 Setting         Value
@@ -984,35 +1002,37 @@ Level        Signals              Clock nets         Grid
 ``ase_top``  Metal1 to Metal5     Metal3 to Metal5   TopMetal1, TopMetal2, Metal5 stubs
 ============ ==================== ================== ===================================
 
-Global routing uses Metal2 and above, and Metal1 holds the rails and the
-pins of the cells. Tracks start at the die origin of each level. Vertical
-layers (Metal2, Metal4) have tracks at the 0.48 um site width and
-horizontal layers (Metal1, Metal3, Metal5) at 0.42 um, so every cell pin
-falls on a track. The global router holds back the share of capacity
-listed below.
+Metal1 holds the rails and the pins of the cells, and carries signals
+only where rows leave it free. Tracks start at the die origin of each
+level. Vertical layers (Metal2, Metal4) have tracks at the 0.48 um site
+width and horizontal layers (Metal1, Metal3, Metal5) at 0.42 um, so every
+cell pin falls on a track. The global router holds back the share of
+capacity listed below.
 
-=========== ============ ===========
-Layer       ``ase_part`` ``ase_top``
-=========== ============ ===========
-Metal2      50%          65%
-Metal1      channel only not used
-Metal3      15%          50%
-Metal4      15%          15%
-Metal5      not used     15%
-=========== ============ ===========
+=========== ================== ===========
+Layer       ``ase_part``       ``ase_top``
+=========== ================== ===========
+Metal1      100% in the zones  50%
+Metal2      50%                50%
+Metal3      5%                 0%
+Metal4      15%                5%
+Metal5      not used           0%
+=========== ================== ===========
 
 Metal2 is held back most because the detailed router is slowest where
 Metal2 is crowded. In the partition Metal3 is the only horizontal signal
-layer over the zones, and taken at full capacity it left tiles that the
-detailed router could not finish (run part-route-2). Metal1 routes only
-in the wall channel, where no rows, rails or cells take its tracks, as a
-second horizontal layer for the nets between the zones (run
-part-place-8). At the top the
-horizontal tracks lie only in the bands, on Metal3 and on the free Metal5
-tracks. Detailed routing starts only when global routing leaves no
-overflow and the worst slacks on global-route parasitics are at least
--0.25 ns for setup and -0.02 ns for hold in the partition, and -0.30 ns
-and -0.02 ns at the top.
+layer over the zones, and Metal1 routes only in the wall channel and the
+strips, where no rows, rails or cells take its tracks, as a second
+horizontal layer for the nets between the zones (run part-place-8). With
+Metal3 held back by 10% or 15% the nets buffered into the strips
+overflowed at the corners of B (run part-route-7). At the top the
+horizontal tracks lie only in the bands, on Metal1, Metal3 and the free
+Metal5 tracks, and the reserved tracks are obstructed as wires, so Metal5
+needs no holding back (run top-route-5). The clock trunks are routed
+from guides moved off Metal1 and Metal2 (section 12.6). Detailed routing
+starts only when global routing leaves no overflow and the worst slacks
+on global-route parasitics are at least -0.25 ns for setup and -0.05 ns
+for hold in the partition, and -0.30 ns and -0.02 ns at the top.
 
 The global route of run part-route-2 left no overflow, with 55.35% of
 Metal2, 42.13% of Metal3 and 30.50% of Metal4 used. Before repair its

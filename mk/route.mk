@@ -22,7 +22,7 @@ ROUTE_COMMON := $(ROUTE_FLOW)/settings/platform.tcl $(ROUTE_FLOW)/scripts/common
 cts-part:   $(ROUTE_DIR)/4_cts.odb
 grt-part:   $(ROUTE_DIR)/5_1_grt.odb
 route-part: $(ROUTE_DIR)/5_route.odb
-eco-part:   $(ROUTE_DIR)/5_2_eco.odb
+eco-part:   $(ROUTE_DIR)/5_3_eco.odb
 final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -72,7 +72,15 @@ $(ROUTE_DIR)/5_route.spef: $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW)/scripts/extrac
 $(ROUTE_DIR)/5_2_eco.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.spef $(ROUTE_DIR)/stamps/eco
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_2_eco.log $(ROUTE_FLOW)/scripts/eco.tcl
 
-$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/stamps/final
+# A second round on the first round's routes and extraction, whose
+# sizing saw only the nets as they were before it routed them again
+$(ROUTE_DIR)/5_2_eco.spef: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_FLOW)/scripts/extract.tcl $(ROUTE_ECO)
+	STAGE=5_2_eco $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_2_eco_extract.log $(ROUTE_FLOW)/scripts/extract.tcl
+
+$(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/5_2_eco.spef $(ROUTE_DIR)/stamps/eco
+	ECO_IN=5_2_eco ECO_OUT=5_3_eco $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_3_eco.log $(ROUTE_FLOW)/scripts/eco.tcl
+
+$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_3_eco.odb $(ROUTE_DIR)/stamps/final
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_final.log $(ROUTE_FLOW)/scripts/finish.tcl
 
 $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/stamps/gds

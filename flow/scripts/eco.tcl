@@ -6,8 +6,13 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/route_common.tcl
 source $flow_dir/scripts/trunk_guides.tcl
 
+# The first round works on the detailed route, the second on the first
+# round's routes and extraction.
+set eco_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+
 set start [clock seconds]
-load_corners $build_dir/5_route.odb $cts(corners)
+load_corners $build_dir/$eco_in.odb $cts(corners)
 set ::clock_tree_built 1
 read_constraints $level(sdc)
 set_layer_parasitics
@@ -16,7 +21,7 @@ set_dont_use $dont_use_cells
 set_max_fanout $cts(max_fanout) [current_design]
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)
 if {![grt::have_routes]} {
-    error "$build_dir/5_route.odb holds no global routes"
+    error "$build_dir/$eco_in.odb holds no global routes"
 }
 source $flow_dir/scripts/padding.tcl
 
@@ -42,7 +47,7 @@ proc net_signature {net} {
 }
 
 foreach corner $cts(corners) {
-    set spef $build_dir/5_route_$corner.spef
+    set spef $build_dir/${eco_in}_$corner.spef
     if {![file exists $spef]} {
         error "no scaled parasitics $spef for corner $corner"
     }
@@ -54,7 +59,7 @@ foreach net [$block getNets] {
         dict set signatures [$net getName] [net_signature $net]
     }
 }
-report_stage 5_2_eco_before $cts(corners) $start
+report_stage ${eco_out}_before $cts(corners) $start
 
 # The global router follows the changes from here on, so that every new
 # net gets guides. Started after the repairs, it left 35 new nets without
@@ -69,10 +74,13 @@ global_route -start_incremental
 # instead, which keeps every net's extraction, and a driver of a long net
 # that has no stronger size gets a buffer at its output.
 source $flow_dir/scripts/eco_sizing.tcl
+if {[info exists route(eco_setup_target)]} {
+    set eco_setup_target $route(eco_setup_target)
+}
 eco_size_clock_drivers $route(eco_clock_slew)
 eco_size_electrical slow
 eco_size_setup slow $route(eco_setup_rounds)
-report_stage 5_2_eco_sized $cts(corners) $start [list \
+report_stage ${eco_out}_sized $cts(corners) $start [list \
     [list report_checks -path_delay max -group_path_count $cts(report_paths) -format end -scenes slow] \
     {report_check_types -max_slew -max_capacitance -violators}]
 eco_buffer_weak_drivers slow
@@ -120,7 +128,7 @@ puts "ECO: $rerouted nets to route again, [dict size $touched_cells] cells on th
 set violations 0
 if {$rerouted > 0} {
     trunk_guides_up $level(clock_ports)
-    detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }
 
@@ -136,12 +144,12 @@ for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
         break
     }
     legalize_new_cells $known
-    detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }
-check_antennas -report_file $reports/5_2_eco_antennas.txt
+check_antennas -report_file $reports/${eco_out}_antennas.txt
 
-set channel [open $reports/5_2_eco.txt w]
+set channel [open $reports/$eco_out.txt w]
 puts $channel "Cells resized $::eco_resized"
 puts $channel "Buffers at weak drivers $::eco_buffered"
 puts $channel "Nets routed again $rerouted"
@@ -151,7 +159,7 @@ puts $channel "Antenna repair rounds after the route $round"
 puts $channel "Run time [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
 close $channel
 if {$violations > 0} {
-    write_db $build_dir/5_2_eco_violations.odb
-    error "the ECO route leaves $violations violations, see $reports/5_2_eco_drc.rpt"
+    write_db $build_dir/${eco_out}_violations.odb
+    error "the ECO route leaves $violations violations, see $reports/${eco_out}_drc.rpt"
 }
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/$eco_out.odb

@@ -65,7 +65,7 @@ proc eco_resize {inst} {
 
 # Instances that drive a net with a pin over its slew or load limit
 proc eco_violating_drivers {scene} {
-    set report $::build_dir/reports/5_2_eco_checks_$scene.txt
+    set report $::build_dir/reports/${::eco_out}_checks_$scene.txt
     tee -quiet -file $report [list report_check_types -max_slew -max_capacitance -violators -scenes $scene]
     set channel [open $report]
     set lines [split [read $channel] \n]
@@ -121,8 +121,11 @@ proc eco_path_stages {path} {
 }
 
 proc eco_failing_paths {scene} {
-    find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -scenes $scene
+    find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::eco_setup_target -scenes $scene
 }
+
+# Paths below this slack count as failing
+set eco_setup_target 0.0
 
 # Each round, every failing path resizes its slowest stage that has a
 # stronger size, each cell once a round, until no path fails or a round
@@ -130,7 +133,7 @@ proc eco_failing_paths {scene} {
 # ends the loop.
 proc eco_size_setup {scene rounds {least_delay 0.15}} {
     set wns [sta::worst_slack -scene $scene -max]
-    for {set round 1} {$round <= $rounds && $wns < 0} {incr round} {
+    for {set round 1} {$round <= $rounds && $wns < $::eco_setup_target} {incr round} {
         set done [dict create]
         set resized 0
         set undo {}

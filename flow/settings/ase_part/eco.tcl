@@ -19,3 +19,7 @@ set route(eco_clock_slew) 0.19
 # Distance from an output port's buffer to the cell that feeds it beyond
 # which a failing port gets a buffer beside that cell
 set route(eco_port_reach) 200.0
+
+# Setup slack that the sizing works to. Sign-off read the worst path 36 ps
+# below the final stage's own report in run part-route-8.
+set route(eco_setup_target) 0.05

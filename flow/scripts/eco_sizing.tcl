@@ -246,7 +246,7 @@ proc eco_buffer_far_ports {scene reach} {
         if {abs($x - $port_x) + abs($y - $port_y) < $limit} {
             continue
         }
-        set name "${::eco_out}_port_buffer_$buffered"
+        set name "eco_port_buffer_${::eco_out}_$buffered"
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

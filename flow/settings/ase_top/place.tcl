@@ -43,8 +43,10 @@ set scan(domains) {
 set scan(upper_enables) {u_scan_core/stage u_scan_core_stage_north}
 
 # Flip-flops on each chain of a partition, as its global placement prints
-# them. The top's own segments are sized against these.
-set scan(partition_lengths) {744 744 744 744}
+# them. The top's own segments are sized against these. The unit reset
+# registers added five, and with the old figures the top's shift
+# simulation measured every chain 2 to 4 bits longer (run top-route-6).
+set scan(partition_lengths) {745 745 745 746}
 
 # ----------------------------------------------------------------------------
 # Fanout trees

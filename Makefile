@@ -159,6 +159,16 @@ $(BUILD)/ase_part/views/ase_part_%.lib: $(BUILD)/ase_part/3_place.odb $(BUILD)/a
 	@mkdir -p $(@D)
 	DESIGN=ase_part BUILD_DIR=$(BUILD)/ase_part CORNER=$* $(OPENROAD) -log $(BUILD)/ase_part/logs/4_views_$*.log $(FLOW_DIR)/scripts/views.tcl
 
+# Picture of a routed level for the records
+.PHONY: picture-part picture-top
+picture-part: $(BUILD)/ase_part/reports/route.png
+picture-top:  $(BUILD)/ase_top/reports/route.png
+
+$(BUILD)/%/reports/route.png: $(BUILD)/%/6_final.odb $(FLOW_DIR)/scripts/route_picture.tcl
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -threads $(THREADS) $(FLOW_DIR)/scripts/route_picture.tcl > $(BUILD)/$*/logs/6_picture.log 2>&1
+	mv $(BUILD)/$*/reports/$*_route.png $@
+
 # Views of the routed partition, with its clock tree and extracted
 # parasitics. The abstract does not change after placement.
 views-final-part: $(BUILD)/ase_part/views_final/ase_part.lef $(foreach corner,slow typ fast,$(BUILD)/ase_part/views_final/ase_part_$(corner).lib)

@@ -1129,18 +1129,22 @@ the repair rejected one diode (``ANTENNA_89``) on the blocked-layers test
 --------------------
 
 The manufacturability rules are measured by the compliance report at
-both levels. Their state is listed below.
+both levels, on the routed databases of runs part-route-8 and
+top-route-6. Their state is listed below.
 
 =============================== =============== ================================== ===============================
 Rule                            Limit           ``ase_part``                       ``ase_top``
 =============================== =============== ================================== ===============================
-clock trunk on Metal3 and above 95% of length   93.3% routed (part-route-4),       tree built, not routed
-                                                199 trunk nets under the share     (top-route-1)
-padding                         one site each   3,929 of 3,929 padded cells clear  set at every placement step,
-                                side            (part-route-4)                     not measured
-reserved-track occupancy        0               0 shapes on a track in 73,707      595 tracks obstructed
-                                                (part-route-4)                     (top-place-1), routed figure
-                                                                                   open
-Metal5 density                  reported        38.0%, windows 16.4 to 47.6%       open
-                                                (part-route-4)
+clock trunk on Metal3 and above 95% of length   95.1% in all, 247 of 604 trunk     96.9% in all, 150 of 359 trunk
+                                                nets under the share               nets under the share
+padding                         one site each   4,056 of 4,056 padded cells clear  1,641 of 1,641 padded cells
+                                side                                               clear
+reserved-track occupancy        0               0 shapes on a track in 55,434      0 shapes on a track in 17,646
+Metal5 density                  reported        36.4%, windows 33.1% to 37.3%      0.9% of the top's own shapes,
+                                                                                   partitions reported apart
 =============================== =============== ================================== ===============================
+
+The trunks are routed from guides moved off Metal1 and Metal2 outside
+their pin cells. The nets under the share are mostly a few um long,
+between a clock gate or delay cell and the next buffer, and the router
+joins their pins on Metal2 inside one routing cell.

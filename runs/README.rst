@@ -28,7 +28,12 @@ database (commit 52360ac). Run top-place-6 gives trial F of its record
 RTL of commit a1341c4), on stand-in partition views, with the slack
 before repair at global route. Run part-route-7 gives its attempt 5,
 whose repair at global route did not end, so its slack is the first
-reading at global route.
+reading at global route. Run part-route-8 ran ``make final-part`` from
+the floorplan on, with the synthesis of commit 5c3461f, whose synthesis
+inputs are unchanged since. Run top-route-5 gives trial 3 of its record,
+after repair at global route on partition views written from run
+part-route-8's global route. Run top-route-6 is the top of commit 9d496a3
+on the views of part-route-8's first ECO round (commit 0fdede1).
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -59,6 +64,9 @@ part-route-6 ase_part GDS        -0.083   -0.333   +0.012    0        0         
 top-route-4  ase_top  GDS        +0.124   0        +0.059    0        0         5320.32 x 1134.0 d4c6e05
 top-place-6  ase_top  global rt. -0.569   -2.81    -0.390    55       not run   5320.32 x 1080.7 c4a364f
 part-route-7 ase_part global rt. -3.938   -534     -0.466    0        not run   1316.64 x 937.44 2cb1b25
+part-route-8 ase_part GDS        +0.021   0        +0.041    0        0         1316.64 x 937.44 f3531b2
+top-route-5  ase_top  global rt. +0.188   0        +0.049    0        not run   5324.16 x 1079.8 6965b31
+top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        not done  5324.16 x 1079.8 9d496a3
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -90,6 +98,11 @@ part-route-7 ase_part global rt. -3.938   -534     -0.466    0        not run   
 * ``mutants-top-1.rst``: the top's mutants at the pins
 * ``part-route-7.rst``: the partition rebuilt from synthesis with the
   electrical and clock fixes, and the nets across the macro columns
+* ``part-route-8.rst``: units held in their zones, a clock root for each
+  zone, and the ECO in two rounds
+* ``top-route-5.rst``: the top routes globally at 5:1 with Metal1 signals
+* ``top-route-6.rst``: the 5:1 top on the routed partition, its merge
+  detours
 
 3. RTL freeze
 =============

@@ -100,3 +100,44 @@ ways were tried on a copy of the database and dropped: guides with no
 Metal2 in the pin cells stopped the detailed router (``DRT-0218``, guide
 not connected), and routing the trunks again on Metal3 and Metal4 only
 left 355 violations after four iterations (20 minutes an iteration).
+
+Second ECO round and sign-off
+=============================
+
+The ECO stages ran again from the detailed route with the second round
+(``make final-part``, commit f3531b2, whose partition inputs are those of
+the commit that records this run). The first round read -0.894 ns,
+resized 140 cells to -0.065 ns, put a buffer beside the queue flop that
+ends chain 1, and routed 1,503 nets again. The second round, on the first
+round's routes and extraction, read -0.050 ns, resized 17 cells to
+-0.003 ns and routed 191 nets again with 0 violations in 9.9 minutes.
+The final stage reads -0.007 ns setup and +0.144 ns hold at the slow
+corner, +0.030 ns hold at the fast corner.
+
+Sign-off of the final database (``signoff run signoff/ase_part.toml -j 10
+--record``) gave SIGNOFF PASS with 29 checks passed, and recorded its
+figures in ``runs/signoff.csv``::
+
+  SIGNOFF PASS ase_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  output_setup/func/slow_1p08V_125C  0.020822 ns, u_queue/g_entry[0].value[29] to scan_out[1]
+  setup/func/slow_1p08V_125C         0.039694 ns, rec_ready to u_decision/record_head[55]
+  hold/func/fast_1p32V_m40C          0.041218 ns, u_front_end/u_state/a_addr[6] to A_ADDR[6]
+  drc 0 violations (862 rules), IR drop 0.092% (1.10 mV), router violations 0
+
+=================== ============== ============== ==============
+Figure              part-route-6   first round    both rounds
+=================== ============== ============== ==============
+setup (slow)        -0.083 ns      -0.139 ns      +0.021 ns
+hold                +0.012 ns      passes         +0.041 ns
+slew, load misses   72 pins        0              0
+clock slew misses   41 sinks       0              0
+antenna misses      5 nets         0              0
+DRC, LVS            0, clean       0, clean       0, clean
+=================== ============== ============== ==============
+
+On the final database the shift simulation passed all four chains (745,
+745, 745 and 746 flops, ``make scan-sim-part``), and ``make
+compliance-part`` gave padding and reserved tracks clean, Metal5 36.4%,
+and clock trunks 95.1% in all with 247 of 604 trunk nets each below 95%.
+A name from the first ECO round's port buffer began with a digit, which
+the shift simulation's Verilog reader refused (commit f3531b2 renamed it).

@@ -5,18 +5,18 @@ ase_part,bench_events_per_sample,1
 ase_part,bench_mac_lanes,4
 ase_part,bench_reject_latency_cycles,281
 ase_part,bench_sample_overruns,0
-ase_part,cell_area_um2,471808
-ase_part,core_area_um2,1.23337e+06
-ase_part,die_area_um2,1.23337e+06
+ase_part,cell_area_um2,476191
+ase_part,core_area_um2,1.23427e+06
+ase_part,die_area_um2,1.23427e+06
 ase_part,excepted_endpoints,0
 ase_part,exceptions,3
-ase_part,hold_slack_ns,0.01198
+ase_part,hold_slack_ns,0.041218
 ase_part,period_ns,7.512
-ase_part,power_mw,11.5251
-ase_part,setup_slack_ns,-0.082661
-ase_part,synth_cells,26977
-ase_part,timed_endpoints,16764
-ase_part,wire_length_um,1.72656e+06
+ase_part,power_mw,12.3053
+ase_part,setup_slack_ns,0.020822
+ase_part,synth_cells,27002
+ase_part,timed_endpoints,17033
+ase_part,wire_length_um,1.73296e+06
 ase_top,bench_cycles,145327
 ase_top,bench_event_step_cycles,250
 ase_top,bench_events_per_sample,1

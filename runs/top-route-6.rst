@@ -1,6 +1,6 @@
-==============================================
+================================================
 top-route-6: the 5:1 top on the routed partition
-==============================================
+================================================
 
 Run top-route-6 built the top with ``make final-top`` on the outline of
 run top-route-5 and the views of run part-route-8's routed partition
@@ -43,3 +43,41 @@ With Metal1 held back by 30% the clock net from ``clk_part_3`` to
 4.26 ns of hold on the merge's scan inputs. The top has no ECO stage, so
 commit 9d496a3 lets it through to detailed routing at -0.50 ns and
 -0.10 ns, and sign-off gives its misses.
+
+Detailed routing ended with 0 router violations after its antenna
+rounds, and the GDS merged the partition's GDS of the same copy. Sign-off
+(``signoff run signoff/ase_top.toml``, 6 jobs) read::
+
+  FAIL  slack        setup/func/slow_1p08V_125C: -2.0837 ns, u_merge/rej_last[0] to
+                     u_merge/rej_channel[7]; 21 of 4381 endpoints, 18.43 ns in all
+                     hold/func/slow_1p08V_125C: -0.4681 ns, u_merge/g_path[1] rec stage 1
+                     to stage 2 skid; 31 endpoints (125 at the fast corner)
+  FAIL  electrical   17 slew and 35 load pins over at the slow corner, worst
+                     hold2370/X 600.2 fF, hold2150/A 4.142 ns
+  FAIL  clocks       port_skew clk_core 0.53442 ns (at most 0.5)
+  ERROR lvs          inside/ase_part: nothing shows that this macro is clean
+  PASS  25 other checks, DRC not finished when this record was written
+        (its last KLayout rule set still running after 80 minutes)
+
+The worst setup path crosses the arbiter twice over nets that global
+routing took round the band, buffered by repair at global route into
+chains of up to eight repeaters (``wire1958`` to ``wire1977``), and the
+hold buffers that the tree stage put on those nets now drive them. Flat
+timing on both netlists (``make flat-sta``) agrees: -2.118 ns setup and
+-0.529 ns hold in functional mode at the slow corner, and the same hold
+in shift mode. The LVS error comes from running the top in a folder of
+its own, where the partition's sign-off had not run.
+
+The project's own checks on the routed top: padding 1,641 of 1,641
+cells clear and no shape on a reserved track (``make compliance-top``),
+so the padding misses of run top-route-4 are gone; clock trunks 96.9% on
+Metal3 and above in all, 150 of 359 trunk nets each below 95%; the
+outline passes the floorplan check on the placed database (4.931:1,
+56.4%), and the routed database holds 67.3% of the top's rows, with the
+tree's delay cells, hold buffers and 384 diodes. The top's shift
+simulation matched every bit but measured each core chain 2 to 4 bits
+longer than stitched, because the top's settings still counted 744 flops
+for each partition chain (745 to 746 with the unit reset registers,
+corrected in commit f3531b2). A run of the bands at 60.48 and 81.90 um
+left an overflow of 22 at global route, so the bands stay at 75.60 and
+66.78 um.

@@ -66,7 +66,7 @@ top-place-6  ase_top  global rt. -0.569   -2.81    -0.390    55       not run   
 part-route-7 ase_part global rt. -3.938   -534     -0.466    0        not run   1316.64 x 937.44 2cb1b25
 part-route-8 ase_part GDS        +0.021   0        +0.041    0        0         1316.64 x 937.44 f3531b2
 top-route-5  ase_top  global rt. +0.188   0        +0.049    0        not run   5324.16 x 1079.8 6965b31
-top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        not done  5324.16 x 1079.8 9d496a3
+top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        16,425    5324.16 x 1079.8 9d496a3
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records

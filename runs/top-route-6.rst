@@ -56,8 +56,17 @@ rounds, and the GDS merged the partition's GDS of the same copy. Sign-off
                      hold2370/X 600.2 fF, hold2150/A 4.142 ns
   FAIL  clocks       port_skew clk_core 0.53442 ns (at most 0.5)
   ERROR lvs          inside/ase_part: nothing shows that this macro is clean
-  PASS  25 other checks, DRC not finished when this record was written
-        (its last KLayout rule set still running after 80 minutes)
+  FAIL  drc          rule/M1.b: 25, rule/M1.e: 16 at (32.57, 75.32), (36.48, 75.33),
+                     (280.80, 75.33) ...; rule/metal1_pin_Offgrid: 16384 at (5238.98, 905.52)
+  FAIL  levels       ase_part: no run of its own has judged this GDS
+  SIGNOFF FAIL ase_top (not signed off): 23 passed; failed: drc, lvs, slack, clocks,
+               electrical, levels, goals, record
+
+The Metal1 spacing markers lie where the bands' new Metal1 signal routes
+meet the partitions' south edge, and the off-grid Metal1 pin markers at
+SRAM pins inside ``u_part3``; neither was traced further in this run.
+The goals check failed only on the stale pending row for the die area,
+which the 5:1 outline now meets (5,749,135 um2).
 
 The worst setup path crosses the arbiter twice over nets that global
 routing took round the band, buffered by repair at global route into

@@ -169,6 +169,15 @@ $(BUILD)/%/reports/route.png: $(BUILD)/%/6_final.odb $(FLOW_DIR)/scripts/route_p
 	  openroad -no_splash -gui -threads $(THREADS) $(FLOW_DIR)/scripts/route_picture.tcl > $(BUILD)/$*/logs/6_picture.log 2>&1
 	mv $(BUILD)/$*/reports/$*_route.png $@
 
+# Wire capacitance and resistance by layer, fitted to the routed top's
+# extraction: the source of flow/settings/ase_top/parasitics.tcl
+.PHONY: layer-rc-top
+layer-rc-top: $(BUILD)/ase_top/6_final.odb
+	DESIGN=ase_top BUILD_DIR=$(BUILD)/ase_top OUT=$(BUILD)/ase_top/reports/layer_lengths.tsv \
+	  $(OPENROAD) -log $(BUILD)/ase_top/logs/layer_rc.log $(FLOW_DIR)/scripts/layer_rc_dump.tcl
+	$(PYTHON_EXE) $(FLOW_DIR)/python/fit_layer_rc.py $(BUILD)/ase_top/reports/layer_lengths.tsv \
+	  $(BUILD)/ase_top/6_final_slow.spef | tee $(BUILD)/ase_top/reports/layer_rc.txt
+
 # Views of the routed partition, with its clock tree and extracted
 # parasitics. The abstract does not change after placement.
 views-final-part: $(BUILD)/ase_part/views_final/ase_part.lef $(foreach corner,slow typ fast,$(BUILD)/ase_part/views_final/ase_part_$(corner).lib)

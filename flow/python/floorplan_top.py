@@ -16,6 +16,11 @@ def flat_name(inst):
     return inst.getName().replace("\\", "")
 
 
+def is_storage(inst):
+    """Flip-flop, latch or clock gate, by its master's name"""
+    return re.match(r"sg13g2_(s?df|dl|s?lgcp)", inst.getMaster().getName()) is not None
+
+
 def round_up(value, grid):
     return -(-value // grid) * grid
 
@@ -267,6 +272,19 @@ def floorplan():
 
     obstructions = block_reserved_tracks(stage, wire_only=stage.setting("reserved(obstruction)") == "wire")
 
+    # The partition's outer Metal1 rails reach 0.22 um past its south and
+    # north edges, where its abstract shows nothing, and the band's Metal1
+    # signal routes ran beside them at 0.12 um (M1.b and M1.e, run
+    # top-route-6). A Metal1 strip outside each of those edges keeps them off.
+    edge_layer_name, edge_depth = stage.setting("floorplan(edge_keepout)").split()
+    edge_layer = stage.db.getTech().findLayer(edge_layer_name)
+    edge_depth = um(float(edge_depth))
+    edge_strips = 0
+    for x in part_x:
+        for y1, y2 in ((part_y - edge_depth, part_y), (part_y + part_height, part_y + part_height + edge_depth)):
+            odb.dbObstruction_create(block, edge_layer, x - edge_depth, y1, x + part_width + edge_depth, y2)
+            edge_strips += 1
+
     # ------------------------------------------------------------------------
     # Regions
     # ------------------------------------------------------------------------
@@ -442,6 +460,34 @@ def floorplan():
         elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_selected|rec_select|merge_enable|rec_data|rej_channel|rej_action)\b"
                       r"|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
+
+    # The arbiter's own logic, the next state of its registers, joins the
+    # arbiter: the merge's top-level gates are traced back from the arbiter
+    # registers' inputs until a register or a path's cell. Joined by their
+    # neighbours instead, 209 of the 389 top-level gates went to the paths'
+    # last stages, up to 700 um apart, and the reject grant's path crossed
+    # the band four times (run top-route-6, setup -2.08 ns).
+    claimed = {inst.getId() for insts in stage_cells.values() for inst in insts}
+    cone = []
+    front = [inst for inst in stage_cells.get("arbiter", []) if is_storage(inst)]
+    while front:
+        following = []
+        for inst in front:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if not iterm.isInputSignal() or net is None or net.isSpecial() or net.getSigType() != "SIGNAL":
+                    continue
+                for other in net.getITerms():
+                    driver = other.getInst()
+                    if (not other.isOutputSignal() or driver.getId() in claimed or is_storage(driver)
+                            or not re.fullmatch(r"u_merge/[^/]+", flat_name(driver))
+                            or not driver.getMaster().isCore()):
+                        continue
+                    claimed.add(driver.getId())
+                    cone.append(driver)
+                    following.append(driver)
+        front = following
+    stage_cells.setdefault("arbiter", []).extend(cone)
 
     # The merge's other cells join the stage that most of their neighbours
     # belong to, since the band has rows only in the stage regions.
@@ -772,6 +818,7 @@ def floorplan():
     else:
         stage.report("Scan enable          left to the resizer")
     stage.report(f"Reserved-track obstructions {obstructions}")
+    stage.report(f"Partition edge strips {edge_strips} on {edge_layer_name}, {to_um(edge_depth):.2f} um deep")
     stage.report("")
     stage.report(f"{'Unit':20s} {'Cells':>6s} {'Area um2':>9s}  Place")
     for unit in sorted(unit_cells):

@@ -3,6 +3,33 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Layer parasitics
+# ----------------------------------------------------------------------------
+
+# The kit flow's layer values, then the top's own, and clock wires at their
+# mean over the clock layers. set_wire_rc -layers without a corner would
+# take the technology LEF's values (0.09 fF/um on Metal3 to Metal5), not
+# these.
+proc set_top_layer_parasitics {clock_layers} {
+    global parasitics
+    set_layer_parasitics
+    set sum_r 0.0
+    set sum_c 0.0
+    foreach {layer resistance capacitance} $parasitics(layer_rc) {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        if {$layer in $clock_layers} {
+            set sum_r [expr {$sum_r + $resistance}]
+            set sum_c [expr {$sum_c + $capacitance}]
+        }
+    }
+    set count [llength $clock_layers]
+    if {$count == 0 || $sum_c == 0.0} {
+        error "no layer values for the clock layers $clock_layers"
+    }
+    set_wire_rc -clock -resistance [expr {$sum_r / $count}] -capacitance [expr {$sum_c / $count}]
+}
+
+# ----------------------------------------------------------------------------
 # Views of several corners
 # ----------------------------------------------------------------------------
 

@@ -9,8 +9,7 @@ source $flow_dir/scripts/top_common.tcl
 set start [clock seconds]
 load_top_corners $build_dir/3_place.odb $cts(corners)
 read_constraints $level(sdc)
-set_layer_parasitics
-set_wire_rc -clock -layers $cts(clock_rc_layers)
+set_top_layer_parasitics $cts(clock_rc_layers)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $place(signal_layers) -clock $cts(clock_layers)
 

@@ -10,8 +10,7 @@ set start [clock seconds]
 load_top_corners $build_dir/4_cts.odb $cts(corners)
 set ::clock_tree_built 1
 read_constraints $level(sdc)
-set_layer_parasitics
-set_wire_rc -clock -layers $cts(clock_rc_layers)
+set_top_layer_parasitics $cts(clock_rc_layers)
 set_dont_use $dont_use_cells
 set_max_fanout $cts(max_fanout) [current_design]
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)

@@ -30,6 +30,10 @@ set floorplan(band_rows)   {14 14}
 set floorplan(halo_x)      0.96
 set floorplan(halo_y)      0.42
 
+# Layer and depth of the routing obstruction outside each partition's south
+# and north edge, past the partition's outer Metal1 rails
+set floorplan(edge_keepout) {Metal1 0.60}
+
 # ----------------------------------------------------------------------------
 # Units and bands
 # ----------------------------------------------------------------------------

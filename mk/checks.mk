@@ -13,7 +13,7 @@ COMPLIANCE_FLAGS ?=
 
 CHECK_OPENROAD = openroad -python -exit -no_splash -threads 1
 
-.PHONY: check-floorplan-part check-floorplan-top compliance-part compliance-top check-selftest
+.PHONY: check-floorplan-part check-floorplan-top compliance-part compliance-top check-selftest grid-check-top grid-selftest
 
 check-floorplan-part:
 	$(CHECK_OPENROAD) scripts/check_floorplan.py ase_part $(PART_ODB) $(FLOORPLAN_FLAGS)
@@ -34,3 +34,16 @@ check-selftest:
 	python3 scripts/check_selftest.py $(SELFTEST_DIR) \
 	    $(if $(filter ase_part,$(SELFTEST_LEVELS)),ase_part=$(PART_ODB)) \
 	    $(if $(filter ase_top,$(SELFTEST_LEVELS)),ase_top=$(TOP_ODB))
+
+# Drawing grid of the top's GDS with the kit's SRAM left out as a black
+# box, as sign-off leaves it out where it is placed. Sign-off's DRC at the
+# top also checks the SRAM inside the partition's GDS, whose layout has
+# shapes off the 5 nm grid, so this check stands in for the grid rules on
+# the rest of the top.
+TOP_GDS ?= build/ase_top/6_final.gds
+
+grid-check-top:
+	$(PYTHON_EXE) scripts/grid_check.py $(TOP_GDS) ase_top 0.005 RM_IHPSG13_1P_256x64_c2_bm_bist
+
+grid-selftest:
+	$(PYTHON_EXE) tests/cases/grid_selftest.py $(SELFTEST_DIR)/grid

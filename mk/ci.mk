@@ -8,7 +8,7 @@ CI_TOP_DATA := build/ase_top/1_synth.v
 CI_CHECKS   := lock,design,bench,coverage,mutants
 CI_JOBS     ?= 5
 
-CI_STEPS := bench-part bench-top flow early-part synth-top early-top floorplan-part
+CI_STEPS := bench-part bench-top flow early-part synth-top early-top floorplan-part grid-selftest
 
 .PHONY: ci ci-clean $(addprefix ci-step-,$(CI_STEPS))
 
@@ -50,6 +50,9 @@ ci-step-early-part: ci-step-flow
 
 ci-step-floorplan-part: ci-step-flow
 	$(call ci_step,floorplan-part,$(call ci_passed,flow) && openroad -python -exit -no_splash -threads 1 scripts/check_floorplan.py ase_part $(CI_PART_ODB) --require-chains)
+
+ci-step-grid-selftest:
+	$(call ci_step,grid-selftest,$(MAKE) --no-print-directory grid-selftest SELFTEST_DIR=$(CI_DIR)/selftest)
 
 ci-step-synth-top:
 	$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top THREADS=$(THREADS))

@@ -41,6 +41,9 @@ $(ROUTE_DIR)/stamps/droute: FORCE
 $(ROUTE_DIR)/stamps/eco: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/eco.tcl $(ROUTE_FLOW)/scripts/trunk_guides.tcl $(ROUTE_FLOW)/scripts/eco_sizing.tcl $(ROUTE_FLOW)/scripts/output_buffer.tcl)
 
+$(ROUTE_DIR)/stamps/extract: FORCE
+	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/extract.tcl)
+
 $(ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(ROUTE_COMMON) $(ROUTE_ECO) $(ROUTE_FLOW)/scripts/finish.tcl)
 
@@ -65,7 +68,9 @@ $(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/4_cts.odb $(ROUTE_DIR)/stamps/route
 $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_1_grt.odb $(ROUTE_DIR)/stamps/droute
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log $(ROUTE_FLOW)/scripts/detail_route.tcl
 
-$(ROUTE_DIR)/5_route.spef: $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW)/scripts/extract.tcl $(ROUTE_ECO)
+# Extraction follows its inputs' content through a stamp, so that a fresh
+# checkout over a kept build folder does not extract and repair again.
+$(ROUTE_DIR)/5_route.spef: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/stamps/extract
 	STAGE=5_route $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route_extract.log $(ROUTE_FLOW)/scripts/extract.tcl
 
 # Late fixes on the routed database
@@ -74,7 +79,7 @@ $(ROUTE_DIR)/5_2_eco.odb: $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.spef $(R
 
 # A second round on the first round's routes and extraction, whose
 # sizing saw only the nets as they were before it routed them again
-$(ROUTE_DIR)/5_2_eco.spef: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_FLOW)/scripts/extract.tcl $(ROUTE_ECO)
+$(ROUTE_DIR)/5_2_eco.spef: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/stamps/extract
 	STAGE=5_2_eco $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_2_eco_extract.log $(ROUTE_FLOW)/scripts/extract.tcl
 
 $(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/5_2_eco.spef $(ROUTE_DIR)/stamps/eco

@@ -286,7 +286,7 @@ foreach sink $reg_sinks {
 }
 
 source $flow_dir/scripts/padding.tcl
-detailed_placement
+legalize_in_regions
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -366,7 +366,7 @@ foreach port [list clk_core $cts(reg_clock)] {
 }
 
 source $flow_dir/scripts/padding.tcl
-detailed_placement
+legalize_in_regions
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -576,7 +576,7 @@ for {set round 0} {$round < $cts(balance_steps)} {incr round} {
 
     # Delay cells of one root stand on one spot until they are legalized, and
     # the wire that legalization adds is measured in the next round.
-    detailed_placement
+    legalize_in_regions
 }
 if {$inserted > 0} {
     error "balance still inserts delay cells after $cts(balance_steps) rounds"
@@ -667,15 +667,31 @@ report_stage 4_1_cts_tree $cts(corners) $start {} $balance_report
 set_max_fanout $cts(max_fanout) [current_design]
 repair_design -max_wire_length $cts(max_wire_length)
 source $flow_dir/scripts/padding.tcl
-detailed_placement
+legalize_in_regions
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
 
 source $flow_dir/scripts/padding.tcl
-detailed_placement
+legalize_in_regions
 global_connect
 check_placement -verbose
+
+# The tree's cells stay where the balance left them. Legalization after
+# repair at global route moved the delay cells of one south branch up to
+# 330 um apart along the repeater row, and that branch reached its
+# registers 1.5 ns after the neighbouring one (run top-route-7).
+set tree_cells 0
+foreach port [list clk_core $cts(reg_clock)] {
+    foreach entry [clock_tree_nets $port] {
+        set driver [[lindex $entry 0] getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+            [$driver getInst] setPlacementStatus FIRM
+            incr tree_cells
+        }
+    }
+}
+puts "Tree cells held in place: $tree_cells"
 
 # ----------------------------------------------------------------------------
 # Reports

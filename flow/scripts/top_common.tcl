@@ -30,61 +30,6 @@ proc set_top_layer_parasitics {clock_layers} {
 }
 
 # ----------------------------------------------------------------------------
-# Legalization in the band regions
-# ----------------------------------------------------------------------------
-
-# The band rows all lie in regions, and cells that the tree builder and the
-# resizer add belong to none, so the legalizer carried them to whatever row
-# had room: two leaf buffers of a merge stage's clock went from the north
-# band to the south band's repeater row, 1,000 um from their registers
-# (400 ps of clock slew, run top-route-7). Before each legalization, every
-# movable cell of no region joins the region nearest its place, the
-# smallest one where several contain it.
-proc join_band_regions {} {
-    set block [ord::get_db_block]
-    set boxes {}
-    foreach group [$block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL"} {
-            continue
-        }
-        foreach box [$region getBoundaries] {
-            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    if {[llength $boxes] == 0} {
-        error "no region in the database"
-    }
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} {
-            continue
-        }
-        set bbox [$inst getBBox]
-        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-        set best {}
-        foreach entry $boxes {
-            lassign $entry group x1 y1 x2 y2
-            set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
-            set key [list $distance [expr {double($x2 - $x1) * ($y2 - $y1)}]]
-            if {$best eq "" || [lindex $key 0] < [lindex $best 0] \
-                    || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
-                set best [list {*}$key $group]
-            }
-        }
-        [lindex $best 2] addInst $inst
-        incr joined
-    }
-    return $joined
-}
-
-proc legalize_in_regions {} {
-    puts "Cells joined to band regions: [join_band_regions]"
-    detailed_placement
-}
-
-# ----------------------------------------------------------------------------
 # Views of several corners
 # ----------------------------------------------------------------------------
 

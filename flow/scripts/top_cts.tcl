@@ -286,7 +286,7 @@ foreach sink $reg_sinks {
 }
 
 source $flow_dir/scripts/padding.tcl
-legalize_in_regions
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -315,6 +315,58 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 unsuppress_message CTS 179
+
+# A buffer of the builder's stands at the middle of its loads. The builder
+# put two leaf buffers of a merge stage's gated clock in the south band's
+# repeater row, 1,000 um from their registers in the north band (400 ps of
+# clock slew, run top-route-7). Buffers further than the reach from the
+# middle of their loads are moved there, leaves first, before the
+# legalization.
+proc place_tree_buffers {reach} {
+    global block dbu
+    set moved 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set moved_now 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set box [[$iterm getInst] getBBox]
+                    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    incr count
+                }
+            }
+            if {$count == 0} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {$sum_x / $count - [$box getDX] / 2}]
+            set y [expr {$sum_y / $count - [$box getDY] / 2}]
+            lassign [$inst getLocation] old_x old_y
+            if {abs($x - $old_x) + abs($y - $old_y) > $reach * $dbu} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr moved_now
+            }
+        }
+        incr moved $moved_now
+        if {$moved_now == 0} {
+            break
+        }
+    }
+    puts "Tree buffers moved to the middle of their loads: $moved"
+}
+place_tree_buffers $cts(buffer_reach)
 
 # The builder can leave a short branch point unbuffered, so that one of its
 # buffers drives up to twice the fanout limit. The loads of such a net are
@@ -366,7 +418,7 @@ foreach port [list clk_core $cts(reg_clock)] {
 }
 
 source $flow_dir/scripts/padding.tcl
-legalize_in_regions
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -576,7 +628,7 @@ for {set round 0} {$round < $cts(balance_steps)} {incr round} {
 
     # Delay cells of one root stand on one spot until they are legalized, and
     # the wire that legalization adds is measured in the next round.
-    legalize_in_regions
+    detailed_placement
 }
 if {$inserted > 0} {
     error "balance still inserts delay cells after $cts(balance_steps) rounds"
@@ -667,13 +719,13 @@ report_stage 4_1_cts_tree $cts(corners) $start {} $balance_report
 set_max_fanout $cts(max_fanout) [current_design]
 repair_design -max_wire_length $cts(max_wire_length)
 source $flow_dir/scripts/padding.tcl
-legalize_in_regions
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
 
 source $flow_dir/scripts/padding.tcl
-legalize_in_regions
+detailed_placement
 global_connect
 check_placement -verbose
 

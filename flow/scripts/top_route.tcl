@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 puts "Diodes at partition edges: $diodes"
 global_connect
-legalize_in_regions
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -118,14 +118,14 @@ grt::set_allow_congestion false
 
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
-legalize_in_regions
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
 global_route -start_incremental
-legalize_in_regions
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 
 # ----------------------------------------------------------------------------
@@ -138,14 +138,14 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
 global_connect
 global_route -start_incremental
-legalize_in_regions
+detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(max_buffer_pct)
 global_route -start_incremental
-legalize_in_regions
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final.rpt
 global_connect
 check_placement -verbose

@@ -34,6 +34,9 @@ set cts(cluster_size)     8
 set cts(cluster_diameter) 60
 set cts(buffer_distance)  300
 set cts(max_fanout)       8
+# A tree buffer further than this from the middle of its loads, in um, is
+# moved there after the builder
+set cts(buffer_reach)     100.0
 
 # clk_reg reaches the register port from a root in the west margin.
 set cts(reg_clock)        clk_reg

@@ -15,16 +15,20 @@ TOP_ROUTE_RUN      = DESIGN=ase_top BUILD_DIR=$(TOP_ROUTE_DIR) FLOW_DIR=$(TOP_RO
                      openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
 
 TOP_ROUTE_VIEW_FILES = $(PART_VIEWS_DIR)/ase_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS_DIR)/ase_part_$(corner).lib)
+# The ECO settings (TOP_ROUTE_ECO) are read from the ECO stage on only.
+TOP_ROUTE_ECO       := $(TOP_ROUTE_FLOW)/settings/ase_top/eco.tcl
 TOP_ROUTE_COMMON    := $(TOP_ROUTE_FLOW)/settings/platform.tcl $(TOP_ROUTE_FLOW)/scripts/common.tcl \
                        $(TOP_ROUTE_FLOW)/scripts/route_common.tcl $(TOP_ROUTE_FLOW)/scripts/top_common.tcl \
-                       $(TOP_ROUTE_FLOW)/scripts/padding.tcl $(wildcard $(TOP_ROUTE_FLOW)/settings/ase_top/*.tcl) \
+                       $(TOP_ROUTE_FLOW)/scripts/padding.tcl \
+                       $(filter-out $(TOP_ROUTE_ECO),$(wildcard $(TOP_ROUTE_FLOW)/settings/ase_top/*.tcl)) \
                        constraints/ase_top_func.sdc
 
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top route-top eco-top final-top
 
 cts-top:   $(TOP_ROUTE_DIR)/4_cts.odb
 grt-top:   $(TOP_ROUTE_DIR)/5_1_grt.odb
 route-top: $(TOP_ROUTE_DIR)/5_route.odb
+eco-top:   $(TOP_ROUTE_DIR)/5_2_eco.odb
 final-top: $(TOP_ROUTE_DIR)/6_final.odb $(TOP_ROUTE_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -44,6 +48,13 @@ $(TOP_ROUTE_DIR)/stamps/route: FORCE
 
 $(TOP_ROUTE_DIR)/stamps/droute: FORCE
 	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/detail_route.tcl $(TOP_ROUTE_FLOW)/scripts/trunk_guides.tcl)
+
+$(TOP_ROUTE_DIR)/stamps/extract: FORCE
+	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/extract.tcl $(TOP_ROUTE_FLOW)/scripts/parasitics.tcl)
+
+$(TOP_ROUTE_DIR)/stamps/eco: FORCE
+	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_ECO) $(TOP_ROUTE_FLOW)/scripts/eco.tcl $(TOP_ROUTE_FLOW)/scripts/eco_sizing.tcl \
+	  $(TOP_ROUTE_FLOW)/scripts/output_buffer.tcl $(TOP_ROUTE_FLOW)/scripts/trunk_guides.tcl $(TOP_ROUTE_VIEW_FILES))
 
 $(TOP_ROUTE_DIR)/stamps/final: FORCE
 	$(call stamp,$(TOP_ROUTE_COMMON) $(TOP_ROUTE_FLOW)/scripts/top_finish.tcl $(TOP_ROUTE_FLOW)/scripts/parasitics.tcl $(TOP_ROUTE_VIEW_FILES))
@@ -73,7 +84,14 @@ $(TOP_ROUTE_DIR)/5_1_grt.odb: $(TOP_ROUTE_DIR)/4_cts.odb $(TOP_ROUTE_DIR)/stamps
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_1_grt.odb $(TOP_ROUTE_DIR)/stamps/droute
 	$(TOP_ROUTE_RUN) -log $(TOP_ROUTE_DIR)/logs/5_route.log $(TOP_ROUTE_FLOW)/scripts/detail_route.tcl
 
-$(TOP_ROUTE_DIR)/6_final.odb: $(TOP_ROUTE_DIR)/5_route.odb $(TOP_ROUTE_DIR)/stamps/final
+# Late fixes on the routed top, on its extraction
+$(TOP_ROUTE_DIR)/5_route.spef: $(TOP_ROUTE_DIR)/5_route.odb $(TOP_ROUTE_DIR)/stamps/extract
+	STAGE=5_route $(TOP_ROUTE_RUN) -log $(TOP_ROUTE_DIR)/logs/5_route_extract.log $(TOP_ROUTE_FLOW)/scripts/extract.tcl
+
+$(TOP_ROUTE_DIR)/5_2_eco.odb: $(TOP_ROUTE_DIR)/5_route.odb $(TOP_ROUTE_DIR)/5_route.spef $(TOP_ROUTE_DIR)/stamps/eco
+	$(TOP_ROUTE_RUN) -log $(TOP_ROUTE_DIR)/logs/5_2_eco.log $(TOP_ROUTE_FLOW)/scripts/eco.tcl
+
+$(TOP_ROUTE_DIR)/6_final.odb: $(TOP_ROUTE_DIR)/5_2_eco.odb $(TOP_ROUTE_DIR)/stamps/final
 	$(TOP_ROUTE_RUN) -log $(TOP_ROUTE_DIR)/logs/6_final.log $(TOP_ROUTE_FLOW)/scripts/top_finish.tcl
 
 $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.odb $(TOP_ROUTE_DIR)/stamps/gds

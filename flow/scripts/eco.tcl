@@ -11,12 +11,23 @@ source $flow_dir/scripts/trunk_guides.tcl
 set eco_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
 
+# The top reads its partitions' views with each corner and its own layer
+# values (top_common.tcl); the partition reads the kit's.
 set start [clock seconds]
-load_corners $build_dir/$eco_in.odb $cts(corners)
+if {$design eq "ase_top"} {
+    source $flow_dir/scripts/top_common.tcl
+    load_top_corners $build_dir/$eco_in.odb $cts(corners)
+} else {
+    load_corners $build_dir/$eco_in.odb $cts(corners)
+}
 set ::clock_tree_built 1
 read_constraints $level(sdc)
-set_layer_parasitics
-set_wire_rc -clock -layers [split [string map {- " "} $cts(clock_layers)]]
+if {$design eq "ase_top"} {
+    set_top_layer_parasitics $cts(clock_rc_layers)
+} else {
+    set_layer_parasitics
+    set_wire_rc -clock -layers [split [string map {- " "} $cts(clock_layers)]]
+}
 set_dont_use $dont_use_cells
 set_max_fanout $cts(max_fanout) [current_design]
 set_routing_layers -signal $route(signal_layers) -clock $cts(clock_layers)

@@ -8,7 +8,7 @@ source $flow_dir/scripts/parasitics.tcl
 source $flow_dir/scripts/top_common.tcl
 
 set start [clock seconds]
-load_top_corners $build_dir/5_route.odb $cts(corners)
+load_top_corners $build_dir/5_2_eco.odb $cts(corners)
 set ::clock_tree_built 1
 read_constraints $level(sdc)
 

@@ -21,7 +21,14 @@ if {$design eq "ase_top"} {
     load_corners $build_dir/$eco_in.odb $cts(corners)
 }
 set ::clock_tree_built 1
-read_constraints $level(sdc)
+# The top's port budgets count from the port register nearest the mean
+# clock arrival, which the constraints pick when they are read. Read
+# before the extraction, they picked a register whose arrival left the
+# worst input path 0.17 ns better than on the extraction (run
+# top-route-8), so the top reads them after it.
+if {$design ne "ase_top"} {
+    read_constraints $level(sdc)
+}
 if {$design eq "ase_top"} {
     set_top_layer_parasitics $cts(clock_rc_layers)
 } else {
@@ -63,6 +70,9 @@ foreach corner $cts(corners) {
         error "no scaled parasitics $spef for corner $corner"
     }
     read_spef -corner $corner $spef
+}
+if {$design eq "ase_top"} {
+    read_constraints $level(sdc)
 }
 set signatures [dict create]
 foreach net [$block getNets] {

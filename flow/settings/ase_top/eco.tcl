@@ -12,4 +12,6 @@
 set route(eco_setup_rounds) 30
 set route(eco_clock_slew)   0.19
 set route(eco_port_reach)   200.0
-set route(eco_setup_target) 0.10
+# Sign-off read 0.085 ns less than the ECO's own timing on the worst
+# path of run top-route-8, so paths under 0.20 ns are sized.
+set route(eco_setup_target) 0.20

@@ -706,7 +706,12 @@ placer spread the west units and the merge along them.
 
 The channels carry no rows, and the west margin carries rows only at the
 height of the bands. Rows stop 0.96 um from a partition in x and 0.42 um
-in y, so no rail or cell meets the obstructions of a partition.
+in y, so no rail or cell meets the obstructions of a partition. The
+partition's outer Metal1 rails reach 0.22 um past its south and north
+edges, where its abstract shows nothing, so a Metal1 routing obstruction
+0.60 um deep lies outside each of those edges. Without it the bands'
+Metal1 routes ran 0.12 um from the rails (M1.b and M1.e, run
+top-route-6).
 
 9.6 Top's own region
 --------------------
@@ -740,9 +745,14 @@ nets do not add to those at the first partition's pins.
 A net with pins in both bands runs through the west margin, and each
 such net gets a pair of ``sg13g2_buf_8`` held there. The core scan enable gets such a pair before
 the chains are stitched, and the merge's scan flops take its north copy.
-Each merge path has three stages, in regions a quarter, a half and three
-quarters of the way from its partition's output pins to the arbiter under
-the north pins. The core scan enable runs from ``u_scan_core`` along the
+Each merge path has three stages: the first two in regions a third and
+two thirds of the way from its partition's output pins to the arbiter
+under the north pins, and the last, which assembles the records, beside
+the arbiter. The arbiter's region holds its registers and every
+top-level gate of the merge in their input cones (591 cells, run
+top-route-7); joined by their neighbours instead, 209 of those gates went
+to the paths' last stages, and the reject grant crossed the band four
+times (run top-route-6). The core scan enable runs from ``u_scan_core`` along the
 south band through ``sg13g2_buf_16`` repeaters 480 um apart, each in a
 region 40 um wide, with a tap buffer beside the ``scan_en`` pin of each
 partition. ``test_mode`` has a tree of ``sg13g2_buf_8`` by location in
@@ -846,7 +856,8 @@ of the gates, where ``test_mode`` has since replaced ``scan_en``.
 --------------------
 
 The clock trees of the top are built by the settings described here
-(run top-route-1) and have not been routed. ``clk_core`` has a root ``sg13g2_buf_16`` in the west margin beside
+(``flow/settings/ase_top/cts.tcl``, ``flow/scripts/top_cts.tcl``) and were
+routed in runs top-route-6 to top-route-8. ``clk_core`` has a root ``sg13g2_buf_16`` in the west margin beside
 the pin. The trunk runs along the south band to the middle of the strip
 and then splits twice, so every partition tap lies the same wire length
 and the same number of repeaters from the root. Trunk repeaters are
@@ -870,8 +881,23 @@ most 60 rounds. With the tree of run part-route-2 that mean is
 before its tree, have an ideal clock and a clock latency of zero, and a
 balance on them leaves out these 2.161 ns. The top's tree must therefore
 be balanced on views written from the routed partition
-(``make views-final-part``). Flat timing across the hierarchy, which
-checks the balance, has not been run on routed databases.
+(``make views-final-part``).
+
+The balance is only as good as the wire estimate it is made on. The kit
+flow's layer values give Metal1 no capacitance and Metal5 0.086 fF/um,
+and ``set_wire_rc -clock -layers`` without a corner takes the technology
+LEF's 0.09 fF/um, against 0.14 to 0.21 fF/um in the extraction of the
+routed top (run top-route-7). The top's tree and global route therefore
+use layer values fitted to that extraction
+(``flow/settings/ase_top/parasitics.tcl``, ``make layer-rc-top``), and
+clock wires the mean over Metal3 to Metal5. The tree builder left 79
+buffers more than 100 um from the middle of their loads, two of them
+1,000 um away in the other band (run top-route-7), so each such buffer is
+moved to the middle of its loads before legalization. Once balanced,
+the tree's cells are held in place, because the legalization after
+repair at global route spread one branch's delay cells along the
+repeater row and put 1.5 ns between neighbouring branches (run
+top-route-7).
 
 10.3 Clock trunk layers
 -----------------------

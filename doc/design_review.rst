@@ -217,10 +217,10 @@ says *open* has no test or run yet.
        2.1 and 8.2).
      - Runs part-place-6 and part-route-2 cover the partition side, with
        no scan-enable pin among the 20 worst setup endpoints at placement
-       or after the clock tree. The top side has none yet, because no top
-       placement has run with the stages. Shift through the stages has
-       none yet, because the scan shift simulation through every chain
-       does not exist yet. *open*
+       or after the clock tree. The top side: run top-route-8, whose
+       sign-off timing passes in shift mode at every corner, and
+       ``make scan-sim-top`` on it, which shifts through all eight chains
+       with every bit matched.
    * - DR-28
      - serious
      - With the clock gates' test enable on ``scan_en``, a gate whose
@@ -325,7 +325,8 @@ says *open* has no test or run yet.
        78 clock gates.
      - A ``test_mode`` tree by location in each band of the top.
      - Run top-route-2 (no slew miss at global route). The partition's
-       tree is open with its electrical row in ``signoff/pending``.
+       tree by location: sign-off's electrical check passes on run
+       part-route-8, and the top's on run top-route-8.
    * - DR-35
      - moderate
      - No level buffered its ports, which sign-off requires of every port
@@ -334,7 +335,8 @@ says *open* has no test or run yet.
      - ``buffer_ports`` at the top, after which the resizer repairs such
        nets.
      - Run top-route-2 (``scan_out[5]`` buffered, +0.164 ns at placement).
-       The partition's port buffers are open.
+       Sign-off's ``port_buffers`` item passes at the partition (run
+       part-route-8) and at the top (run top-route-8).
 
 2. Floorplan revision
 =====================
@@ -448,3 +450,77 @@ its reading. Their cases and fixes are given below.
        sections 9, 10.1 and 12.1 give the outline of runs part-route-8
        and top-route-5.
      - Specification, sections 9 to 12.
+
+3. Findings from the routed top
+===============================
+
+Runs top-route-6 and top-route-7 were read path by path and marker by
+marker. Each finding below came from that reading, with its fix and the
+run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - TR-1
+     - serious
+     - The arbiter's next-state gates joined the stage of most of their
+       neighbours, so 209 of the merge's 389 top-level gates stood in the
+       paths' last stages and the reject grant crossed the north band four
+       times (setup -2.084 ns, run top-route-6).
+     - The floorplan puts the input cone of every arbiter register, traced
+       through the merge's top-level gates, in the arbiter's region (591
+       cells).
+     - Run top-route-7 (setup +0.405 ns after repair at global route) and
+       run top-route-8 (sign-off setup +0.240 ns).
+   * - TR-2
+     - serious
+     - The kit flow's layer values give Metal1 no capacitance and Metal5
+       0.086 fF/um, and the clock wires took the technology LEF's
+       0.09 fF/um, against 0.14 to 0.21 fF/um extracted, so global route
+       read -0.442 ns where the extraction read -2.118 ns.
+     - Layer values fitted to the routed top's extraction
+       (``make layer-rc-top``) for the top's tree and global route.
+     - Run top-route-7 (global route +0.405 ns, extraction +0.280 ns in
+       the flow).
+   * - TR-3
+     - serious
+     - After the balance, legalization moved one south branch's delay
+       cells up to 330 um apart (1.5 ns between neighbouring branches,
+       hold -0.365 ns), and the tree builder left leaf buffers 1,000 um
+       from their registers (400 ps of clock slew).
+     - Tree buffers further than 100 um from the middle of their loads
+       move there, and the tree's cells are held in place once balanced.
+     - Run top-route-8 (hold +0.055 ns, clock slew and port skew pass).
+   * - TR-4
+     - moderate
+     - The partition's outer Metal1 rails reach 0.22 um past its south and
+       north edges, and the bands' Metal1 routes ran 0.12 um from them
+       (M1.b, M1.e).
+     - A Metal1 obstruction 0.60 um deep outside each of those edges.
+     - Sign-off's DRC on run top-route-8.
+   * - TR-5
+     - moderate
+     - The top ECO read its constraints before the extraction, so the
+       port budgets counted from another reference register and the
+       ECO saw +0.26 ns where sign-off read +0.004 ns.
+     - The top reads its constraints after the extraction in the ECO.
+     - Run top-route-8 (ECO before 0.024 ns, after 0.084 ns; sign-off
+       +0.240 ns).
+   * - TR-6
+     - minor
+     - Sign-off's DRC at the top read the partition's GDS flat, with the
+       kit's SRAM inside, whose own layout has a Metal1 pin shape 1 nm off
+       the 5 nm grid (16,384 markers, run top-route-6), because the
+       partition's own sign-off run was not in the top's build folder.
+     - The top is signed off in the build folder of the partition's run,
+       where sign-off takes the partition as a black box. The project's
+       grid check reads the top and the partitions with the SRAM left out
+       in any folder.
+     - Sign-off's DRC on run top-route-8 (pass, 0 markers);
+       ``make grid-check-top`` and ``make grid-selftest``.

@@ -35,11 +35,11 @@ check-selftest:
 	    $(if $(filter ase_part,$(SELFTEST_LEVELS)),ase_part=$(PART_ODB)) \
 	    $(if $(filter ase_top,$(SELFTEST_LEVELS)),ase_top=$(TOP_ODB))
 
-# Drawing grid of the top's GDS with the kit's SRAM left out as a black
-# box, as sign-off leaves it out where it is placed. Sign-off's DRC at the
-# top also checks the SRAM inside the partition's GDS, whose layout has
-# shapes off the 5 nm grid, so this check stands in for the grid rules on
-# the rest of the top.
+# Drawing grid of the top's GDS, partitions included, with the kit's SRAM
+# left out as a black box, as sign-off leaves it out where it is placed.
+# Without the partition's own sign-off run in the same build folder,
+# sign-off's DRC at the top read the SRAM inside the partition's GDS, whose
+# layout has a shape off the 5 nm grid (run top-route-6).
 TOP_GDS ?= build/ase_top/6_final.gds
 
 grid-check-top:

@@ -12,10 +12,12 @@
 # placed under TOPCELL, an unreadable file or an unknown top cell fails.
 # Exit status 0 only with no miss.
 #
-# The project's sign-off leaves the kit's SRAM out of DRC at the partition,
-# where it is placed, but not at the top, where it sits inside the
-# partition's GDS, and the kit's SRAM layout has shapes off the 5 nm grid.
-# This check stands in for the grid rules on the rest of the top's layout.
+# Sign-off's DRC takes the kit's SRAM as a black box where it is placed,
+# and a partition as a black box at the top only where the partition's own
+# sign-off run is in the same build folder. Without that run it read the
+# partition's GDS flat, the SRAM included, whose own layout has a Metal1
+# pin shape 1 nm off the 5 nm grid (run top-route-6). This check reads the
+# top and the partitions with the SRAM left out, in any build folder.
 # Text labels are not drawn features and are not checked: the kit's own
 # standard cells place some off the grid.
 

@@ -115,7 +115,10 @@ proc port_registers {patterns clock} {
                 dict set found $name [dict get $registers $name]
                 continue
             }
-            if {[regexp {^(sg13g2_s?lgcp_\d+|sg13g2_s?d\w+|RM_IHPSG13_\w+|ase_part)$} [[$inst cell] name]]} {
+            # Storage cells of other clocks, SRAMs and partitions end the
+            # trace. Delay cells (sg13g2_dlygate) are logic: hold repair
+            # puts them between the top's sample pins and their registers.
+            if {[regexp {^(sg13g2_s?lgcp_\d+|sg13g2_s?df\w+|sg13g2_dl[^y]\w*|RM_IHPSG13_\w+|ase_part)$} [[$inst cell] name]]} {
                 continue
             }
             set next [$inst pin_iterator]

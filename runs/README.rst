@@ -33,7 +33,11 @@ the floorplan on, with the synthesis of commit 5c3461f, whose synthesis
 inputs are unchanged since. Run top-route-5 gives trial 3 of its record,
 after repair at global route on partition views written from run
 part-route-8's global route. Run top-route-6 is the top of commit 9d496a3
-on the views of part-route-8's first ECO round (commit 0fdede1).
+on the views of part-route-8's first ECO round (commit 0fdede1). Run
+top-route-7 gives ``signoff run --only timing`` (its DRC was not run).
+Run top-route-8 ran the tree and later stages at commit 7c70a38 on
+top-route-7's placement (commit e0cdba3), with the partition of run
+part-route-8 and its sign-off run in the same build folder.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -67,6 +71,8 @@ part-route-7 ase_part global rt. -3.938   -534     -0.466    0        not run   
 part-route-8 ase_part GDS        +0.021   0        +0.041    0        0         1316.64 x 937.44 f3531b2
 top-route-5  ase_top  global rt. +0.188   0        +0.049    0        not run   5324.16 x 1079.8 6965b31
 top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        16,425    5324.16 x 1079.8 9d496a3
+top-route-7  ase_top  GDS        +0.117   0        -0.365    0        not run   5324.16 x 1079.8 e0cdba3
+top-route-8  ase_top  GDS        +0.240   0        +0.055    0        0         5324.16 x 1079.8 7c70a38
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -103,6 +109,9 @@ top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        16,425    
 * ``top-route-5.rst``: the top routes globally at 5:1 with Metal1 signals
 * ``top-route-6.rst``: the 5:1 top on the routed partition, its merge
   detours
+* ``top-route-7.rst``: the arbiter in one region, layer values fitted to
+  the extraction, and the tree cells that legalization moved
+* ``top-route-8.rst``: the top signed off, with its ECO stage
 
 3. RTL freeze
 =============

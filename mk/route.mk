@@ -4,7 +4,9 @@
 
 # This file is read ahead of the Makefile's own variables, so its paths
 # are written out.
-ROUTE_THREADS ?= 4
+# Routing results repeat exactly at a fixed thread count; the recorded
+# runs used 8.
+ROUTE_THREADS ?= 8
 ROUTE_DIR     := build/ase_part
 ROUTE_FLOW    := flow
 ROUTE_RUN      = DESIGN=ase_part BUILD_DIR=$(ROUTE_DIR) FLOW_DIR=$(ROUTE_FLOW) THREADS=$(ROUTE_THREADS) \

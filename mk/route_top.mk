@@ -4,7 +4,9 @@
 
 # This file is read ahead of the Makefile's own variables. The top's folder
 # follows a BUILD given on the command line, and every path can be set.
-TOP_ROUTE_THREADS ?= 4
+# Routing results repeat exactly at a fixed thread count; the recorded
+# runs used 8.
+TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_DIR     ?= $(or $(BUILD),build)/ase_top
 TOP_ROUTE_FLOW    ?= flow
 TOP_PART_GDS      ?= build/ase_part/6_final.gds

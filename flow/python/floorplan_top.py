@@ -719,6 +719,29 @@ def floorplan():
         for net in segment_nets:
             net.setDoNotTouch(True)
 
+        # The top's own scan flops join the enable behind a buffer of their
+        # own, on the net that the stitching takes from scan(domains), so
+        # that the stage's net keeps the chain and its few loads from the
+        # netlist. On the stage's net with them, the chain's first repeater
+        # stood three fanout buffers deep (buf_2, buf_1, buf_2: 1.29 ns), and
+        # flat timing missed by 0.022 ns into u_part3's scan enable tree
+        # (run top-route-8).
+        local_setting = stage.setting("floorplan(scan_local)").split()
+        if local_setting:
+            local_name, local_input, local_output, local_net_name = local_setting
+            driver = scan_net.getFirstOutput()
+            if driver is None:
+                fail("the scan enable net has no driver")
+            local = odb.dbInst_create(block, stage.db.findMaster(local_name), "scan_local")
+            group = driver.getInst().getGroup()
+            if group is not None:
+                group.addInst(local)
+            local_net = odb.dbNet_create(block, local_net_name)
+            if local_net is None:
+                fail(f"a net named {local_net_name} exists")
+            local.findITerm(local_input).connect(scan_net)
+            local.findITerm(local_output).connect(local_net)
+
     # ------------------------------------------------------------------------
     # Rows and routing strips
     # ------------------------------------------------------------------------

@@ -118,6 +118,12 @@ set floorplan(scan_repeater_net)    u_scan_core/stage
 set floorplan(scan_repeater_pitch)  480.0
 set floorplan(scan_repeater_box)    40.0
 
+# Buffer, its pins and its output net, on which the stitching joins the
+# top's own scan flops to the core enable (scan(domains) in place.tcl).
+# The stage's net then drives the repeater chain, the north band's copy
+# and the clk_reg stage only.
+set floorplan(scan_local)           {sg13g2_buf_8 A X scan_enable_local}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

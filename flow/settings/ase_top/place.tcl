@@ -31,16 +31,18 @@ set scan(tiers)  2
 # ports, and scan_in and scan_out missed their functional budgets by 1 ns.
 set scan(interleave) 1
 
-# Clock port, scan enable stage and chains of each domain. The clk_reg chain
-# holds the register port alone.
+# Clock port, scan enable net and chains of each domain. The clk_reg chain
+# holds the register port alone. The core chains take the enable behind
+# the floorplan's buffer (floorplan(scan_local)), off the net that feeds the
+# partitions' repeater chain.
 set scan(domains) {
-    {clk_core  u_scan_core/stage  {0 1 2 3 4 5 6}}
+    {clk_core  scan_enable_local  {0 1 2 3 4 5 6}}
     {clk_reg   u_scan_reg/stage   {7}}
 }
 
 # The north band's flip-flops take the core enable's copy that the floorplan
 # carried there through the west margin
-set scan(upper_enables) {u_scan_core/stage u_scan_core_stage_north}
+set scan(upper_enables) {scan_enable_local u_scan_core_stage_north}
 
 # Flip-flops on each chain of a partition, as its global placement prints
 # them. The top's own segments are sized against these. The unit reset

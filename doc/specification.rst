@@ -519,7 +519,14 @@ are 0. In ``shift`` every partition port has 10 ns.
 --------------
 
 Both reset pins enter their synchronizers as data and are bounded to one
-core period (7.512 ns) with the clock latency ignored. Paths between
+core period (7.512 ns) with the clock latency ignored, in ``shift`` too,
+where ``test_mode`` bypasses the synchronizers and the partitions' unit
+reset stages. Flat timing misses that bound in ``shift`` by 2.774 ns from
+the pin through the partitions' unit reset logic (run top-route-8), where
+each level meets its own share: the partition's shift constraints time its
+``rst_core_n`` pin as a tester input (10 ns in the 40 ns period). A bound
+of the shift period less the tester's delay (30 ns) would match them, but
+the limits hold every ``set_max_delay`` to one core period. Paths between
 ``clk_reg`` and ``clk_core`` are bounded in the same way in both directions,
 not cut. The core copies the held address and data at least one core
 period after the request synchronizer's first stage can see the request,
@@ -755,7 +762,12 @@ to the paths' last stages, and the reject grant crossed the band four
 times (run top-route-6). The core scan enable runs from ``u_scan_core`` along the
 south band through ``sg13g2_buf_16`` repeaters 480 um apart, each in a
 region 40 um wide, with a tap buffer beside the ``scan_en`` pin of each
-partition. ``test_mode`` has a tree of ``sg13g2_buf_8`` by location in
+partition. The stage's own net drives only the first repeater, the north
+band's copy, the ``clk_reg`` stage and one ``sg13g2_buf_8``
+(``scan_local``), behind which the stitching joins the top's own scan
+flops. With those flops on the stage's net, the resizer hung the first
+repeater three fanout buffers deep (1.29 ns), and flat timing missed by
+0.022 ns into ``u_part3``'s scan enable tree (run top-route-8). ``test_mode`` has a tree of ``sg13g2_buf_8`` by location in
 each band, because case analysis holds it constant in both modes and the
 resizer therefore never buffers it.
 

@@ -524,3 +524,30 @@ run that shows it.
        in any folder.
      - Sign-off's DRC on run top-route-8 (pass, 0 markers);
        ``make grid-check-top`` and ``make grid-selftest``.
+   * - TR-7
+     - moderate
+     - The top's own scan flops shared the core scan enable stage's net
+       with the partitions' repeater chain, so the resizer hung the chain's
+       first repeater three fanout buffers deep (buf_2, buf_1, buf_2:
+       1.29 ns), and flat timing missed by 0.022 ns into ``u_part3``'s scan
+       enable tree, where each level met its own budget (run top-route-8).
+     - The floorplan gives the top's scan flops a buffer of their own
+       (``scan_local``), and the stage's net drives the chain directly.
+     - Run top-route-9 (``make flat-sta``, functional mode, slow corner:
+       +0.093 ns; the top's own path to ``u_part3/scan_en`` +0.49 ns).
+   * - TR-8
+     - moderate
+     - In shift mode ``test_mode`` bypasses the reset synchronizers and the
+       partitions' unit reset stages, so ``rst_core_n`` runs from the pin
+       through 4 mm of the top and the partition's unit reset logic to
+       clock gate enables: 9.976 ns against the bound of one core period
+       (7.512 ns). The partition's shift constraints time its pin as a
+       tester input (10 ns in the 40 ns period), so each level meets its
+       share and only flat timing sees the path (-2.774 ns, run
+       top-route-8).
+     - None yet. A bound of the shift period less the tester's delay
+       (30 ns) failed sign-off's limit on ``set_max_delay`` (at most
+       7.512 ns), and meeting one core period needs the partitions'
+       reset bypass to change.
+     - Open: ``make flat-sta``, shift mode, slow corner, -2.604 ns in run
+       top-route-9 (``signoff/pending``, row flat-sta).

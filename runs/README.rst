@@ -37,7 +37,9 @@ on the views of part-route-8's first ECO round (commit 0fdede1). Run
 top-route-7 gives ``signoff run --only timing`` (its DRC was not run).
 Run top-route-8 ran the tree and later stages at commit 7c70a38 on
 top-route-7's placement (commit e0cdba3), with the partition of run
-part-route-8 and its sign-off run in the same build folder.
+part-route-8 and its sign-off run in the same build folder. Run
+top-route-9 is the top of commit ade9b6c from synthesis on, on the same
+partition.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -73,6 +75,7 @@ top-route-5  ase_top  global rt. +0.188   0        +0.049    0        not run   
 top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        16,425    5324.16 x 1079.8 9d496a3
 top-route-7  ase_top  GDS        +0.117   0        -0.365    0        not run   5324.16 x 1079.8 e0cdba3
 top-route-8  ase_top  GDS        +0.240   0        +0.055    0        0         5324.16 x 1079.8 7c70a38
+top-route-9  ase_top  GDS        +0.258   0        +0.016    0        0         5324.16 x 1079.8 ade9b6c
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -112,6 +115,8 @@ top-route-8  ase_top  GDS        +0.240   0        +0.055    0        0         
 * ``top-route-7.rst``: the arbiter in one region, layer values fitted to
   the extraction, and the tree cells that legalization moved
 * ``top-route-8.rst``: the top signed off, with its ECO stage
+* ``top-route-9.rst``: the partitions' scan enable chain off the top's
+  fanout, flat timing's functional miss closed
 
 3. RTL freeze
 =============

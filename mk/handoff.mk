@@ -108,17 +108,32 @@ abstract-selftest:
 # Utilization on the rows
 # ----------------------------------------------------------------------------
 
-# The databases are read, never rebuilt here. A report is written for the
-# database named, and the target fails when the level misses 52%.
-UTIL_PART_ODB ?= build/ase_part/6_final.odb
-UTIL_TOP_ODB  ?= build/ase_top/6_final.odb
+# The databases are read, never rebuilt here. The target is the starting
+# utilization, so the level's floorplan decides: a report is written for
+# the database named, and the target fails when it misses 52%. The placed
+# and final databases are then reported as well, since the tree, the
+# repairs and the ECO add area after the start; a miss there does not
+# fail the target, but a database that cannot be measured does.
+UTIL_PART_ODB ?= build/ase_part/2_floorplan.odb
+UTIL_TOP_ODB  ?= build/ase_top/2_floorplan.odb
+UTIL_STAGES   ?= 3_place 6_final
 UTIL_RUN      := openroad -python -exit -no_splash -threads 1 flow/python/utilization.py
+
+define util_stages
+	@for stage in $(UTIL_STAGES); do \
+	    $(UTIL_RUN) $(1) build/$(1)/$$stage.odb build/measure/utilization_$(1)_$$stage.txt; \
+	    code=$$?; \
+	    if [ $$code -gt 1 ]; then echo "$(1) $$stage cannot be measured"; exit $$code; fi; \
+	done
+endef
 
 utilization-part:
 	$(UTIL_RUN) ase_part $(UTIL_PART_ODB) build/measure/utilization_ase_part_$(basename $(notdir $(UTIL_PART_ODB))).txt
+	$(call util_stages,ase_part)
 
 utilization-top:
 	$(UTIL_RUN) ase_top $(UTIL_TOP_ODB) build/measure/utilization_ase_top_$(basename $(notdir $(UTIL_TOP_ODB))).txt
+	$(call util_stages,ase_top)
 
 # The measure must stop with an error on each damaged copy, report a miss
 # on a copy with half its rows removed, and run to the end on each input.

@@ -740,9 +740,12 @@ Region              Units                                        Place
 west margin         two buffers of every net between the bands   whole margin
 =================== ============================================ ===========================
 
-The floorplan of run top-route-5 gives 115,683 um2 of cells over
-225,387 um2 of rows (51.3%), and 56.4% once placed and repaired, within
-the floorplan check's 52% +- 5.
+On the rows of the top's own region, run release-1 measures 51.7% at the
+floorplan (116,484 um2 of cells over 225,363 um2, ``make
+utilization-top``), 56.3% once placed and repaired and 65.0% in the final
+database, where the tree, the hold buffers and the antenna diodes have
+been added. The partition measures 52.1%, 55.9% and 60.6% at the same
+stages (``make utilization-part``).
 
 The register port comes first because its registers, when they shared a
 region with the control unit, were placed 800 um from their pins. The
@@ -911,6 +914,14 @@ repair at global route spread one branch's delay cells along the
 repeater row and put 1.5 ns between neighbouring branches (run
 top-route-7).
 
+As built in run release-1 (``make clock-report-top``), ``clk_core``
+reaches the partitions' clock pins at 2.221 to 2.407 ns at the slow
+corner and their sinks, from the views, at 3.940 to 4.725 ns; the top's
+port registers lie at a mean of 4.316 ns with 0.097 ns of skew, and
+``clk_reg``'s registers at 1.063 ns with 0.044 ns. Sign-off reads a clock
+skew of 0.477 ns, a port skew of 0.167 ns and a clock slew of 80 ps for
+the top, and 0.396 ns, 0.233 ns and 71 ps for the partition.
+
 10.3 Clock trunk layers
 -----------------------
 
@@ -923,7 +934,13 @@ level. In the global route of run part-route-2 the route guides put
 boxes at each pin. The routed wires of run part-route-4 put 93.3% of the
 trunk length on Metal3 and Metal4 and 6.6% on Metal2, below the 95% that
 the rule asks, with 199 of 398 trunk nets under the share, mostly in the
-Metal2 stubs at the tree buffers. The top's tree has not been routed.
+Metal2 stubs at the tree buffers. In run release-1 the trunks run 95.1%
+(partition) and 95.8% (top) of their length on Metal3 and above in all,
+but 247 of 604 partition nets and 228 of 442 top nets each fall below
+95%, mostly nets of a few um between a clock gate or delay cell and the
+next buffer, whose pins are joined on Metal2 inside their routing cells
+(``make compliance-part``, ``make compliance-top``; open, see
+``signoff/pending``).
 
 11. Power grid and IR drop
 ==========================
@@ -1021,9 +1038,9 @@ total        3.0%    36 mV
 The partition takes the larger share because its current passes through
 0.44 um rails, short jogs and 0.80 um straps, while the top carries it on
 TopMetal1 and 6.00 um TopMetal2 straps. The sign-off's static analysis of
-the routed partition (run part-route-4) found a drop of 1.33 mV, 0.11%,
-with ideal supplies at its TopMetal1 pins. The top has not been
-analysed.
+the routed partition found 0.09% in run release-1, with ideal supplies
+at its TopMetal1 pins, and the top 0.26% (VDD) and 0.20% (VSS) with ideal
+supplies at its TopMetal2 pins, both within their shares.
 
 12. Routing and manufacturability rules
 =======================================

@@ -39,7 +39,8 @@ Run top-route-8 ran the tree and later stages at commit 7c70a38 on
 top-route-7's placement (commit e0cdba3), with the partition of run
 part-route-8 and its sign-off run in the same build folder. Run
 top-route-9 is the top of commit ade9b6c from synthesis on, on the same
-partition.
+partition. Run release-1 is ``make release`` on a clean checkout of
+commit f9fca9d in an empty build folder, both levels from synthesis on.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -76,6 +77,8 @@ top-route-6  ase_top  GDS        -2.084   -18.43   -0.468    0        16,425    
 top-route-7  ase_top  GDS        +0.117   0        -0.365    0        not run   5324.16 x 1079.8 e0cdba3
 top-route-8  ase_top  GDS        +0.240   0        +0.055    0        0         5324.16 x 1079.8 7c70a38
 top-route-9  ase_top  GDS        +0.258   0        +0.016    0        0         5324.16 x 1079.8 ade9b6c
+release-1    ase_part GDS        +0.021   0        +0.041    0        0         1316.64 x 937.44 f9fca9d
+release-1    ase_top  GDS        +0.258   0        +0.016    0        0         5324.16 x 1079.8 f9fca9d
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -117,6 +120,8 @@ top-route-9  ase_top  GDS        +0.258   0        +0.016    0        0         
 * ``top-route-8.rst``: the top signed off, with its ECO stage
 * ``top-route-9.rst``: the partitions' scan enable chain off the top's
   fanout, flat timing's functional miss closed
+* ``release-1.rst``: release 1.0, ``make release`` on a clean checkout,
+  both levels SIGNOFF PASS, three own checks open
 
 3. RTL freeze
 =============

@@ -58,8 +58,8 @@ Global routing left no overflow, and detailed routing ended with 0
 violations after three antenna rounds (15.6 minutes). The ECO resized
 nothing, added one hold buffer (``u_dist/pin_valid``), and routed 23 nets
 again with 0 violations in 3.1 minutes. The flow's final timing read
--0.022 ns of hold at the fast corner on ``u_merge/rec_valid``, which
-sign-off read as +0.016 ns.
+-0.022 ns of hold at the fast corner on ``u_merge/rec_valid``, where
+sign-off's worst hold was +0.016 ns (its endpoint was not read).
 
 Sign-off
 ========

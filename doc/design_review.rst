@@ -545,9 +545,14 @@ run that shows it.
        tester input (10 ns in the 40 ns period), so each level meets its
        share and only flat timing sees the path (-2.774 ns, run
        top-route-8).
-     - None yet. A bound of the shift period less the tester's delay
-       (30 ns) failed sign-off's limit on ``set_max_delay`` (at most
-       7.512 ns), and meeting one core period needs the partitions'
-       reset bypass to change.
-     - Open: ``make flat-sta``, shift mode, slow corner, -2.604 ns in run
-       top-route-9 (``signoff/pending``, row flat-sta).
+     - A bound of the shift period less the tester's delay (30 ns)
+       failed sign-off's limit on ``set_max_delay`` (at most 7.512 ns).
+       Unit reset stages without bypass and outside the chains (commit
+       dc55209, reverted by 9f9b2f3): the partition closes with them (run
+       part-route-9), but the top did not route on the narrower partition
+       that the new netlist gives (run rc-2).
+     - Open: ``make flat-sta``, shift mode, slow corner, -2.604 ns in runs
+       top-route-9 and release-1 (``signoff/pending``, row flat-sta). With
+       the stages of dc55209 (partition of run part-route-9, top of run
+       release-1) flat timing passes in both modes at both corners, shift
+       slow +1.169 ns.

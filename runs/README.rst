@@ -41,6 +41,11 @@ part-route-8 and its sign-off run in the same build folder. Run
 top-route-9 is the top of commit ade9b6c from synthesis on, on the same
 partition. Run release-1 is ``make release`` on a clean checkout of
 commit f9fca9d in an empty build folder, both levels from synthesis on.
+Run rc-2 is ``make release`` on a clean checkout of commit dc55209; its
+top stopped at global route, whose figures before repair it gives. Run
+part-route-9 is the ECO and later stages of commit c362382 on rc-2's
+routed partition. Commit 9f9b2f3 reverted both commits, so neither run's
+design is the current one.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -79,6 +84,9 @@ top-route-8  ase_top  GDS        +0.240   0        +0.055    0        0         
 top-route-9  ase_top  GDS        +0.258   0        +0.016    0        0         5324.16 x 1079.8 ade9b6c
 release-1    ase_part GDS        +0.021   0        +0.041    0        0         1316.64 x 937.44 f9fca9d
 release-1    ase_top  GDS        +0.258   0        +0.016    0        0         5324.16 x 1079.8 f9fca9d
+rc-2         ase_part GDS        -0.063   -0.063   +0.042    0        0         1316.16 x 937.44 dc55209
+rc-2         ase_top  global rt. -4.438   -43.84   -1.424    0        not run   5322.24 x 1079.8 dc55209
+part-route-9 ase_part GDS        +0.064   0        +0.041    0        0         1316.16 x 937.44 c362382
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -122,6 +130,10 @@ release-1    ase_top  GDS        +0.258   0        +0.016    0        0         
   fanout, flat timing's functional miss closed
 * ``release-1.rst``: release 1.0, ``make release`` on a clean checkout,
   both levels SIGNOFF PASS, three own checks open
+* ``rc-2.rst``: unit reset stages without bypass; the partition's far
+  scan port and the top's detours at the merge arbiter
+* ``part-route-9.rst``: the ECO's diode hand-over, the partition signed
+  off, flat timing in shift passing with it
 
 3. RTL freeze
 =============
@@ -142,6 +154,12 @@ Two changes were made after the freeze, each for the reason given:
   ``rej_ready`` stall up to three older requests of each partition
   waited in the merge stages and left ahead of its four newest, which
   review finding DR-19 rules out.
+
+A third change, unit reset stages without the test-mode bypass and
+outside the chains (commit dc55209), was made for flat timing's miss in
+shift mode (run release-1, -2.604 ns) and reverted by commit 9f9b2f3
+after the top failed to route on the narrower partition that it gives
+(run rc-2).
 
 The die outlines at freeze are listed below. The partition's outline is
 the one that 52% starting utilization gives. The top's is set by the

@@ -133,7 +133,8 @@ part-route-9 ase_part GDS        +0.064   0        +0.041    0        0         
 * ``rc-2.rst``: unit reset stages without bypass; the partition's far
   scan port and the top's detours at the merge arbiter
 * ``part-route-9.rst``: the ECO's diode hand-over, the partition signed
-  off, flat timing in shift passing with it
+  off, flat timing in shift passing with it, and a trial holding the
+  partition's width
 
 3. RTL freeze
 =============

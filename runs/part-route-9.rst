@@ -73,4 +73,32 @@ partition, did not route.
 Outline trial
 =============
 
-TRIAL_RESULT
+A trial on a working tree of commit c362382 held the partition's die
+width at release 1.0's 1316.64 um (two lines in
+``flow/python/floorplan_part.py`` that set it after the derivation; not
+committed), and ran the partition from synthesis to its final views
+(``make final-part views-final-part``, 8 threads) and the top to global
+route on those views (``make grt-top`` with ``PART_VIEWS_DIR`` set, 8
+threads). Starting utilization on the floorplan is 52.0% (``make
+utilization-part`` in the trial's folder; 52.1% in release 1.0).
+
+* Partition, flow figures: global route -0.002 ns, ECO 1 before -0.674
+  ns, final +0.049 ns setup at the slow corner and +0.035 ns hold at the
+  fast corner. Its abstract is the same file as release 1.0's, byte for
+  byte. ``signoff run`` (its own ``--out``): SIGNOFF
+  PASS, 30 passed, setup +0.031 ns, hold +0.037 ns, IR drop 0.090%, clock
+  skew 0.460 ns, port skew 0.235 ns, clock slew 80 ps, 12.26 mW,
+  1,234,271 um2 (release 1.0's outline), mutants 28 of 30 and 16 of 20.
+* Top: clock tree, then global route with overflow 0 after 19 extra
+  iterations (as in release 1.0), no detoured net, 204 nets across the
+  north band at x = 3150 um (as in release 1.0); slow corner -0.362 ns
+  before repair, +0.209 ns setup and +0.102 ns hold after, fast-corner
+  hold +0.053 ns. The top's detailed route was started on this
+  database and had not ended when this record was written, so the
+  trial gives no routed top, sign-off or flat timing.
+
+So holding the outline when the netlist changes by 20 cells keeps the
+top's floorplan, and its global route, as signed off. What remains to
+land the reset change is that setting, committed with commits dc55209
+and c362382, and a release run from a clean checkout; the top's missing
+margin at the arbiter stays a weakness either way.

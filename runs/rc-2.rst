@@ -67,7 +67,7 @@ um further west. The top stopped in global route::
   [ERROR DPL-0036] Detailed placement failed.   (22 cells of merge path 2 and hold buffers)
 
 Cause: the global router removed its overflow (38 extra iterations,
-against 20 in release 1.0) by detouring 9 nets of the north band through
+against 19 in release 1.0) by detouring 9 nets of the north band through
 the channels beside ``u_part2`` and the south band, three of them clock
 nets of merge path 2 (``clknet_0_clk_north_2_out_regs`` 0.911 pF, its
 buffers' delay 2.05 ns, clock latency at path 2 6.34 ns against 4.3 ns).

@@ -93,9 +93,10 @@ utilization-part`` in the trial's folder; 52.1% in release 1.0).
   iterations (as in release 1.0), no detoured net, 204 nets across the
   north band at x = 3150 um (as in release 1.0); slow corner -0.362 ns
   before repair, +0.209 ns setup and +0.102 ns hold after, fast-corner
-  hold +0.053 ns. The top's detailed route was started on this
-  database and had not ended when this record was written, so the
-  trial gives no routed top, sign-off or flat timing.
+  hold +0.053 ns. ``make final-top`` then routed it with 0 router
+  violations; the flow's own final figures are +0.518 ns setup at the
+  slow corner and +0.015 ns hold at the fast corner. No sign-off run,
+  flat timing or own check was made on that top.
 
 So holding the outline when the netlist changes by 20 cells keeps the
 top's floorplan, and its global route, as signed off. What remains to

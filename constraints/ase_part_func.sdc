@@ -13,9 +13,9 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
-# test_mode selects the reset bypass and opens the clock gates for the
-# tester. It is held at 0 in functional operation and changes only between
-# test sessions, so functional timing is taken with it at 0.
+# test_mode opens the clock gates for the tester. It is held at 0 in
+# functional operation and changes only between test sessions, so
+# functional timing is taken with it at 0.
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation

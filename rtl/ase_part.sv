@@ -133,8 +133,10 @@ module ase_part #(
   // Unit resets
   // ==========================================================================
   // The port drives only these registers, so the reset paths into the units
-  // start from a register and get a whole cycle. The units leave reset one
-  // cycle after the top's own logic.
+  // start from a register and get a whole cycle, in shift as well, where a
+  // bypass would make the pin's path run through the top and the unit's
+  // reset logic in one core period (flat timing, shift mode). The units leave
+  // reset one cycle after the top's own logic.
   logic rst_front_end_n;
   logic rst_queue_n;
   logic rst_classifier_n;
@@ -144,35 +146,30 @@ module ase_part #(
   ase_reset_stage u_reset_front_end (
       .clk         (clk_core),
       .rst_n       (rst_core_n),
-      .test_mode   (test_mode),
       .rst_local_n (rst_front_end_n)
   );
 
   ase_reset_stage u_reset_queue (
       .clk         (clk_core),
       .rst_n       (rst_core_n),
-      .test_mode   (test_mode),
       .rst_local_n (rst_queue_n)
   );
 
   ase_reset_stage u_reset_classifier (
       .clk         (clk_core),
       .rst_n       (rst_core_n),
-      .test_mode   (test_mode),
       .rst_local_n (rst_classifier_n)
   );
 
   ase_reset_stage u_reset_decision (
       .clk         (clk_core),
       .rst_n       (rst_core_n),
-      .test_mode   (test_mode),
       .rst_local_n (rst_decision_n)
   );
 
   ase_reset_stage u_reset_control (
       .clk         (clk_core),
       .rst_n       (rst_core_n),
-      .test_mode   (test_mode),
       .rst_local_n (rst_control_n)
   );
 

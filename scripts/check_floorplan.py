@@ -454,7 +454,7 @@ def synchronizer_instances(rtl):
     because a shift must not change it.
     """
     names = set()
-    pattern = re.compile(r"^\s*(ase_sync|ase_reset_sync|ase_scan_stage)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(",
+    pattern = re.compile(r"^\s*(ase_sync|ase_reset_sync|ase_reset_stage|ase_scan_stage)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(",
                          re.MULTILINE | re.DOTALL)
     for path in glob.glob(os.path.join(rtl, "*.sv")):
         with open(path) as source:

@@ -251,10 +251,26 @@ proc eco_buffer_far_ports {scene reach} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block "${name}_out"]
-        [$buffer findITerm A] connect [$input getNet]
+        set driver_net [$input getNet]
+        [$buffer findITerm A] connect $driver_net
         $input disconnect
         $input connect $net
         [$buffer findITerm X] connect $net
+        # Antenna diodes that repair put on the driver's net nearer the
+        # port buffer than the driver move to the new net, which now makes
+        # that run. Left behind, one kept the driver's net 570 um long to
+        # the south edge, and the scan flop's Q saw 129 fF (scan_out[1],
+        # -0.063 ns at sign-off in run rc-2).
+        foreach iterm [$driver_net getITerms] {
+            if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found diode_x diode_y
+            if {abs($diode_x - $port_x) + abs($diode_y - $port_y) < abs($diode_x - $x) + abs($diode_y - $y)} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
         incr buffered
         incr ::eco_buffered
     }

@@ -8,5 +8,5 @@
 
 set synth(parameters)  {}
 set synth(blackboxes)  {}
-set synth(sync_module) ase_sync
+set synth(sync_module) {ase_sync ase_reset_stage$*}
 set synth(period_ns)   7.512

@@ -73,6 +73,25 @@ if wall_channel:
 core_width_um = (cell_area / utilization + blocked_um2) / stage.to_um(core_height)
 die_width = -(-um(core_width_um) // site_width) * site_width
 
+# A held width keeps the outline, and with it the top's floorplan, when a
+# netlist change moves the cell area by a few sites. It may not lie below the
+# derived width (the utilization would exceed its target) nor more than
+# floorplan(die_width_slack) above it.
+held_width = stage.number("floorplan(die_width)")
+if held_width > 0:
+    held = um(held_width)
+    if held % site_width:
+        fail(f"floorplan(die_width) {held_width} um is not a whole number of sites")
+    if held < die_width:
+        fail(f"floorplan(die_width) {held_width} um lies below the width that the cell area gives "
+             f"({stage.to_um(die_width)} um at {utilization:.0%}): the netlist grew, derive the width again")
+    slack = um(stage.number("floorplan(die_width_slack)"))
+    if held - die_width > slack:
+        fail(f"floorplan(die_width) {held_width} um lies {stage.to_um(held - die_width):.2f} um above the width "
+             f"that the cell area gives ({stage.to_um(die_width)} um), more than floorplan(die_width_slack)")
+    print(f"die width held at {held_width} um (the cell area gives {stage.to_um(die_width)} um)")
+    die_width = held
+
 # Zone 1 holds the front end and control, zone 2 the classifier, queue and
 # decision, each in proportion to its cell area.
 zone_area = {}

@@ -27,6 +27,19 @@ set floorplan(zone_2_units) {u_classifier/* u_decision/* u_queue/*}
 # have every Metal2 to Metal4 track there
 set floorplan(wall_channel) 1
 
+# The die width follows the cell area at floorplan(utilization), unless held
+# here (0 derives it). It is held at the width of release 1.0 (1316.64 um):
+# without the reset stages' bypass the netlist gives 1316.16 um, and that
+# 0.48 um moved the top's north band by up to 1.44 um, where the band east of
+# the merge arbiter has no routing margin (204 nets cross it at x 3150 um on
+# about 200 to 230 tracks); global route then detoured clock nets of merge
+# path 2 around u_part2 (run rc-2). With the width held, the top's global
+# route had no detour (run part-route-9's outline trial). The held width may
+# exceed the derived one by floorplan(die_width_slack) at most, so that the
+# starting utilization stays at its target within 0.1 point.
+set floorplan(die_width)       1316.64
+set floorplan(die_width_slack) 1.44
+
 set floorplan(back_gap)  2.88
 set floorplan(halo_pin)  9.60
 set floorplan(halo_back) 1.92

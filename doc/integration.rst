@@ -279,7 +279,11 @@ once in each domain beside the west pins (``u_scan_core``, ``u_scan_reg``),
 so every chain sees it one clock after the pin, in both directions.
 ``test_mode`` must be 1 for the whole test session. It opens every clock
 gate and bypasses both reset synchronizers, so the tester drives the
-resets directly and holds them inactive through shift. Shift runs at
+top's resets directly and holds them inactive through shift. The
+partitions' unit reset stages are not bypassed and stand outside the
+chains: the partitions follow ``rst_core_n`` one ``clk_core`` edge later,
+so the tester gives at least one ``clk_core`` edge with ``rst_core_n``
+high before the first shift edge. Shift runs at
 25 MHz (40 ns) on both clock pins, and the SRAMs are disabled while
 ``scan_en`` is 1.
 

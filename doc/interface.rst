@@ -385,9 +385,10 @@ out-of-range slots                      dropped and counted, never decoded
 ============
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block runs on ``clk_core`` and
-``clk_reg`` with every clock gate open, and with the reset synchronizers and
-the partitions' unit reset stages bypassed, so ``rst_core_n`` and
-``rst_reg_n`` act on the registers at once. Every register behind a clock
+``clk_reg`` with every clock gate open, and with the reset synchronizers
+bypassed, so ``rst_core_n`` and ``rst_reg_n`` act on the top's registers at
+once and on the partitions' registers one ``clk_core`` cycle later, through
+the partitions' unit reset stages, which are not bypassed. Every register behind a clock
 gate then loads its input on every edge of its clock, and functional
 results are not kept. In particular the partition settings (``DETECT`` to
 ``CONTROL``) reload on every edge from the partition's access data

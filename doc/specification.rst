@@ -67,8 +67,11 @@ register stage for each unit (``u_reset_front_end``, ``u_reset_queue``,
 port drives only these five registers and every unit's reset tree starts
 from a register. The top's own logic follows the pin by two or three
 clock cycles in both directions, and the partitions by three or four. In
-``test_mode`` the synchronizers and the unit stages are bypassed so that
-the tester controls reset directly. Registers that drive SRAM controls and output ports also
+``test_mode`` the top's synchronizers are bypassed so that the tester
+controls reset directly. The partitions' unit stages are not bypassed and
+are not in the scan chains: they pass the pin on one core cycle later in
+every mode, so the reset paths into the units start from a register in
+shift too, and the tester holds ``rst_core_n`` high through shift. Registers that drive SRAM controls and output ports also
 reset synchronously, and the SRAM wrapper holds ``A_MEN`` low while
 ``scan_en`` is 1.
 

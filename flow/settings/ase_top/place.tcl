@@ -45,10 +45,13 @@ set scan(domains) {
 set scan(upper_enables) {scan_enable_local u_scan_core_stage_north}
 
 # Flip-flops on each chain of a partition, as its global placement prints
-# them. The top's own segments are sized against these. The unit reset
-# registers added five, and with the old figures the top's shift
-# simulation measured every chain 2 to 4 bits longer (run top-route-6).
-set scan(partition_lengths) {745 745 745 746}
+# them ("Scan chains: 4, lengths ..."). The top's own segments are sized
+# against these, and the top's shift simulation compares the lengths that
+# the stitching prints with those it measures, so a stale entry fails it:
+# the unit reset registers added five (run top-route-6), and taking them
+# out of the chains again removed them (run rc-3: every top chain measured
+# 2 to 4 bits shorter than stitched).
+set scan(partition_lengths) {744 744 744 744}
 
 # ----------------------------------------------------------------------------
 # Fanout trees

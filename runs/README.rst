@@ -44,8 +44,12 @@ commit f9fca9d in an empty build folder, both levels from synthesis on.
 Run rc-2 is ``make release`` on a clean checkout of commit dc55209; its
 top stopped at global route, whose figures before repair it gives. Run
 part-route-9 is the ECO and later stages of commit c362382 on rc-2's
-routed partition. Commit 9f9b2f3 reverted both commits, so neither run's
-design is the current one.
+routed partition. Commit 9f9b2f3 reverted both commits, and commit
+6d1753f applied them again. Run rc-3 is ``make release`` on a clean
+checkout of commit 6112964 (the width held) in an empty build folder.
+Run release-2 is ``make release`` on a clean checkout of commit 6277809
+in rc-3's build folder: its partition stages were up to date by content
+and its figures repeat rc-3's, and the top ran from global placement on.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -87,6 +91,10 @@ release-1    ase_top  GDS        +0.258   0        +0.016    0        0         
 rc-2         ase_part GDS        -0.063   -0.063   +0.042    0        0         1316.16 x 937.44 dc55209
 rc-2         ase_top  global rt. -4.438   -43.84   -1.424    0        not run   5322.24 x 1079.8 dc55209
 part-route-9 ase_part GDS        +0.064   0        +0.041    0        0         1316.16 x 937.44 c362382
+rc-3         ase_part GDS        +0.031   0        +0.037    0        0         1316.64 x 937.44 6112964
+rc-3         ase_top  GDS        +0.376   0        +0.034    0        0         5324.16 x 1079.8 6112964
+release-2    ase_part GDS        +0.031   0        +0.037    0        0         1316.64 x 937.44 6277809
+release-2    ase_top  GDS        +0.278   0        +0.027    0        0         5324.16 x 1079.8 6277809
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -135,6 +143,10 @@ part-route-9 ase_part GDS        +0.064   0        +0.041    0        0         
 * ``part-route-9.rst``: the ECO's diode hand-over, the partition signed
   off, flat timing in shift passing with it, and a trial holding the
   partition's width
+* ``rc-3.rst``: the partition's width held; both levels SIGNOFF PASS and
+  flat timing passing, the top's scan lengths stale
+* ``release-2.rst``: release 2.0, both levels SIGNOFF PASS, flat timing
+  and scan shift passing, the per-net trunk share open
 
 3. RTL freeze
 =============
@@ -158,9 +170,10 @@ Two changes were made after the freeze, each for the reason given:
 
 A third change, unit reset stages without the test-mode bypass and
 outside the chains (commit dc55209), was made for flat timing's miss in
-shift mode (run release-1, -2.604 ns) and reverted by commit 9f9b2f3
-after the top failed to route on the narrower partition that it gives
-(run rc-2).
+shift mode (run release-1, -2.604 ns), reverted by commit 9f9b2f3 after
+the top failed to route on the narrower partition that it gives (run
+rc-2), and applied again by commit 6d1753f with the partition's width
+held (commit 6112964); flat timing passes with it (run release-2).
 
 The die outlines at freeze are listed below. The partition's outline is
 the one that 52% starting utilization gives. The top's is set by the

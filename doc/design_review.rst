@@ -548,11 +548,11 @@ run that shows it.
      - A bound of the shift period less the tester's delay (30 ns)
        failed sign-off's limit on ``set_max_delay`` (at most 7.512 ns).
        Unit reset stages without bypass and outside the chains (commit
-       dc55209, reverted by 9f9b2f3): the partition closes with them (run
-       part-route-9), but the top did not route on the narrower partition
-       that the new netlist gives (run rc-2).
-     - Open: ``make flat-sta``, shift mode, slow corner, -2.604 ns in runs
-       top-route-9 and release-1 (``signoff/pending``, row flat-sta). With
-       the stages of dc55209 (partition of run part-route-9, top of run
-       release-1) flat timing passes in both modes at both corners, shift
-       slow +1.169 ns.
+       dc55209, again in 6d1753f after the revert 9f9b2f3): the partition
+       closes with them (run part-route-9), but the top did not route on
+       the narrower partition that the new netlist gives (run rc-2), so
+       the partition's width is held at release 1.0's (commit 6112964).
+     - ``make flat-sta`` in run release-2 (release 2.0): pass in both
+       modes at both corners, shift slow +1.207 ns (-2.604 ns in run
+       release-1), hold +0.035 ns; both levels SIGNOFF PASS in the same
+       run.

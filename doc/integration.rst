@@ -53,13 +53,13 @@ and a north band. Its sizes come from the floorplan settings of the top
 ====================== ======================================= =================================
 Item                   Value                                   Source
 ====================== ======================================= =================================
-outline                5324.16 x 1079.82 um (4.93:1),          run release-1, floorplan report;
+outline                5324.16 x 1079.82 um (4.93:1),          run release-2, floorplan report;
                        5,749,135 um2                           lef/ase_top.lef SIZE
 origin                 lower-left corner at (0, 0)             LEF ``ORIGIN 0 0``
 placement grid         x on 0.48 um, y on 15.12 um             reserved tracks and rows of the
                                                                block continue the chip's
 orientation            R0                                      samples south, outputs north
-partition origins      x = 28.80, 1355.04, 2681.28, 4007.52;   run release-1, floorplan report
+partition origins      x = 28.80, 1355.04, 2681.28, 4007.52;   run release-2, floorplan report
                        y = 75.60
 partition outline      1316.64 x 937.44 um (1,234,271 um2)     specification, section 9.1
 ====================== ======================================= =================================
@@ -151,9 +151,9 @@ stubs under TopMetal1. The Metal5 density that results is listed below.
 =============================== ==============================================================
 Item                            Value
 =============================== ==============================================================
-partition Metal5 density        36.4% overall, 33.1% to 37.3% in 800 um windows (run release-1,
+partition Metal5 density        36.4% overall, 33.1% to 37.3% in 800 um windows (run release-2,
                                 ``make compliance-part``)
-top Metal5 density, outside the 0.8% overall, 0.0% to 1.7% in windows (run release-1,
+top Metal5 density, outside the 0.8% overall, 0.0% to 1.6% in windows (run release-2,
 partitions                      ``make compliance-top``)
 =============================== ==============================================================
 
@@ -178,15 +178,15 @@ must deliver the supply at the TopMetal2 pins.
 ============ ======= =========== ============================================ ==================================
 Level        Share   At 1.20 V   Measured from                                Result
 ============ ======= =========== ============================================ ==================================
-``ase_part`` 2.0%    24 mV       its TopMetal1 supply pins                    0.09% (run release-1,
+``ase_part`` 2.0%    24 mV       its TopMetal1 supply pins                    0.09% (run release-2,
                                                                               ``signoff run``)
-``ase_top``  1.0%    12 mV       its TopMetal2 pins to its rails and the      VDD 0.26% (3.10 mV), VSS 0.20%
-                                 partitions' TopMetal1 pins                   (run release-1, ``signoff run``)
+``ase_top``  1.0%    12 mV       its TopMetal2 pins to its rails and the      VDD 0.25% (3.04 mV), VSS 0.20%
+                                 partitions' TopMetal1 pins                   (run release-2, ``signoff run``)
 ============ ======= =========== ============================================ ==================================
 
 The block's power in the workload's steady phase, in which every sample
-closes an event at the full input rate, is 138.5 mW at the typical
-corner (``make power``, ``build/power/power.txt``, run release-1), of
+closes an event at the full input rate, is 136.5 mW at the typical
+corner (``make power``, ``build/power/power.txt``, run release-2), of
 which 6.5 mW is the SRAMs'. It is an estimate, because the
 activity is the RTL's and the logic between registers takes propagated
 activity, and the SRAM share rests on the kit's SRAM Liberty model.
@@ -205,26 +205,26 @@ extracted parasitics.
 =============================================== ================================== ==================================
 Item                                            Slow corner (ns)                   Fast corner (ns)
 =============================================== ================================== ==================================
-``clk_core`` at the partitions' clock pins      2.221 to 2.407                     0.909 to 0.984
-``clk_core`` at the partitions' sinks, from     3.940 to 4.725, means 4.239 to     1.597 to 1.921, means 1.721 to
-their views                                     4.425                              1.797
-``clk_core`` at every sink, the top's and the   2.221 to 4.725, skew 2.504         0.909 to 1.921, skew 1.012
+``clk_core`` at the partitions' clock pins      2.274 to 2.442                     0.940 to 1.004
+``clk_core`` at the partitions' sinks, from     3.988 to 4.722, means 4.271 to     1.615 to 1.930, means 1.740 to
+their views                                     4.439                              1.805
+``clk_core`` at every sink, the top's and the   2.274 to 4.722, skew 2.448         0.940 to 1.930, skew 0.990
 partitions'
-``clk_core`` port registers, mean and skew      4.316, skew 0.097                  1.753, skew 0.069
-(``smp_`` 4.358, ``rej_`` 4.333, ``rec_`` 4.300
+``clk_core`` port registers, mean and skew      4.363, skew 0.135                  1.781, skew 0.082
+(``smp_`` 4.434, ``rej_`` 4.371, ``rec_`` 4.342
 at the slow corner)
-``clk_reg`` registers, mean and skew            1.063, skew 0.044                  0.423, skew 0.012
-partition alone, registers                      1.811 to 2.374, mean 2.213,        0.716 to 0.939, skew 0.224
-                                                skew 0.562
-partition alone, port registers                 mean 2.200, skew 0.377             mean 0.875, skew 0.153
+``clk_reg`` registers, mean and skew            1.069, skew 0.058                  0.424, skew 0.006
+partition alone, registers                      1.815 to 2.348, mean 2.116,        0.705 to 0.930, skew 0.225
+                                                skew 0.533
+partition alone, port registers                 mean 2.133, skew 0.286             mean 0.846, skew 0.119
 =============================================== ================================== ==================================
 
 The figures come from ``make clock-report-top`` and ``make
-clock-report-part`` on the final databases of run release-1
+clock-report-part`` on the final databases of run release-2
 (``build/measure/clock_LEVEL.txt``). A partition's sinks are the
 arrival at its clock pin plus the least and greatest tree path of its
-view. Sign-off's own figures for the top are a clock skew of 0.477 ns, a port
-skew of 0.167 ns and a clock slew of 80 ps.
+view. Sign-off's own figures for the top are a clock skew of 0.441 ns, a port
+skew of 0.183 ns and a clock slew of 71 ps.
 
 Port budgets count from the mean clock arrival at the port registers
 (section 9), so the chip must deliver each clock to its pin with the
@@ -259,22 +259,23 @@ request or record leaves before.
 =======
 
 The block has full scan. Every register is a scan flip-flop except the
-synchronizer stages and the two scan enable stages. The chains are listed
+synchronizer stages, the two scan enable stages and the five unit reset
+stages of each partition. The chains are listed
 below, with the lengths that the shift simulation measured on the final
-netlists (``make scan-sim-top``, run release-1).
+netlists (``make scan-sim-top``, run release-2).
 
 ======= ============= =================== ======================================================
 Chain   Clock         Length              Contents
 ======= ============= =================== ======================================================
-0 to 3  ``clk_core``  1748, 1749,         top flops, then chain n of ``u_part0`` and ``u_part1``
-                      1749, 1749
-4, 5    ``clk_core``  2236, 2236          three partition chains of ``u_part2`` and
+0 to 3  ``clk_core``  1746, 1746,         top flops, then chain n of ``u_part0`` and ``u_part1``
+                      1747, 1746
+4, 5    ``clk_core``  2232, 2232          three partition chains of ``u_part2`` and
                                           ``u_part3`` each, no top flops
-6       ``clk_core``  1749                top flops, then chain 2 of ``u_part2`` and ``u_part3``
+6       ``clk_core``  1747                top flops, then chain 2 of ``u_part2`` and ``u_part3``
 7       ``clk_reg``   84                  register port flops
 ======= ============= =================== ======================================================
 
-Each partition has 4 chains, of 745, 745, 745 and 746 flip-flops. ``scan_en`` is registered
+Each partition has 4 chains of 744 flip-flops. ``scan_en`` is registered
 once in each domain beside the west pins (``u_scan_core``, ``u_scan_reg``),
 so every chain sees it one clock after the pin, in both directions.
 ``test_mode`` must be 1 for the whole test session. It opens every clock
@@ -309,10 +310,11 @@ The port budgets are 2.6 ns into ``smp_``, 3.4 ns on ``rej_``, 3.0 ns on
 every input and 20 fF on every output. The resets and the paths between
 ``clk_reg`` and ``clk_core`` are bounded to 7.512 ns rather than cut
 (specification, section 8.3), in ``shift`` too. In ``shift`` the bypassed
-``rst_core_n`` reaches the partitions' unit reset logic 9.807 ns after
-the pin in flat timing, beyond that bound (run release-1, open): the
-tester should hold the resets steady for a shift period before the first
-shift clock edge. The partition's files (``sdc/ase_part_*.sdc``)
+``rst_core_n`` ends at the partitions' unit reset stages, and flat timing
+meets the bound in both modes at both corners (shift, slow corner +1.207
+ns, run release-2). The tester holds the resets steady through shift and
+gives one ``clk_core`` edge with ``rst_core_n`` high before the first
+shift edge (section 8). The partition's files (``sdc/ase_part_*.sdc``)
 are needed only to time the partition alone.
 
 10. Own measures
@@ -326,11 +328,11 @@ final database otherwise) and are not part of the sign-off command.
 Measure                          Command                                     Report
 ================================ =========================================== =========================================
 starting utilization on the      ``make utilization-part``,                  ``build/measure/utilization_LEVEL_STAGE.txt``
-rows, 52% target                 ``make utilization-top``                    (run release-1: 52.1% and 51.7% at the
-                                                                             floorplan; 60.6% and 65.0% final)
+rows, 52% target                 ``make utilization-top``                    (run release-2: 52.0% and 51.7% at the
+                                                                             floorplan; 60.5% and 65.0% final)
 clock insertion delay and skew   ``make clock-report-part``,                 ``build/measure/clock_LEVEL.txt``
-                                 ``make clock-report-top``                   (run release-1, section 6)
-power from the workload          ``make power``                              ``build/power/power.txt`` (run release-1)
+                                 ``make clock-report-top``                   (run release-2, section 6)
+power from the workload          ``make power``                              ``build/power/power.txt`` (run release-2)
 reserved tracks in the abstract  ``make handoff``                            log of ``lef/ase_top.lef``
 ================================ =========================================== =========================================
 

@@ -523,13 +523,16 @@ are 0. In ``shift`` every partition port has 10 ns.
 
 Both reset pins enter their synchronizers as data and are bounded to one
 core period (7.512 ns) with the clock latency ignored, in ``shift`` too,
-where ``test_mode`` bypasses the synchronizers and the partitions' unit
-reset stages. Flat timing misses that bound in ``shift`` by 2.774 ns from
-the pin through the partitions' unit reset logic (run top-route-8), where
-each level meets its own share: the partition's shift constraints time its
-``rst_core_n`` pin as a tester input (10 ns in the 40 ns period). A bound
-of the shift period less the tester's delay (30 ns) would match them, but
-the limits hold every ``set_max_delay`` to one core period. Paths between
+where ``test_mode`` bypasses the synchronizers. The partitions' unit reset
+stages have no bypass, so in ``shift`` the pin's path ends at those
+registers and the reset paths into the units start from them. With the
+stages bypassed as well, flat timing missed the bound in ``shift`` by
+2.604 ns from the pin through the partitions' unit reset logic (run
+release-1), where each level met its own share, and a bound of the shift
+period less the tester's delay (30 ns) is beyond the limits, which hold
+every ``set_max_delay`` to one core period. Without that bypass flat
+timing meets the bound in both modes at both corners (run release-2:
+shift, slow corner +1.207 ns). Paths between
 ``clk_reg`` and ``clk_core`` are bounded in the same way in both directions,
 not cut. The core copies the held address and data at least one core
 period after the request synchronizer's first stage can see the request,
@@ -553,22 +556,28 @@ with strips of 75.60 um in the south and 77.36 um in the north.
 Starting utilization is the standard-cell area after scan insertion over
 the row area, which is the core less the macros, their halos and the wall
 channel (section 9.3). The width is the smallest multiple of the 0.48 um
-site that gives 52% for the cell area of the netlist. The derivation
-below uses the frozen netlist, with the unit reset registers, as the
-floorplan of run part-route-8 laid it out.
+site that gives 52% for the cell area of the netlist, unless the
+floorplan holds it (``floorplan(die_width)``): it is held at 1316.64 um,
+the width of release 1.0, because the frozen netlist without the unit
+reset registers in the chains gives one site less, and that shift of the
+top's north band made the top's global route detour clock nets (run
+rc-2). The flow stops if a held width lies below the derived one or more
+than 1.44 um above it. The derivation below uses the frozen netlist as
+the floorplan of run release-2 laid it out.
 
 =============================== ================================ ==============
 Item                            Derivation                       Value
 =============================== ================================ ==============
-cell area                       netlist after scan insertion     409,418 um2
-row area at 52%                 409,418 / 0.52                   787,342 um2
+cell area                       netlist after scan insertion     409,145 um2
+row area at 52%                 409,145 / 0.52                   786,817 um2
 macro columns with halos        792.04 x 516.40                  409,009 um2
 wall channel                    259.64 x 145.40                  37,752 um2
-core area                       sum of the three above           1,234,103 um2
-width                           1,234,103 / 937.44 = 1316.46,    1316.64 um
+core area                       sum of the three above           1,233,578 um2
+width derived                   1,233,578 / 937.44 = 1315.90,    1316.16 um
                                 rounded up to the site
+width held                      ``floorplan(die_width)``         1316.64 um
 row area laid out               rows cut by the keep-outs        786,158 um2
-starting utilization            409,418 / 786,158                52.1%
+starting utilization            409,145 / 786,158                52.0%
 die area                        1316.64 x 937.44                 1,234,271 um2
 =============================== ================================ ==============
 
@@ -743,11 +752,11 @@ Region              Units                                        Place
 west margin         two buffers of every net between the bands   whole margin
 =================== ============================================ ===========================
 
-On the rows of the top's own region, run release-1 measures 51.7% at the
+On the rows of the top's own region, run release-2 measures 51.7% at the
 floorplan (116,484 um2 of cells over 225,363 um2, ``make
 utilization-top``), 56.3% once placed and repaired and 65.0% in the final
 database, where the tree, the hold buffers and the antenna diodes have
-been added. The partition measures 52.1%, 55.9% and 60.6% at the same
+been added. The partition measures 52.0%, 55.9% and 60.5% at the same
 stages (``make utilization-part``).
 
 The register port comes first because its registers, when they shared a
@@ -917,13 +926,13 @@ repair at global route spread one branch's delay cells along the
 repeater row and put 1.5 ns between neighbouring branches (run
 top-route-7).
 
-As built in run release-1 (``make clock-report-top``), ``clk_core``
-reaches the partitions' clock pins at 2.221 to 2.407 ns at the slow
-corner and their sinks, from the views, at 3.940 to 4.725 ns; the top's
-port registers lie at a mean of 4.316 ns with 0.097 ns of skew, and
-``clk_reg``'s registers at 1.063 ns with 0.044 ns. Sign-off reads a clock
-skew of 0.477 ns, a port skew of 0.167 ns and a clock slew of 80 ps for
-the top, and 0.396 ns, 0.233 ns and 71 ps for the partition.
+As built in run release-2 (``make clock-report-top``), ``clk_core``
+reaches the partitions' clock pins at 2.274 to 2.442 ns at the slow
+corner and their sinks, from the views, at 3.988 to 4.722 ns; the top's
+port registers lie at a mean of 4.363 ns with 0.135 ns of skew, and
+``clk_reg``'s registers at 1.069 ns with 0.058 ns. Sign-off reads a clock
+skew of 0.441 ns, a port skew of 0.183 ns and a clock slew of 71 ps for
+the top, and 0.460 ns, 0.235 ns and 80 ps for the partition.
 
 10.3 Clock trunk layers
 -----------------------
@@ -937,9 +946,9 @@ level. In the global route of run part-route-2 the route guides put
 boxes at each pin. The routed wires of run part-route-4 put 93.3% of the
 trunk length on Metal3 and Metal4 and 6.6% on Metal2, below the 95% that
 the rule asks, with 199 of 398 trunk nets under the share, mostly in the
-Metal2 stubs at the tree buffers. In run release-1 the trunks run 95.1%
-(partition) and 95.8% (top) of their length on Metal3 and above in all,
-but 247 of 604 partition nets and 228 of 442 top nets each fall below
+Metal2 stubs at the tree buffers. In run release-2 the trunks run 95.9%
+(partition) and 96.1% (top) of their length on Metal3 and above in all,
+but 258 of 606 partition nets and 232 of 442 top nets each fall below
 95%, mostly nets of a few um between a clock gate or delay cell and the
 next buffer, whose pins are joined on Metal2 inside their routing cells
 (``make compliance-part``, ``make compliance-top``; open, see
@@ -1041,8 +1050,8 @@ total        3.0%    36 mV
 The partition takes the larger share because its current passes through
 0.44 um rails, short jogs and 0.80 um straps, while the top carries it on
 TopMetal1 and 6.00 um TopMetal2 straps. The sign-off's static analysis of
-the routed partition found 0.09% in run release-1, with ideal supplies
-at its TopMetal1 pins, and the top 0.26% (VDD) and 0.20% (VSS) with ideal
+the routed partition found 0.09% in run release-2, with ideal supplies
+at its TopMetal1 pins, and the top 0.25% (VDD) and 0.20% (VSS) with ideal
 supplies at its TopMetal2 pins, both within their shares.
 
 12. Routing and manufacturability rules

@@ -48,8 +48,9 @@ routed partition. Commit 9f9b2f3 reverted both commits, and commit
 6d1753f applied them again. Run rc-3 is ``make release`` on a clean
 checkout of commit 6112964 (the width held) in an empty build folder.
 Run release-2 is ``make release`` on a clean checkout of commit 6277809
-in rc-3's build folder: its partition stages were up to date by content
-and its figures repeat rc-3's, and the top ran from global placement on.
+in rc-3's build folder: the partition's stages were up to date by
+content and its figures repeat rc-3's, and the top ran from global
+placement on.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit

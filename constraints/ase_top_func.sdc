@@ -90,8 +90,8 @@ set_output_delay {*}$reg_outside -min 0.0  $register_outputs
 
 # Chain 7 belongs to the clk_reg domain and chains 0 to 6 to clk_core.
 # scan_en and test_mode reach both domains and are timed against clk_core.
-# scan_en meets the core stage beside the pins (u_scan_core), which feeds
-# the clk_reg stage (u_scan_reg) through a crossing bounded like every other.
+# scan_en meets one stage in each domain beside the pins: u_scan_core
+# against clk_core here, and u_scan_reg against clk_reg below.
 set core_test_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set core_half         [expr {0.5 * $core_period}]
@@ -104,6 +104,17 @@ set_output_delay {*}$core_outside -min 0.0        $core_test_outputs
 
 set_input_delay  {*}$reg_outside  -max $reg_half  [get_ports {scan_in[7]}]
 set_input_delay  {*}$reg_outside  -min 0.0        [get_ports {scan_in[7]}]
+
+# The tester sets scan_en within half a period of each clock's edge, as it
+# sets scan_in, so the pin is also stated against clk_reg for u_scan_reg.
+set_input_delay  {*}$reg_outside  -max $reg_half  -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_outside  -min 0.0        -add_delay [get_ports scan_en]
+# Each stage is timed against its own clock's statement of the pin. The
+# pairs that mix the two statements are no path of the design: the pin has
+# no clk_core timing towards u_scan_reg and no clk_reg timing towards
+# u_scan_core, so they are cut rather than bounded as crossings.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg]  -through [get_ports scan_en] -to [get_clocks clk_core]
 set_output_delay {*}$reg_outside  -max $reg_half  [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_outside  -min 0.0        [get_ports {scan_out[7]}]
 

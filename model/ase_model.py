@@ -235,6 +235,7 @@ class Output:
         self.value = value          # 64-bit record, or action code
         self.sample = sample        # sequence number of the closing sample
         self.discarded = discarded  # the merge drops it
+        self.repeat = False         # an unblock after the first of its event
 
     def __repr__(self):
         if self.kind == "record":
@@ -370,14 +371,18 @@ class Partition:
                 channel.ev_sq += q
             channel.dwell = min(channel.dwell + 1, 255)
 
-        # unblock at the dwell limit, straight to the reject queue; a dwell held at
-        # 255 by saturation makes no second request for the same event
+        # unblock once the dwell passes the limit, straight to the reject queue,
+        # and again at each later sample of the open event. The partition
+        # leaves out a request while an unblock of the channel still waits in
+        # its reject queue; the model has no queue timing, so every such request
+        # is marked as a repeat and the testbench decides whether it must appear.
         limit = settings.dwell_limit
-        reached = channel.dwell == limit + 1 and previous_dwell == limit
-        if 1 <= limit <= 254 and reached and self.enabled:
+        if 1 <= limit <= 254 and not boundary and previous_dwell >= limit and self.enabled:
             self.bump("unblocks")
             self.fresh[index] = True
-            outputs.append(Output("reject", number, ACTION_UNBLOCK, sequence))
+            output = Output("reject", number, ACTION_UNBLOCK, sequence)
+            output.repeat = previous_dwell > limit
+            outputs.append(output)
 
         if closed is not None and self.enabled:
             mean, dev, dwell8 = features(*closed)
@@ -739,7 +744,7 @@ def selftest():
     check("enabled count", unpack_record(outputs[0].value)["count"], 1)
 
     # blocked pore: constant current never closes an event, unblock at dwell 3 with
-    # limit 2, then the next event starts fresh with count 1
+    # limit 2 and at every later sample, then the next event starts fresh with count 1
     engine = Engine()
     engine.write(REG_PART + PREG_DECISION, 2 | 1 << 8 | 0x800 << 16)
     engine.write(REG_CAL + 0, 256 << 16)
@@ -747,7 +752,8 @@ def selftest():
     outputs = []
     for _ in range(40):
         outputs += engine.sample(0, 2048)
-    check("unblock", [(o.kind, o.sample, o.value) for o in outputs], [("reject", 2, ACTION_UNBLOCK)])
+    check("unblock", [(o.kind, o.sample, o.value, o.repeat) for o in outputs],
+          [("reject", n, ACTION_UNBLOCK, n > 2) for n in range(2, 40)])
     check("unblock fresh", engine.partitions[0].fresh[0], True)
 
     # open-pore event: a mean above open_level is counted and not classified

@@ -23,6 +23,7 @@ module ase_decision (
     // unblock requests from the front end
     input  logic        unblock_valid,
     input  logic [6:0]  unblock_channel,
+    output logic        unblock_waiting,
 
     // score write to B through the front end
     output logic        score_wr_valid,
@@ -155,6 +156,16 @@ module ase_decision (
           reject_data[i]  <= reject_data[(i + 1) % 4];
         end
       end
+    end
+  end
+
+  // An unblock of the front end's current channel that still waits here,
+  // queued or held, stops the front end from asking for it again
+  always_comb begin
+    unblock_waiting = unblock_held & (unblock_held_channel == unblock_channel);
+    for (int i = 0; i < 4; i++) begin
+      unblock_waiting = unblock_waiting
+                      | (reject_valid[i] & (reject_data[i] == {unblock_channel, ACTION_UNBLOCK}));
     end
   end
 

@@ -14,6 +14,7 @@ module ase_feature_builder (
     input  logic [7:0]         dwell_limit,
     input  logic signed [7:0]  open_level,
     input  logic               decision_enable,
+    input  logic               unblock_waiting,
 
     // multiplier
     output logic signed [7:0]  mean,
@@ -247,8 +248,11 @@ module ase_feature_builder (
   assign decide     = step[STEP_DECIDE] & decision_enable;
   assign open_pore  = (mean > open_level);
   assign classified = decide & boundary & ~open_pore;
+  // An open event past its limit asks again at each of its samples unless an
+  // unblock of the channel still waits in the reject queue, so a request that
+  // the queue dropped or that a clear decision-enable discarded is made again.
   assign unblock    = decide & ~boundary & (dwell_limit != 8'd0) & (dwell_limit != 8'd255)
-                    & (dwell == dwell_limit);
+                    & (dwell >= dwell_limit) & ~unblock_waiting;
 
   assign count_write     = classified & ~queue_full;
   assign evt_channel     = channel;

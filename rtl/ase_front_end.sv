@@ -22,6 +22,7 @@ module ase_front_end (
     input  logic [11:0] ref_target,
     input  logic [7:0]  open_level,
     input  logic        decision_enable,
+    input  logic        unblock_waiting,
 
     // clear after reset
     input  logic        clear_active,
@@ -230,6 +231,7 @@ module ase_front_end (
       .dwell_limit        (dwell_limit),
       .open_level         (open_level),
       .decision_enable    (decision_enable),
+      .unblock_waiting    (unblock_waiting),
       .mean               (mean),
       .mean_square        (product[15:0]),
       .new_square_product (second_square),

@@ -90,6 +90,7 @@ module ase_part #(
   logic        queue_full;
   logic        unblock_valid;
   logic [6:0]  unblock_channel;
+  logic        unblock_waiting;
   logic        open_valid;
   logic [6:0]  open_channel;
   logic        q_valid;
@@ -194,6 +195,7 @@ module ase_part #(
       .dwell_limit          (dwell_limit),
       .ref_target           (ref_target),
       .decision_enable      (decision_enable),
+      .unblock_waiting      (unblock_waiting),
       .clear_active         (clear_active),
       .clear_addr           (clear_addr),
       .cal_req              (cal_req),
@@ -320,6 +322,7 @@ module ase_part #(
       .decision_busy        (decision_busy),
       .unblock_valid        (unblock_valid),
       .unblock_channel      (unblock_channel),
+      .unblock_waiting      (unblock_waiting),
       .score_wr_valid       (score_wr_valid),
       .score_wr_channel     (score_wr_channel),
       .score_wr_score       (score_wr_score),

@@ -63,9 +63,10 @@ module ase_top (
   // ==========================================================================
   // scan_en is registered once in each domain before it reaches any scan
   // flop, because the run to the farthest partition and its tree do not fit
-  // in the half period that the pins leave it. Every chain therefore sees
-  // scan_en one clock late, and chain 7 two. The flow joins the top's own scan flops to
-  // scan_en_core or scan_en_reg by their clock.
+  // in the half period that the pins leave it. Both stages take the pin, so
+  // every chain sees scan_en one clock of its own domain after the pin. The
+  // flow joins the top's own scan flops to scan_en_core or scan_en_reg by
+  // their clock.
   logic scan_en_core;
   logic scan_en_reg;
 
@@ -76,13 +77,10 @@ module ase_top (
       .q     (scan_en_core)
   );
 
-  // The clk_reg stage takes the core stage's output and not the pin. The
-  // pin's input delay counts from the core tree's arrival of about 3.9 ns,
-  // which alone used up the one-period bound of a crossing into clk_reg.
   ase_scan_stage u_scan_reg (
       .clk   (clk_reg),
       .rst_n (reg_rst_n),
-      .d     (scan_en_core),
+      .d     (scan_en),
       .q     (scan_en_reg)
   );
 

@@ -62,12 +62,6 @@ from   = ["u_control.core_read_data"]
 to     = ["u_regport.reg_rdata"]
 reason = "the read data is held in the core while the acknowledge is high and is captured in clk_reg only on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_scan_core*"]
-to     = ["u_scan_reg*"]
-reason = "scan_en is held by the tester for whole shift and capture sequences, registered in the clk_core domain and once more in the clk_reg domain, so the clk_reg stage sees no change near its clock edge"
-
 # ----------------------------------------------------------------------------
 # Scan, added by the flow
 # ----------------------------------------------------------------------------

@@ -297,16 +297,18 @@ says *open* has no test or run yet.
        overflow (the trials and their overflow are listed there).
    * - DR-32
      - serious
-     - The clk_reg scan enable stage took ``scan_en`` from the pin. The
-       pin's input delay counts from the core tree's arrival of about 3.9
-       ns and is half a core period, so the crossing into clk_reg started
+     - With ``scan_en`` stated against ``clk_core`` only, the path from the
+       pin to the clk_reg scan enable stage was timed as a crossing into
+       clk_reg. The pin's input delay counts from the core tree's arrival
+       of about 3.9 ns and is half a core period, so the crossing started
        at 7.66 ns against its bound of 7.512 ns (-1.749 ns in run
        top-route-1).
-     - ``u_scan_reg`` takes the output of ``u_scan_core``, so chain 7 sees
-       ``scan_en`` two clocks late and the crossing starts at a register.
-     - Run top-route-2 (no setup miss on the crossing after global
-       route); the scan shift simulation of the top (two enable cycles
-       before the shift).
+     - ``u_scan_reg`` takes the pin, which is also stated against
+       ``clk_reg`` (half its period, specification 8.1), and the pairs that
+       mix the two statements are cut (specification 8.3). No path joins
+       ``u_scan_core`` and ``u_scan_reg``, and chain 7 sees ``scan_en`` one
+       ``clk_reg`` edge after the pin.
+     - open
    * - DR-33
      - moderate
      - Top chains were runs of the location order, so a chain could begin

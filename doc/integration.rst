@@ -242,16 +242,21 @@ section 2.2).
 Reset          Minimum assertion            Effect
 ============== ============================ =====================================================
 ``rst_core_n`` 4 ``clk_core`` cycles        core logic reset, outputs idle, ``reg_ack`` held
-                                            low until the partitions' 256-cycle clear ends
+                                            low until the top is ready (``STATUS`` bit 1)
 ``rst_reg_n``  1,000 ``clk_reg`` cycles     register port reset, no request accepted
                (20 us)
 ============== ============================ =====================================================
 
 Both clocks must run during reset. The resets may be applied in either
 order and alone. A sample may arrive in the first ``clk_core`` cycle after
-``rst_core_n`` ends and is dropped and counted until the clear is done, and
-the first register access may start in the first ``clk_reg`` cycle after
-``rst_reg_n`` ends. After power-up the host loads a weight image and then
+``rst_core_n`` ends. It is dropped and counted until the top is ready
+(``STATUS`` bit 1), which it becomes after reading every partition's
+``STATUS`` once the partitions' 256-cycle clears have ended. The first
+register access may start in the first ``clk_reg`` cycle after
+``rst_reg_n`` ends. An access that the core finished just before a core
+reset reached it still sends its acknowledge, so ``reg_ack`` can rise up
+to five ``clk_reg`` cycles after ``rst_core_n`` falls and then fall with
+``reg_req`` still high. The reset clears that access's effect. After power-up the host loads a weight image and then
 sets the decision-enable bit (interface document, section 5.1), and no
 request or record leaves before.
 

@@ -66,11 +66,15 @@ Port                        Dir    Width Function
 =========================== ====== ===== ============================================================
 ``clk_core``                in     1     core clock
 ``rst_core_n``              in     1     synchronized core reset from the top, active low,
-                                         registered once more for each unit
+                                         registered once more for each unit, which
+                                         take ``cfg_`` beats and samples from the second
+                                         cycle in which it is high
 ``smp_valid``               in     1     a sample for this partition
 ``smp_index``               in     8     local channel 0 to 127, or calibration index 128 or 129
 ``smp_data``                in     12    sample code
-``cfg_valid``               in     1     a configuration beat is on ``cfg_data``
+``cfg_valid``               in     1     a configuration beat for this partition is on
+                                         ``cfg_data``, raised only for the addressed
+                                         partition
 ``cfg_data``                in     16    configuration beat (section 2.2)
 ``cfg_rvalid``              out    1     an answer beat from this partition
 ``cfg_rdata``               out    16    answer beat, 0 while ``cfg_rvalid`` is 0
@@ -104,10 +108,11 @@ read data is held stable in the core while the acknowledge is high.
 2.2 Partition configuration bus
 -------------------------------
 
-The top reaches the partitions over one broadcast ``cfg_`` bus with a
-register stage at each partition. An access is an address beat followed,
-for a write, by two data beats (low half first). Only the addressed
-partition answers, with two beats on ``cfg_rvalid``/``cfg_rdata`` (read data,
+The top reaches the partitions over one ``cfg_`` bus with a register stage
+at each partition. ``cfg_data`` is broadcast, and the top raises only the
+addressed partition's ``cfg_valid``, so a partition ignores bits 14:13 of
+the address beat. An access is an address beat followed, for a write, by
+two data beats (low half first). Only the addressed partition answers, with two beats on ``cfg_rvalid``/``cfg_rdata`` (read data,
 or zeros for a write), and the band ORs the answers. One access is
 outstanding at a time, and a partition may delay its answer as long as
 it needs.
@@ -139,7 +144,10 @@ Code     Action
 
 Each partition queues up to 4 requests and hands the oldest on to its
 path in the merge. When a request arrives at a full queue, the oldest
-queued request is dropped and counted in ``REJECTS_DROPPED``.
+queued request is dropped and counted in ``REJECTS_DROPPED``. The offer on
+a partition's ``rej_`` port is the head of its queue, so it changes when
+the head is dropped and may change while ``rej_ready`` is 0. The top's
+pins keep the rule of section 1.1.
 
 A path holds at most one request. It takes the next request from its
 partition only after the previous one has entered the pin register, and
@@ -262,7 +270,8 @@ is bounded by 2,400 ``clk_core`` cycles.
   ``reg_ack`` rises after the fourth answer, so no word is outstanding in
   any partition when the next access starts. A write to the image in use
   while decision-enable is set is refused and counted in
-  ``WEIGHTS_REFUSED``.
+  ``WEIGHTS_REFUSED``. A refused write has no effect, and the low half
+  already held is kept.
 * ``CONTROL``: written to the four partitions in turn as addressed writes
   of their ``CONTROL`` register, and acknowledged after the fourth answer.
 * ``IMAGE``: each partition applies the new image at its next step boundary,
@@ -271,8 +280,8 @@ is bounded by 2,400 ``clk_core`` cycles.
 * A channel's calibration at ``0x2000 + c``: an access to partition ``c[1:0]``,
   local channel ``c[8:2]``.
 * A partition's own registers at ``0x4000 + 0x1000 * p``: passed through. A
-  write to the partition's weight space is refused, and reads of it
-  return the partition's W.
+  write to the partition's weight space is ignored and not counted in
+  ``WEIGHTS_REFUSED``, and reads of it return the partition's W.
 
 5. Registers
 ============
@@ -291,10 +300,12 @@ Address         Name               Access Fields
 0x0002          STATUS             R/W1C  [0] core_reset_seen (write 1 to clear), [1] ready,
                                           [2] image in use
 0x0003          IMAGE              RW     [0] image used by every partition (0 after reset)
-0x0004          SAMPLES_DROPPED    R      [15:0] samples dropped before the partitions were ready
+0x0004          SAMPLES_DROPPED    R      [15:0] samples dropped before the top was ready (``STATUS``
+                                          bit 1)
 0x0005          SLOTS_OUT_OF_RANGE R      [15:0] slots 520 to 1023
 0x0006          WEIGHTS_REFUSED    R      [15:0] weight writes refused
-0x1000-0x11FF   WEIGHT             W      ``0x1000 + 256 * image + 2 * word + half``, 32 bits a half
+0x1000-0x11FF   WEIGHT             W      ``0x1000 + 256 * image + 2 * word + half``, 32 bits a half,
+                                          reads return 0
 0x2000-0x21FF   CAL                RW     channel ``c`` at ``0x2000 + c``: [11:0] offset, [25:16] gain
 0x4000-0x7FFF   PART               RW     partition ``p`` register ``a`` at ``0x4000 + 0x1000 * p + a``
 =============== ================== ====== ===========================================================
@@ -350,6 +361,9 @@ host calibration against a sample's     the host access is held from the front e
 read-modify-write of B                  write-back, so a sample sees the old or the new calibration
                                         whole and the reseed is never overwritten
 host calibration against a score write  disjoint fields by bit mask, order free
+a write of ``DETECT``, ``ESTIMATOR``,   a sample or step in progress may use the old or the new value
+``DECISION`` or ``REFERENCE`` against   of each field, and samples that reach the pins and steps that
+samples or steps in flight              start after ``reg_ack`` use the new values
 front end against a score write on B    disjoint fields (the count is written by both only for one
                                         event of one channel, kept apart by the 2,048-cycle rule)
 clear after ``rst_core_n`` against host register requests wait until every partition has cleared

@@ -83,9 +83,16 @@ Reset            Effect
 ================ ================================================================
 ``rst_core_n``   All core logic returns to its reset state. ``rej_valid`` and
                  ``rec_valid`` are low, ``reg_ack`` is held low and samples are
-                 dropped. When it ends, every partition clears A, B and R
-                 (256 cycles). Until all four have cleared, samples are dropped
-                 and counted in ``SAMPLES_DROPPED`` and register requests wait.
+                 dropped. An access that the core finished just before the
+                 reset reached it is the exception: its acknowledge still
+                 crosses, so ``reg_ack`` can rise up to five ``clk_reg`` cycles
+                 after ``rst_core_n`` falls and then fall with ``reg_req`` still
+                 high, and the reset clears that access's effect. When the
+                 reset ends, every partition clears A, B and R (256 cycles).
+                 Until the top is ready (``STATUS`` bit 1), which it becomes
+                 after it has read every partition's ``STATUS``, samples are
+                 dropped and counted in ``SAMPLES_DROPPED`` and register
+                 requests wait.
                  The decision-enable bit is cleared, so no request or record
                  leaves until the host sets it again. W keeps its contents. The
                  register port domain sets its sticky ``core_reset_seen`` bit.
@@ -150,7 +157,9 @@ wide margin.
 
 * A partition receives at most one sample every 256 cycles. A sample that
   arrives while the partition's front end is still busy with the previous
-  one is dropped and counted in ``SAMPLES_DROPPED`` of that partition.
+  one is dropped and counted in ``SAMPLES_DROPPED`` of that partition. A
+  calibration sample does not make the front end busy, and it is dropped
+  and counted like any other when it arrives while the front end is busy.
 * Two samples of one channel are at least 2,048 cycles apart (the frame
   gives 33,280). This keeps a channel's classification and score write
   ahead of its next sample.
@@ -241,14 +250,20 @@ channel's event count ``count`` (7 bits, saturating at 127) and score
        dwell = min(dwell + 1, 255)
 
 The sums cover at most the first 64 samples of an event. If
-``DECISION.dwell_limit`` is between 1 and 254 and ``dwell`` after the
-sample equals ``dwell_limit + 1``, one unblock request is made for the
-channel while the event is still open. The front end sends it straight
-to the partition's reject queue, without the feature queue or the
-classifier, so a pore blocked at a constant current is released even
-though its event never closes. The 8-bit dwell field reaches 255, one
-more than the largest limit. A limit of 0 or 255 makes no request. The
-unblock also ends the molecule (section 5.5).
+``DECISION.dwell_limit`` is between 1 and 254, every sample that leaves
+the event open with ``dwell`` above ``dwell_limit`` makes an unblock
+request for the channel, unless an unblock request of the same channel
+still waits in the partition's reject queue. The front end sends it
+straight to that queue, without the feature queue or the classifier, so a
+pore blocked at a constant current is released even though its event
+never closes. An event thus makes its first request at the sample that
+takes ``dwell`` to ``dwell_limit + 1`` and one more at each later sample
+until it closes, and the 8-bit dwell field, which stops at 255, stays
+above every limit. A request that the full queue drops (interface
+document, section 3.1) or that a clear decision-enable discards (section
+5.6) is therefore made again at the channel's next sample. A limit of 0
+or 255 makes no request. Every unblock request also ends the molecule
+(section 5.5).
 
 4.5 Event features
 ------------------
@@ -380,7 +395,9 @@ request, with an unblock request, or with an open-pore event on its
 channel. Each partition keeps a fresh bit for each of its 128 channels,
 set by the unblock request or the open-pore event of that channel, and
 for every channel at once by ``rst_core_n``, by setting decision-enable,
-and by an image swap when the partition applies it. A step whose
+and by an image swap when the partition applies it. Every ``CONTROL`` write
+with bit 0 at 1 sets all fresh bits, even when the bit was already 1. An
+``IMAGE`` write of the image already in use is no swap and sets none. A step whose
 channel's fresh bit is set clears the bit and starts from ``h = 0``,
 ``score = 0`` and a count of 1 for this event, in place of the values read
 from R and forwarded from B. An eject already writes zeros to the
@@ -400,7 +417,9 @@ writes its ``CONTROL`` register. While it is clear, the front end runs
 (calibration, normalization, detection and accumulation), but closed events
 and unblock requests are discarded, no step runs, the feature queue is
 emptied, and all fresh bits are set. A step that is running when the bit
-clears finishes, and its request and record are discarded. Decisions and
+clears finishes, and its request and record are discarded. An open event
+whose dwell passed the limit while the bit was clear makes its unblock
+request at its first sample after the bit is set (section 4.4). Decisions and
 recurrent state therefore rest only on steps run with the enabled image.
 
 6. Top level
@@ -416,9 +435,10 @@ interface document (``doc/interface.rst``).
 The samples are registered at the south pins. Slots 520 and above are
 dropped and counted. The sample then travels along the south band with
 one register stage at each partition, and the partition whose number
-matches ``s[1:0]`` sees ``smp_valid``. Until every partition has finished its
-clear after ``rst_core_n``, samples are dropped and counted in
-``SAMPLES_DROPPED``.
+matches ``s[1:0]`` sees ``smp_valid``. After ``rst_core_n``, samples are dropped
+and counted in ``SAMPLES_DROPPED`` until the top is ready (``STATUS`` bit 1),
+which it becomes after it has read every partition's ``STATUS``. A partition
+answers that read only once its clear is done.
 
 6.2 Merge
 ---------
@@ -473,6 +493,10 @@ Ports                              Input (ns)       Output (ns)
 ``scan_``, ``test_`` (``func``)     50% of period    50% of period
 every port in ``shift``             10.0             10.0
 ================================== ================ =================
+
+``scan_in[7]`` and ``scan_out[7]`` count from ``clk_reg`` and the other scan
+and test ports from ``clk_core``. ``scan_en`` meets a register stage in each
+domain (section 2.1), so its budget is stated against both clocks.
 
 Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 Setup uncertainty is 0.225 ns and hold uncertainty 0.05 ns, with 5% early
@@ -534,7 +558,11 @@ every ``set_max_delay`` to one core period. Without that bypass flat
 timing meets the bound in both modes at both corners (run release-2:
 shift, slow corner +1.207 ns). Paths between
 ``clk_reg`` and ``clk_core`` are bounded in the same way in both directions,
-not cut. The core copies the held address and data at least one core
+not cut. The two statements of ``scan_en`` (section 8.1) make no crossing.
+Each scan enable stage is timed against its own clock's statement, and
+the pairs that mix the statements are cut, because the pin has no
+``clk_core`` timing towards ``u_scan_reg`` and no ``clk_reg`` timing towards
+``u_scan_core``. The core copies the held address and data at least one core
 period after the request synchronizer's first stage can see the request,
 so the bound keeps the bus settled before the copy. The read data is held
 while the acknowledge is high and obeys the same bound. No hold check

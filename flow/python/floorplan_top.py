@@ -438,10 +438,17 @@ def floorplan():
     # placement kept the stages' data registers near the partition pins and
     # ran every stage's gated clock and load enable along the band, so each
     # stage is held, data and control together, in a region a quarter of the
-    # way further to the arbiter. The last stage also holds its path's low
-    # record beats. The regions are sized from their cells at the north
-    # band's density and packed along the band so that none overlaps, since
-    # overlapping regions left the legalizer 255 cells it could not place.
+    # way further to the arbiter. The regions are sized from their cells at
+    # the north band's density and packed along the band so that none
+    # overlaps, since overlapping regions left the legalizer 255 cells it
+    # could not place.
+    #
+    # Each path's low record beats and beat count join the arbiter, so that
+    # 16-bit beats and not 64-bit records cross the arbiter's edges. With the
+    # beats in the last stages, the two paths on each side brought about 200
+    # nets to each edge against about 225 horizontal tracks, and the global
+    # router removed the overflow there by detouring clock nets of path 2
+    # around u_part2 (runs rc-2 and rc-4).
     band_box = regions["north_band"]
     stage_area = um(stage.number("floorplan(merge_stage_box)"))
     stage_cells = {}
@@ -456,7 +463,7 @@ def floorplan():
                 index = int(stage_match.group(2) or stage_match.group(3))
                 stage_cells.setdefault((path, index), []).append(inst)
             elif re.match(r"beat_count\[|g_beat\[\d\]\.(u_gate/|beat_data)", local):
-                stage_cells.setdefault((path, 2), []).append(inst)
+                stage_cells.setdefault("arbiter", []).append(inst)
         elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_selected|rec_select|merge_enable|rec_data|rej_channel|rej_action)\b"
                       r"|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
@@ -500,11 +507,11 @@ def floorplan():
 
     arbiter_x = north_centre
     path_x = [pin_centre([inst], ["rej_*", "rec_*"], "x") for inst in partitions]
-    # The last stage, which assembles the records, stands beside the arbiter,
-    # nearer for a nearer partition, so that an assembled record crosses at
-    # most one other path's last stage. With the last stages three quarters
-    # of the way, the far paths' records crossed every stage of the near
-    # paths, and the north band overflowed there (global route, 67.70 um band).
+    # The last stage stands beside the arbiter, nearer for a nearer
+    # partition, so that a path's beats cross at most one other path's last
+    # stage. With the last stages three quarters of the way, the far paths'
+    # records crossed every stage of the near paths, and the north band
+    # overflowed there (global route, 67.70 um band).
     targets = {"arbiter": arbiter_x}
     for path, x in enumerate(path_x):
         for index in range(2):

@@ -120,8 +120,8 @@ set floorplan(scan_repeater_box)    40.0
 
 # Buffer, its pins and its output net, on which the stitching joins the
 # top's own scan flops to the core enable (scan(domains) in place.tcl).
-# The stage's net then drives the repeater chain, the north band's copy
-# and the clk_reg stage only.
+# The stage's net then drives the repeater chain and the north band's copy
+# only.
 set floorplan(scan_local)           {sg13g2_buf_8 A X scan_enable_local}
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,8 @@ COMPLIANCE_FLAGS ?=
 
 CHECK_OPENROAD = openroad -python -exit -no_splash -threads 1
 
-.PHONY: check-floorplan-part check-floorplan-top compliance-part compliance-top check-selftest grid-check-top grid-selftest
+.PHONY: check-floorplan-part check-floorplan-top compliance-part compliance-top check-selftest grid-check-top grid-selftest \
+        scan-enable-check scan-enable-selftest
 
 check-floorplan-part:
 	$(CHECK_OPENROAD) scripts/check_floorplan.py ase_part $(PART_ODB) $(FLOORPLAN_FLAGS)
@@ -47,3 +48,18 @@ grid-check-top:
 
 grid-selftest:
 	$(PYTHON_EXE) tests/cases/grid_selftest.py $(SELFTEST_DIR)/grid
+
+# scan_en at the top must reach one stage flip-flop in each domain and
+# nothing else. This stands in for the crossing bound that sign-off asks on
+# the pairs that mix the pin's clk_core and clk_reg statements, which the
+# SDC cuts. The self-test joins a register port flip-flop to the pin.
+scan-enable-check:
+	$(CHECK_OPENROAD) scripts/scan_enable_check.py $(TOP_ODB)
+
+scan-enable-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(CHECK_OPENROAD) scripts/scan_enable_check.py $(TOP_ODB) --damage > $(SELFTEST_DIR)/scan_enable.log 2>&1; \
+	status=$$?; cat $(SELFTEST_DIR)/scan_enable.log; \
+	if [ $$status -ne 0 ] && grep -q '^SCAN ENABLE CHECK FAIL: scan_en reaches u_regport' $(SELFTEST_DIR)/scan_enable.log; then \
+	    echo "scan-enable-selftest: the damaged copy fails as it must"; \
+	else echo "scan-enable-selftest: the damaged copy was not caught"; exit 1; fi

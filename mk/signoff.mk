@@ -33,7 +33,7 @@ signoff-checks: final-part final-top
 	for check in sim-x scan-sim-part scan-sim-top flat-sta \
 	             "compliance-part PART_ODB=build/ase_part/6_final.odb COMPLIANCE_FLAGS=--require-routing" \
 	             "compliance-top TOP_ODB=build/ase_top/6_final.odb COMPLIANCE_FLAGS=--require-routing" \
-	             grid-check-top; do \
+	             grid-check-top "scan-enable-check TOP_ODB=build/ase_top/6_final.odb"; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "$$check pass"; else echo "$$check FAIL"; failed=1; fi; \
 	done; \
 	exit $$failed

@@ -167,12 +167,21 @@ module ase_merge (
   logic        rec_clk;
   logic [63:0] selected_record;
 
+  // Each side's two paths are selected on their own side first, so that one
+  // record and not two crosses to the pin register from each side. The
+  // north band has about 225 horizontal tracks beside the arbiter, and two
+  // records a side with their requests and clocks came to about 210 nets.
+  (* keep *) logic [63:0] west_record;
+  (* keep *) logic [63:0] east_record;
+
   assign rec_free        = ~rec_valid | rec_ready;
   assign rec_taken       = rec_selected ? 4'b0001 << rec_select : 4'b0000;
   assign rec_waiting     = record_valid & ~rec_taken;
   assign rec_advance     = ~rec_selected | rec_free;
   assign rec_load        = merge_enable & rec_selected & rec_free;
-  assign selected_record = record_data[rec_select];
+  assign west_record     = rec_select[0] ? record_data[1] : record_data[0];
+  assign east_record     = rec_select[0] ? record_data[3] : record_data[2];
+  assign selected_record = rec_select[1] ? east_record : west_record;
 
   always_comb begin
     if (!merge_enable) begin

@@ -443,12 +443,13 @@ def floorplan():
     # overlaps, since overlapping regions left the legalizer 255 cells it
     # could not place.
     #
-    # Each path's low record beats and beat count join the arbiter, so that
-    # 16-bit beats and not 64-bit records cross the arbiter's edges. With the
-    # beats in the last stages, the two paths on each side brought about 200
-    # nets to each edge against about 225 horizontal tracks, and the global
-    # router removed the overflow there by detouring clock nets of path 2
-    # around u_part2 (runs rc-2 and rc-4).
+    # The last stage also holds its path's low record beats, and the last
+    # stage of the path nearer the arbiter on each side holds that side's
+    # record select (floorplan(merge_side_selects)), so that one record a
+    # side crosses the arbiter's edge. With both records of a side crossing,
+    # about 200 nets met each edge against about 225 horizontal tracks, and
+    # the global router removed the overflow there by detouring clock nets
+    # of path 2 around u_part2 (runs rc-2 and rc-4).
     band_box = regions["north_band"]
     stage_area = um(stage.number("floorplan(merge_stage_box)"))
     stage_cells = {}
@@ -463,10 +464,57 @@ def floorplan():
                 index = int(stage_match.group(2) or stage_match.group(3))
                 stage_cells.setdefault((path, index), []).append(inst)
             elif re.match(r"beat_count\[|g_beat\[\d\]\.(u_gate/|beat_data)", local):
-                stage_cells.setdefault("arbiter", []).append(inst)
+                stage_cells.setdefault((path, 2), []).append(inst)
         elif re.match(r"u_merge/(rej_valid|rec_valid|rej_last|rec_selected|rec_select|merge_enable|rec_data|rej_channel|rej_action)\b"
                       r"|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
+
+    # A side's select is the cone of the merge's top-level gates behind its
+    # kept net, traced back until a register or a path's cell.
+    def merge_cone(front, claimed):
+        found = []
+        while front:
+            following = []
+            for inst in front:
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    if not iterm.isInputSignal() or net is None or net.isSpecial() or net.getSigType() != "SIGNAL":
+                        continue
+                    for other in net.getITerms():
+                        driver = other.getInst()
+                        if (not other.isOutputSignal() or driver.getId() in claimed or is_storage(driver)
+                                or not re.fullmatch(r"u_merge/[^/]+", flat_name(driver))
+                                or not driver.getMaster().isCore()):
+                            continue
+                        claimed.add(driver.getId())
+                        found.append(driver)
+                        following.append(driver)
+            front = following
+        return found
+
+    claimed = {inst.getId() for insts in stage_cells.values() for inst in insts}
+    for entry in stage.setting("floorplan(merge_side_selects)").split(";"):
+        if not entry.strip():
+            continue
+        net_name, path = entry.split()
+        pattern = re.compile(re.escape(net_name) + r"\[\d+\]")
+        drivers = []
+        for net in block.getNets():
+            if pattern.fullmatch(net.getName().replace("\\", "")):
+                # Bits that synthesis tied off have no driver
+                driver = net.getFirstOutput()
+                if driver is None:
+                    continue
+                if not re.fullmatch(r"u_merge/[^/]+", flat_name(driver.getInst())):
+                    fail(f"{net.getName()} is driven from outside the merge's gates")
+                if driver.getInst().getId() not in claimed:
+                    claimed.add(driver.getInst().getId())
+                    drivers.append(driver.getInst())
+        if not drivers:
+            fail(f"no net {net_name} for a side select")
+        cells = drivers + merge_cone(list(drivers), claimed)
+        stage_cells.setdefault((int(path), 2), []).extend(cells)
+        stage.report(f"  side select {net_name} to path {path}'s last stage, {len(cells)} cells")
 
     # The arbiter's own logic, the next state of its registers, joins the
     # arbiter: the merge's top-level gates are traced back from the arbiter
@@ -474,7 +522,6 @@ def floorplan():
     # neighbours instead, 209 of the 389 top-level gates went to the paths'
     # last stages, up to 700 um apart, and the reject grant's path crossed
     # the band four times (run top-route-6, setup -2.08 ns).
-    claimed = {inst.getId() for insts in stage_cells.values() for inst in insts}
     cone = []
     front = [inst for inst in stage_cells.get("arbiter", []) if is_storage(inst)]
     while front:

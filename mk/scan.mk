@@ -48,7 +48,8 @@ scan-sim-top: scan-netlist-top
 	    $(SCAN_NETLISTS)/ase_top.v $(SCAN_NETLISTS)/ase_part.v
 
 # The check must fail on a copy of each level's netlist with one scan input
-# opened.
+# opened. The top's capture case must also fail on a copy in which
+# u_scan_reg takes the output of u_scan_core instead of the scan_en pin.
 scan-sim-selftest: $(if $(filter ase_top,$(SCAN_SELFTEST)),scan-netlist-top,scan-netlist-part)
 	@failed=0; \
 	if [ -n "$(filter ase_part,$(SCAN_SELFTEST))" ]; then \

@@ -145,6 +145,110 @@ module scan_tb;
     end
   endtask
 
+`ifdef SCAN_TOP
+  // ===========================================================================
+  // Capture on clk_reg alone
+  // ===========================================================================
+
+  // The simulation script traces chain 7 in the netlist and declares
+  // REG_CHAIN_FLOPS with the D and Q pins of its flops, bit 0 at scan_in[7].
+  `include "reg_chain.svh"
+
+  logic [REG_CHAIN_FLOPS-1:0] reg_captured;
+  int                         reg_failed;
+
+  task automatic reg_report(input string step, input bit pin, input string expected_name, input string seen,
+                            input logic [REG_CHAIN_FLOPS-1:0] expected,
+                            input logic [REG_CHAIN_FLOPS-1:0] actual);
+    int matched;
+    int unknown;
+    matched = 0;
+    unknown = 0;
+    for (int flop = 0; flop < REG_CHAIN_FLOPS; flop++) begin
+      if (actual[flop] === expected[flop]) begin
+        matched++;
+      end
+      if (expected[flop] !== 1'b0 && expected[flop] !== 1'b1) begin
+        unknown++;
+      end
+    end
+    $display("REG %s: scan_en %0d, expected %s, seen %s, %0d of %0d match, %0d unknown",
+             step, pin, expected_name, seen, matched, REG_CHAIN_FLOPS, unknown);
+    if (matched != REG_CHAIN_FLOPS || unknown != 0 || (seen != "-" && seen != expected_name)) begin
+      reg_failed++;
+    end
+  endtask
+
+  // The bit shifted in is the complement of the first flop's D, so a shift
+  // and a capture always differ in that flop.
+  task automatic reg_edge(input string step, input bit pin, input bit capture);
+    logic [REG_CHAIN_FLOPS-1:0] shifted;
+    logic [REG_CHAIN_FLOPS-1:0] captured;
+    string seen;
+
+    scan_en    = pin;
+    scan_in[7] = reg_chain_d[0] !== 1'b1;
+    #(SHIFT_PERIOD / 2);
+    shifted  = {reg_chain_q[REG_CHAIN_FLOPS-2:0], scan_in[7]};
+    captured = reg_chain_d;
+    clk_reg  = 1'b1;
+    #(SHIFT_PERIOD / 2);
+    clk_reg  = 1'b0;
+
+    if (reg_chain_q === shifted) begin
+      seen = "shift";
+    end else if (reg_chain_q === captured) begin
+      seen = "capture";
+    end else begin
+      seen = "neither";
+    end
+    if (capture) begin
+      reg_captured = captured;
+      reg_report(step, pin, "capture", seen, captured, reg_chain_q);
+    end else begin
+      reg_report(step, pin, "shift", seen, shifted, reg_chain_q);
+    end
+  endtask
+
+  // scan_en falls for one clk_reg cycle while clk_core stands still. The
+  // chain must shift on the first edge after the fall, capture on the
+  // second and shift from the third on, and the captured bits must leave
+  // at scan_out[7].
+  task automatic reg_capture_case();
+    logic [REG_CHAIN_FLOPS-1:0] loaded;
+    logic [REG_CHAIN_FLOPS-1:0] unloaded;
+
+    reg_failed = 0;
+    scan_en    = 1'b1;
+
+    for (int cycle = 0; cycle < REG_CHAIN_FLOPS; cycle++) begin
+      scan_in[7] = $random(seed) & 1;
+      loaded     = {loaded[REG_CHAIN_FLOPS-2:0], scan_in[7]};
+      pulse(1'b0, 1'b1);
+    end
+    reg_report("load", 1'b1, "pattern", "-", loaded, reg_chain_q);
+
+    reg_edge("n-1", 1'b1, 1'b0);
+    reg_edge("n", 1'b0, 1'b0);
+    reg_edge("n+1", 1'b1, 1'b1);
+    unloaded[REG_CHAIN_FLOPS-1] = scan_out[7];
+    reg_edge("n+2", 1'b1, 1'b0);
+
+    for (int flop = REG_CHAIN_FLOPS - 2; flop >= 0; flop--) begin
+      unloaded[flop] = scan_out[7];
+      scan_in[7]     = 1'b0;
+      pulse(1'b0, 1'b1);
+    end
+    reg_report("unload", 1'b1, "captured", "-", reg_captured, unloaded);
+
+    if (reg_failed == 0) begin
+      $display("REG CAPTURE PASS");
+    end else begin
+      $display("REG CAPTURE FAIL");
+    end
+  endtask
+`endif
+
   // ===========================================================================
   // Shift and check
   // ===========================================================================
@@ -224,6 +328,10 @@ module scan_tb;
     end else begin
       $display("SCAN SHIFT FAIL");
     end
+
+`ifdef SCAN_TOP
+    reg_capture_case();
+`endif
     $finish;
   end
 

@@ -1032,17 +1032,26 @@ def grid():
         top1.append(("VDD", centre - pair_half, die.yMin(), die.yMax()))
         top1.append(("VSS", centre + pair_half, die.yMin(), die.yMax()))
 
-    # Pairs across the bands over each partition
+    # Pairs across the bands over each partition, none over the north band
+    # inside grid(top1_north_gap)
     south_band = (die.yMin(), min(part.yMin() for part in part_boxes) - clearance)
     north_band = (max(part.yMax() for part in part_boxes) + clearance, die.yMax())
+    gap_setting = stage.setting("grid(top1_north_gap)").split()
+    north_gap = (um(float(gap_setting[0])), um(float(gap_setting[1]))) if gap_setting else None
+    skipped = 0
     for part in part_boxes:
         centre = part.xMin() + top1_pitch // 2
         while centre + top1_pitch // 2 <= part.xMax():
             x = round_down(centre, track)
             for low, high in (south_band, north_band):
+                if north_gap and (low, high) == north_band and north_gap[0] <= x <= north_gap[1]:
+                    skipped += 1
+                    continue
                 top1.append(("VDD", x - pair_half, low, high))
                 top1.append(("VSS", x + pair_half, low, high))
             centre += top1_pitch
+    if north_gap and not skipped:
+        fail("grid(top1_north_gap) leaves out no TopMetal1 pair")
 
     for net, x, low, high in top1:
         box(net, "TopMetal1", x - top1_half, low, x + top1_half, high)

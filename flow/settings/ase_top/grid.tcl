@@ -23,6 +23,13 @@ set grid(top1_pair)      4.00
 set grid(top1_pitch)     30.24
 set grid(top1_clearance) 1.64
 
+# No band pair stands over the north band between these x (um), beside the
+# merge arbiter. The via stacks and Metal5 stubs under a pair take about 4
+# of the 27 horizontal tracks of a gcell, and the nets that cross the band
+# there (up to 215) overflowed exactly in the gcells under the pairs (run
+# rc-4). The rails there reach the pairs on either side, at most 76 um off.
+set grid(top1_north_gap) {2990.0 3100.0}
+
 # ----------------------------------------------------------------------------
 # TopMetal2
 # ----------------------------------------------------------------------------

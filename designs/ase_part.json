@@ -62,7 +62,10 @@
       "+test=resets_core +seed=6",
       "+test=resets_reg +seed=7",
       "+test=resets_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=test_mode +seed=9"
+      "+test=test_mode +seed=9",
+      "+test=arbitration +seed=10",
+      "+test=stall +seed=11",
+      "+test=decision_edge +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

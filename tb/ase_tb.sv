@@ -60,6 +60,8 @@ module ase_tb;
   localparam logic [7:0] FLAG_STALL       = 8'h04;
   localparam logic [7:0] FLAG_BURST       = 8'h08;
 
+  localparam logic [1:0] ACTION_UNBLOCK   = 2'd1;
+
   // register map
   localparam logic [15:0] REG_ID              = 16'h0000;
   localparam logic [15:0] REG_STATUS          = 16'h0002;
@@ -310,22 +312,6 @@ module ase_tb;
         return;
       end
       if (rej_expected[index][1:0] == action) begin
-        // Requests held back by rej_ready carry no more than channel and action,
-        // so a beat that fits a dropped old request and a kept new one is
-        // taken as the kept one, and the count is checked by REJECTS_DROPPED.
-        if ((flags & FLAG_OPTIONAL) != 0 && (flags & FLAG_STALL) != 0) begin
-          for (int i = 1; i < rej_queue[channel].size(); i++) begin
-            int later;
-            later = rej_queue[channel][i];
-            if (int'(rej_expected[later][55:32]) < samples_sent && rej_expected[later][1:0] == action
-                && (rej_expected[later][63:56] & FLAG_STALL) != 0
-                && (rej_expected[later][63:56] & FLAG_OPTIONAL) == 0) begin
-              rej_queue[channel].delete(i);
-              reject_cycle[int'(rej_expected[later][55:32])] = cycle;
-              return;
-            end
-          end
-        end
         void'(rej_queue[channel].pop_front());
         reject_cycle[sample_index] = cycle;
         if (action == 2'd0)
@@ -442,6 +428,13 @@ module ase_tb;
   bit         rej_was_valid;
   bit         rej_was_stalled;
 
+  // first request offered while rej_ready is held low
+  bit         held_window;
+  int         held_first_sample;
+  bit         held_offer_seen;
+  logic [8:0] held_offer_channel;
+  logic [1:0] held_offer_action;
+
   // requests held by a stall, checked when it ends
   bit         stall_capture;
   logic [8:0] stall_channel [$];
@@ -459,6 +452,11 @@ module ase_tb;
       rej_withdraw_cycle = cycle;
     rej_was_valid = rej_valid;
     rej_was_stalled = rej_valid && !rej_ready;
+    if (held_window && !held_offer_seen && rej_valid && !rej_ready) begin
+      held_offer_seen = 1'b1;
+      held_offer_channel = rej_channel;
+      held_offer_action = rej_action;
+    end
     if (trace && rej_valid && rej_ready)
       $display("TRACE cycle %0d: request channel %0d action %0d", cycle, rej_channel, rej_action);
     if (trace && rec_valid && rec_ready)
@@ -1056,6 +1054,106 @@ module ase_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Requests held by rej_ready
+  // ===========================================================================
+  // The model has no queue timing, so every request made while rej_ready is
+  // low comes as optional, and they are settled here when it rises. The
+  // first one waits at the pins. Each later one goes to its partition's
+  // queue, which keeps the four newest, and an unblock is not made while one
+  // of its own channel is queued. The cases make no second request within
+  // two cycles of the first stalled one, so none enters a merge path.
+
+  function automatic bit reject_pending(input int index);
+    int channel;
+    channel = int'(rej_expected[index][24:16]);
+    foreach (rej_queue[channel][i]) begin
+      if (rej_queue[channel][i] == index)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic remove_reject(input int index);
+    int channel;
+    channel = int'(rej_expected[index][24:16]);
+    foreach (rej_queue[channel][i]) begin
+      if (rej_queue[channel][i] == index) begin
+        rej_queue[channel].delete(i);
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle_held_requests();
+    int         queued [4][$];
+    int         listed;
+    int         kept;
+    int         dropped;
+    int         left_out;
+    bit         offer_found;
+    bit         waiting;
+    logic [8:0] channel;
+    logic [1:0] action;
+    int         partition;
+
+    listed = 0;
+    kept = 0;
+    dropped = 0;
+    left_out = 0;
+    offer_found = 1'b0;
+    for (int index = 0; index < rej_count; index++) begin
+      if ((rej_expected[index][63:56] & FLAG_STALL) == 0 || int'(rej_expected[index][55:32]) < held_first_sample
+          || int'(rej_expected[index][55:32]) >= samples_sent || !reject_pending(index))
+        continue;
+      listed++;
+      channel = rej_expected[index][24:16];
+      action = rej_expected[index][1:0];
+      partition = int'(channel[1:0]);
+
+      if (held_offer_seen && !offer_found && channel == held_offer_channel && action == held_offer_action) begin
+        offer_found = 1'b1;
+        rej_expected[index][56] = 1'b0;
+        kept++;
+        continue;
+      end
+
+      waiting = 1'b0;
+      foreach (queued[partition][k]) begin
+        if (action == ACTION_UNBLOCK && rej_expected[queued[partition][k]][24:16] == channel
+            && rej_expected[queued[partition][k]][1:0] == ACTION_UNBLOCK)
+          waiting = 1'b1;
+      end
+      if (waiting) begin
+        remove_reject(index);
+        left_out++;
+        continue;
+      end
+
+      if (queued[partition].size() == 4) begin
+        remove_reject(queued[partition].pop_front());
+        skipped_stall_rej[partition]++;
+        dropped++;
+      end
+      queued[partition].push_back(index);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      foreach (queued[p][k]) begin
+        rej_expected[queued[p][k]][56] = 1'b0;
+        kept++;
+      end
+    end
+    if (listed > 0 && !held_offer_seen)
+      fail($sformatf("rej_ready low: no request reached the pins, %0d were expected", listed));
+    else if (listed > 0 && !offer_found)
+      fail($sformatf("rej_ready low: the first request at the pins, channel %0d action %0d, was not expected",
+                     held_offer_channel, held_offer_action));
+    $display("NOTE rej_ready low: %0d requests kept, %0d dropped, %0d unblocks not made while one of their channel was queued",
+             kept, dropped, left_out);
+    held_window = 1'b0;
+  endtask
+
   // events of the model, the dropped ones among them seen as missing records
   task automatic check_event_drops(input int model_events [4]);
     logic [31:0] data;
@@ -1280,10 +1378,12 @@ module ase_tb;
     rej_ready = 1'b0;
   endtask
 
-  task automatic stall_release(input int count);
+  task automatic stall_release(input int count, input logic [31:0] dropped);
     int waited;
     int queued [4][$];
     host_sync(0);
+    for (int p = 0; p < 4; p++)
+      skipped_stall_rej[p] += int'(dropped[8 * p +: 8]);
     if (count != stall_group.size())
       fail($sformatf("stall: %0d requests expected, %0d listed", count, stall_group.size()));
     if (!rej_valid)
@@ -1818,6 +1918,13 @@ module ase_tb;
         OP_CORE_RESET_AT: core_reset_at(int'($signed(a)), int'(b), int'(c));
         OP_SYNC: host_sync(int'(a));
         OP_READY: begin
+          if (a == 0 && b == 0 && !held_window) begin
+            held_window = 1'b1;
+            held_first_sample = samples_sent;
+            held_offer_seen = 1'b0;
+          end else if (a == 0 && b != 0 && held_window) begin
+            settle_held_requests();
+          end
           if (a == 0) begin
             rej_ready_mode = int'(b);
             rej_ready_percent = int'(c);
@@ -1877,7 +1984,7 @@ module ase_tb;
           stall_expected_channel.push_back(b[8:0]);
           stall_expected_action.push_back(c[1:0]);
         end
-        OP_STALL_RELEASE: stall_release(int'(a));
+        OP_STALL_RELEASE: stall_release(int'(a), b);
         OP_DECISION_EDGE: decision_edge(int'(a), int'(b), int'(c));
         default: begin
           fail($sformatf("operation %0d: code 0x%02h unknown", index, code));

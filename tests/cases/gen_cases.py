@@ -8,7 +8,7 @@ import os
 import random
 import sys
 
-from stimulus import (Case, CaseError, FIGURE_FINAL, FIGURE_MAC_LANES, FIGURE_OVERRUNS,
+from stimulus import (Case, CaseError, FIGURE_FINAL, FIGURE_MAC_LANES, FIGURE_OVERRUNS, FLIGHT_CYCLES,
                       MARK_BURST_END, MARK_BURST_START, MARK_STEADY_END, MARK_STEADY_START,
                       model)
 
@@ -400,9 +400,9 @@ def case_long():
     # samples of a rotating channel odd, which a fresh bit that toggles
     # would show.
     #
-    # Local 0 of partition 0 stays blocked for nine samples after its unblock,
-    # so a dwell that left 255 and came back to the limit would show a second
-    # unblock.
+    # Local 0 of partition 0 stays blocked for nine samples after its first
+    # unblock. The dwell holds at 255, above the limit, so each of them asks
+    # again, and a dwell that wrapped past 255 would stop the requests.
     rotation = {p: [local for local in range(128) if local not in fast[p].values()] for p in range(4)}
     pointer = {p: 0 for p in range(4)}
     step = 0
@@ -433,7 +433,7 @@ def case_long():
             case.write(M.REG_CAL + slot, calibration(0, 256), sync=False)
 
     # Close both blocked pores' events. Local 0 has seen nine samples past
-    # the unblock with its dwell held at 255.
+    # its first unblock with its dwell held at 255.
     case.idle(2048)
     case.partition_write(0, M.PREG_DETECT, detect(threshold=0, var_floor=1))
     case.partition_write(2, M.PREG_DETECT, detect(threshold=0, var_floor=0xFFFF))
@@ -1023,7 +1023,8 @@ def case_arbitration():
 
 def case_stall():
     rng = random.Random(1111)
-    case = Case("stall", "rej_ready low for four frames while every partition ejects at every sample")
+    case = Case("stall", "rej_ready low for four frames while every partition ejects at every sample; "
+                         "unblocks lost to the reject queue or to decisions off are made again")
     signals = aligned_setup(case, rng)
     aligned_warm_up(case, signals)
     case.write(M.REG_CONTROL, 1)
@@ -1046,7 +1047,88 @@ def case_stall():
         aligned_frame(case, signals)
     case.idle(1200)
     case.drain()
+
+    lost_unblocks(case)
     return case
+
+
+# Blocked pores on locals that the aligned traffic leaves alone. No event
+# closes, so every sample from a channel's third on asks for an unblock.
+BLOCKED_PARTITION = 0
+BLOCKED_LOCALS = list(range(8, 15))
+DISCARDED_LOCAL = 16
+
+
+def blocked_slot(local):
+    return 4 * local + BLOCKED_PARTITION
+
+
+def lost_unblocks(case):
+    """Unblocks dropped by a full reject queue or discarded with decisions off are made again."""
+    settings = {BLOCKED_PARTITION: {M.PREG_DETECT: detect(threshold=255, var_floor=0xFFFF),
+                                    M.PREG_DECISION: decision(dwell_limit=2)}}
+    calibrations = {blocked_slot(local): calibration(2000, 256) for local in BLOCKED_LOCALS + [DISCARDED_LOCAL]}
+    configure(case, settings, {}, calibrations)
+
+    # request discarded with decisions off
+    discarded = blocked_slot(DISCARDED_LOCAL)
+    case.write(M.REG_CONTROL, 0)
+    for number in range(3):
+        case.sample(discarded, 2000, 2100)
+    # The write must not reach the partition before the third sample has
+    # left the front end, or its request is made after all.
+    case.idle(1200)
+    case.write(M.REG_CONTROL, 1)
+
+    # Seven channels reach the limit in the third round with rej_ready low.
+    # The first request waits at the pins and the next four in the queue, so
+    # the last two drop the second and the third.
+    case.ready(0, 0)
+    for number in range(3):
+        for local in BLOCKED_LOCALS:
+            case.sample(blocked_slot(local), 2000, 300)
+    case.idle(FLIGHT_CYCLES)
+    case.ready(0, 1)
+    case.drain()
+    case.check_drops()
+
+    # both lost requests made again at every later sample
+    dropped = blocked_slot(BLOCKED_LOCALS[2])
+    for number in range(30):
+        case.sample(dropped, 2000, 1100)
+        case.sample(discarded, 2000, 1000)
+    case.idle(1200)
+    read_counters(case, [BLOCKED_PARTITION], (M.PREG_UNBLOCKS,))
+    case.drain()
+
+    # The dropped channel's molecule gets state from two closed events and
+    # then ends with an unblock, so its next event starts fresh with count 1.
+    # The long run checks this on locals 0 and 1 only, and local 10 adds a
+    # channel number with bit 1 set. A setting may still apply to a sample
+    # in the front end, so each write waits until the last sample is through.
+    first_record = len(case.records)
+    for threshold, samples in ((0, 2), (255, 2), (0, 1)):
+        case.partition_write(BLOCKED_PARTITION, M.PREG_DETECT, detect(threshold=threshold, var_floor=0xFFFF))
+        for number in range(samples):
+            case.sample(dropped, 2000, 2100)
+        case.idle(1200)
+    case.drain()
+    counts = [record["count"] for record in records_of(case, first_record)]
+    if counts != [1, 2, 1]:
+        raise CaseError(f"stall: event counts {counts} around the unblock, expected [1, 2, 1]")
+
+    # Two channels with rej_ready low for three rounds. The first request
+    # waits at the pins, outside the queue, so its channel asks again in the
+    # second round. The other three requests of the last two rounds each
+    # find an unblock of their channel queued and are not made.
+    case.ready(0, 0)
+    for number in range(3):
+        for local in BLOCKED_LOCALS[:2]:
+            case.sample(blocked_slot(local), 2000, 1050)
+    case.idle(FLIGHT_CYCLES)
+    case.ready(0, 1)
+    case.drain()
+    case.check_drops()
 
 
 def case_decision_edge():

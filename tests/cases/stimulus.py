@@ -40,7 +40,7 @@ OP_CHECK_EVENT_DROPS = 0x15
 OP_CHECK_ORDER = 0x16     # a output (0 rej, 1 rec), b first sample, c second sample
 OP_STALL_BEGIN = 0x17     # rej_ready low, requests at the pins held for OP_STALL_RELEASE
 OP_STALL_EXPECT = 0x18    # a {group, partition}, b channel, c action
-OP_STALL_RELEASE = 0x19   # rej_ready high, the held requests checked against the expected ones
+OP_STALL_RELEASE = 0x19   # a requests, b drops {p3, p2, p1, p0}; rej_ready high, held requests checked
 OP_DECISION_EDGE = 0x1A   # a target partition, b stall partition, c attempts
 
 MARK_STEADY_START = 1
@@ -61,7 +61,7 @@ REG_RESET_HOST_AFTER = 1
 # Expected output flags
 FLAG_OPTIONAL = 1
 FLAG_ALTERNATIVE = 2
-FLAG_STALL = 4
+FLAG_STALL = 4            # made while rej_ready is low; the bench settles which leave when it rises
 FLAG_BURST = 8            # the event may be dropped at a full feature queue
 
 # Groups of the requests that wait out a reject stall, in the order they leave
@@ -209,15 +209,11 @@ class Case:
         self.op(OP_READY, output, mode, percent)
 
     def close_rej_stall(self):
-        # each partition keeps its four newest requests
+        # The held requests stay optional here. Which of them leave depends on
+        # the one that reached the pins first, and an unblock is not made
+        # while one of its channel waits, so the bench settles them.
         if self.time - self.last_output_time < FLIGHT_CYCLES:
             raise CaseError(f"{self.name}: rej_ready released with requests in flight")
-        newest = {}
-        for entry in self.rejects[self.rej_stall:]:
-            newest.setdefault(entry[2] & 3, []).append(entry)
-        for entries in newest.values():
-            for entry in entries[-4:]:
-                entry[0] &= ~FLAG_OPTIONAL
         self.rej_stall = None
 
     def close_rec_stall(self):
@@ -331,8 +327,9 @@ class Case:
             expected += [(STALL_QUEUED, p, entry) for entry in made[p][-4:]]
         for group, partition, entry in expected:
             self.op(OP_STALL_EXPECT, group << 8 | partition, entry[2], entry[3])
-        self.op(OP_STALL_RELEASE, len(expected))
-        return {p: len(entries) - 5 for p, entries in made.items()}
+        dropped = {p: len(entries) - 5 for p, entries in made.items()}
+        self.op(OP_STALL_RELEASE, len(expected), sum(dropped[p] << 8 * p for p in range(4)))
+        return dropped
 
     def decision_edge(self, target, stall, attempts):
         """Decisions cleared in the cycles around the end of a step, timed by the bench.

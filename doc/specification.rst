@@ -798,16 +798,21 @@ the chains are stitched, and the merge's scan flops take its north copy.
 Each merge path has three stages: the first two in regions a third and
 two thirds of the way from its partition's output pins to the arbiter
 under the north pins, and the last, which assembles the records, beside
-the arbiter. The arbiter's region holds its registers and every
-top-level gate of the merge in their input cones (591 cells, run
-top-route-7); joined by their neighbours instead, 209 of those gates went
-to the paths' last stages, and the reject grant crossed the band four
-times (run top-route-6). The core scan enable runs from ``u_scan_core`` along the
+the arbiter. The record select is split by side (``west_record``,
+``east_record``, then a final 2:1 select), and each side's select stands
+in the last stage of the path nearer the arbiter on that side, so that
+one record a side crosses the arbiter's edge. With two records a side,
+207 to 212 nets crossed the north band beside the arbiter against about
+225 horizontal tracks, and the global router detoured clock nets of
+merge path 2 around ``u_part2`` (runs rc-2 and rc-4). The arbiter's
+region holds its registers and every other top-level gate of the merge
+in their input cones; joined by their neighbours instead, 209 of those
+gates went to the paths' last stages, and the reject grant crossed the
+band four times (run top-route-6). The core scan enable runs from ``u_scan_core`` along the
 south band through ``sg13g2_buf_16`` repeaters 480 um apart, each in a
 region 40 um wide, with a tap buffer beside the ``scan_en`` pin of each
 partition. The stage's own net drives only the first repeater, the north
-band's copy, the ``clk_reg`` stage and one ``sg13g2_buf_8``
-(``scan_local``), behind which the stitching joins the top's own scan
+band's copy and one ``sg13g2_buf_8`` (``scan_local``), behind which the stitching joins the top's own scan
 flops. With those flops on the stage's net, the resizer hung the first
 repeater three fanout buffers deep (1.29 ns), and flat timing missed by
 0.022 ns into ``u_part3``'s scan enable tree (run top-route-8). ``test_mode`` has a tree of ``sg13g2_buf_8`` by location in
@@ -1044,14 +1049,20 @@ Metal5      stub under a TopMetal1 strap, in a rail gap      0.80
 TopMetal1   VDD and VSS pair in the west margin and in       2.00       4.00 between the pair
             every channel, die edge to die edge
 TopMetal1   VDD and VSS pair across each band, over the      2.00       30.24
-            partitions
+            partitions, none over the north band from x =
+            2990 to 3100 um
 TopMetal2   full-length strap, VDD and VSS in turn, first    6.00       15.12
             at y = 7.56 um
 =========== ================================================ ========== =============================
 
 A rail reaches a stub through a via stack and a Metal4 jog as in the
 partition. Stubs stand only under TopMetal1, so the other gaps stay free
-for the top's Metal5 signals. A 9.60 um channel holds its TopMetal1 pair,
+for the top's Metal5 signals. The stacks and stubs under a pair take
+about 4 of the 27 horizontal tracks of a gcell, and beside the merge
+arbiter, where up to 215 nets cross the north band, global route
+overflowed in exactly those gcells (run rc-4). The north band therefore
+has no pair between x = 2990 and 3100 um, and its rails there reach the
+pairs on either side, at most 76 um off. A 9.60 um channel holds its TopMetal1 pair,
 6.00 um across, with 1.80 um to each partition. TopMetal2 crosses the
 partitions' TopMetal1 pins with TopVia2 cuts every 1.96 um along the
 crossing. The planned height of 997.92 um takes 66 TopMetal2 straps, 33

@@ -24,7 +24,7 @@ ROUTE_COMMON := $(ROUTE_FLOW)/settings/platform.tcl $(ROUTE_FLOW)/scripts/common
 cts-part:   $(ROUTE_DIR)/4_cts.odb
 grt-part:   $(ROUTE_DIR)/5_1_grt.odb
 route-part: $(ROUTE_DIR)/5_route.odb
-eco-part:   $(ROUTE_DIR)/5_3_eco.odb
+eco-part:   $(ROUTE_DIR)/5_4_eco.odb
 final-part: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -87,7 +87,16 @@ $(ROUTE_DIR)/5_2_eco.spef: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/stamps/extract
 $(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/5_2_eco.odb $(ROUTE_DIR)/5_2_eco.spef $(ROUTE_DIR)/stamps/eco
 	ECO_IN=5_2_eco ECO_OUT=5_3_eco $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_3_eco.log $(ROUTE_FLOW)/scripts/eco.tcl
 
-$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_3_eco.odb $(ROUTE_DIR)/stamps/final
+# A third round, for a slew that the second round's routes pushed over
+# the SRAM's limit after its own check (an SRAM mask net on a buf_1, run
+# rc-4)
+$(ROUTE_DIR)/5_3_eco.spef: $(ROUTE_DIR)/5_3_eco.odb $(ROUTE_DIR)/stamps/extract
+	STAGE=5_3_eco $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_3_eco_extract.log $(ROUTE_FLOW)/scripts/extract.tcl
+
+$(ROUTE_DIR)/5_4_eco.odb: $(ROUTE_DIR)/5_3_eco.odb $(ROUTE_DIR)/5_3_eco.spef $(ROUTE_DIR)/stamps/eco
+	ECO_IN=5_3_eco ECO_OUT=5_4_eco $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_4_eco.log $(ROUTE_FLOW)/scripts/eco.tcl
+
+$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/5_4_eco.odb $(ROUTE_DIR)/stamps/final
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_final.log $(ROUTE_FLOW)/scripts/finish.tcl
 
 $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.odb $(ROUTE_DIR)/stamps/gds

@@ -7,7 +7,7 @@ source $flow_dir/scripts/route_common.tcl
 source $flow_dir/scripts/parasitics.tcl
 
 set start [clock seconds]
-load_corners $build_dir/5_3_eco.odb $cts(corners)
+load_corners $build_dir/5_4_eco.odb $cts(corners)
 set ::clock_tree_built 1
 read_constraints $level(sdc)
 

@@ -21,5 +21,7 @@ set route(eco_clock_slew) 0.19
 set route(eco_port_reach) 200.0
 
 # Setup slack that the sizing works to. Sign-off read the worst path 36 ps
-# below the final stage's own report in run part-route-8.
-set route(eco_setup_target) 0.05
+# below the final stage's own report in run part-route-8 and 38 ps below it
+# in run rc-4, where the last round's routes also took 41 ps off the slack
+# that its sizing reached, and the partition missed by 24 ps at 0.05.
+set route(eco_setup_target) 0.10

@@ -169,9 +169,12 @@ says *open* has no test or run yet.
      - serious
      - A pore blocked at constant current never closes an event, so an
        unblock made only with a closed event never comes.
-     - The front end sends the unblock while the event is open, when dwell
-       passes the limit, and the dwell field reaches 255.
-     - ``+test=long`` (blocked pore at constant current, unblock at limits 30 and 254, dwell held at 255).
+     - The front end sends the unblock while the event is open, at every
+       sample once dwell passes the limit unless an unblock of the channel
+       waits in the reject queue, and the dwell field reaches 255. A
+       request that the full queue drops or that a clear decision-enable
+       discards is therefore made again.
+     - ``+test=long`` (blocked pore at constant current, unblock at limits 30 and 254, dwell held at 255); ``+test=stall`` (a request dropped by the full queue and one discarded with decisions off, both made again at each later sample, and repeats left out while one is queued).
    * - DR-23
      - serious
      - A broadcast weight word acknowledged on the first answer can be
@@ -220,7 +223,9 @@ says *open* has no test or run yet.
        or after the clock tree. The top side: run top-route-8, whose
        sign-off timing passes in shift mode at every corner, and
        ``make scan-sim-top`` on it, which shifts through all eight chains
-       with every bit matched.
+       with every bit matched. ``make scan-sim-top`` also shifts and
+       captures chain 7 on ``clk_reg`` alone around a change of
+       ``scan_en`` (run rc-4).
    * - DR-28
      - serious
      - With the clock gates' test enable on ``scan_en``, a gate whose
@@ -308,7 +313,11 @@ says *open* has no test or run yet.
        mix the two statements are cut (specification 8.3). No path joins
        ``u_scan_core`` and ``u_scan_reg``, and chain 7 sees ``scan_en`` one
        ``clk_reg`` edge after the pin.
-     - open
+     - Run rc-4: sign-off timing of the top, and ``make scan-sim-top``,
+       whose chain 7 capture case fails on a netlist with the old
+       connection. ``make scan-enable-check`` holds the pin's cone to the
+       two stages, in place of the crossing bound that sign-off asks on the
+       cut pairs (listed in ``signoff/pending``).
    * - DR-33
      - moderate
      - Top chains were runs of the location order, so a chain could begin

@@ -53,13 +53,13 @@ and a north band. Its sizes come from the floorplan settings of the top
 ====================== ======================================= =================================
 Item                   Value                                   Source
 ====================== ======================================= =================================
-outline                5324.16 x 1079.82 um (4.93:1),          run release-2, floorplan report;
+outline                5324.16 x 1079.82 um (4.93:1),          run rc-4, floorplan report;
                        5,749,135 um2                           lef/ase_top.lef SIZE
 origin                 lower-left corner at (0, 0)             LEF ``ORIGIN 0 0``
 placement grid         x on 0.48 um, y on 15.12 um             reserved tracks and rows of the
                                                                block continue the chip's
 orientation            R0                                      samples south, outputs north
-partition origins      x = 28.80, 1355.04, 2681.28, 4007.52;   run release-2, floorplan report
+partition origins      x = 28.80, 1355.04, 2681.28, 4007.52;   run rc-4, floorplan report
                        y = 75.60
 partition outline      1316.64 x 937.44 um (1,234,271 um2)     specification, section 9.1
 ====================== ======================================= =================================
@@ -151,9 +151,9 @@ stubs under TopMetal1. The Metal5 density that results is listed below.
 =============================== ==============================================================
 Item                            Value
 =============================== ==============================================================
-partition Metal5 density        36.4% overall, 33.1% to 37.3% in 800 um windows (run release-2,
+partition Metal5 density        36.4% overall, 33.1% to 37.3% in 800 um windows (run rc-4,
                                 ``make compliance-part``)
-top Metal5 density, outside the 0.8% overall, 0.0% to 1.6% in windows (run release-2,
+top Metal5 density, outside the 0.8% overall, 0.0% to 1.5% in windows (run rc-4,
 partitions                      ``make compliance-top``)
 =============================== ==============================================================
 
@@ -178,15 +178,15 @@ must deliver the supply at the TopMetal2 pins.
 ============ ======= =========== ============================================ ==================================
 Level        Share   At 1.20 V   Measured from                                Result
 ============ ======= =========== ============================================ ==================================
-``ase_part`` 2.0%    24 mV       its TopMetal1 supply pins                    0.09% (run release-2,
+``ase_part`` 2.0%    24 mV       its TopMetal1 supply pins                    0.082% (0.98 mV, run rc-4,
                                                                               ``signoff run``)
-``ase_top``  1.0%    12 mV       its TopMetal2 pins to its rails and the      VDD 0.25% (3.04 mV), VSS 0.20%
-                                 partitions' TopMetal1 pins                   (run release-2, ``signoff run``)
+``ase_top``  1.0%    12 mV       its TopMetal2 pins to its rails and the      0.253% (3.04 mV)
+                                 partitions' TopMetal1 pins                   (run rc-4, ``signoff run``)
 ============ ======= =========== ============================================ ==================================
 
 The block's power in the workload's steady phase, in which every sample
-closes an event at the full input rate, is 136.5 mW at the typical
-corner (``make power``, ``build/power/power.txt``, run release-2), of
+closes an event at the full input rate, is 135.0 mW at the typical
+corner (``make power``, ``build/power/power.txt``, run rc-4), of
 which 6.5 mW is the SRAMs'. It is an estimate, because the
 activity is the RTL's and the logic between registers takes propagated
 activity, and the SRAM share rests on the kit's SRAM Liberty model.
@@ -214,17 +214,20 @@ partitions'
 (``smp_`` 4.434, ``rej_`` 4.371, ``rec_`` 4.342
 at the slow corner)
 ``clk_reg`` registers, mean and skew            1.069, skew 0.058                  0.424, skew 0.006
-partition alone, registers                      1.815 to 2.348, mean 2.116,        0.705 to 0.930, skew 0.225
-                                                skew 0.533
-partition alone, port registers                 mean 2.133, skew 0.286             mean 0.846, skew 0.119
+partition alone, registers                      1.688 to 2.352, mean 2.107,        0.651 to 0.914, skew 0.263
+                                                skew 0.664
+partition alone, port registers                 mean 2.128, skew 0.193             mean 0.841, skew 0.078
 =============================================== ================================== ==================================
 
-The figures come from ``make clock-report-top`` and ``make
-clock-report-part`` on the final databases of run release-2
-(``build/measure/clock_LEVEL.txt``). A partition's sinks are the
-arrival at its clock pin plus the least and greatest tree path of its
-view. Sign-off's own figures for the top are a clock skew of 0.441 ns, a port
-skew of 0.183 ns and a clock slew of 71 ps.
+The partition's rows come from ``make clock-report-part`` on the final
+database of run rc-4, and the top's rows from ``make clock-report-top``
+on that of run release-2 (``build/measure/clock_LEVEL.txt``). In run rc-4
+the top's report stopped on 66 drivers without parasitics (see the
+README), and the top's tree there was built by the same settings. A
+partition's sinks are the arrival at its clock pin plus the least and
+greatest tree path of its view. Sign-off's own figures for the top in run
+rc-4 are a clock skew of 0.516 ns, a port skew of 0.143 ns and a
+clock slew of 93 ps.
 
 Port budgets count from the mean clock arrival at the port registers
 (section 9), so the chip must deliver each clock to its pin with the
@@ -267,7 +270,7 @@ The block has full scan. Every register is a scan flip-flop except the
 synchronizer stages, the two scan enable stages and the five unit reset
 stages of each partition. The chains are listed
 below, with the lengths that the shift simulation measured on the final
-netlists (``make scan-sim-top``, run release-2).
+netlists (``make scan-sim-top``, run rc-4).
 
 ======= ============= =================== ======================================================
 Chain   Clock         Length              Contents
@@ -282,7 +285,11 @@ Chain   Clock         Length              Contents
 
 Each partition has 4 chains of 744 flip-flops. ``scan_en`` is registered
 once in each domain beside the west pins (``u_scan_core``, ``u_scan_reg``),
-so every chain sees it one clock after the pin, in both directions.
+so every chain sees it one clock of its own domain after the pin, in both
+directions. Both stages take the pin, so the tester meets the setup and
+hold of each clock for ``scan_en`` (half of each period, specification
+section 8.1), and chain 7 can be shifted and captured with ``clk_reg``
+alone.
 ``test_mode`` must be 1 for the whole test session. It opens every clock
 gate and bypasses both reset synchronizers, so the tester drives the
 top's resets directly and holds them inactive through shift. The
@@ -316,8 +323,9 @@ every input and 20 fF on every output. The resets and the paths between
 ``clk_reg`` and ``clk_core`` are bounded to 7.512 ns rather than cut
 (specification, section 8.3), in ``shift`` too. In ``shift`` the bypassed
 ``rst_core_n`` ends at the partitions' unit reset stages, and flat timing
-meets the bound in both modes at both corners (shift, slow corner +1.207
-ns, run release-2). The tester holds the resets steady through shift and
+meets the bound in ``shift`` at both corners (slow corner +0.854 ns, run
+rc-4). In ``func`` flat timing misses by 0.005 ns at the slow corner, from
+``rec_ready`` to a clock gate of merge path 2 (open, see the README). The tester holds the resets steady through shift and
 gives one ``clk_core`` edge with ``rst_core_n`` high before the first
 shift edge (section 8). The partition's files (``sdc/ase_part_*.sdc``)
 are needed only to time the partition alone.
@@ -333,11 +341,11 @@ final database otherwise) and are not part of the sign-off command.
 Measure                          Command                                     Report
 ================================ =========================================== =========================================
 starting utilization on the      ``make utilization-part``,                  ``build/measure/utilization_LEVEL_STAGE.txt``
-rows, 52% target                 ``make utilization-top``                    (run release-2: 52.0% and 51.7% at the
-                                                                             floorplan; 60.5% and 65.0% final)
+rows, 52% target                 ``make utilization-top``                    (run rc-4: 52.0% and 51.8% at the
+                                                                             floorplan; 60.3% and 65.2% final)
 clock insertion delay and skew   ``make clock-report-part``,                 ``build/measure/clock_LEVEL.txt``
-                                 ``make clock-report-top``                   (run release-2, section 6)
-power from the workload          ``make power``                              ``build/power/power.txt`` (run release-2)
+                                 ``make clock-report-top``                   (section 6)
+power from the workload          ``make power``                              ``build/power/power.txt`` (run rc-4)
 reserved tracks in the abstract  ``make handoff``                            log of ``lef/ase_top.lef``
 ================================ =========================================== =========================================
 

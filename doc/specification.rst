@@ -555,8 +555,8 @@ stages bypassed as well, flat timing missed the bound in ``shift`` by
 release-1), where each level met its own share, and a bound of the shift
 period less the tester's delay (30 ns) is beyond the limits, which hold
 every ``set_max_delay`` to one core period. Without that bypass flat
-timing meets the bound in both modes at both corners (run release-2:
-shift, slow corner +1.207 ns). Paths between
+timing meets the bound in ``shift`` at both corners (run rc-4: slow
+corner +0.854 ns). Paths between
 ``clk_reg`` and ``clk_core`` are bounded in the same way in both directions,
 not cut. The two statements of ``scan_en`` (section 8.1) make no crossing.
 Each scan enable stage is timed against its own clock's statement, and
@@ -780,11 +780,11 @@ Region              Units                                        Place
 west margin         two buffers of every net between the bands   whole margin
 =================== ============================================ ===========================
 
-On the rows of the top's own region, run release-2 measures 51.7% at the
-floorplan (116,484 um2 of cells over 225,363 um2, ``make
-utilization-top``), 56.3% once placed and repaired and 65.0% in the final
+On the rows of the top's own region, run rc-4 measures 51.8% at the
+floorplan (118,491 um2 of cells over 228,547 um2, ``make
+utilization-top``), 56.4% once placed and repaired and 65.2% in the final
 database, where the tree, the hold buffers and the antenna diodes have
-been added. The partition measures 52.0%, 55.9% and 60.5% at the same
+been added. The partition measures 52.0%, 55.8% and 60.3% at the same
 stages (``make utilization-part``).
 
 The register port comes first because its registers, when they shared a
@@ -963,9 +963,11 @@ As built in run release-2 (``make clock-report-top``), ``clk_core``
 reaches the partitions' clock pins at 2.274 to 2.442 ns at the slow
 corner and their sinks, from the views, at 3.988 to 4.722 ns; the top's
 port registers lie at a mean of 4.363 ns with 0.135 ns of skew, and
-``clk_reg``'s registers at 1.069 ns with 0.058 ns. Sign-off reads a clock
-skew of 0.441 ns, a port skew of 0.183 ns and a clock slew of 71 ps for
-the top, and 0.460 ns, 0.235 ns and 80 ps for the partition.
+``clk_reg``'s registers at 1.069 ns with 0.058 ns; in run rc-4 that report
+stopped on the unloaded side-select drivers (see the README). Sign-off
+reads in run rc-4 a clock skew of 0.516 ns, a port skew of 0.143 ns
+and a clock slew of 93 ps for the top, and 0.474 ns, 0.249 ns and 76
+ps for the partition.
 
 10.3 Clock trunk layers
 -----------------------
@@ -979,9 +981,9 @@ level. In the global route of run part-route-2 the route guides put
 boxes at each pin. The routed wires of run part-route-4 put 93.3% of the
 trunk length on Metal3 and Metal4 and 6.6% on Metal2, below the 95% that
 the rule asks, with 199 of 398 trunk nets under the share, mostly in the
-Metal2 stubs at the tree buffers. In run release-2 the trunks run 95.9%
-(partition) and 96.1% (top) of their length on Metal3 and above in all,
-but 258 of 606 partition nets and 232 of 442 top nets each fall below
+Metal2 stubs at the tree buffers. In run rc-4 the trunks run 95.7%
+(partition) and 95.9% (top) of their length on Metal3 and above in all,
+but 244 of 605 partition nets and 258 of 479 top nets each fall below
 95%, mostly nets of a few um between a clock gate or delay cell and the
 next buffer, whose pins are joined on Metal2 inside their routing cells
 (``make compliance-part``, ``make compliance-top``; open, see
@@ -1089,9 +1091,9 @@ total        3.0%    36 mV
 The partition takes the larger share because its current passes through
 0.44 um rails, short jogs and 0.80 um straps, while the top carries it on
 TopMetal1 and 6.00 um TopMetal2 straps. The sign-off's static analysis of
-the routed partition found 0.09% in run release-2, with ideal supplies
-at its TopMetal1 pins, and the top 0.25% (VDD) and 0.20% (VSS) with ideal
-supplies at its TopMetal2 pins, both within their shares.
+the routed partition found 0.082% in run rc-4, with ideal supplies
+at its TopMetal1 pins, and the top 0.253% with ideal supplies at its
+TopMetal2 pins, both within their shares.
 
 12. Routing and manufacturability rules
 =======================================

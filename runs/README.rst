@@ -50,7 +50,9 @@ checkout of commit 6112964 (the width held) in an empty build folder.
 Run release-2 is ``make release`` on a clean checkout of commit 6277809
 in rc-3's build folder: the partition's stages were up to date by
 content and its figures repeat rc-3's, and the top ran from global
-placement on.
+placement on. Run rc-4 built both levels in one folder while commits
+2012755 to 03ec80f followed, make running each stage whose inputs had
+changed; its rows give the figures of commit 03ec80f's layouts.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -96,6 +98,8 @@ rc-3         ase_part GDS        +0.031   0        +0.037    0        0         
 rc-3         ase_top  GDS        +0.376   0        +0.034    0        0         5324.16 x 1079.8 6112964
 release-2    ase_part GDS        +0.031   0        +0.037    0        0         1316.64 x 937.44 6277809
 release-2    ase_top  GDS        +0.278   0        +0.027    0        0         5324.16 x 1079.8 6277809
+rc-4         ase_part GDS        +0.071   0        +0.031    0        0         1316.64 x 937.44 03ec80f
+rc-4         ase_top  GDS        +0.158   0        +0.051    0        0         5324.16 x 1079.8 03ec80f
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -148,6 +152,8 @@ release-2    ase_top  GDS        +0.278   0        +0.027    0        0         
   flat timing passing, the top's scan lengths stale
 * ``release-2.rst``: release 2.0, both levels SIGNOFF PASS, flat timing
   and scan shift passing, the per-net trunk share open
+* ``rc-4.rst``: release 3.0, the unblock and scan enable repairs, the top's
+  north band at the arbiter, the partition's third ECO round
 
 3. RTL freeze
 =============
@@ -175,6 +181,21 @@ shift mode (run release-1, -2.604 ns), reverted by commit 9f9b2f3 after
 the top failed to route on the narrower partition that it gives (run
 rc-2), and applied again by commit 6d1753f with the partition's width
 held (commit 6112964); flat timing passes with it (run release-2).
+
+Three more changes followed, each for a failing case (run rc-4):
+
+* Unblock requests (commit 2012755). An unblock that the full reject
+  queue dropped, or that a clear decision-enable discarded, was never
+  made again, so the pore stayed blocked. The request is now made at
+  every sample of an open event past its limit unless an unblock of the
+  channel waits in the reject queue.
+* The clk_reg scan enable stage takes the ``scan_en`` pin again (commit
+  2012755). Fed from the core stage, chain 7 saw ``scan_en`` only after a
+  ``clk_core`` and then a ``clk_reg`` edge, so its first capture was taken
+  as a shift when both clocks were pulsed together. The pin is now stated
+  against each clock, and the pairs that mix the statements are cut.
+* The record mux selects each side's two paths first (commit 3377afe),
+  so that one record a side crosses the north band beside the arbiter.
 
 The die outlines at freeze are listed below. The partition's outline is
 the one that 52% starting utilization gives. The top's is set by the

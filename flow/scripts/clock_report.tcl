@@ -37,15 +37,54 @@ file mkdir [file dirname $report]
 foreach corner $corners {
     tee -quiet -file $report.spef_$corner [list read_spef -corner $corner ${spef_prefix}_$corner.spef]
 }
-tee -quiet -file $report.annotation {report_parasitic_annotation}
+# A driver without parasitics fails the report where it has a load. A driver
+# without any leaf load has no wire to extract and is listed apart, as in the
+# flat timing.
+tee -quiet -file $report.annotation {report_parasitic_annotation -report_unannotated}
 set channel [open $report.annotation r]
 set text [read $channel]
 close $channel
 if {![regexp {Found (\d+) unannotated drivers} $text match unannotated]} {
     error "clock report: no annotation count in $report.annotation"
 }
-if {$unannotated > 0} {
-    error "clock report: $unannotated drivers without parasitics, see $report.annotation"
+set section 0
+set missing {}
+set unloaded {}
+foreach line [split $text \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line match part]} {
+        set section [expr {$part eq ""}]
+        continue
+    }
+    if {!$section || ![regexp {^ (\S.*)$} $line match name]} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "clock report: unannotated driver $name not found in the netlist"
+    }
+    set loads 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [$other is_load]} {
+            incr loads
+        }
+    }
+    $pins finish
+    if {$loads == 0} {
+        lappend unloaded $name
+    } else {
+        lappend missing $name
+    }
+}
+if {[llength $missing] + [llength $unloaded] != $unannotated} {
+    error "clock report: $unannotated unannotated drivers counted, [expr {[llength $missing] + [llength $unloaded]}] listed in $report.annotation"
+}
+if {[llength $missing] > 0} {
+    error "clock report: [llength $missing] loaded drivers without parasitics, see $report.annotation"
+}
+if {[llength $unloaded] > 0} {
+    puts "Drivers without loads, not annotated: [llength $unloaded]"
 }
 foreach corner $corners {
     set channel [open $report.spef_$corner r]

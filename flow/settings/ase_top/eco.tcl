@@ -13,5 +13,8 @@ set route(eco_setup_rounds) 30
 set route(eco_clock_slew)   0.19
 set route(eco_port_reach)   200.0
 # Sign-off read 0.085 ns less than the ECO's own timing on the worst
-# path of run top-route-8, so paths under 0.20 ns are sized.
-set route(eco_setup_target) 0.20
+# path of run top-route-8 (0.10 ns in run rc-4). Flat timing of run rc-4,
+# whose port budgets count from the mean arrival over every register,
+# the partitions' included, read 0.16 ns less than sign-off on the
+# rec_ready paths into the merge, so paths under 0.35 ns are sized.
+set route(eco_setup_target) 0.35

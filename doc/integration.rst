@@ -205,29 +205,27 @@ extracted parasitics.
 =============================================== ================================== ==================================
 Item                                            Slow corner (ns)                   Fast corner (ns)
 =============================================== ================================== ==================================
-``clk_core`` at the partitions' clock pins      2.274 to 2.442                     0.940 to 1.004
-``clk_core`` at the partitions' sinks, from     3.988 to 4.722, means 4.271 to     1.615 to 1.930, means 1.740 to
-their views                                     4.439                              1.805
-``clk_core`` at every sink, the top's and the   2.274 to 4.722, skew 2.448         0.940 to 1.930, skew 0.990
+``clk_core`` at the partitions' clock pins      2.312 to 2.467                     0.946 to 1.009
+``clk_core`` at the partitions' sinks, from     3.895 to 4.714, means 4.227 to     1.566 to 1.893, means 1.698 to
+their views                                     4.382                              1.761
+``clk_core`` at every sink, the top's and the   2.312 to 4.714, skew 2.402         0.946 to 1.893, skew 0.947
 partitions'
-``clk_core`` port registers, mean and skew      4.363, skew 0.135                  1.781, skew 0.082
-(``smp_`` 4.434, ``rej_`` 4.371, ``rec_`` 4.342
+``clk_core`` port registers, mean and skew      4.212, skew 0.240                  1.716, skew 0.095
+(``smp_`` 4.300, ``rej_`` 4.125, ``rec_`` 4.207
 at the slow corner)
-``clk_reg`` registers, mean and skew            1.069, skew 0.058                  0.424, skew 0.006
+``clk_reg`` registers, mean and skew            1.071, skew 0.062                  0.427, skew 0.011
 partition alone, registers                      1.688 to 2.352, mean 2.107,        0.651 to 0.914, skew 0.263
                                                 skew 0.664
 partition alone, port registers                 mean 2.128, skew 0.193             mean 0.841, skew 0.078
 =============================================== ================================== ==================================
 
 The partition's rows come from ``make clock-report-part`` on the final
-database of run rc-4, and the top's rows from ``make clock-report-top``
-on that of run release-2 (``build/measure/clock_LEVEL.txt``). In run rc-4
-the top's report stopped on 66 drivers without parasitics (see the
-README), and the top's tree there was built by the same settings. A
-partition's sinks are the arrival at its clock pin plus the least and
+database of runs rc-4 and rc-5, and the top's rows from ``make
+clock-report-top`` on that of run rc-5 (``build/measure/clock_LEVEL.txt``).
+A partition's sinks are the arrival at its clock pin plus the least and
 greatest tree path of its view. Sign-off's own figures for the top in run
-rc-4 are a clock skew of 0.516 ns, a port skew of 0.143 ns and a
-clock slew of 93 ps.
+rc-5 are a clock skew of 0.516 ns, a port skew of 0.141 ns and a
+clock slew of 95 ps.
 
 Port budgets count from the mean clock arrival at the port registers
 (section 9), so the chip must deliver each clock to its pin with the
@@ -323,9 +321,9 @@ every input and 20 fF on every output. The resets and the paths between
 ``clk_reg`` and ``clk_core`` are bounded to 7.512 ns rather than cut
 (specification, section 8.3), in ``shift`` too. In ``shift`` the bypassed
 ``rst_core_n`` ends at the partitions' unit reset stages, and flat timing
-meets the bound in ``shift`` at both corners (slow corner +0.854 ns, run
-rc-4). In ``func`` flat timing misses by 0.005 ns at the slow corner, from
-``rec_ready`` to a clock gate of merge path 2 (open, see the README). The tester holds the resets steady through shift and
+meets the bound in ``shift`` at both corners (slow corner +0.840 ns, run
+rc-5). In ``func`` flat timing reads +0.102 ns at the slow corner (run
+rc-5). The tester holds the resets steady through shift and
 gives one ``clk_core`` edge with ``rst_core_n`` high before the first
 shift edge (section 8). The partition's files (``sdc/ase_part_*.sdc``)
 are needed only to time the partition alone.

@@ -52,7 +52,10 @@ in rc-3's build folder: the partition's stages were up to date by
 content and its figures repeat rc-3's, and the top ran from global
 placement on. Run rc-4 built both levels in one folder while commits
 2012755 to 03ec80f followed, make running each stage whose inputs had
-changed; its rows give the figures of commit 03ec80f's layouts.
+changed; its rows give the figures of commit 03ec80f's layouts. Run
+rc-5 ran in a copy of rc-4's folder at commit ccabcee: the partition's
+stages were up to date and only its sign-off ran, and the top ran from
+global placement on.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -100,6 +103,8 @@ release-2    ase_part GDS        +0.031   0        +0.037    0        0         
 release-2    ase_top  GDS        +0.278   0        +0.027    0        0         5324.16 x 1079.8 6277809
 rc-4         ase_part GDS        +0.071   0        +0.031    0        0         1316.64 x 937.44 03ec80f
 rc-4         ase_top  GDS        +0.158   0        +0.051    0        0         5324.16 x 1079.8 03ec80f
+rc-5         ase_part GDS        +0.071   0        +0.031    0        0         1316.64 x 937.44 ccabcee
+rc-5         ase_top  GDS        +0.274   0        +0.051    0        0         5324.16 x 1079.8 ccabcee
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -154,6 +159,9 @@ rc-4         ase_top  GDS        +0.158   0        +0.051    0        0         
   and scan shift passing, the per-net trunk share open
 * ``rc-4.rst``: release 3.0, the unblock and scan enable repairs, the top's
   north band at the arbiter, the partition's third ECO round
+* ``rc-5.rst``: release 3.1, the top's ECO target for flat timing, the
+  clock report on unloaded drivers, and the ``scan_en`` crossing tried
+  again
 
 3. RTL freeze
 =============

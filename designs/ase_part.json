@@ -44,6 +44,7 @@
       "rtl/ase_weight_loader.sv",
       "rtl/ase_slot_distributor.sv",
       "rtl/ase_merge_path.sv",
+      "rtl/ase_record_select.sv",
       "rtl/ase_merge.sv",
       "rtl/ase_top.sv",
       "tb/ase_tb.sv"

@@ -798,10 +798,13 @@ the chains are stitched, and the merge's scan flops take its north copy.
 Each merge path has three stages: the first two in regions a third and
 two thirds of the way from its partition's output pins to the arbiter
 under the north pins, and the last, which assembles the records, beside
-the arbiter. The record select is split by side (``west_record``,
-``east_record``, then a final 2:1 select), and each side's select stands
+the arbiter. The record select is split by side (``u_west_select`` and
+``u_east_select``, then a final 2:1 select), and each side's select stands
 in the last stage of the path nearer the arbiter on that side, so that
-one record a side crosses the arbiter's edge. With two records a side,
+one record a side crosses the arbiter's edge. Each side's select is a
+module of its own, because with only kept nets synthesis rebuilt 66 of
+the 128 bits' final select from the records and left those side-select
+cells without a load (run rc-5). With two records a side,
 207 to 212 nets crossed the north band beside the arbiter against about
 225 horizontal tracks, and the global router detoured clock nets of
 merge path 2 around ``u_part2`` (runs rc-2 and rc-4). The arbiter's

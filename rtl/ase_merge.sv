@@ -171,17 +171,31 @@ module ase_merge (
   // record and not two crosses to the pin register from each side. The
   // north band has about 225 horizontal tracks beside the arbiter, and two
   // records a side with their requests and clocks came to about 210 nets.
-  (* keep *) logic [63:0] west_record;
-  (* keep *) logic [63:0] east_record;
+  // Each side's select is a module of its own, which synthesis maps apart,
+  // since a kept net alone let it rebuild the final select from the records.
+  logic [63:0] west_record;
+  logic [63:0] east_record;
 
   assign rec_free        = ~rec_valid | rec_ready;
   assign rec_taken       = rec_selected ? 4'b0001 << rec_select : 4'b0000;
   assign rec_waiting     = record_valid & ~rec_taken;
   assign rec_advance     = ~rec_selected | rec_free;
   assign rec_load        = merge_enable & rec_selected & rec_free;
-  assign west_record     = rec_select[0] ? record_data[1] : record_data[0];
-  assign east_record     = rec_select[0] ? record_data[3] : record_data[2];
   assign selected_record = rec_select[1] ? east_record : west_record;
+
+  ase_record_select u_west_select (
+      .select (rec_select[0]),
+      .first  (record_data[0]),
+      .second (record_data[1]),
+      .record (west_record)
+  );
+
+  ase_record_select u_east_select (
+      .select (rec_select[0]),
+      .first  (record_data[2]),
+      .second (record_data[3]),
+      .record (east_record)
+  );
 
   always_comb begin
     if (!merge_enable) begin

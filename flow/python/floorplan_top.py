@@ -469,52 +469,18 @@ def floorplan():
                       r"|u_merge/u_rec_gate/", name):
             stage_cells.setdefault("arbiter", []).append(inst)
 
-    # A side's select is the cone of the merge's top-level gates behind its
-    # kept net, traced back until a register or a path's cell.
-    def merge_cone(front, claimed):
-        found = []
-        while front:
-            following = []
-            for inst in front:
-                for iterm in inst.getITerms():
-                    net = iterm.getNet()
-                    if not iterm.isInputSignal() or net is None or net.isSpecial() or net.getSigType() != "SIGNAL":
-                        continue
-                    for other in net.getITerms():
-                        driver = other.getInst()
-                        if (not other.isOutputSignal() or driver.getId() in claimed or is_storage(driver)
-                                or not re.fullmatch(r"u_merge/[^/]+", flat_name(driver))
-                                or not driver.getMaster().isCore()):
-                            continue
-                        claimed.add(driver.getId())
-                        found.append(driver)
-                        following.append(driver)
-            front = following
-        return found
-
     claimed = {inst.getId() for insts in stage_cells.values() for inst in insts}
     for entry in stage.setting("floorplan(merge_side_selects)").split(";"):
         if not entry.strip():
             continue
-        net_name, path = entry.split()
-        pattern = re.compile(re.escape(net_name) + r"\[\d+\]")
-        drivers = []
-        for net in block.getNets():
-            if pattern.fullmatch(net.getName().replace("\\", "")):
-                # Bits that synthesis tied off have no driver
-                driver = net.getFirstOutput()
-                if driver is None:
-                    continue
-                if not re.fullmatch(r"u_merge/[^/]+", flat_name(driver.getInst())):
-                    fail(f"{net.getName()} is driven from outside the merge's gates")
-                if driver.getInst().getId() not in claimed:
-                    claimed.add(driver.getInst().getId())
-                    drivers.append(driver.getInst())
-        if not drivers:
-            fail(f"no net {net_name} for a side select")
-        cells = drivers + merge_cone(list(drivers), claimed)
+        instance, path = entry.split()
+        cells = [inst for inst in block.getInsts()
+                 if flat_name(inst).startswith(instance + "/") and inst.getId() not in claimed]
+        if not cells:
+            fail(f"no cells of {instance} for a side select")
+        claimed.update(inst.getId() for inst in cells)
         stage_cells.setdefault((int(path), 2), []).extend(cells)
-        stage.report(f"  side select {net_name} to path {path}'s last stage, {len(cells)} cells")
+        stage.report(f"  side select {instance} to path {path}'s last stage, {len(cells)} cells")
 
     # The arbiter's own logic, the next state of its registers, joins the
     # arbiter: the merge's top-level gates are traced back from the arbiter

@@ -106,9 +106,9 @@ set floorplan(partition_stage_box) 40.0
 # Least width of the region that holds one merge stage
 set floorplan(merge_stage_box)      40.0
 
-# Kept net of each side's record select and the path whose last stage holds
+# Instance of each side's record select and the path whose last stage holds
 # it, the one nearer the arbiter on that side
-set floorplan(merge_side_selects)   {u_merge/west_record 1; u_merge/east_record 2}
+set floorplan(merge_side_selects)   {u_merge/u_west_select 1; u_merge/u_east_select 2}
 
 # ----------------------------------------------------------------------------
 # Scan enable repeaters

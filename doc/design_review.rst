@@ -164,7 +164,8 @@ says *open* has no test or run yet.
        channel, which is then judged on old evidence.
      - A molecule ends with an eject, an unblock or an open-pore event, and
        the channel's next step starts from zero state, score and count.
-     - ``+test=long`` (new molecule after an eject at count 127, after an unblock and after open-pore events).
+     - ``+test=long`` (new molecule after an eject at count 127, after an unblock and after open-pore events,
+       and an unblock on every local channel number while the channels one bit away stay started).
    * - DR-22
      - serious
      - A pore blocked at constant current never closes an event, so an

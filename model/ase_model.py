@@ -312,6 +312,9 @@ class Partition:
         self.fresh = [True] * CHANNELS
 
     def swap(self, image):
+        # A write of the image already in use is no swap
+        if image & 1 == self.image:
+            return
         self.image = image & 1
         self.fresh = [True] * CHANNELS
 
@@ -775,6 +778,14 @@ def selftest():
     check("detect read", engine.read(REG_PART + PREG_DETECT), 0x00000A00)
     outputs = engine.sample(0, 2048)
     check("after open event", unpack_record(outputs[0].value)["count"], 1)
+
+    # an image write swaps and sets every fresh bit, unless the image is in use
+    engine = Engine()
+    engine.partitions[0].fresh[3] = False
+    engine.write(REG_IMAGE, 0)
+    check("image in use", engine.partitions[0].fresh[3], False)
+    engine.write(REG_IMAGE, 1)
+    check("image swap", (engine.partitions[0].image, engine.partitions[0].fresh[3]), (1, True))
 
     # slots 520 and above are counted and ignored
     engine = Engine()

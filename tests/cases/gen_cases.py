@@ -342,7 +342,8 @@ def case_workload():
 
 def case_long():
     rng = random.Random(202)
-    case = Case("long", "blocked pores up to dwell 255, saturation, all 512 channels, molecule boundaries")
+    case = Case("long", "blocked pores up to dwell 255, saturation, all 512 channels, molecule boundaries, "
+                        "unblocks by channel parity")
 
     settings = {
         # natural events, ejected once a molecule's score reaches -60; a blocked
@@ -472,7 +473,63 @@ def case_long():
         missing = sorted(set(range(512)) - seen)
         if missing:
             raise CaseError(f"long: no {kind} for channels {missing[:10]} ({len(missing)} in all)")
+
+    unblock_parity(case)
     return case
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def unblock_parity(case, partition=0):
+    """Unblocks on the local channels of odd parity, then of even parity, each followed by a step on every channel.
+
+    Local numbers one bit apart have opposite parity. A fresh bit that
+    misses the unblock of its own channel, or also takes the unblock of a
+    channel one bit away, then shows in the count of that channel's next
+    record. One partition is enough, since all four hold the same logic, and
+    it keeps the run short."""
+    close = detect(threshold=0)
+    hold = detect(threshold=255, var_floor=0xFFFF)
+
+    def sweep(locals_in_order, setting):
+        case.partition_write(partition, M.PREG_DETECT, setting)
+        first_record = len(case.records)
+        first_request = len(case.rejects)
+        for local in locals_in_order:
+            case.sample(4 * local + partition, 2048, 256)
+        case.idle(1200)
+        return records_of(case, first_record), case.rejects[first_request:]
+
+    def classify_all(counts, after):
+        records, requests = sweep(range(128), close)
+        seen = {record["channel"]: record["count"] for record in records}
+        if requests or seen != {4 * local + partition: count for local, count in counts.items()}:
+            raise CaseError(f"long: event counts after {after} differ from the fresh bits")
+
+    # With limit 1, the first sample after a closed event that closes none asks
+    # for an unblock. No event may eject, since the record after an eject looks
+    # like a fresh start.
+    case.partition_write(partition, M.PREG_DECISION,
+                         decision(dwell_limit=1, min_events=127, eject_threshold=-2048))
+
+    # every channel fresh, then started
+    case.write(M.REG_CONTROL, 1)
+    counts = {local: 1 for local in range(128)}
+    classify_all(counts, "the control write")
+
+    # one parity unblocked, then every channel classified
+    for unblocked in (1, 0):
+        held = [local for local in range(128) if parity(local) == unblocked]
+        records, requests = sweep(held, hold)
+        made = [(entry[2], entry[3]) for entry in requests]
+        if records or made != [(4 * local + partition, M.ACTION_UNBLOCK) for local in held]:
+            raise CaseError(f"long: {len(records)} records and {len(made)} requests from the parity {unblocked} "
+                            f"unblocks, expected {len(held)} unblocks")
+        counts = {local: 1 if local in held else count + 1 for local, count in counts.items()}
+        classify_all(counts, f"the parity {unblocked} unblocks")
+    case.drain()
 
 
 # -----------------------------------------------------------------------------
@@ -1103,9 +1160,8 @@ def lost_unblocks(case):
 
     # The dropped channel's molecule gets state from two closed events and
     # then ends with an unblock, so its next event starts fresh with count 1.
-    # The long run checks this on locals 0 and 1 only, and local 10 adds a
-    # channel number with bit 1 set. A setting may still apply to a sample
-    # in the front end, so each write waits until the last sample is through.
+    # A setting may still apply to a sample in the front end, so each write
+    # waits until the last sample is through.
     first_record = len(case.records)
     for threshold, samples in ((0, 2), (255, 2), (0, 1)):
         case.partition_write(BLOCKED_PARTITION, M.PREG_DETECT, detect(threshold=threshold, var_floor=0xFFFF))

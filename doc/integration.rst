@@ -180,13 +180,13 @@ Level        Share   At 1.20 V   Measured from                                Re
 ============ ======= =========== ============================================ ==================================
 ``ase_part`` 2.0%    24 mV       its TopMetal1 supply pins                    0.082% (0.98 mV, run rc-4,
                                                                               ``signoff run``)
-``ase_top``  1.0%    12 mV       its TopMetal2 pins to its rails and the      0.253% (3.04 mV)
-                                 partitions' TopMetal1 pins                   (run rc-4, ``signoff run``)
+``ase_top``  1.0%    12 mV       its TopMetal2 pins to its rails and the      0.235% (2.82 mV)
+                                 partitions' TopMetal1 pins                   (run rc-6, ``signoff run``)
 ============ ======= =========== ============================================ ==================================
 
 The block's power in the workload's steady phase, in which every sample
-closes an event at the full input rate, is 135.0 mW at the typical
-corner (``make power``, ``build/power/power.txt``, run rc-4), of
+closes an event at the full input rate, is 137.0 mW at the typical
+corner (``make power``, ``build/power/power.txt``, run rc-6), of
 which 6.5 mW is the SRAMs'. It is an estimate, because the
 activity is the RTL's and the logic between registers takes propagated
 activity, and the SRAM share rests on the kit's SRAM Liberty model.
@@ -205,27 +205,27 @@ extracted parasitics.
 =============================================== ================================== ==================================
 Item                                            Slow corner (ns)                   Fast corner (ns)
 =============================================== ================================== ==================================
-``clk_core`` at the partitions' clock pins      2.312 to 2.467                     0.946 to 1.009
-``clk_core`` at the partitions' sinks, from     3.895 to 4.714, means 4.227 to     1.566 to 1.893, means 1.698 to
-their views                                     4.382                              1.761
-``clk_core`` at every sink, the top's and the   2.312 to 4.714, skew 2.402         0.946 to 1.893, skew 0.947
+``clk_core`` at the partitions' clock pins      2.222 to 2.343                     0.904 to 0.962
+``clk_core`` at the partitions' sinks, from     3.805 to 4.590, means 4.137 to     1.525 to 1.845, means 1.656 to
+their views                                     4.258                              1.714
+``clk_core`` at every sink, the top's and the   2.222 to 4.590, skew 2.368         0.904 to 1.845, skew 0.941
 partitions'
-``clk_core`` port registers, mean and skew      4.212, skew 0.240                  1.716, skew 0.095
-(``smp_`` 4.300, ``rej_`` 4.125, ``rec_`` 4.207
+``clk_core`` port registers, mean and skew      4.215, skew 0.163                  1.710, skew 0.064
+(``smp_`` 4.238, ``rej_`` 4.148, ``rec_`` 4.223
 at the slow corner)
-``clk_reg`` registers, mean and skew            1.071, skew 0.062                  0.427, skew 0.011
+``clk_reg`` registers, mean and skew            1.096, skew 0.078                  0.432, skew 0.011
 partition alone, registers                      1.688 to 2.352, mean 2.107,        0.651 to 0.914, skew 0.263
                                                 skew 0.664
 partition alone, port registers                 mean 2.128, skew 0.193             mean 0.841, skew 0.078
 =============================================== ================================== ==================================
 
 The partition's rows come from ``make clock-report-part`` on the final
-database of runs rc-4 and rc-5, and the top's rows from ``make
-clock-report-top`` on that of run rc-5 (``build/measure/clock_LEVEL.txt``).
+database of runs rc-4 to rc-6, and the top's rows from ``make
+clock-report-top`` on that of run rc-6 (``build/measure/clock_LEVEL.txt``).
 A partition's sinks are the arrival at its clock pin plus the least and
 greatest tree path of its view. Sign-off's own figures for the top in run
-rc-5 are a clock skew of 0.516 ns, a port skew of 0.141 ns and a
-clock slew of 95 ps.
+rc-6 are a clock skew of 0.377 ns, a port skew of 0.168 ns and a
+clock slew of 99 ps.
 
 Port budgets count from the mean clock arrival at the port registers
 (section 9), so the chip must deliver each clock to its pin with the
@@ -321,9 +321,9 @@ every input and 20 fF on every output. The resets and the paths between
 ``clk_reg`` and ``clk_core`` are bounded to 7.512 ns rather than cut
 (specification, section 8.3), in ``shift`` too. In ``shift`` the bypassed
 ``rst_core_n`` ends at the partitions' unit reset stages, and flat timing
-meets the bound in ``shift`` at both corners (slow corner +0.840 ns, run
-rc-5). In ``func`` flat timing reads +0.102 ns at the slow corner (run
-rc-5). The tester holds the resets steady through shift and
+meets the bound in ``shift`` at both corners (slow corner +1.467 ns, run
+rc-6). In ``func`` flat timing reads +0.102 ns at the slow corner (run
+rc-6). The tester holds the resets steady through shift and
 gives one ``clk_core`` edge with ``rst_core_n`` high before the first
 shift edge (section 8). The partition's files (``sdc/ase_part_*.sdc``)
 are needed only to time the partition alone.
@@ -339,8 +339,8 @@ final database otherwise) and are not part of the sign-off command.
 Measure                          Command                                     Report
 ================================ =========================================== =========================================
 starting utilization on the      ``make utilization-part``,                  ``build/measure/utilization_LEVEL_STAGE.txt``
-rows, 52% target                 ``make utilization-top``                    (run rc-4: 52.0% and 51.8% at the
-                                                                             floorplan; 60.3% and 65.2% final)
+rows, 52% target                 ``make utilization-top``                    (run rc-6: 52.0% and 51.9% at the
+                                                                             floorplan; 60.3% and 64.9% final)
 clock insertion delay and skew   ``make clock-report-part``,                 ``build/measure/clock_LEVEL.txt``
                                  ``make clock-report-top``                   (section 6)
 power from the workload          ``make power``                              ``build/power/power.txt`` (run rc-4)

@@ -555,8 +555,8 @@ stages bypassed as well, flat timing missed the bound in ``shift`` by
 release-1), where each level met its own share, and a bound of the shift
 period less the tester's delay (30 ns) is beyond the limits, which hold
 every ``set_max_delay`` to one core period. Without that bypass flat
-timing meets the bound in ``shift`` at both corners (run rc-5: slow
-corner +0.840 ns). Paths between
+timing meets the bound in ``shift`` at both corners (run rc-6: slow
+corner +1.467 ns). Paths between
 ``clk_reg`` and ``clk_core`` are bounded in the same way in both directions,
 not cut. The two statements of ``scan_en`` (section 8.1) make no crossing.
 Each scan enable stage is timed against its own clock's statement, and
@@ -780,9 +780,9 @@ Region              Units                                        Place
 west margin         two buffers of every net between the bands   whole margin
 =================== ============================================ ===========================
 
-On the rows of the top's own region, run rc-4 measures 51.8% at the
-floorplan (118,491 um2 of cells over 228,547 um2, ``make
-utilization-top``), 56.4% once placed and repaired and 65.2% in the final
+On the rows of the top's own region, run rc-6 measures 51.9% at the
+floorplan (118,714 um2 of cells over 228,901 um2, ``make
+utilization-top``), 56.4% once placed and repaired and 64.9% in the final
 database, where the tree, the hold buffers and the antenna diodes have
 been added. The partition measures 52.0%, 55.8% and 60.3% at the same
 stages (``make utilization-part``).
@@ -966,12 +966,12 @@ As built in run release-2 (``make clock-report-top``), ``clk_core``
 reaches the partitions' clock pins at 2.274 to 2.442 ns at the slow
 corner and their sinks, from the views, at 3.988 to 4.722 ns; the top's
 port registers lie at a mean of 4.363 ns with 0.135 ns of skew, and
-``clk_reg``'s registers at 1.069 ns with 0.058 ns. In run rc-5 the same
-report gives 2.312 to 2.467 ns at the clock pins, 3.895 to 4.714 ns at
-the sinks, port registers at a mean of 4.212 ns with 0.240 ns of skew,
-and ``clk_reg``'s registers at 1.071 ns with 0.062 ns. Sign-off reads in
-run rc-5 a clock skew of 0.516 ns, a port skew of 0.141 ns and a clock
-slew of 95 ps for the top, and 0.474 ns, 0.249 ns and 76 ps for the
+``clk_reg``'s registers at 1.069 ns with 0.058 ns. In run rc-6 the same
+report gives 2.222 to 2.343 ns at the clock pins, 3.805 to 4.590 ns at
+the sinks, port registers at a mean of 4.215 ns with 0.163 ns of skew,
+and ``clk_reg``'s registers at 1.096 ns with 0.078 ns. Sign-off reads in
+run rc-6 a clock skew of 0.377 ns, a port skew of 0.168 ns and a clock
+slew of 99 ps for the top, and 0.474 ns, 0.249 ns and 76 ps for the
 partition.
 
 10.3 Clock trunk layers
@@ -986,9 +986,9 @@ level. In the global route of run part-route-2 the route guides put
 boxes at each pin. The routed wires of run part-route-4 put 93.3% of the
 trunk length on Metal3 and Metal4 and 6.6% on Metal2, below the 95% that
 the rule asks, with 199 of 398 trunk nets under the share, mostly in the
-Metal2 stubs at the tree buffers. In run rc-5 the trunks run 95.7%
-(partition) and 95.9% (top) of their length on Metal3 and above in all,
-but 244 of 605 partition nets and 259 of 479 top nets each fall below
+Metal2 stubs at the tree buffers. In run rc-6 the trunks run 95.7%
+(partition) and 96.5% (top) of their length on Metal3 and above in all,
+but 244 of 605 partition nets and 220 of 447 top nets each fall below
 95%, mostly nets of a few um between a clock gate or delay cell and the
 next buffer, whose pins are joined on Metal2 inside their routing cells
 (``make compliance-part``, ``make compliance-top``; open, see

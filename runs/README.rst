@@ -55,7 +55,8 @@ placement on. Run rc-4 built both levels in one folder while commits
 changed; its rows give the figures of commit 03ec80f's layouts. Run
 rc-5 ran in a copy of rc-4's folder at commit ccabcee: the partition's
 stages were up to date and only its sign-off ran, and the top ran from
-global placement on.
+global placement on. Run rc-6 ran in a copy of rc-5's folder at commit
+84fba73, both levels from synthesis on.
 
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 Run          Level    Stage      WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Die (um)         Commit
@@ -105,6 +106,8 @@ rc-4         ase_part GDS        +0.071   0        +0.031    0        0         
 rc-4         ase_top  GDS        +0.158   0        +0.051    0        0         5324.16 x 1079.8 03ec80f
 rc-5         ase_part GDS        +0.071   0        +0.031    0        0         1316.64 x 937.44 ccabcee
 rc-5         ase_top  GDS        +0.274   0        +0.051    0        0         5324.16 x 1079.8 ccabcee
+rc-6         ase_part GDS        +0.071   0        +0.031    0        0         1316.64 x 937.44 84fba73
+rc-6         ase_top  GDS        +0.350   0        +0.054    0        0         5324.16 x 1079.8 84fba73
 ============ ======== ========== ======== ======== ========= ======== ========= ================ ==============
 
 2. Records
@@ -162,6 +165,8 @@ rc-5         ase_top  GDS        +0.274   0        +0.051    0        0         
 * ``rc-5.rst``: release 3.1, the top's ECO target for flat timing, the
   clock report on unloaded drivers, and the ``scan_en`` crossing tried
   again
+* ``rc-6.rst``: release 3.2, the record mux's side selects as modules,
+  and the bench's unblock sweep by channel parity
 
 3. RTL freeze
 =============

@@ -4,8 +4,8 @@ Anconara-ASE interface
 
 This document gives what is seen at the ports and registers of
 ``ase_top`` and of each partition ``ase_part``. The function behind them is
-given in the specification (``doc/specification.rst``), whose section
-numbers are cited below. Every output port is registered. Setup and hold
+given in the Anconara-ASE specification, whose section numbers are cited
+below. Every output port is registered. Setup and hold
 budgets of every port are given in section 8 of the specification.
 
 1. Ports
@@ -162,6 +162,32 @@ section 3.3), then the queued ones. A request that is first offered after a
 stall was thus either in the merge by cycle ``s + 1`` or one of its
 partition's four newest, and every older one has been dropped and counted.
 
+3.2 Records
+-----------
+
+A record is 64 bits. The partition sends it as four 16-bit beats, low
+beat first, with bits 56 to 55 at zero; the merge inserts the partition
+number there.
+
+========== ========== =================================================
+Bits       Field      Meaning
+========== ========== =================================================
+63:55      channel    ``{local[6:0], p[1:0]}``
+54         eject      an eject request was made for this event
+53:47      count      event count sent with the event
+46:35      score      ``score'`` (before an eject clears it)
+34:27      delta      classifier output
+26:19      mean       feature
+18:11      dev        feature
+10:3       dwell      feature (``dwell8``)
+2          image      weight image used
+1:0        zero
+========== ========== =================================================
+
+Each partition queues up to 2 records. A record that meets a full queue
+is dropped and counted in ``RECORDS_DROPPED``. The sample pipeline never
+stalls.
+
 3.3 Arbitration
 ---------------
 
@@ -228,32 +254,6 @@ counted in ``EJECTS`` and passed to the merge, which discards its request
 and record because it stopped in ``F``. No step starts while the bit is
 clear, and an event closed in that time is discarded without a count
 (specification section 5.6).
-
-3.2 Records
------------
-
-A record is 64 bits. The partition sends it as four 16-bit beats, low
-beat first, with bits 56 to 55 at zero; the merge inserts the partition
-number there.
-
-========== ========== =================================================
-Bits       Field      Meaning
-========== ========== =================================================
-63:55      channel    ``{local[6:0], p[1:0]}``
-54         eject      an eject request was made for this event
-53:47      count      event count sent with the event
-46:35      score      ``score'`` (before an eject clears it)
-34:27      delta      classifier output
-26:19      mean       feature
-18:11      dev        feature
-10:3       dwell      feature (``dwell8``)
-2          image      weight image used
-1:0        zero
-========== ========== =================================================
-
-Each partition queues up to 2 records. A record that meets a full queue
-is dropped and counted in ``RECORDS_DROPPED``. The sample pipeline never
-stalls.
 
 4. Access execution
 ===================

@@ -427,7 +427,7 @@ recurrent state therefore rest only on steps run with the enabled image.
 
 The ports, the register and configuration protocols, the output formats,
 the register maps and the outcome of contending requests are given in the
-interface document (``doc/interface.rst``).
+Anconara-ASE interface document.
 
 6.1 Slot distributor
 --------------------

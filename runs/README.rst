@@ -167,6 +167,7 @@ rc-6         ase_top  GDS        +0.350   0        +0.054    0        0         
   again
 * ``rc-6.rst``: release 3.2, the record mux's side selects as modules,
   and the bench's unblock sweep by channel parity
+* ``mutants-part-1.rst``: the control mutants that survive run rc-6
 
 3. RTL freeze
 =============
